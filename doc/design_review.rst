@@ -1,0 +1,198 @@
+=============
+Design review
+=============
+
+The plan of Camborne-CDPD was reviewed before any design work, from the
+requirements and the plan alone. The review worked concrete cases through the
+design and kept only the faults that it could show with a failing case. Rows 1 to
+13 are the findings on the plan. Rows 14 to 19 are the findings of a second
+review, on the later changes to dealing, the coefficient table, parking, resets
+and the drive loop. The specification carries every fix. A cover marked planned
+has not been run yet. The model tests named here pass.
+
+The bench runs (``test=...``) are bit-exact against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With one input bank per engine and eight engines at full rate, block j + 8
+       reaches the same engine 26 cycles after the read of block j starts. Its
+       fourth beat overwrites samples 28 to 39 before pairs 30 and 31 are read,
+       and gaps in valid lose more. Holding ``blk_ready`` low instead halves the
+       lane's rate.
+     - high
+     - Two 64-sample banks per engine, used in turn.
+     - Planned: ``test=workload``, ``test=half_load``, ``test=gaps``, and an
+       engine assertion that no bank entry is written before it is read.
+   * - 2
+     - The coefficient with zero delay has its response centred on tap 0, and
+       the taps before zero wrap into the kept samples. At 1,280 ps/nm sample 63
+       of every block is wrong by -7.5 dB against a whole-record filter. A
+       bit-exact model written from the same formula does not see it.
+     - high
+     - The table stores H[k] * exp(-j*pi*k/4), which delays the response by 8
+       samples into taps 0 to 16.
+     - ``tests/test_model.py``, comparison with the whole-record linear filter
+       at 1,280 and 4,000 ps/nm
+   * - 3
+     - A control register gated by its write enable misses the synchronous
+       reset, so the enable mask keeps its value through a core reset. A parked
+       engine's closed root gate can leave ``out_valid`` high from power-up and
+       OR garbage into every burst.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable.
+     - Planned: ``scripts/four_state_reset``, signoff gatesim, register reads
+       in the first cycle after each reset in ``test=core_reset`` and
+       ``test=axi_reset``.
+   * - 4
+     - The AXI port accepts a write at the edge after ``rst_n`` falls, because
+       the slave learns of the reset late, and the write is lost. An SLVERR
+       answer during the reset would need the AW and W handshakes of a core in
+       reset.
+     - high
+     - The slave takes the core's reset request one AXI cycle before the core
+       enters reset, and holds its READYs low until the core has left it.
+     - Planned: ``test=core_reset``.
+   * - 5
+     - The rule that sets the engine count from the cell counts can fail the
+       throughput limit. An engine of 31,500 cells makes seven engines nearest
+       251,000 cells, and seven carry 10.5 samples per clock against a lane limit
+       of 12.
+     - high
+     - The throughput limit is 1.5 samples per clock per engine, with the engine
+       count read from ``CAPABILITY``, and at least 9 per lane. The rule compares
+       synthesized cell counts.
+     - Planned: ``test=workload`` figures, and the first synthesis's cell
+       counts (run record in ``runs/``).
+   * - 6
+     - The first block after a core reset has no history. Bank positions 0 to 15
+       hold X or an old block, and all 48 outputs of block 0 are wrong while
+       ``dac_valid`` is high.
+     - medium
+     - Block 0 loads zeros as its history (``blk_first``).
+     - Planned: ``test=core_reset``, and ``scripts/four_state_reset`` with no X
+       on ``dac_code`` while ``dac_valid`` is high.
+   * - 7
+     - With the reorder read 21 words behind the first write, words 3 and 7 are
+       read in the cycle in which they are written.
+     - medium
+     - The read starts 22 words after the first write. Latency rises to about
+       200 cycles.
+     - Planned: ``test=workload``, and a reorder assertion that no word is read
+       in the cycle in which it is written.
+   * - 8
+     - Strict round-robin with seven engines at full rate offers each engine a
+       block every 28 cycles while it is busy for 32. Every second offer is
+       refused, and the lane carries 6 samples per clock instead of 10.5.
+     - medium
+     - A block goes to an engine that qualifies, and is dropped only when none
+       does. Row 14 replaces the qualifying test.
+     - ``tests/test_model.py``, seven engines at full rate. Planned:
+       ``test=overrun``.
+   * - 9
+     - A swap index matched by equality waits for a counter wrap once it has
+       passed. The index advances every four cycles, so a read-modify-write of
+       the current index arrives late and the shadow table stays locked for
+       2\ :sup:`32` blocks.
+     - medium
+     - The swap takes effect at the first block at or after the index, modulo
+       2\ :sup:`32` within half the range. The current and last-swap indices are
+       readable, and a swap-index write is refused while a swap is pending.
+     - ``tests/test_model.py``, an index in the past and one in the future.
+       Planned: ``test=swap``.
+   * - 10
+     - BIST started on a busy engine takes its SRAMs for about 640 cycles and
+       corrupts about 160 blocks. March C- leaves both coefficient tables at
+       zero.
+     - medium
+     - BIST is accepted only for a parked engine, which stays out of traffic
+       until it is done. Firmware reloads the table and swaps before it enables
+       the engine.
+     - Planned: ``test=bist``, and BIST in signoff gatesim.
+   * - 11
+     - The shared bump array leaves 16 bumps per rail, 70.7 um apart. Fed at
+       single points, they drop an estimated 5.7% at 1.6 W/mm\ :sup:`2`, against
+       the top's 1.9% share.
+     - high
+     - The bump array stays as required. Each bump is modelled as a 16 um pad on
+       the M9 straps, and the M8 and M9 mesh is sized from a drop analysis of the
+       first placed floorplan.
+     - Planned: the drop analysis of the placed top (run record in ``runs/``),
+       then the sign-off IR check.
+   * - 12
+     - An outline of 385 x 200 um at 53% leaves 0.14 um\ :sup:`2` a cell. Once the
+       engines' flops at 0.36 um\ :sup:`2` are counted, every other cell would have
+       less than an inverter's area.
+     - medium
+     - The outline and the engines are sized from the first synthesis's area,
+       and the top is built from the engines, channels and bands.
+     - Planned: the floorplan script's utilization report, and the first
+       synthesis's cell counts (run record in ``runs/``).
+   * - 13
+     - The size check allows 1.5 times the planned cells, so the engine ceiling
+       of 58,000 admits an engine of 87,000 cells, three times the estimate.
+     - low
+     - Not changed. The ceiling stays at twice the estimate, because synthesis
+       settings alone move the count by half. The first synthesis's count is
+       recorded against the estimate, and the engine-count rule holds the total
+       to its size.
+     - Planned: the first synthesis's cell counts (run record in ``runs/``).
+   * - 14
+     - ``blk_ready`` promised that a block dealt now would start its FFT on
+       time, which depends on when its beat 5 arrives. With gaps in valid,
+       half-load and six-engine lanes dropped blocks that an engine could have
+       taken.
+     - high
+     - The dealing rule. At the first beat the block goes to the qualifying
+       engine whose last commit is oldest. At beat 5 it is cancelled if fewer
+       than 32 cycles have passed since that engine's previous commit.
+     - ``tests/test_model.py``, eight, six and four engines at their rated
+       loads without a drop. Planned: ``test=workload``, ``test=half_load``,
+       ``test=gaps``, ``test=overrun``.
+   * - 15
+     - Zeroing the unwanted-sideband bins multiplies H by a band mask, whose
+       response spreads beyond the 16-sample overlap, so blocks differ from a
+       linear filter even with the 8-sample delay.
+     - medium
+     - The occupied band and the maximum error against the whole-record filter
+       are specified, and the table design chooses the wanted bins to meet them.
+     - ``tests/test_model.py``
+   * - 16
+     - An engine whose enable bit is cleared while it holds an incomplete block
+       never parks if the input stops, so BIST can never start on it.
+     - medium
+     - The block is aborted after 64 cycles without a beat and counted as
+       dropped without the overrun bit. The root gate stays closed while an
+       incomplete block waits.
+     - ``tests/test_model.py``, abort after 64 idle cycles. Planned:
+       ``test=park``.
+   * - 17
+     - A core reset during an accepted AXI access leaves it without a response,
+       because the logic that would answer is in reset, and the bus hangs.
+     - high
+     - The slave completes the access with SLVERR itself and discards any late
+       response from the core.
+     - Planned: ``test=core_reset``.
+   * - 18
+     - After a core reset the active table returns to table 0, which may hold an
+       old or cleared table, and the lane resumes with it.
+     - medium
+     - The enable mask resets to 0, and firmware reloads the table and swaps
+       before it enables the engines. The tables keep their contents through a
+       core reset.
+     - ``tests/test_model.py``, defaults after a core reset. Planned:
+       ``test=core_reset``, ``test=registers``.
+   * - 19
+     - While the lane was idle the AC reading was low, so the loop raised the
+       drive gain, and the first blocks after traffic resumed clipped.
+     - medium
+     - Readings are used only after the lane has been active for ``mon_delay``
+       cycles, and the trims hold otherwise.
+     - ``tests/test_model.py``, trims hold while idle. Planned: ``test=loop``.

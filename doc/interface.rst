@@ -1,0 +1,641 @@
+================================
+Camborne-CDPD interface
+================================
+
+This document gives what you see at the ports of ``cdpd_top`` and
+``cdpd_engine``, and at the registers. The function behind them is described in
+the design specification (``doc/spec.rst``).
+
+
+Top-level ports
+===============
+
+``cdpd_top`` has the parameter ``NUM_ENGINES`` (6 to 8, default from
+``cdpd_pkg``). Every port is registered at the boundary, and each port group is
+timed on the clock given in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 12 12 16 34
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+     - south, centre
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - south, centre
+     - core reset, active low, asynchronous
+   * - ``shaper_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - south, west half
+     - the beat on ``shaper_data`` is valid
+   * - ``shaper_data``
+     - in
+     - 240
+     - ``core_clk``
+     - south, west half
+     - 12 samples, sample s in bits [20s+19:20s] as {Q[9:0], I[9:0]}, two's complement
+   * - ``dac_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - south, east half
+     - the beat on ``dac_code`` is valid
+   * - ``dac_code``
+     - out
+     - 192
+     - ``core_clk``
+     - south, east half
+     - 12 pairs, pair s in bits [16s+15:16s] as {Q[7:0], I[7:0]}, offset binary, 0x80 on every rail while ``dac_valid`` is low
+   * - ``axi_aclk``
+     - in
+     - 1
+     - clock
+     - north
+     - AXI clock
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - none
+     - north
+     - AXI reset, active low, asynchronous
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``
+     - in
+     - 12, 1
+     - ``axi_clk``
+     - north
+     - write address channel
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk``
+     - north
+     -
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``
+     - in
+     - 32, 4, 1
+     - ``axi_clk``
+     - north
+     - write data channel
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk``
+     - north
+     -
+   * - ``s_axi_bresp``, ``s_axi_bvalid``
+     - out
+     - 2, 1
+     - ``axi_clk``
+     - north
+     - write response channel
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk``
+     - north
+     -
+   * - ``s_axi_araddr``, ``s_axi_arvalid``
+     - in
+     - 12, 1
+     - ``axi_clk``
+     - north
+     - read address channel
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk``
+     - north
+     -
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``
+     - out
+     - 32, 2, 1
+     - ``axi_clk``
+     - north
+     - read data channel
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - north
+     -
+   * - ``mon_valid``
+     - in
+     - 1
+     - ``axi_clk``
+     - north
+     - one monitor reading in this AXI cycle
+   * - ``mon_data``
+     - in
+     - 12
+     - ``axi_clk``
+     - north
+     - monitor-photodiode reading, unsigned
+   * - ``scan_en``
+     - in
+     - 1
+     - none
+     - north
+     - 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 2 + 2 x ``NUM_ENGINES``
+     - shift clocks
+     - north
+     - chain 0 top core domain, chain 1 top AXI domain, chain 2 + 2e + c engine e chain c
+   * - ``scan_out``
+     - out
+     - 2 + 2 x ``NUM_ENGINES``
+     - shift clocks
+     - north
+     - as ``scan_in``
+
+Sample s = 0 of a beat is the earliest in time. The AXI port has no AWPROT or
+ARPROT, because the slave would not read them.
+
+South-edge pin order
+--------------------
+
+The block abuts the pulse shaper and the DAC interface on its south edge, so the
+pins follow their order. From the west corner eastward:
+
+#. ``shaper_valid``, then ``shaper_data[0]`` to ``shaper_data[239]``, over the
+   west half, in the pulse shaper's order.
+#. ``clk`` and ``rst_n`` at the centre.
+#. ``dac_valid``, then ``dac_code[0]`` to ``dac_code[191]``, from the centre over
+   the east half, in the DAC interface's order.
+
+The north edge carries, from west to east, ``axi_aclk``, ``axi_aresetn``, the
+``s_axi_*`` ports grouped by channel (AW, W, B, AR, R), ``mon_valid``,
+``mon_data``, ``scan_en``, ``scan_in`` and ``scan_out``.
+
+Port timing
+-----------
+
+Each delay is counted from the clock edge as it arrives, on average, at the
+block's port registers. The insertion delay of the clock tree therefore neither
+adds to these budgets nor takes from them, and only the spread of arrival across
+the port registers does. The minimum external delay is 0 on every port. The
+budget in the last column is the clock period less the external delay, from
+which the uncertainty and the register's own setup or clock-to-output time are
+still taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 16 20
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Budget inside
+     - Driver, load
+   * - ``shaper_valid``, ``shaper_data``
+     - ``func``
+     - 355 ps
+     -
+     - 533.9 ps
+     - BUFx2, 5 fF
+   * - ``dac_valid``, ``dac_code``
+     - ``func``
+     -
+     - 400 ps
+     - 488.9 ps
+     - BUFx2, 5 fF
+   * - ``s_axi_*``
+     - ``func``
+     - 890 ps
+     - 890 ps
+     - 887.8 ps
+     - BUFx2, 10 fF
+   * - ``mon_valid``, ``mon_data``
+     - ``func``
+     - 890 ps
+     -
+     - 887.8 ps
+     - BUFx2, 10 fF
+   * - every other port but the resets
+     - ``func``
+     - 355 ps
+     - 400 ps
+     - as above
+     - BUFx2, 5 fF
+   * - every port
+     - ``shift``
+     - 2.5 ns
+     - 2.5 ns
+     - 7.5 ns
+     - BUFx2, 10 fF
+
+The reset inputs are asynchronous and feed only the first flop of their
+synchronizer, which resolves any arrival time, so they have no hold requirement.
+
+
+Engine ports
+============
+
+Every signal pin of ``cdpd_engine`` is on its south edge in R0. Every input is
+captured by a port register inside the engine, and every output is driven from a
+flop. The pin order along the edge is set by the floorplan script, grouped by the
+ports below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset, active low
+   * - ``blk_data``
+     - in
+     - 240
+     - the broadcast beat, formatted as ``shaper_data``
+   * - ``blk_load``
+     - in
+     - 1
+     - this beat belongs to this engine's block, as beat ``blk_beat``
+   * - ``blk_beat``
+     - in
+     - 3
+     - beat of the block, 0 to 5
+   * - ``blk_first``
+     - in
+     - 1
+     - with ``blk_load``, the block has no history, and bank positions 0 to 15 are written as zero with this beat
+   * - ``blk_table``
+     - in
+     - 1
+     - coefficient table of the block, valid with ``blk_load`` and taken at beat 5
+   * - ``blk_abort``
+     - in
+     - 1
+     - discard the block being loaded, and free its bank
+   * - ``blk_ready``
+     - out
+     - 1
+     - a bank is free, neither loading nor holding a block whose read is unfinished
+   * - ``out_valid``
+     - out
+     - 1
+     - burst of four beats, exactly ``ENGINE_OUT_DELAY`` cycles after beat 5
+   * - ``out_data``
+     - out
+     - 192
+     - pair s in bits [16s+15:16s] as {Q8, I8}, two's complement, zero outside the burst
+   * - ``coef_we``
+     - in
+     - 1
+     - shadow-table write
+   * - ``coef_addr``
+     - in
+     - 6
+     - {table, k[4:0]}
+   * - ``coef_half``
+     - in
+     - 1
+     - k[5], where 0 writes bits [31:0] (H[k]) and 1 writes bits [63:32] (H[k + 32])
+   * - ``coef_data``
+     - in
+     - 32
+     - {Q16, I16}
+   * - ``park``
+     - in
+     - 1
+     - take no new block
+   * - ``parked``
+     - out
+     - 1
+     - ``park`` is high, no block is loading, waiting or in the pipeline, and BIST is not running
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle pulse, honoured only while parked
+   * - ``bist_done``
+     - out
+     - 1
+     - level, high after a BIST run completes and cleared by the next ``bist_start``
+   * - ``bist_fail``
+     - out
+     - 1
+     - level, valid with ``bist_done``
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 2
+     - two scan chains
+   * - ``scan_out``
+     - out
+     - 2
+     - two scan chains
+
+A committed bank is free again, and ``blk_ready`` can rise, no later than 36
+cycles after the edge that captures beat 5.
+
+
+AXI4-Lite port
+==============
+
+The slave has a 12-bit byte address and 32-bit data, and it responds OKAY (00) or
+SLVERR (10). Read data is 0 with every SLVERR. Address bits [1:0] are ignored. It
+handles one access at a time, and it accepts no new address of either kind until
+the response of the current access has been taken (``s_axi_bready`` or
+``s_axi_rready``). The write address and the write data can arrive in either
+order or together, and the slave waits for both.
+
+A write takes effect only if all four strobes are set. Any other strobe pattern
+leaves every register and table as it was and gets SLVERR.
+
+Register map
+------------
+
+Bits not listed read 0, and writes to them are ignored. A write to a read-only
+address and a read of a write-only address get SLVERR and have no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 17 10 9 14 38
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:0]
+     - 0x43445044
+     - "CDPD" in ASCII
+   * - 0x004
+     - ``CAPABILITY``
+     - RO
+     - [3:0]
+     - ``NUM_ENGINES``
+     - number of engines
+   * -
+     -
+     -
+     - [15:8]
+     - 12
+     - samples per beat
+   * -
+     -
+     -
+     - [23:16]
+     - 64
+     - block length
+   * - 0x010
+     - ``ENGINE_ENABLE``
+     - RW
+     - [7:0]
+     - 0
+     - enable mask. Bits at and above ``NUM_ENGINES`` read 0.
+   * - 0x014
+     - ``ENGINE_PARKED``
+     - RO
+     - [7:0]
+     - 1 per engine, a cycle after reset
+     - engine e is parked (``parked``). Bits at and above ``NUM_ENGINES`` read 0.
+   * - 0x018
+     - ``STATUS``
+     - RO, W1C
+     - [0]
+     - 0
+     - overrun, sticky. Writing 1 clears it.
+   * -
+     -
+     - RO
+     - [1]
+     - 0
+     - swap pending
+   * -
+     -
+     - RO
+     - [2]
+     - 0
+     - coefficient write locked
+   * -
+     -
+     - RO
+     - [3]
+     - 0
+     - active table
+   * - 0x01C
+     - ``DROP_COUNT``
+     - RO
+     - [31:0]
+     - 0
+     - blocks dropped, cancelled or aborted, saturating at 0xFFFFFFFF
+   * - 0x020
+     - ``BLOCK_INDEX``
+     - RO
+     - [31:0]
+     - 0
+     - index of the next block to start, counting every block whose first beat has arrived, dealt or not
+   * - 0x024
+     - ``SWAP_INDEX``
+     - RW
+     - [31:0]
+     - 0
+     - a write arms a swap at this block index. A read returns the last value written.
+   * - 0x028
+     - ``SWAP_TAKEN``
+     - RO
+     - [31:0]
+     - 0
+     - index of the block at which the last swap took effect
+   * - 0x030
+     - ``BIST_START``
+     - WO
+     - [7:0]
+     -
+     - writing 1 << e starts BIST on engine e
+   * - 0x034
+     - ``BIST_STATUS``
+     - RO
+     - [7:0]
+     - 0
+     - BIST done, one bit per engine
+   * -
+     -
+     -
+     - [15:8]
+     - 0
+     - BIST failed, one bit per engine, valid with its done bit
+   * - 0x040
+     - ``LOOP_CONTROL``
+     - RW
+     - [0]
+     - 1
+     - freeze the drive loop
+   * -
+     -
+     -
+     - [7:4]
+     - 4
+     - bias_shift
+   * -
+     -
+     -
+     - [11:8]
+     - 4
+     - gain_shift
+   * -
+     -
+     -
+     - [25:16]
+     - 256
+     - mon_delay, in core cycles
+   * - 0x044
+     - ``LOOP_TARGET``
+     - RW
+     - [11:0]
+     - 2048
+     - mean_target
+   * -
+     -
+     -
+     - [27:16]
+     - 512
+     - ac_target
+   * - 0x048
+     - ``GAIN_TRIM``
+     - RW
+     - [9:0]
+     - 256
+     - drive gain, unsigned, 256 is 1.0. A read returns the loop's current value.
+   * - 0x04C
+     - ``BIAS_TRIM``
+     - RW
+     - [9:0]
+     - 0
+     - drive bias, signed, in quarter LSBs. A read returns the loop's current value.
+   * - 0x050
+     - ``MON_LAST``
+     - RO
+     - [11:0]
+     - 0
+     - last monitor reading seen by the core
+   * - 0x100 + 4 x seg
+     - ``ARCSINE_I[seg]``
+     - RW
+     - [9:0]
+     - none
+     - base of segment seg (0 to 15) for the I rails, signed
+   * -
+     -
+     -
+     - [23:16]
+     - none
+     - slope of the segment, unsigned, 16 is 1.0
+   * - 0x140 + 4 x seg
+     - ``ARCSINE_Q[seg]``
+     - RW
+     - [9:0], [23:16]
+     - none
+     - as ``ARCSINE_I``, for the Q rails
+   * - 0x400 + 4 x k
+     - ``COEF[k]``
+     - WO
+     - [15:0]
+     - none
+     - real part (I) of coefficient k (0 to 63), Q1.14, written into the shadow table of every engine
+   * -
+     -
+     -
+     - [31:16]
+     - none
+     - imaginary part (Q)
+
+Every other address in 0x000 to 0xFFF is unmapped. The arcsine tables have no
+reset and keep their contents through a core reset, and a read before the first
+write returns an undefined value (X in simulation). The coefficient tables are in
+SRAM and keep their contents through a core reset.
+
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, and says where the order is free. The timing of an AXI access relative
+to the sample stream is not defined to the cycle. Where it matters, the registers
+named below tell you which block an action took effect at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A read and a write both waiting
+     - They alternate, one access at a time. The first access after an AXI reset, if both are waiting, is the write.
+   * - A coefficient write while a swap is pending, or before the last block that uses the old table has read it (``STATUS[2]`` is 1)
+     - SLVERR, and no table changes. Poll ``STATUS[2]`` until it is 0, then write.
+   * - A coefficient write while an engine runs BIST
+     - The write is performed in every other engine and answered as usual. The engine under BIST does not receive it, because its SRAMs belong to BIST, and its tables are reloaded after BIST anyway.
+   * - A write of ``SWAP_INDEX`` while a swap is pending
+     - SLVERR. The pending swap keeps its index, which a read of ``SWAP_INDEX`` still returns.
+   * - A write of ``SWAP_INDEX`` with an index already passed
+     - The swap takes effect at the next block to start. ``SWAP_TAKEN`` gives its index, and the output uses the old table before that block and the new one from it on.
+   * - A swap armed while no beat arrives
+     - The swap stays pending until the next block's first beat, and the coefficient lock stays set until then.
+   * - ``BIST_START`` with more or fewer than one bit set, for an engine at or above ``NUM_ENGINES``, for an engine whose enable bit is set, or for an engine that is not parked (still draining, or already running BIST)
+     - SLVERR, and no BIST starts. BIST can run on several engines at once, started by one write each.
+   * - An enable bit set while that engine runs BIST
+     - The engine takes no block until BIST is done and then takes blocks with the tables it holds, which BIST has cleared. Set the bit only after the coefficient table has been reloaded and swapped.
+   * - An enable bit cleared during traffic (park)
+     - The engine is dealt no block whose first beat comes after the write. Blocks already dealt are finished and leave in order, and ``ENGINE_PARKED`` shows the bit once none is in flight. If the other engines cannot take the input, blocks are dropped as for an overrun.
+   * - An enable bit set during traffic
+     - The engine can be dealt the next block to start.
+   * - Park with an incomplete block
+     - If the engine's block receives no beat for 64 core cycles, it is aborted and counted in ``DROP_COUNT``, ``STATUS[0]`` is not set, and the engine parks. If a beat arrives sooner, the block is finished and output.
+   * - Overrun
+     - A block that no engine can take is dropped at its first beat, or cancelled at its beat 5. ``STATUS[0]`` is set and ``DROP_COUNT`` rises by one. The output lacks that block's four beats, and later blocks are not affected.
+   * - A write of 1 to ``STATUS[0]`` in the cycle in which a block is dropped
+     - The bit stays set.
+   * - A trim write and a monitor reading that the loop uses in the same cycle
+     - The order is free. Freeze the loop (``LOOP_CONTROL[0]``) before you write a trim that must hold exactly.
+   * - A core reset with an access in flight
+     - The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the core's reset request until one AXI cycle after the core logic has left reset. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0), and a later response from the core is discarded. A response already on the B or R channel stays as it was. An access answered with SLVERR this way may or may not have been performed. Registers are reset anyway, but a coefficient or arcsine write may or may not have landed, so repeat it.
+   * - An access in the first cycle after a core reset
+     - It waits with its READY low until the slave accepts it as above, and then completes normally.
+   * - An AXI reset with an access in flight
+     - The access gets no response, since the slave resets ``s_axi_bvalid`` and ``s_axi_rvalid``. A write may or may not have been performed in the core. No READY is high while the slave is in reset. The sample stream and every setting carry on.
+   * - An access in the first cycle after an AXI reset
+     - It waits with its READY low until the slave's reset synchronizer has released it, and then completes normally.
+   * - A monitor reading during a reset
+     - A reading during an AXI reset never reaches the core. A reading during a core reset is lost, and ``MON_LAST`` reads 0 after it.
+   * - A core reset while BIST runs
+     - BIST stops and ``BIST_STATUS`` reads 0. The SRAM contents are undefined, and they are reloaded as after every core reset.
+   * - A write with ``s_axi_wstrb`` other than 0xF
+     - SLVERR at every address, with no effect.
+   * - An unmapped address
+     - SLVERR. A read returns 0, and a write has no effect.
+   * - A read in the coefficient window (0x400 to 0x4FC)
+     - SLVERR, with data 0. The tables can be checked only through the output.
