@@ -199,7 +199,7 @@ FFT and IFFT
    base b = 0, 2L, 4L and so on, and every j = 0 to L - 1, with a = x[b + j] and
    c = x[b + j + L], each component is computed as::
 
-      FFT:   x[b+j] = (a + c + 1) >>> 1      x[b+j+L] = (a - c + 1) >>> 1
+      FFT:   x[b+j] = (a + c + 1) >>> 1      x[b+j+L] = sat16((a - c + 1) >>> 1)
       IFFT:  x[b+j] = sat16(a + c)           x[b+j+L] = sat16(a - c)
 
    After stages 0, 2 and 4, with G = 64 >> s (64, 16, 4), every position q with

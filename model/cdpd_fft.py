@@ -79,8 +79,8 @@ def transform(real, imag, inverse=False):
             upper_re, lower_re = sat16(a_re + c_re), sat16(a_re - c_re)
             upper_im, lower_im = sat16(a_im + c_im), sat16(a_im - c_im)
         else:
-            upper_re, lower_re = (a_re + c_re + 1) >> 1, (a_re - c_re + 1) >> 1
-            upper_im, lower_im = (a_im + c_im + 1) >> 1, (a_im - c_im + 1) >> 1
+            upper_re, lower_re = (a_re + c_re + 1) >> 1, sat16((a_re - c_re + 1) >> 1)
+            upper_im, lower_im = (a_im + c_im + 1) >> 1, sat16((a_im - c_im + 1) >> 1)
         re = np.stack((upper_re, lower_re), axis=2).reshape(blocks, SIZE)
         im = np.stack((upper_im, lower_im), axis=2).reshape(blocks, SIZE)
 

@@ -1,0 +1,222 @@
+// AXI4-Lite slave
+
+module cdpd_axi_slave (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // write address, write data and write response
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+
+  // read address and read data
+  input  logic [11:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  // monitor photodiode
+  input  logic        mon_valid,
+  input  logic [11:0] mon_data_in,
+  output logic        mon_toggle,
+  output logic [11:0] mon_data,
+
+  // core reset request and core reset
+  input  logic        core_request,
+  input  logic        core_rst,
+
+  // bridge to the register file
+  output logic        access_req,
+  output logic        access_write,
+  output logic [11:0] access_addr,
+  output logic [31:0] access_wdata,
+  output logic        access_strobe_full,
+  input  logic        access_done,
+  input  logic        access_error,
+  input  logic [31:0] access_rdata
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ACCEPT_WRITE,
+    ACCEPT_READ,
+    WAIT,
+    RESPOND
+  } state_t;
+
+  state_t state;
+  logic   prefer_read;
+  logic   request_q;
+  logic   request_prev;
+  logic   core_rst_q;
+  logic   done_q;
+  logic   blocked;
+  logic   can_start;
+  logic   write_waiting;
+  logic   read_waiting;
+  logic   take_write;
+  logic   take_read;
+  logic   finish;
+  logic   interrupted;
+  logic   command_clk;
+  logic   response_clk;
+  logic   monitor_clk;
+
+  // Sample the core side once per AXI cycle
+  always_ff @(posedge clk) begin
+    request_q    <= core_request;
+    request_prev <= request_q;
+    core_rst_q   <= core_rst;
+    done_q       <= access_done;
+  end
+
+  // Accept nothing from the core reset request until the core has left reset
+  // for one AXI cycle, so no transfer reaches logic in reset
+  assign blocked       = core_request || request_q || core_rst_q;
+  assign can_start     = state == IDLE && !blocked && !done_q;
+  assign write_waiting = s_axi_awvalid && s_axi_wvalid;
+  assign read_waiting  = s_axi_arvalid;
+  assign take_write    = can_start && write_waiting && (!read_waiting || !prefer_read);
+  assign take_read     = can_start && read_waiting && !take_write;
+
+  // A late done wins over the reset, so an access performed just before the
+  // reset is answered with its own response. The request must be seen twice
+  // because the core may start an access in the cycle in which it rises.
+  assign finish      = state == WAIT && done_q;
+  assign interrupted = state == WAIT && !done_q && request_q && request_prev;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= IDLE;
+      prefer_read   <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready  <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_bvalid  <= 1'b0;
+      s_axi_rvalid  <= 1'b0;
+      access_req    <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (take_write) begin
+            state         <= ACCEPT_WRITE;
+            s_axi_awready <= 1'b1;
+            s_axi_wready  <= 1'b1;
+          end else if (take_read) begin
+            state         <= ACCEPT_READ;
+            s_axi_arready <= 1'b1;
+          end
+        end
+        ACCEPT_WRITE: begin
+          state         <= WAIT;
+          s_axi_awready <= 1'b0;
+          s_axi_wready  <= 1'b0;
+          access_req    <= 1'b1;
+          prefer_read   <= 1'b1;
+        end
+        ACCEPT_READ: begin
+          state         <= WAIT;
+          s_axi_arready <= 1'b0;
+          access_req    <= 1'b1;
+          prefer_read   <= 1'b0;
+        end
+        WAIT: begin
+          if (finish || interrupted) begin
+            state        <= RESPOND;
+            access_req   <= 1'b0;
+            s_axi_bvalid <= access_write;
+            s_axi_rvalid <= !access_write;
+          end
+        end
+        default: begin
+          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
+            state        <= IDLE;
+            s_axi_bvalid <= 1'b0;
+            s_axi_rvalid <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hold the command for the core while the request is up
+  cdpd_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (state == ACCEPT_WRITE || state == ACCEPT_READ),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (state == ACCEPT_WRITE) begin
+      access_write       <= 1'b1;
+      access_addr        <= s_axi_awaddr;
+      access_wdata       <= s_axi_wdata;
+      access_strobe_full <= s_axi_wstrb == 4'hF;
+    end else begin
+      access_write       <= 1'b0;
+      access_addr        <= s_axi_araddr;
+      access_wdata       <= '0;
+      access_strobe_full <= 1'b1;
+    end
+  end
+
+  // Take the response, or answer an access the core reset cut off
+  cdpd_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (finish || interrupted || rst),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (rst) begin
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= '0;
+    end else if (finish) begin
+      s_axi_bresp <= access_error ? RESP_SLVERR : RESP_OKAY;
+      s_axi_rresp <= access_error ? RESP_SLVERR : RESP_OKAY;
+      s_axi_rdata <= access_rdata;
+    end else begin
+      s_axi_bresp <= RESP_SLVERR;
+      s_axi_rresp <= RESP_SLVERR;
+      s_axi_rdata <= '0;
+    end
+  end
+
+  // Register the monitor reading and flag it by a toggle
+  cdpd_clock_gate u_monitor_gate (
+    .clk       (clk),
+    .enable    (mon_valid || rst),
+    .scan_en   (scan_en),
+    .gated_clk (monitor_clk)
+  );
+
+  always_ff @(posedge monitor_clk) begin
+    if (rst) begin
+      mon_toggle <= 1'b0;
+    end else begin
+      mon_toggle <= !mon_toggle;
+    end
+  end
+
+  always_ff @(posedge monitor_clk) begin
+    mon_data <= mon_data_in;
+  end
+
+endmodule

@@ -1,0 +1,127 @@
+// Output collector
+
+module cdpd_collector #(
+  parameter int NUM_ENGINES = 8
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              scan_en,
+
+  input  logic [NUM_ENGINES-1:0]            engine_valid,
+  input  logic [NUM_ENGINES-1:0][191:0]     engine_data,
+
+  // collected beat in the south band
+  output logic [191:0]                      data,
+
+  // valid of each rail map stage, and the DAC valid
+  output logic [5:0]                        map_load,
+  output logic                              dac_valid
+);
+
+  // Engine k and engine k + GROUPS face each other across the spine
+  localparam int GROUPS = (NUM_ENGINES + 1) / 2;
+
+  logic [GROUPS-1:0]        group_valid_in;
+  logic [GROUPS-1:0][191:0] group_data_in;
+  logic [GROUPS-1:0]        group_valid;
+  logic [GROUPS-1:0][191:0] group_data;
+
+  logic [191:0]             spine_data_in;
+  logic                     spine_valid;
+  logic [191:0]             spine_data;
+  logic                     spine_clk;
+
+  logic                     south_valid;
+  logic                     south_clk;
+  logic [4:0]               stage_valid;
+
+  // Merge each pair of facing engines
+  for (genvar k = 0; k < GROUPS; k++) begin : g_group
+    logic group_clk;
+
+    if (k + GROUPS < NUM_ENGINES) begin : g_pair
+      assign group_valid_in[k] = engine_valid[k] || engine_valid[k + GROUPS];
+      assign group_data_in[k]  = engine_data[k] | engine_data[k + GROUPS];
+    end else begin : g_single
+      assign group_valid_in[k] = engine_valid[k];
+      assign group_data_in[k]  = engine_data[k];
+    end
+
+    cdpd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (group_valid_in[k]),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    logic [191:0] held;
+
+    always_ff @(posedge group_clk) begin
+      held <= group_data_in[k];
+    end
+
+    assign group_data[k] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= '0;
+    end else begin
+      group_valid <= group_valid_in;
+    end
+  end
+
+  // Merge the groups in the spine, masking the stale data of idle groups
+  always_comb begin
+    spine_data_in = '0;
+    for (int k = 0; k < GROUPS; k++) begin
+      spine_data_in = spine_data_in | (group_data[k] & {192{group_valid[k]}});
+    end
+  end
+
+  cdpd_clock_gate u_spine_gate (
+    .clk       (clk),
+    .enable    (|group_valid),
+    .scan_en   (scan_en),
+    .gated_clk (spine_clk)
+  );
+
+  always_ff @(posedge spine_clk) begin
+    spine_data <= spine_data_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spine_valid <= 1'b0;
+    end else begin
+      spine_valid <= |group_valid;
+    end
+  end
+
+  // Carry the beat to the rail maps
+  cdpd_clock_gate u_south_gate (
+    .clk       (clk),
+    .enable    (spine_valid),
+    .scan_en   (scan_en),
+    .gated_clk (south_clk)
+  );
+
+  always_ff @(posedge south_clk) begin
+    data <= spine_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      south_valid <= 1'b0;
+      stage_valid <= '0;
+      dac_valid   <= 1'b0;
+    end else begin
+      south_valid <= spine_valid;
+      stage_valid <= {stage_valid[3:0], south_valid};
+      dac_valid   <= stage_valid[4];
+    end
+  end
+
+  assign map_load = {stage_valid, south_valid};
+
+endmodule
