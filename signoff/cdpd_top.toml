@@ -1,0 +1,39 @@
+include = "signoff/cdpd_top.limits.toml"
+design = "design.json"
+patience = 8
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/cdpd_top/results/asap7/cdpd_top/base/1_2_yosys.v"
+odb = "build/cdpd_top/results/asap7/cdpd_top/base/6_final.odb"
+gds = "build/cdpd_top/results/asap7/cdpd_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdpd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdpd_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "cdpd_engine"
+lef = "build/flow/results/asap7/cdpd_engine/base/cdpd_engine.lef"
+gds = "build/flow/results/asap7/cdpd_engine/base/6_final.gds"
+lib = { slow = "build/flow/views/cdpd_engine_slow.lib", typical = "build/flow/views/cdpd_engine_typical.lib", fast = "build/flow/views/cdpd_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after floorplan and global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "both reset inputs are asynchronous at the pins and enter two-flop synchronizers on their own clocks"
