@@ -7,8 +7,9 @@ requirements and the plan alone. The review worked concrete cases through the
 design and kept only the faults that it could show with a failing case. Rows 1 to
 13 are the findings on the plan. Rows 14 to 19 are the findings of a second
 review, on the later changes to dealing, the coefficient table, parking, resets
-and the drive loop. The specification carries every fix. A cover marked planned
-has not been run yet. The model tests named here pass.
+and the drive loop. Row 20 is a later finding on the drive loop. The
+specification carries every fix. A cover marked planned has not been run yet.
+The model tests named here pass.
 
 The bench runs (``test=...``) are bit-exact against the reference model.
 
@@ -196,3 +197,17 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - Readings are used only after the lane has been active for ``mon_delay``
        cycles, and the trims hold otherwise.
      - ``tests/test_model.py``, trims hold while idle. Planned: ``test=loop``.
+   * - 20
+     - The running mean of the drive loop starts at 0 after a core reset, so the
+       first readings used count nearly the whole reading as AC (about 1,900 of
+       a mid-scale reading of 2,048) until the mean settles. The gain
+       accumulator loses about 31,000, and with steady readings at the targets
+       and ``gain_shift`` 4 the gain falls from 256 to 0 within three readings.
+       An unfreeze after the level has moved does the same from the old mean.
+     - medium
+     - The first reading used after a core reset or an unfreeze loads the mean
+       (mean = r << 4), so its AC term is zero. Later readings update the mean
+       as before. A flag in ``cdpd_drive_loop`` marks the mean as loaded.
+     - ``tests/test_model.py``, gain holds after a reset and an unfreeze. The
+       loop unit testbench (``tb/units/top_units.py --only loop``), first
+       reading after a reset and after an unfreeze. ``test=loop``.

@@ -268,16 +268,24 @@ Drive loop
    when not active). A reading is used only if the loop is not frozen and
    run >= mon_delay. For every reading used::
 
-      mean     += ((r << 4) - mean) >>> 4          (16 bits unsigned, 4 fraction bits)
+      mean      = r << 4                           (first reading used, see below)
+      mean     += ((r << 4) - mean) >>> 4          (later readings, 16 bits unsigned, 4 fraction bits)
       bias_acc += mean_target - r                  (24 bits signed, saturating)
       ac        = |r - (mean >> 4)|
       gain_acc += ac_target - ac                   (24 bits signed, saturating)
       bias      = clamp(bias_acc >>> bias_shift, -512, 511)
       gain      = clamp(gain_acc >>> gain_shift, 0, 1023)
 
+   The first reading used after a core reset, and the first used after a write
+   that clears ``LOOP_CONTROL.freeze`` while it is set, loads the mean directly,
+   so its AC term is zero. A mean that started at zero would count the whole
+   reading as AC until it settled and drain the gain accumulator by about 31,000
+   at mid-scale readings. A trim write does not reload the mean.
+
    A write of a trim loads it and sets its accumulator to the value shifted left by
    its shift. A core reset freezes the loop and sets gain 256, bias 0, gain_acc
-   256 << gain_shift, bias_acc 0 and mean 0.
+   256 << gain_shift, bias_acc 0 and mean 0, and the next reading used loads the
+   mean.
 
 
 Coefficient

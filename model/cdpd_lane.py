@@ -210,6 +210,7 @@ class Lane:
         self.gain = 256
         self.bias = 0
         self.mean = 0
+        self.mean_valid = False
         self.gain_acc = 256 << 4
         self.bias_acc = 0
         self.gap = 1023
@@ -417,9 +418,9 @@ class Lane:
                 and self.cycle >= self.busy_until[engine] and self.bist_end[engine] is None)
 
     def loop_state(self):
-        return {'gain': self.gain, 'bias': self.bias, 'mean': self.mean, 'gain_acc': self.gain_acc,
-                'bias_acc': self.bias_acc, 'frozen': self.frozen, 'gap': self.gap, 'run': self.run,
-                'mon_last': self.mon_last}
+        return {'gain': self.gain, 'bias': self.bias, 'mean': self.mean, 'mean_valid': self.mean_valid,
+                'gain_acc': self.gain_acc, 'bias_acc': self.bias_acc, 'frozen': self.frozen, 'gap': self.gap,
+                'run': self.run, 'mon_last': self.mon_last}
 
     # Drive loop
 
@@ -429,8 +430,15 @@ class Lane:
         if self.frozen or self.run < self.mon_delay:
             return
 
-        # The AC term uses the mean after this reading's update
-        self.mean += ((reading << 4) - self.mean) >> 4
+        # Load the mean from the first reading after a reset or an unfreeze, because a mean that starts
+        # at zero would read the whole level as AC and drain the gain accumulator
+        if self.mean_valid:
+            self.mean += ((reading << 4) - self.mean) >> 4
+        else:
+            self.mean = reading << 4
+            self.mean_valid = True
+
+        # Integrate both errors, the AC term against the mean after this reading's update
         self.bias_acc = saturate(self.bias_acc + self.mean_target - reading, -(1 << 23), (1 << 23) - 1)
         ac = abs(reading - (self.mean >> 4))
         self.gain_acc = saturate(self.gain_acc + self.ac_target - ac, -(1 << 23), (1 << 23) - 1)
@@ -505,6 +513,8 @@ class Lane:
         if addr == BIST_START:
             return self._start_bist(data)
         if addr == LOOP_CONTROL:
+            if self.frozen and not data & 1:
+                self.mean_valid = False
             self.frozen = data & 1
             self.bias_shift = (data >> 4) & 0xF
             self.gain_shift = (data >> 8) & 0xF

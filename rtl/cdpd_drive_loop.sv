@@ -59,6 +59,9 @@ module cdpd_drive_loop (
   logic signed [16:0] mean_error;
   logic signed [16:0] mean_next;
   logic [15:0]        mean;
+  logic               mean_valid;
+  logic               mean_valid_change;
+  logic               mean_valid_clk;
   logic signed [12:0] ac_difference;
   logic signed [12:0] ac_negated;
   logic [11:0]        ac;
@@ -166,14 +169,34 @@ module cdpd_drive_loop (
     mean_error <= signed'({1'b0, reading[1], 4'd0}) - signed'({1'b0, mean});
   end
 
-  // Step 3: update the mean
+  // Step 3: load the mean from the first reading, then update it
   assign mean_next = signed'({1'b0, mean}) + (mean_error >>> 4);
 
   always_ff @(posedge step_clk[3]) begin
     if (rst) begin
       mean <= '0;
+    end else if (!mean_valid) begin
+      mean <= {reading[2], 4'd0};
     end else begin
       mean <= mean_next[15:0];
+    end
+  end
+
+  // Clear the flag while frozen, so that the first reading after an unfreeze loads the mean again
+  assign mean_valid_change = (step[2] && !mean_valid) || (freeze && mean_valid);
+
+  cdpd_clock_gate u_mean_valid_gate (
+    .clk       (clk),
+    .enable    (mean_valid_change || rst),
+    .scan_en   (scan_en),
+    .gated_clk (mean_valid_clk)
+  );
+
+  always_ff @(posedge mean_valid_clk) begin
+    if (rst) begin
+      mean_valid <= 1'b0;
+    end else begin
+      mean_valid <= !freeze;
     end
   end
 

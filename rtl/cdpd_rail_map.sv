@@ -158,7 +158,7 @@ module cdpd_rail_map (
   );
 
   always_ff @(posedge code_clk) begin
-    if (load[5]) begin
+    if (load[5] && !rst) begin
       code <= saturated;
     end else begin
       code <= 8'h80;

@@ -182,6 +182,7 @@ module cdpd_tb;
   logic [191:0] expect_q[$];
   logic [31:0] coef_a_q[$];
   logic [31:0] coef_b_q[$];
+  logic [31:0] coef_random_q[$];
   logic [31:0] arcsine_q[$];
   int params[string];
 
@@ -959,7 +960,11 @@ module cdpd_tb;
     load_case("expect");
     load_stream("stream.hex");
     configure(8'hFF, coef_a_q);
-    drive_stream(0, stream_q.size());
+    drive_stream(0, param("pause"));
+    wait_cycles(FLUSH_CYCLES);
+    write_reg(REG_ENGINE_ENABLE, param("tail_mask"));
+    $display("%s: engine mask 0x%02h for the last segment", run_name, param("tail_mask"));
+    drive_stream(param("pause"), stream_q.size());
     finish_expect("gaps");
     check_no_drops();
     read_check(REG_BLOCK_INDEX, param("block_index"));
@@ -979,9 +984,10 @@ module cdpd_tb;
     drive_stream(0, pause_1);
     wait_cycles(FLUSH_CYCLES);
 
-    // Table B, swap index already passed
+    // Random table B, swap index already passed
     poll(REG_STATUS, 32'h4, 32'h0, 2000, "coefficient lock after the first swap");
-    load_coef(coef_b_q);
+    load_table("coef_random.hex", 64, coef_random_q);
+    load_coef(coef_random_q);
     read_reg(REG_BLOCK_INDEX, index_1);
     check_equal("BLOCK_INDEX at the first pause", index_1, param("block_index_1"));
     write_reg(REG_SWAP_INDEX, index_1 - param("swap_back"));
@@ -1012,11 +1018,11 @@ module cdpd_tb;
   task automatic run_park();
     logic [7:0] full;
     logic [7:0] mask;
+    logic [7:0] aborted;
     logic [31:0] count_before;
     logic [31:0] count_after;
     int engine;
     int stop;
-    int rises;
     int park_at;
     int unpark_at;
     start_run();
@@ -1028,10 +1034,39 @@ module cdpd_tb;
     park_at = param("park_at");
     unpark_at = param("unpark_at");
     configure(8'hFF, coef_a_q);
+    drive_stream(0, stop);
+
+    // Park every engine in turn while two hold incomplete blocks. The engine with
+    // beats 0 to 3 goes first, while the other still waits for beat 5.
+    wait_cycles(300);
+    read_check(REG_ENGINE_PARKED, 32'h0);
+    mask = full;
+    aborted = '0;
+    for (int step = 0; step < engines; step++) begin
+      int e;
+      e = (param("park_first") + step) % engines;
+      read_reg(REG_DROP_COUNT, count_before);
+      mask[e] = 1'b0;
+      write_reg(REG_ENGINE_ENABLE, {24'h0, mask});
+      poll(REG_ENGINE_PARKED, 32'h1 << e, 32'h1 << e, 1000, "parking after the input stopped");
+      read_reg(REG_DROP_COUNT, count_after);
+      if (count_after != count_before) begin
+        $display("%s: engine %0d held an incomplete block, aborted before it parked", run_name, e);
+        if (count_after - count_before != 1)
+          fail($sformatf("DROP_COUNT rose by %0d while engine %0d parked", count_after - count_before, e));
+        aborted[e] = 1'b1;
+      end
+    end
+    if (aborted != 8'(param("park_aborted")))
+      fail($sformatf("incomplete blocks aborted on engines 0x%02h, expected 0x%02h", aborted, param("park_aborted")));
+    read_check(REG_STATUS, 32'h0, 32'h1);
+    read_check(REG_ENGINE_PARKED, {24'h0, full});
+    write_reg(REG_ENGINE_ENABLE, {24'h0, full});
+    poll(REG_ENGINE_PARKED, 32'hFF, 32'h0, 200, "unparking every engine");
 
     // Park and unpark one engine in traffic
     fork
-      drive_stream(0, stop);
+      drive_stream(stop, stream_q.size());
       begin
         wait (stream_pos >= park_at);
         write_reg(REG_ENGINE_ENABLE, {24'h0, full & ~(8'h1 << engine)});
@@ -1042,33 +1077,9 @@ module cdpd_tb;
         poll(REG_ENGINE_PARKED, 32'h1 << engine, 32'h0, 200, "engine unparking in traffic");
       end
     join
-    check_no_drops();
-
-    // Park every engine in turn while one holds an incomplete block
-    wait_cycles(300);
-    read_check(REG_ENGINE_PARKED, 32'h0);
-    mask = full;
-    rises = 0;
-    for (int e = 0; e < engines; e++) begin
-      read_reg(REG_DROP_COUNT, count_before);
-      mask[e] = 1'b0;
-      write_reg(REG_ENGINE_ENABLE, {24'h0, mask});
-      poll(REG_ENGINE_PARKED, 32'h1 << e, 32'h1 << e, 1000, "parking after the input stopped");
-      read_reg(REG_DROP_COUNT, count_after);
-      if (count_after != count_before) begin
-        $display("%s: engine %0d held the incomplete block, aborted before it parked", run_name, e);
-        rises += int'(count_after - count_before);
-      end
-    end
-    if (rises != 1)
-      fail($sformatf("DROP_COUNT rose by %0d while parking with one incomplete block", rises));
-    read_check(REG_STATUS, 32'h0, 32'h1);
-    read_check(REG_ENGINE_PARKED, {24'h0, full});
-    write_reg(REG_ENGINE_ENABLE, {24'h0, full});
-    poll(REG_ENGINE_PARKED, 32'hFF, 32'h0, 200, "unparking every engine");
-    drive_stream(stop, stream_q.size());
     finish_expect("park");
     read_check(REG_DROP_COUNT, param("drop_count"));
+    read_check(REG_STATUS, 32'h0, 32'h1);
   endtask
 
   task automatic run_overrun();
@@ -1140,6 +1151,7 @@ module cdpd_tb;
     int reset_at;
     int reset_cycles;
     int min_beats;
+    int burst_resets;
     start_run();
     load_case("expect_a");
     load_stream("stream_a.hex");
@@ -1248,6 +1260,56 @@ module cdpd_tb;
       read_check(REG_GAIN_TRIM, 32'd256);
       write_reg(REG_GAIN_TRIM, 32'd333);
     end
+
+    // Replay a short segment, each time cut by a reset after the next output beat.
+    // The resets land at every phase of the bursts of NUM_ENGINES + 1 blocks in a row,
+    // and blocks go round the engines, so every engine is cut at every beat of its burst.
+    load_expect("expect_c");
+    load_stream("stream_c.hex");
+    core_reset_pulse(12);
+    wait_cycles(8);
+    out_mode = OUT_CHECK;
+    burst_check = 1'b1;
+    burst_resets = 4 * (engines + 1);
+    for (int i = 0; i <= burst_resets; i++) begin
+      int cut;
+      cut = param("burst_reset_beat") + i;
+      write_reg(REG_SWAP_INDEX, 32'h0);
+      write_reg(REG_ENGINE_ENABLE, {24'h0, all_engines()});
+      expect_from_start();
+      stream_stop = 1'b0;
+      if (i == burst_resets) begin
+        drive_stream(0, stream_q.size());
+        finish_expect("replayed segment");
+        break;
+      end
+      fork
+        drive_stream(0, stream_q.size());
+        begin
+          wait (expect_index > cut);
+          core_point();
+          core_reset_fall_now();
+          stream_stop = 1'b1;
+          wait_cycles(8);
+          out_mode = OUT_QUIET;
+          wait_cycles(12);
+          axi_point();
+          core_reset_rise_now();
+        end
+      join
+      $display("%s: reset %0d after output beat %0d, %0d beats matched before it", run_name, i, cut, expect_index);
+      if (expect_index <= cut || expect_index > cut + 12)
+        fail($sformatf("%0d beats left before the reset that follows beat %0d", expect_index, cut));
+
+      // Every engine reads as parked from the first access after the reset
+      axi_read(REG_ENGINE_PARKED, data, resp, 1'b1);
+      if (resp !== OKAY || data !== {24'h0, all_engines()})
+        fail($sformatf("ENGINE_PARKED in the first cycle after the core reset: %b, 0x%08h", resp, data));
+      out_mode = OUT_CHECK;
+      burst_check = 1'b1;
+      read_check(REG_ENGINE_ENABLE, 32'h0);
+    end
+    check_no_drops();
   endtask
 
   // Drop the AXI reset, with a monitor reading while the slave is in reset
@@ -1330,9 +1392,16 @@ module cdpd_tb;
         read_check(REG_MON_LAST, {20'h0, reading});
       end
     join
-    finish_expect("axi_reset");
-    check_no_drops();
     read_check(REG_ENGINE_ENABLE, {24'h0, all_engines()});
+
+    // Clear the mask while the last blocks are in flight. Once the last beat has
+    // left, no block is in flight, so every engine must read as parked.
+    write_reg(REG_ENGINE_ENABLE, 32'h0);
+    wait (expect_index == expect_q.size());
+    read_check(REG_ENGINE_PARKED, {24'h0, all_engines()});
+    finish_expect("axi_reset");
+    read_check(REG_DROP_COUNT, param("drop_count"));
+    read_check(REG_STATUS, 32'h0, 32'h1);
   endtask
 
   task automatic run_bist();
@@ -1407,6 +1476,7 @@ module cdpd_tb;
     int beats;
     logic [31:0] data;
     logic [31:0] loop_control;
+    logic [31:0] segments[$];
     start_run();
     load_case("expect");
     load_stream("stream.hex");
@@ -1471,17 +1541,20 @@ module cdpd_tb;
     if (bias < param("bias_3_min") || bias > param("bias_3_max"))
       fail($sformatf("bias %0d did not move toward its target (bounds %0d to %0d)", bias, param("bias_3_min"), param("bias_3_max")));
 
-    // Frozen with written trims, output checked again
+    // Frozen with written trims and random segment tables, output checked again
     write_reg(REG_LOOP_CONTROL, loop_control | 32'h1);
-    write_reg(REG_GAIN_TRIM, 32'd300);
-    write_reg(REG_BIAS_TRIM, 32'h39C);
-    read_check(REG_GAIN_TRIM, 32'd300);
-    read_check(REG_BIAS_TRIM, 32'h39C);
+    write_reg(REG_GAIN_TRIM, param("frozen_gain"));
+    write_reg(REG_BIAS_TRIM, param("frozen_bias") & 32'h3FF);
+    read_check(REG_GAIN_TRIM, param("frozen_gain"));
+    read_check(REG_BIAS_TRIM, param("frozen_bias") & 32'h3FF);
+    load_table("arcsine_b.hex", 32, segments);
+    for (int seg = 0; seg < 32; seg++)
+      write_reg(REG_ARCSINE_I + 12'(4 * seg), segments[seg]);
     drive_stream(param("segment_3"), stream_q.size());
     finish_expect("loop");
     monitor_on = 1'b0;
-    read_check(REG_GAIN_TRIM, 32'd300);
-    read_check(REG_BIAS_TRIM, 32'h39C);
+    read_check(REG_GAIN_TRIM, param("frozen_gain"));
+    read_check(REG_BIAS_TRIM, param("frozen_bias") & 32'h3FF);
   endtask
 
   // Issue writes and reads together; they must alternate, the write first
@@ -1647,9 +1720,12 @@ module cdpd_tb;
     end
     $display("%s: error responses checked", run_name);
 
-    // Coefficient writes, swap arming and the coefficient lock
+    // Coefficient writes, swap arming and the coefficient lock; a write leaves
+    // every engine parked
     write_reg(REG_COEF, 32'h0000_4000);
+    read_check(REG_ENGINE_PARKED, {24'h0, all_engines()});
     write_reg(REG_COEF + 12'h0FC, 32'h0000_4000);
+    read_check(REG_ENGINE_PARKED, {24'h0, all_engines()});
     write_reg(REG_SWAP_INDEX, 32'h0000_1234);
     read_check(REG_STATUS, 32'h6);
     read_check(REG_SWAP_INDEX, 32'h0000_1234);
@@ -1679,6 +1755,21 @@ module cdpd_tb;
     alternation(32'h0100_0200);
     read_check(REG_SWAP_INDEX, 32'h0000_1234);
     $display("%s: read and write alternate, the write first", run_name);
+
+    // Core reset in the middle of a BIST run, then BIST again on the same engine
+    write_reg(REG_BIST_START, 32'h1);
+    wait_cycles(200);
+    read_check(REG_BIST_STATUS, 32'h0, 32'h101);
+    read_check(REG_ENGINE_PARKED, 32'h0, 32'h1);
+    core_reset_pulse(12);
+    wait_cycles(8);
+    out_mode = OUT_CHECK;
+    burst_check = 1'b1;
+    read_check(REG_BIST_STATUS, 32'h0);
+    poll(REG_ENGINE_PARKED, 32'hFF, {24'h0, all_engines()}, 200, "parking after the core reset");
+    write_reg(REG_BIST_START, 32'h1);
+    poll(REG_BIST_STATUS, 32'hFFFF, 32'h1, 8000, "BIST after the core reset");
+    $display("%s: BIST cut by a core reset, then run again to the end", run_name);
   endtask
 
   // Run selection

@@ -470,7 +470,10 @@ def test_drive_loop_holds_while_idle(tables):
         lane.monitor(reading)
     state = lane.loop_state()
     report(f"drive loop after 40 readings: gain {state['gain']}, bias {state['bias']}")
-    assert state['bias'] == (40 * 2048 - 20 * 4200) >> 4 and state['gain'] < held['gain']
+    assert state['bias'] == (40 * 2048 - 20 * 4200) >> 4
+
+    # A swing of 400 about the mean is below the AC target of 512, so the gain must rise
+    assert state['gain'] > held['gain']
 
     # Check the hold once the lane has been idle for 64 cycles
     lane.flush(lane.out_latency + 4 + 64)
@@ -489,12 +492,64 @@ def test_drive_loop_arithmetic():
     assert lane.loop_state()['gain_acc'] == 1200 and lane.loop_state()['bias_acc'] == -128
     lane.monitor(2100)
 
-    # mean = 0 + (33600 - 0) >> 4, bias_acc = -128 - 100, ac = |2100 - 131|, gain_acc = 1200 + 500 - 1969
+    # Check that the first reading loads the mean: bias_acc = -128 - 100, ac = 0, gain_acc = 1200 + 500
     state = lane.loop_state()
-    assert state['mean'] == 2100
+    assert state['mean'] == 2100 << 4 and state['mean_valid']
     assert state['bias_acc'] == -228 and state['bias'] == -29
-    assert state['gain_acc'] == -269 and state['gain'] == 0
+    assert state['gain_acc'] == 1700 and state['gain'] == 425
     assert lane.read(model.BIAS_TRIM) == ((-29) & 0x3FF, 'OKAY')
+
+    # Check the running mean: mean = 33600 + (28800 - 33600) >> 4, ac = |1800 - 2081|, gain_acc = 1700 + 500 - 281
+    lane.monitor(1800)
+    state = lane.loop_state()
+    assert state['mean'] == 33300
+    assert state['bias_acc'] == -28 and state['bias'] == -4
+    assert state['gain_acc'] == 1919 and state['gain'] == 479
+
+    # Check that a trim write keeps the mean and that the gain clamps at zero: ac = |0 - 1951|
+    assert lane.write(model.GAIN_TRIM, 10) == 'OKAY'
+    lane.monitor(0)
+    state = lane.loop_state()
+    assert state['mean'] == 31218
+    assert state['gain_acc'] == 40 + 500 - 1951 and state['gain'] == 0
+    assert state['bias_acc'] == 1972 and state['bias'] == 246
+
+
+def test_drive_loop_gain_holds_after_reset_and_unfreeze():
+    lane = model.Lane(8)
+
+    # Let the loop settle on another level, so that the reset has a mean to clear
+    assert lane.write(model.LOOP_CONTROL, (0 << 16) | (4 << 8) | (4 << 4)) == 'OKAY'
+    for _ in range(100):
+        lane.monitor(3500)
+    lane.reset_core()
+
+    # Steady readings at the mean target have no AC, so with an AC target of 0 both errors are zero.
+    # A mon_delay of 0 lets the readings in without traffic.
+    assert lane.write(model.LOOP_TARGET, (0 << 16) | 2048) == 'OKAY'
+    assert lane.write(model.LOOP_CONTROL, (0 << 16) | (4 << 8) | (4 << 4)) == 'OKAY'
+    gains = []
+    for _ in range(200):
+        lane.monitor(2048)
+        gains.append(lane.loop_state()['gain'])
+    report(f"gain after reset and unfreeze: first {gains[:4]}, range {min(gains)}..{max(gains)}")
+    assert max(abs(gain - 256) for gain in gains) <= 2
+    assert lane.loop_state()['bias'] == 0
+
+    # Freeze, move the level and its target, and unfreeze: the gain must hold again
+    held = lane.loop_state()['gain']
+    assert lane.write(model.LOOP_CONTROL, 1 | (0 << 16) | (4 << 8) | (4 << 4)) == 'OKAY'
+    lane.monitor(1000)
+    assert lane.loop_state()['gain'] == held and lane.loop_state()['mean'] == 2048 << 4
+    assert lane.write(model.LOOP_TARGET, (0 << 16) | 3000) == 'OKAY'
+    assert lane.write(model.LOOP_CONTROL, (0 << 16) | (4 << 8) | (4 << 4)) == 'OKAY'
+    gains = []
+    for _ in range(200):
+        lane.monitor(3000)
+        gains.append(lane.loop_state()['gain'])
+    report(f"gain after a second unfreeze: first {gains[:4]}, range {min(gains)}..{max(gains)}")
+    assert max(abs(gain - held) for gain in gains) <= 2
+    assert lane.loop_state()['mean'] == 3000 << 4
 
 
 # Registers, rail map and resets

@@ -29,6 +29,8 @@ module loop_tb;
 
   // golden loop state
   int          g_mean;
+  bit          g_mean_valid;
+  int          g_ac;
   int          g_bias_acc;
   int          g_gain_acc;
   int          g_gain;
@@ -68,21 +70,26 @@ module loop_tb;
   endfunction
 
   function automatic void golden_reset();
-    g_mean     = 0;
-    g_bias_acc = 0;
-    g_gain_acc = 256 << 4;
-    g_gain     = 256;
-    g_bias     = 0;
-    g_last     = 0;
+    g_mean       = 0;
+    g_mean_valid = 1'b0;
+    g_bias_acc   = 0;
+    g_gain_acc   = 256 << 4;
+    g_gain       = 256;
+    g_bias       = 0;
+    g_last       = 0;
   endfunction
 
   function automatic void golden_reading(int r);
-    int ac;
-    g_mean     = g_mean + ((r * 16 - g_mean) >>> 4);
+    if (g_mean_valid) begin
+      g_mean = g_mean + ((r * 16 - g_mean) >>> 4);
+    end else begin
+      g_mean       = r * 16;
+      g_mean_valid = 1'b1;
+    end
     g_bias_acc = saturate24(g_bias_acc + (int'(mean_target) - r));
-    ac         = r - (g_mean >>> 4);
-    if (ac < 0) ac = -ac;
-    g_gain_acc = saturate24(g_gain_acc + (int'(ac_target) - ac));
+    g_ac       = r - (g_mean >>> 4);
+    if (g_ac < 0) g_ac = -g_ac;
+    g_gain_acc = saturate24(g_gain_acc + (int'(ac_target) - g_ac));
     g_bias     = g_bias_acc >>> bias_shift;
     g_gain     = g_gain_acc >>> gain_shift;
     if (g_bias > 511) g_bias = 511;
@@ -118,6 +125,30 @@ module loop_tb;
       golden_reading(r);
       used++;
     end
+  endtask
+
+  // Set freeze, and after an unfreeze let the next reading used load the golden mean
+  task automatic set_freeze(bit value);
+    @(negedge clk);
+    if (freeze && !value) begin
+      g_mean_valid = 1'b0;
+    end
+    freeze = value;
+  endtask
+
+  // Check one reading that must load the mean, so its AC term is zero
+  task automatic first_reading(int r, string what);
+    if (g_mean_valid) begin
+      $display("ERROR %s: the golden mean is already loaded", what);
+      errors++;
+    end
+    reading(r, 1);
+    cycles(12);
+    if (g_ac != 0) begin
+      $display("ERROR %s: golden AC term %0d", what, g_ac);
+      errors++;
+    end
+    check(what);
   endtask
 
   // Readings two cycles apart, the fastest the AXI clock allows
@@ -160,7 +191,7 @@ module loop_tb;
     burst(20, 2500, 600, 0);
 
     $display("running loop holds while the lane is idle");
-    freeze    = 1'b0;
+    set_freeze(1'b0);
     dac_valid = 1'b0;
     cycles(100);
     burst(20, 2500, 600, 0);
@@ -170,6 +201,7 @@ module loop_tb;
     cycles(100);
     burst(10, 1500, 400, 0);
     cycles(200);
+    first_reading(2700, "first reading after an unfreeze");
     burst(200, 2600, 500, 1);
     burst(200, 1800, 900, 1);
 
@@ -183,6 +215,22 @@ module loop_tb;
     end
     cycles(12);
     check("gapped traffic");
+
+    $display("a second unfreeze loads the mean again");
+    set_freeze(1'b1);
+    burst(10, 1000, 200, 0);
+    @(negedge clk);
+    gain_write = 1'b1;
+    trim_value = 10'd256;
+    @(negedge clk);
+    gain_write = 1'b0;
+    g_gain     = 256;
+    g_gain_acc = 256 << 4;
+    cycles(3);
+    check("gain written while frozen");
+    set_freeze(1'b0);
+    first_reading(3500, "first reading after a second unfreeze");
+    burst(50, 3500, 300, 1);
 
     $display("trims hold once the lane goes idle");
     dac_valid = 1'b0;
@@ -259,6 +307,10 @@ module loop_tb;
     burst(20, 2000, 100, 1);
 
     $display("a core reset returns the defaults");
+    bias_shift  = 4'd4;
+    gain_shift  = 4'd4;
+    mean_target = 12'd2048;
+    ac_target   = 12'd512;
     @(negedge clk);
     rst = 1'b1;
     cycles(3);
@@ -266,6 +318,11 @@ module loop_tb;
     golden_reset();
     cycles(3);
     check("after core reset");
+
+    $display("the first reading after a core reset loads the mean, with the loop left running");
+    cycles(300);
+    first_reading(1500, "first reading after a core reset");
+    burst(50, 1500, 400, 1);
 
     $display("%0d checks, %0d readings used, %0d errors", checks, used, errors);
     if (errors == 0 && used > 1000) begin

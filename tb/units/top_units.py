@@ -43,6 +43,8 @@ FAULTS = [
     ("rail", "cdpd_rail_map.sv", "signed'({segment_base, 4'b1000})", "signed'({segment_base, 4'b0111})"),
     ("loop", "cdpd_drive_loop.sv", "reading_event && !freeze && run >= mon_delay",
      "reading_event && !freeze"),
+    ("loop", "cdpd_drive_loop.sv", "mean <= {reading[2], 4'd0};", "mean <= mean_next[15:0];"),
+    ("loop", "cdpd_drive_loop.sv", "mean_valid <= !freeze;", "mean_valid <= 1'b1;"),
     ("axi", "cdpd_axi_slave.sv", "prefer_read   <= 1'b1;", "prefer_read   <= 1'b0;"),
     ("axi", "cdpd_axi_slave.sv", "assign blocked       = core_request || request_q || core_rst_q;",
      "assign blocked       = request_q || core_rst_q;"),

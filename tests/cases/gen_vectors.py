@@ -43,6 +43,16 @@ CD_TABLE_B = 4000
 ARCSINE_SWING_I = 0.6
 ARCSINE_SWING_Q = 0.5
 
+# Trims of the loop run's last segment; the gain sets every bit of the lowest partial product
+FROZEN_GAIN = 0x16F
+FROZEN_BIAS = -77
+
+# Engines of the last segment of the gaps run
+TAIL_MASK = 0x3C
+
+# First output beat after which the core_reset run's last segment is cut by a reset
+BURST_RESET_BEAT = 12
+
 # Bench timing that the model has to cover
 FLUSH_CYCLES = 400
 POLL_LIMIT = 4000
@@ -75,6 +85,7 @@ class Recorder:
         self.streams = {}
         self.expects = {}
         self.params = {}
+        self.tables = {}
         self.stream_name = "stream"
         self.expect_base = 0
         self.cycle = 0
@@ -190,6 +201,21 @@ def tables():
     return coef_a, coef_b, arcsine
 
 
+def random_arcsine(rng):
+    """Segments near the identity with random base offsets and slopes"""
+    words = []
+    for seg in range(32):
+        base = 16 * (seg % 16) - 128 + rng.randint(-24, 24)
+        words.append(bits32(model.arcsine_word(base, rng.randint(4, 40))))
+    return words
+
+
+def random_coefficients(rng):
+    """Both halves of every word, each component within +-1.0"""
+    return [bits32(((rng.randint(-16384, 16383) & 0xFFFF) << 16) | (rng.randint(-16384, 16383) & 0xFFFF))
+            for _ in range(64)]
+
+
 def load_coef(rec, coef):
     for k, value in enumerate(coef):
         rec.write(COEF + 4 * k, value)
@@ -274,15 +300,26 @@ def run_gaps(rec, tabs):
     valid = gapped_valid(rng, 3000, 0.62, long_gap_chance=0.004)
     drive(rec, valid, source)
     rec.flush()
+
+    # Engines 2 to 5 at their full rate, where engine 5 often holds the oldest
+    # commit and engine 2 the next oldest
+    rec.param("pause", len(valid))
+    rec.param("tail_mask", TAIL_MASK)
+    rec.write(ENGINE_ENABLE, TAIL_MASK)
+    drive(rec, [1 - (i % 2) for i in range(800)], source)
+    rec.flush()
     check_no_drops(rec, "gaps")
     rec.close_expect("expect")
     rec.param("block_index", rec.read(BLOCK_INDEX))
 
 
 def run_swap(rec, tabs):
-    coef_a, coef_b, arcsine = tabs
+    coef_a, _, arcsine = tabs
     rng = random.Random(404)
     source = RandomBeats(404)
+
+    # Table B has random coefficients in both halves, so that every product bit moves
+    coef_b = rec.tables["coef_random"] = random_coefficients(random.Random(405))
     configure(rec, 0xFF, coef_a, arcsine)
     valid = gapped_valid(rng, 2400, 0.6)
     pause_1 = mid_block_position(valid, 700, 3)
@@ -327,39 +364,51 @@ def run_park(rec, tabs):
     full = (1 << rec.engines) - 1
     configure(rec, 0xFF, coef, arcsine)
     valid = [1 - (i % 2) for i in range(2400)]
-    park_at = 300
-    unpark_at = 1100
-    stop = mid_block_position(valid, 2000, 3)
+    stop = mid_block_position(valid, 500, 1)
+    park_at = 900
+    unpark_at = 1700
+    rec.param("stop", stop)
     rec.param("park_engine", 2)
     rec.param("park_at", park_at)
     rec.param("unpark_at", unpark_at)
-    rec.param("stop", stop)
+    drive(rec, valid, source, 0, stop)
 
-    # Park and unpark engine 2 in traffic
-    drive(rec, valid, source, 0, park_at)
-    rec.write(ENGINE_ENABLE, full & ~(1 << 2))
-    drive(rec, valid, source, park_at, unpark_at)
-    rec.write(ENGINE_ENABLE, full)
-    drive(rec, valid, source, unpark_at, stop)
-    check_no_drops(rec, "park")
-
-    # Park every engine in turn while one holds an incomplete block
+    # Park every engine in turn while two hold incomplete blocks. The engine with
+    # beats 0 to 3 goes first, so that its abort comes while the other still waits
+    # for beat 5. This comes before any mask change in traffic, which would move
+    # the dealing of the bench away from the model's.
+    open_blocks = sorted((block.index, engine) for engine, block in enumerate(rec.lane.loading) if block is not None)
+    if len(open_blocks) != 2:
+        raise GenError(f"park: {len(open_blocks)} incomplete blocks at the stop instead of two")
+    park_first = open_blocks[1][1]
+    rec.param("park_first", park_first)
     rec.gap(300)
     mask = full
-    rises = 0
-    for engine in range(rec.engines):
+    aborted = 0
+    for step in range(rec.engines):
+        engine = (park_first + step) % rec.engines
         before = rec.read(DROP_COUNT)
         mask &= ~(1 << engine)
         rec.write(ENGINE_ENABLE, mask)
         rec.poll(ENGINE_PARKED, 1 << engine, 1 << engine)
-        rises += rec.read(DROP_COUNT) - before
-    if rises != 1 or rec.read(STATUS) & 1:
-        raise GenError(f"park: {rises} aborts instead of one, or the overrun bit is set")
-    rec.write(ENGINE_ENABLE, full)
-    drive(rec, valid, source, stop)
-    rec.flush()
-    rec.close_expect("expect")
+        if rec.read(DROP_COUNT) != before:
+            aborted |= 1 << engine
+    if aborted != sum(1 << engine for _, engine in open_blocks) or rec.read(STATUS) & 1:
+        raise GenError(f"park: aborts on engines 0x{aborted:02x} instead of the two open blocks, or the overrun bit is set")
+    rec.param("park_aborted", aborted)
     rec.param("drop_count", rec.read(DROP_COUNT))
+    rec.write(ENGINE_ENABLE, full)
+
+    # Park and unpark engine 2 in traffic
+    drive(rec, valid, source, stop, park_at)
+    rec.write(ENGINE_ENABLE, full & ~(1 << 2))
+    drive(rec, valid, source, park_at, unpark_at)
+    rec.write(ENGINE_ENABLE, full)
+    drive(rec, valid, source, unpark_at)
+    rec.flush()
+    if rec.read(DROP_COUNT) != len(open_blocks):
+        raise GenError("park: the model dropped blocks in traffic")
+    rec.close_expect("expect")
 
 
 def run_overrun(rec, tabs):
@@ -417,6 +466,20 @@ def run_core_reset(rec, tabs):
     rec.flush()
     check_no_drops(rec, "core_reset")
     rec.close_expect("expect_b")
+
+    # Short segment replayed after each of several resets that land in output
+    # bursts; table B is still in table 1, so a swap at block 0 is enough
+    rec.lane.reset_core()
+    rec.write(SWAP_INDEX, 0)
+    rec.write(ENGINE_ENABLE, 0xFF)
+    rec.stream_name = "stream_c"
+    drive(rec, paced_valid(200, 6), source)
+    rec.flush()
+    check_no_drops(rec, "core_reset")
+    rec.close_expect("expect_c")
+    rec.param("burst_reset_beat", BURST_RESET_BEAT)
+    if rec.read(SWAP_TAKEN) != 0 or len(rec.expects["expect_c"]) < BURST_RESET_BEAT + 4 * (rec.engines + 1) + 16:
+        raise GenError("core_reset: the replayed segment is too short for its resets")
     rec.lane.reset_core()
 
 
@@ -437,10 +500,15 @@ def run_axi_reset(rec, tabs):
     drive(rec, valid, source, first, second)
     rec.lane.reset_axi()
     drive(rec, valid, source, second)
+
+    # Clear the mask while the last blocks are in flight
+    rec.write(ENGINE_ENABLE, 0)
     rec.flush()
     if rec.read(MON_LAST) != 0x5A5:
         raise GenError("axi_reset: the model lost the monitor reading")
-    check_no_drops(rec, "axi_reset")
+    if rec.read(ENGINE_PARKED) != (1 << rec.engines) - 1:
+        raise GenError("axi_reset: the model has engines in flight after the flush")
+    rec.param("drop_count", rec.read(DROP_COUNT))
     rec.close_expect("expect")
 
 
@@ -598,16 +666,21 @@ def run_loop(rec, tabs):
     loop.idle(FLUSH_CYCLES)
     gain_3, bias_3 = trims(rec)
     rec.write(LOOP_CONTROL, loop_control | 1)
-    rec.write(GAIN_TRIM, 300)
-    rec.write(BIAS_TRIM, signed10(-100))
+    rec.write(GAIN_TRIM, FROZEN_GAIN)
+    rec.write(BIAS_TRIM, signed10(FROZEN_BIAS))
     checked_4 = rec.output_count()
 
-    # Frozen with written trims
+    # Frozen with written trims, an odd gain and random segment tables
+    rec.tables["arcsine_b"] = random_arcsine(random.Random(1011))
+    for seg, value in enumerate(rec.tables["arcsine_b"]):
+        rec.write(ARCSINE_I + 4 * seg, value)
     loop.drive(valid, source, s3, len(valid))
     loop.idle(FLUSH_CYCLES)
-    if trims(rec) != (300, -100):
+    if trims(rec) != (FROZEN_GAIN, FROZEN_BIAS):
         raise GenError("loop: written trims did not hold while frozen")
     rec.close_expect("expect")
+    rec.param("frozen_gain", FROZEN_GAIN)
+    rec.param("frozen_bias", FROZEN_BIAS)
     rec.param("skip_from", checked_1)
     rec.param("skip_to", checked_4)
 
@@ -725,6 +798,13 @@ def generate(run, folder, tabs):
                 raise GenError(f"{run}: parameter {key} is missing for some engine count")
             lines.append(f"{key}{suffix} {value}")
     write_lines(folder / "params.txt", lines)
+
+    names = set().union(*(r.tables for r in recs.values()))
+    for name in sorted(names):
+        per = {n: recs[n].tables.get(name) for n in ENGINE_COUNTS}
+        if len(merge(per, name)) != 1:
+            raise GenError(f"{run}: table {name} depends on the engine count")
+        write_lines(folder / f"{name}.hex", table_lines(per[ENGINE_COUNTS[0]]))
 
     coef_a, coef_b, arcsine = tabs
     write_lines(folder / "coef.hex", table_lines(coef_a))

@@ -17,13 +17,17 @@ The generator drives the model with the same sequence of register accesses, paus
 |---|---|
 | `stream.hex` | one line per core cycle, 61 hex digits: the valid bit in the first digit, then `shaper_data[239:0]` (zero when not valid) |
 | `stream_a.hex`, `stream_b.hex` | the stream before and after the core reset of the `core_reset` run |
+| `stream_c.hex` | the short segment that the `core_reset` run replays after each of its resets in output bursts |
 | `expect.hex` | one line per output beat, 48 hex digits: `dac_code[191:0]` of every beat with `dac_valid` high, in order |
 | `expect_a.hex`, `expect_b.hex` | the output of the stream before the core reset (the bench compares what leaves before the reset as a prefix) and after it |
+| `expect_c.hex` | the output of `stream_c.hex`, compared as a prefix up to each reset and in full after the last |
 | `expect_eN.hex` | the expected output for N engines, where it depends on the engine count |
 | `coef.hex`, `coef_b.hex` | the 64 `COEF` register values of the tables at 1,280 ps/nm and 4,000 ps/nm |
+| `coef_random.hex` | the `swap` run's table B, random coefficients within +-1.0 in both halves of every word |
 | `arcsine.hex` | `ARCSINE_I[0..15]` then `ARCSINE_Q[0..15]` (modulator arms driven to 0.6 and 0.5 of their half-wave voltage) |
+| `arcsine_b.hex` | random segment tables near the identity, for the last segment of the `loop` run |
 | `params.txt` | `key value` lines in decimal: pause points, block indices, drop counts and bounds that the run needs; a key ending in `_eN` applies to N engines only |
 
 ## Streams
 
-The `workload`, `half_load` and `loop` runs carry the model's single-sideband field with its carrier (peak 480 of 511). The other runs carry uniform random samples over the full 10-bit range, which exercises the saturation at every step. In `workload` every line is valid, and the testbench spaces the lines to NUM_ENGINES valid beats in every 8 cycles, 1.5 samples per clock per engine. Random gaps never put more than 20 valid beats into 32 cycles, so six engines carry every stream without a drop except in `overrun`.
+The `workload`, `half_load` and `loop` runs carry the model's single-sideband field with its carrier (peak 480 of 511). The other runs carry uniform random samples over the full 10-bit range, which exercises the saturation at every step. In `workload` every line is valid, and the testbench spaces the lines to NUM_ENGINES valid beats in every 8 cycles, 1.5 samples per clock per engine. Random gaps never put more than 20 valid beats into 32 cycles, so six engines carry every stream without a drop except in `overrun`. The `gaps` run ends with engines 2 to 5 alone at their full rate. The `park` run pauses its stream right after a block's beat 4, so that two engines hold incomplete blocks while they are parked, and its only drops are the two aborts that follow.
