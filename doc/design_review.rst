@@ -30,8 +30,8 @@ The bench runs (``test=...``) are bit-exact against the reference model.
        lane's rate.
      - high
      - Two 64-sample banks per engine, used in turn.
-     - Planned: ``test=workload``, ``test=half_load``, ``test=gaps``, and an
-       engine assertion that no bank entry is written before it is read.
+     - ``test=workload``, ``test=half_load``, ``test=gaps``, and an engine
+       assertion that no bank entry is written before it is read.
    * - 2
      - The coefficient with zero delay has its response centred on tap 0, and
        the taps before zero wrap into the kept samples. At 1,280 ps/nm sample 63
@@ -49,9 +49,9 @@ The bench runs (``test=...``) are bit-exact against the reference model.
        OR garbage into every burst.
      - high
      - The synchronized reset is ORed into every clock-gate enable.
-     - Planned: ``scripts/four_state_reset``, signoff gatesim, register reads
-       in the first cycle after each reset in ``test=core_reset`` and
-       ``test=axi_reset``.
+     - Register reads in the first cycle after each reset in
+       ``test=core_reset`` and ``test=axi_reset``. Planned:
+       ``scripts/four_state_reset``, signoff gatesim.
    * - 4
      - The AXI port accepts a write at the edge after ``rst_n`` falls, because
        the slave learns of the reset late, and the write is lost. An SLVERR
@@ -60,7 +60,7 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - high
      - The slave takes the core's reset request one AXI cycle before the core
        enters reset, and holds its READYs low until the core has left it.
-     - Planned: ``test=core_reset``.
+     - ``test=core_reset``.
    * - 5
      - The rule that sets the engine count from the cell counts can fail the
        throughput limit. An engine of 31,500 cells makes seven engines nearest
@@ -70,15 +70,15 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - The throughput limit is 1.5 samples per clock per engine, with the engine
        count read from ``CAPABILITY``, and at least 9 per lane. The rule compares
        synthesized cell counts.
-     - Planned: ``test=workload`` figures, and the first synthesis's cell
-       counts (run record in ``runs/``).
+     - ``test=workload`` figures, and the first synthesis's cell counts (run
+       record in ``runs/``).
    * - 6
      - The first block after a core reset has no history. Bank positions 0 to 15
        hold X or an old block, and all 48 outputs of block 0 are wrong while
        ``dac_valid`` is high.
      - medium
      - Block 0 loads zeros as its history (``blk_first``).
-     - Planned: ``test=core_reset``, and ``scripts/four_state_reset`` with no X
+     - ``test=core_reset``. Planned: ``scripts/four_state_reset`` with no X
        on ``dac_code`` while ``dac_valid`` is high.
    * - 7
      - With the reorder read 21 words behind the first write, words 3 and 7 are
@@ -86,8 +86,8 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - medium
      - The read starts 22 words after the first write. Latency rises to about
        200 cycles.
-     - Planned: ``test=workload``, and a reorder assertion that no word is read
-       in the cycle in which it is written.
+     - ``test=workload``, and a reorder assertion that no word is read in the
+       cycle in which it is written.
    * - 8
      - Strict round-robin with seven engines at full rate offers each engine a
        block every 28 cycles while it is busy for 32. Every second offer is
@@ -95,7 +95,7 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - medium
      - A block goes to an engine that qualifies, and is dropped only when none
        does. Row 14 replaces the qualifying test.
-     - ``tests/test_model.py``, seven engines at full rate. Planned:
+     - ``tests/test_model.py``, seven engines at full rate, and
        ``test=overrun``.
    * - 9
      - A swap index matched by equality waits for a counter wrap once it has
@@ -107,7 +107,7 @@ The bench runs (``test=...``) are bit-exact against the reference model.
        2\ :sup:`32` within half the range. The current and last-swap indices are
        readable, and a swap-index write is refused while a swap is pending.
      - ``tests/test_model.py``, an index in the past and one in the future.
-       Planned: ``test=swap``.
+       ``test=swap``.
    * - 10
      - BIST started on a busy engine takes its SRAMs for about 640 cycles and
        corrupts about 160 blocks. March C- leaves both coefficient tables at
@@ -116,7 +116,7 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - BIST is accepted only for a parked engine, which stays out of traffic
        until it is done. Firmware reloads the table and swaps before it enables
        the engine.
-     - Planned: ``test=bist``, and BIST in signoff gatesim.
+     - ``test=bist``. Planned: BIST in signoff gatesim.
    * - 11
      - The shared bump array leaves 16 bumps per rail, 70.7 um apart. Fed at
        single points, they drop an estimated 5.7% at 1.6 W/mm\ :sup:`2`, against
@@ -134,8 +134,8 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - medium
      - The outline and the engines are sized from the first synthesis's area,
        and the top is built from the engines, channels and bands.
-     - Planned: the floorplan script's utilization report, and the first
-       synthesis's cell counts (run record in ``runs/``).
+     - The floorplan script's utilization report, and the first synthesis's
+       cell counts (run record in ``runs/``).
    * - 13
      - The size check allows 1.5 times the planned cells, so the engine ceiling
        of 58,000 admits an engine of 87,000 cells, three times the estimate.
@@ -144,7 +144,7 @@ The bench runs (``test=...``) are bit-exact against the reference model.
        settings alone move the count by half. The first synthesis's count is
        recorded against the estimate, and the engine-count rule holds the total
        to its size.
-     - Planned: the first synthesis's cell counts (run record in ``runs/``).
+     - The first synthesis's cell counts (run record in ``runs/``).
    * - 14
      - ``blk_ready`` promised that a block dealt now would start its FFT on
        time, which depends on when its beat 5 arrives. With gaps in valid,
@@ -155,7 +155,7 @@ The bench runs (``test=...``) are bit-exact against the reference model.
        engine whose last commit is oldest. At beat 5 it is cancelled if fewer
        than 32 cycles have passed since that engine's previous commit.
      - ``tests/test_model.py``, eight, six and four engines at their rated
-       loads without a drop. Planned: ``test=workload``, ``test=half_load``,
+       loads without a drop. ``test=workload``, ``test=half_load``,
        ``test=gaps``, ``test=overrun``.
    * - 15
      - Zeroing the unwanted-sideband bins multiplies H by a band mask, whose
@@ -172,15 +172,14 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - The block is aborted after 64 cycles without a beat and counted as
        dropped without the overrun bit. The root gate stays closed while an
        incomplete block waits.
-     - ``tests/test_model.py``, abort after 64 idle cycles. Planned:
-       ``test=park``.
+     - ``tests/test_model.py``, abort after 64 idle cycles, and ``test=park``.
    * - 17
      - A core reset during an accepted AXI access leaves it without a response,
        because the logic that would answer is in reset, and the bus hangs.
      - high
      - The slave completes the access with SLVERR itself and discards any late
        response from the core.
-     - Planned: ``test=core_reset``.
+     - ``test=core_reset``.
    * - 18
      - After a core reset the active table returns to table 0, which may hold an
        old or cleared table, and the lane resumes with it.
@@ -188,15 +187,15 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - The enable mask resets to 0, and firmware reloads the table and swaps
        before it enables the engines. The tables keep their contents through a
        core reset.
-     - ``tests/test_model.py``, defaults after a core reset. Planned:
-       ``test=core_reset``, ``test=registers``.
+     - ``tests/test_model.py``, defaults after a core reset, ``test=core_reset``
+       and ``test=registers``.
    * - 19
      - While the lane was idle the AC reading was low, so the loop raised the
        drive gain, and the first blocks after traffic resumed clipped.
      - medium
      - Readings are used only after the lane has been active for ``mon_delay``
        cycles, and the trims hold otherwise.
-     - ``tests/test_model.py``, trims hold while idle. Planned: ``test=loop``.
+     - ``tests/test_model.py``, trims hold while idle, and ``test=loop``.
    * - 20
      - The running mean of the drive loop starts at 0 after a core reset, so the
        first readings used count nearly the whole reading as AC (about 1,900 of

@@ -1,0 +1,45 @@
+# Camborne-CDPD build and test
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+export TMPDIR ?= /tmp
+
+include flow/flow.mk
+include flow/cdpd_top/top.mk
+
+ENGINE_SIGNOFF = signoff/cdpd_engine.toml
+TOP_SIGNOFF = signoff/cdpd_top.toml
+ENGINE_PLACED = build/flow/results/asap7/cdpd_engine/base/3_place.odb
+TOP_SYNTH = build/cdpd_top/results/asap7/cdpd_top/base/1_2_yosys.v
+
+.PHONY: ci test model-test units vectors bench function-signoff early-signoff signoff clean
+
+# Continuous integration: model, units, bench and mutants, engine through global placement, early sign-off
+ci: model-test units function-signoff early-signoff
+
+test: ci
+
+# Reference model and generated vectors
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+vectors:
+	$(PYTHON) tests/cases/gen_vectors.py
+
+# Unit testbenches of the RTL owners
+units:
+	$(MAKE) -C tb/units
+	$(PYTHON) tb/units/engine_units.py
+	$(PYTHON) tb/units/top_units.py
+
+# Sign-off function checks at both levels
+function-signoff:
+	$(SIGNOFF) run $(ENGINE_SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(TOP_SIGNOFF) --only lock,design,bench,mutants
+
+# Constraints and taps before routing
+early-signoff: engine-place
+	$(SIGNOFF) run $(ENGINE_SIGNOFF) --early $(ENGINE_PLACED)
+
+clean:
+	rm -rf build/flow build/cdpd_top build/signoff

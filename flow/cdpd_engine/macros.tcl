@@ -1,0 +1,64 @@
+# Engine SRAM placement
+
+# The SRAMs sit along the north edge, away from the pins, in the order in which the data
+# passes them from west to east. R90 lays each one flat, so that its pin edge, which is the
+# west edge in R0, faces south to the datapath.
+set order {u_fft_sram u_coef_sram u_ifft_sram}
+set orientation R90
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the SRAMs by master and name
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeregfile_64x64" } {
+    continue
+  }
+  set owner [lindex [split [$inst getName] "./"] 0]
+  if { $owner ni $order || [dict exists $srams $owner] } {
+    utl::error FLW 921 "SRAM [$inst getName] is not one of $order, or repeats one"
+  }
+  dict set srams $owner $inst
+}
+if { [dict size $srams] != [llength $order] } {
+  utl::error FLW 922 "Found SRAMs in [dict keys $srams], expected $order"
+}
+
+# Spread them evenly over the core's width, flush with its north edge
+set core [$block getCoreArea]
+set slot_width [expr { ([$core xMax] - [$core xMin]) / [llength $order] }]
+set vertical [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set horizontal [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$vertical getGridPatternX 0] x_origin - x_pitch
+lassign [$horizontal getGridPatternY 0] y_origin - y_pitch
+set slot 0
+foreach owner $order {
+  set inst [dict get $srams $owner]
+  $inst setOrient $orientation
+  set box [$inst getBBox]
+  if { [$box getDX] > $slot_width } {
+    utl::error FLW 923 "The core is too narrow for [llength $order] SRAMs side by side"
+  }
+  set x [expr { [$core xMin] + ($slot * 2 + 1) * $slot_width / 2 - [$box getDX] / 2 }]
+  set y [expr { [$core yMax] - [$box getDY] }]
+  $inst setLocation $x $y
+
+  # Shift it down and west until its M4 pins sit on M4 and M5 tracks
+  set signals [lmap iterm [$inst getITerms] {
+    expr { [$iterm getSigType] eq "SIGNAL" ? $iterm : [continue] }
+  }]
+  set pin [[lindex $signals 0] getBBox]
+  set x_offset [expr { (([$pin xMin] + [$pin xMax]) / 2 - $x_origin) % $x_pitch }]
+  set y_offset [expr { (([$pin yMin] + [$pin yMax]) / 2 - $y_origin) % $y_pitch }]
+  $inst setLocation [expr { $x - $x_offset }] [expr { $y - $y_offset }]
+  $inst setPlacementStatus FIRM
+  incr slot
+}
+
+# Report the placement
+foreach owner $order {
+  set inst [dict get $srams $owner]
+  lassign [$inst getLocation] x y
+  puts "SRAM $owner at ([expr { $x / double($dbu) }], [expr { $y / double($dbu) }]) [$inst getOrient]"
+}

@@ -1,0 +1,198 @@
+# Band membership of the top's cells
+
+# Name the band of each module by instance name, first match wins
+set ::top_band_patterns {
+  south_west {*u_distributor.in_data* *u_distributor.in_valid* *u_distributor.u_in_gate* *u_core_reset.*}
+  south_east {*u_rail_* *u_regs.g_arcsine* *u_drive_loop.gain_out* *u_drive_loop.bias_term*}
+  spine {*u_distributor.* *u_collector.*}
+  north {*u_axi_slave.* *u_regs.* *u_drive_loop.* *u_axi_reset.*}
+}
+
+# Label the top's standard cells with their bands
+# Cells named by the RTL take their pattern's band, and cells on a port's net the band at that
+# port's edge. A cell that synthesis renamed takes the band of its nearest labeled load, else
+# of its nearest labeled driver. Clock, reset and broadcast nets are not followed, since their
+# drivers serve every band, so a few cells stay unlabeled.
+proc top_band_labels { } {
+  set block [ord::get_db_block]
+  set band_of [dict create]
+  set unmatched [dict keys $::top_band_patterns]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach { band patterns } $::top_band_patterns {
+      foreach pattern $patterns {
+        if { [string match $pattern [$inst getName]] } {
+          dict set band_of $inst $band
+          set unmatched [lsearch -all -inline -not -exact $unmatched $band]
+          break
+        }
+      }
+      if { [dict exists $band_of $inst] } {
+        break
+      }
+    }
+  }
+  if { $unmatched != {} } {
+    utl::error FLW 131 "no cell matches the patterns of band [join $unmatched {, }]; update the band patterns to the RTL's instance names"
+  }
+  set die [$block getDieArea]
+  set centre [expr { ([$die xMin] + [$die xMax]) / 2 }]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set pins [$bterm getBPins]
+    if { $net == "NULL" || $pins == {} || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 32 } {
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    if { [$box yMax] > ([$die yMin] + [$die yMax]) / 2 } {
+      set band north
+    } elseif { [$box xMin] < $centre } {
+      set band south_west
+    } else {
+      set band south_east
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![dict exists $band_of $inst] && ![[$inst getMaster] isBlock] } {
+        dict set band_of $inst $band
+      }
+    }
+  }
+  foreach direction {load driver} {
+    set queue [dict keys $band_of]
+    set seen [dict create]
+    while { $queue != {} } {
+      set next {}
+      foreach inst $queue {
+        set band [dict get $band_of $inst]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          set toward [expr { $direction == "load" ? [$iterm isInputSignal] : [$iterm isOutputSignal] }]
+          if { $net == "NULL" || !$toward || [dict exists $seen $net] } {
+            continue
+          }
+          dict set seen $net 1
+          if { [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 32 } {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            set facing [expr { $direction == "load" ? [$other isOutputSignal] : [$other isInputSignal] }]
+            if { $facing && ![dict exists $band_of $neighbour] && ![[$neighbour getMaster] isBlock] } {
+              dict set band_of $neighbour $band
+              lappend next $neighbour
+            }
+          }
+        }
+      }
+      set queue $next
+    }
+  }
+  return $band_of
+}
+
+# Find the band rectangles
+# The bands lie between the engine rows, whose edges and row halo give their heights. The south
+# band splits at the die's centre line.
+proc top_band_boxes { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr { round($::env(TOP_ROW_HALO_UM) * $dbu) }]
+  set core [$block getCoreArea]
+  set lows {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend lows [[$inst getBBox] yMin]
+      set height [[$inst getBBox] getDY]
+    }
+  }
+  set row_a [lindex [lsort -integer $lows] 0]
+  set row_b [lindex [lsort -integer $lows] end]
+  set centre [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
+  return [dict create \
+    south_west [list [$core xMin] [$core yMin] $centre [expr { $row_a - $halo }]] \
+    south_east [list $centre [$core yMin] [$core xMax] [expr { $row_a - $halo }]] \
+    spine [list [$core xMin] [expr { $row_a + $height + $halo }] [$core xMax] [expr { $row_b - $halo }]] \
+    north [list [$core xMin] [expr { $row_b + $height + $halo }] [$core xMax] [$core yMax]]]
+}
+
+# Find the channels between neighbouring engines of a row, halo included
+proc top_channels { } {
+  set block [ord::get_db_block]
+  set halo [expr { round($::env(TOP_ROW_HALO_UM) * [$block getDbUnitsPerMicron]) }]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set channels {}
+  dict for { low engines } $rows {
+    set engines [lsort -integer -index 0 $engines]
+    foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
+      lappend channels [list [lindex $west 1] [expr { $low - $halo }] [lindex $east 0] [expr { [lindex $west 2] + $halo }]]
+    }
+  }
+  return $channels
+}
+
+# Block the channels for placement
+proc top_block_channels { } {
+  set block [ord::get_db_block]
+  foreach channel [top_channels] {
+    odb::dbBlockage_create $block {*}$channel
+  }
+}
+
+# Lift the channel blockages while the fenced placer runs
+# The placer charges every placement blockage against each fence (the six channels' area went
+# against each band), so the blockages stand down meanwhile. No row enters a channel, and the
+# fences keep every cell in the bands.
+proc top_lift_channels { } {
+  set block [ord::get_db_block]
+  set channels [top_channels]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $channels } {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
+# Fence every standard cell into its band, the unlabeled ones into the spine
+proc top_fence_bands { } {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  dict for { band box } [top_band_boxes] {
+    set region [odb::dbRegion_create $block band_$band]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    dict set groups $band [odb::dbGroup_create $region band_$band]
+  }
+  set labels [top_band_labels]
+  set counts [dict create south_west 0 south_east 0 spine 0 north 0]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set band [expr { [dict exists $labels $inst] ? [dict get $labels $inst] : "spine" }]
+    [dict get $groups $band] addInst $inst
+    dict incr counts $band
+  }
+  utl::report "Bands: cells fenced by band $counts"
+}
+
+# Take the fences down, so that later stages legalize freely
+proc top_release_bands { } {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    if { [string match band_* [$group getName]] } {
+      set region [$group getRegion]
+      odb::dbGroup_destroy $group
+      odb::dbRegion_destroy $region
+    }
+  }
+}

@@ -1,0 +1,83 @@
+# Top flow
+
+CDPD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CDPD_CONSTRAINTS = $(CDPD_ROOT)/constraints
+export CDPD_FLOW = $(CDPD_ROOT)/flow
+TOP_FLOW := $(CDPD_FLOW)/cdpd_top
+
+# Design
+# The engine enters as its abstract, so its sources stay out and its Liberty view makes it a
+# black box in synthesis.
+export PLATFORM = asap7
+export DESIGN_NAME = cdpd_top
+export DESIGN_NICKNAME = cdpd_top
+ifeq ($(origin VERILOG_FILES),undefined)
+  export VERILOG_FILES := $(shell python3 $(TOP_FLOW)/top_sources.py $(CDPD_ROOT))
+endif
+export SDC_FILE ?= $(CDPD_CONSTRAINTS)/cdpd_top_flow.sdc
+export CDPD_FLOW_SDC = $(SDC_FILE)
+
+# Engine abstract, from the engine's own run
+ENGINE_VIEWS ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/base
+export ENGINE_LEF ?= $(ENGINE_VIEWS)/cdpd_engine.lef
+export ENGINE_SLOW_LIB ?= $(ENGINE_VIEWS)/cdpd_engine_slow.lib
+export ENGINE_FAST_LIB ?= $(ENGINE_VIEWS)/cdpd_engine_fast.lib
+export ADDITIONAL_LEFS = $(ENGINE_LEF)
+export ADDITIONAL_LIBS = $(ENGINE_SLOW_LIB)
+ifeq ($(filter clean%,$(MAKECMDGOALS)),)
+  ifneq ($(words $(wildcard $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB))),3)
+    $(error The engine abstract is missing under $(ENGINE_VIEWS): build it first, or set ENGINE_VIEWS)
+  endif
+endif
+
+# Libraries and corners, as in the engine
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(CDPD_FLOW)/common/set_rc.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(CDPD_FLOW)/common/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 888.889
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+# The outline is built from the engine's size and the top's own cells, bands at TOP_UTIL.
+# The reset synchronizers keep their plain flops and stay off the chains.
+export TOP_UTIL ?= 53
+export TOP_CHANNEL_UM ?= 10.0
+export TOP_DIE_MARGIN_UM ?= 2.16
+export SCAN_EXCLUDE = *u_core_reset.* *u_axi_reset.*
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
+
+# Rows keep 2.16 um from an engine's edge and never enter a channel
+export TOP_ROW_HALO_UM = 2.16
+export MACRO_ROWS_HALO_Y = $(TOP_ROW_HALO_UM)
+export MACRO_ROWS_HALO_X = $(shell awk "BEGIN { print $(TOP_CHANNEL_UM) / 2 + 0.5 }")
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Routing layers
+# The engines own M1 to M6 under their outlines, the top routes to M7, and M8 and M9 carry
+# power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Global placement fences each band's cells into its rows. The placer's density stays above
+# TOP_UTIL, so that a band's cells fit it. Ports are buffered ahead of the placer, and the
+# placement is not timing-driven, because buffers added inside the placer would join no fence.
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_start.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_global.tcl
+export SCAN_CHAIN_CLOCKS = core_clk axi_clk
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L

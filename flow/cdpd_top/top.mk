@@ -1,0 +1,52 @@
+# Top flow targets, through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+CDPD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_WORK ?= $(CDPD_ROOT)/build/cdpd_top
+TOP_NUM_CORES ?= 4
+TOP_CONFIG = $(CDPD_ROOT)/flow/cdpd_top/config.mk
+TOP_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/cdpd_top/base
+
+# The platform's list plus DFFHQx4, which has no scan twin, as for the engine
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# One engine's placed database, for the flat utilization
+ENGINE_ODB ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/base/3_place.odb
+
+.PHONY: top-synth top-floorplan top-place top-check top-floorplan-check top-ir-early top-clean
+
+# Top stages
+top-synth:
+	$(TOP_FLOW) synth
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+top-place:
+	$(TOP_FLOW) place
+
+# Constraints, placement, supplies and placement timing on the placed top
+top-check:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_check_flow \
+	  CHECK_SDC=$(CDPD_ROOT)/constraints/cdpd_top_flow.sdc CHECK_LAYOUT=1
+	$(TOP_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_check_func \
+	  CHECK_SDC=$(CDPD_ROOT)/constraints/cdpd_top_func.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_check_shift \
+	  CHECK_SDC=$(CDPD_ROOT)/constraints/cdpd_top_shift.sdc CHECK_GATED_SHIFT=1
+
+# Floorplan rules on the placed top
+top-floorplan-check:
+	python3 $(CDPD_ROOT)/scripts/check_top_floorplan.py --odb $(TOP_RESULTS)/3_place.odb \
+	  --config $(TOP_CONFIG) --engine-odb $(ENGINE_ODB)
+
+# Early static IR drop on the placed top, with estimated power
+top-ir-early:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/scripts/ir_early.tcl RUN_LOG_NAME_STEM=3_ir_early \
+	  IR_ODB=$(TOP_RESULTS)/3_place.odb IR_DIR=$(TOP_REPORTS)/ir_early
+
+top-clean:
+	$(TOP_FLOW) clean_all

@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+"""Floorplan rules of the placed cdpd_top."""
+import argparse
+import fnmatch
+import os
+import re
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    # Run again inside OpenROAD, which provides the database module
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__, *sys.argv[1:]])
+
+ASPECT = (1.6, 2.4)
+CHANNEL_MAX_UM = 12.0
+HALO_UM = 2.0
+CENTRE_UM = 5.0
+# The engines start at 53%, and the channels, the spine's wiring room and the south band's west
+# half add area of the top's own, so the flat figure lies below 53% by construction.
+FLAT_UTIL_PCT = (35.0, 56.0)
+BAND_UTIL_MAX_PCT = 70.0
+TOP_LAYER = "M7"
+ENGINE_TOP_LAYER = "M6"
+SOUTH_WEST = ["shaper_valid", "shaper_data"]
+SOUTH_CENTRE = ["clk", "rst_n"]
+SOUTH_EAST = ["dac_valid", "dac_code"]
+NORTH = ["axi_aclk", "axi_aresetn",
+         "s_axi_awaddr", "s_axi_awvalid", "s_axi_awready",
+         "s_axi_wdata", "s_axi_wstrb", "s_axi_wvalid", "s_axi_wready",
+         "s_axi_bresp", "s_axi_bvalid", "s_axi_bready",
+         "s_axi_araddr", "s_axi_arvalid", "s_axi_arready",
+         "s_axi_rdata", "s_axi_rresp", "s_axi_rvalid", "s_axi_rready",
+         "mon_valid", "mon_data", "scan_en", "scan_in", "scan_out"]
+# These ports fan out over the whole block, so their cells are not held to a band.
+SPREAD_PORTS = {"clk", "axi_aclk", "scan_en", "scan_in", "scan_out"}
+# Cells of each band, by instance name, first match wins; half is the part of the die's width
+BAND_CELLS = [
+    ("south", "west", ["u_distributor.in_data*", "u_distributor.in_valid*", "u_distributor.u_in_gate*"]),
+    ("south", "east", ["*u_rail_*", "u_regs.g_arcsine*", "u_drive_loop.gain_out*", "u_drive_loop.bias_term*"]),
+    ("spine", None, ["u_distributor.*", "u_collector.*"]),
+    ("north", None, ["u_axi_slave.*", "u_regs.*", "u_drive_loop.*", "u_axi_reset.*"]),
+]
+BAND_SHARE_PCT = 90.0
+
+
+class Rules:
+    def __init__(self):
+        self.failures = 0
+
+    def judge(self, name, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}", flush=True)
+        if not passed:
+            self.failures += 1
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return tuple(microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def layer_level(tech, name):
+    return tech.findLayer(name).getRoutingLevel()
+
+
+def port_bits(block, names):
+    """The ports of each base name, bits ascending."""
+    found = []
+    for name in names:
+        bits = []
+        for bterm in block.getBTerms():
+            port = bterm.getName()
+            match = re.fullmatch(rf"{re.escape(name)}\[(\d+)\]", port)
+            if port == name:
+                bits.append((-1, bterm))
+            elif match:
+                bits.append((int(match[1]), bterm))
+        found.append((name, [bterm for _, bterm in sorted(bits, key=lambda bit: bit[0])]))
+    return found
+
+
+def pin_place(block, bterm):
+    pins = bterm.getBPins()
+    if len(pins) != 1:
+        return None
+    boxes = pins[0].getBoxes()
+    if not boxes:
+        return None
+    box = boxes[0]
+    return (microns(block, (box.xMin() + box.xMax()) / 2), microns(block, (box.yMin() + box.yMax()) / 2),
+            box.getTechLayer().getName())
+
+
+def engine_content(args):
+    """Standard-cell and SRAM area of one engine, in um2."""
+    if args.engine_cell_area is not None:
+        return args.engine_cell_area, "given"
+    if args.engine_odb:
+        database = odb.dbDatabase.create()
+        odb.read_db(database, str(args.engine_odb))
+        block = database.getChip().getBlock()
+        area = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
+                   for inst in block.getInsts() if not inst.getMaster().getName().startswith("TAPCELL"))
+        return area, f"from {args.engine_odb.name}"
+    return None, "not given"
+
+
+def check(args):
+    rules = Rules()
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(args.odb))
+    block = database.getChip().getBlock()
+    tech = database.getTech()
+    die = box_um(block, block.getDieArea())
+    core = box_um(block, block.getCoreArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"Checking {args.odb} ({block.getName()}, die {width:.2f} x {height:.2f} um)", flush=True)
+
+    # Outline
+    aspect = width / height
+    rules.judge("outline/long_side_south", width > height, f"{width:.2f} um wide, {height:.2f} um tall")
+    rules.judge("outline/aspect", ASPECT[0] <= aspect <= ASPECT[1],
+                f"width over height {aspect:.2f}, expected {ASPECT[0]} to {ASPECT[1]}")
+
+    # Engines and their rows
+    engines = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    masters = {inst.getMaster().getName() for inst in engines}
+    rules.judge("engines/count", 6 <= len(engines) <= 8 and len(masters) == 1,
+                f"{len(engines)} instances of {', '.join(sorted(masters)) or 'no block'}")
+    if not engines:
+        return rules
+    boxes = {inst.getName(): box_um(block, inst.getBBox()) for inst in engines}
+    index = {inst.getName(): int(re.search(r"(\d+)", inst.getName())[1]) for inst in engines}
+    by_index = sorted(engines, key=lambda inst: index[inst.getName()])
+    row_a_count = (len(engines) + 1) // 2
+    row_a, row_b = by_index[:row_a_count], by_index[row_a_count:]
+    for name, row, orient in (("row_a", row_a, "MX"), ("row_b", row_b, "R0")):
+        wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in row if inst.getOrient() != orient]
+        rules.judge(f"engines/{name}/orientation", not wrong, ", ".join(wrong) or f"all {orient}")
+        lows = {round(boxes[inst.getName()][1], 3) for inst in row}
+        rules.judge(f"engines/{name}/aligned", len(lows) == 1, f"bottom edges at {sorted(lows)} um")
+        xs = [boxes[inst.getName()][0] for inst in row]
+        rules.judge(f"engines/{name}/order", xs == sorted(xs),
+                    "indices ascend west to east" if xs == sorted(xs) else f"x by index {xs}")
+    a_top = max(boxes[inst.getName()][3] for inst in row_a)
+    a_bottom = min(boxes[inst.getName()][1] for inst in row_a)
+    b_bottom = min(boxes[inst.getName()][1] for inst in row_b)
+    b_top = max(boxes[inst.getName()][3] for inst in row_b)
+    rules.judge("engines/row_a_south", a_top < b_bottom, f"row A {a_bottom:.2f} to {a_top:.2f} um, row B from {b_bottom:.2f} um")
+
+    # Channels between neighbours, blocked and empty
+    channels = []
+    for row in (row_a, row_b):
+        ordered = sorted(row, key=lambda inst: boxes[inst.getName()][0])
+        for west, east in zip(ordered, ordered[1:]):
+            left, right = boxes[west.getName()][2], boxes[east.getName()][0]
+            low = min(boxes[west.getName()][1], boxes[east.getName()][1])
+            high = max(boxes[west.getName()][3], boxes[east.getName()][3])
+            channels.append((west.getName(), east.getName(), (left, low, right, high)))
+    gaps = [channel[2][2] - channel[2][0] for channel in channels]
+    rules.judge("channels/width", all(0 < gap <= CHANNEL_MAX_UM for gap in gaps),
+                f"{min(gaps):.2f} to {max(gaps):.2f} um, limit {CHANNEL_MAX_UM} um")
+    hard = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    unblocked = [f"{west}|{east}" for west, east, area in channels
+                 if not any(b[0] <= area[0] + 1e-3 and b[2] >= area[2] - 1e-3 and b[1] <= area[1] + 1e-3 and b[3] >= area[3] - 1e-3
+                            for b in hard)]
+    rules.judge("channels/blocked", not unblocked, ", ".join(unblocked) or f"{len(channels)} channels under placement blockages")
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    cell_boxes = {inst.getName(): box_um(block, inst.getBBox()) for inst in cells}
+    in_channels = [name for name, box in cell_boxes.items() if any(overlaps(box, area) for _, _, area in channels)]
+    rules.judge("channels/empty", not in_channels, f"{len(in_channels)} cells in channels {in_channels[:5]}")
+
+    # Bands
+    unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
+    rules.judge("cells/placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:5]}")
+    near = [name for name, box in cell_boxes.items()
+            if any(overlaps(box, (e[0] - HALO_UM, e[1] - HALO_UM, e[2] + HALO_UM, e[3] + HALO_UM)) for e in boxes.values())]
+    rules.judge("cells/halo", not near, f"{len(near)} cells within {HALO_UM} um of an engine {near[:5]}")
+    bands = {"south": (core[1], a_bottom), "spine": (a_top, b_bottom), "north": (b_top, core[3])}
+
+    def band_of(box):
+        centre = (box[1] + box[3]) / 2
+        return next((name for name, (low, high) in bands.items() if low <= centre <= high), None)
+
+    counts = {name: 0 for name in bands}
+    for box in cell_boxes.values():
+        if band_of(box):
+            counts[band_of(box)] += 1
+    print(f"     cells by band: {counts}", flush=True)
+
+    # Named cells in their own band
+    centre = (die[0] + die[2]) / 2
+    groups = {}
+    for name, box in cell_boxes.items():
+        plain = name.replace("\\", "")
+        for band, half, patterns in BAND_CELLS:
+            if any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns):
+                groups.setdefault((band, half), []).append(box)
+                break
+    for band, half, patterns in BAND_CELLS:
+        members = groups.get((band, half), [])
+        inside = [box for box in members if band_of(box) == band
+                  and (half is None or ((box[0] + box[2]) / 2 < centre) == (half == "west"))]
+        share = 100 * len(inside) / len(members) if members else 0.0
+        where = f"{band} band" + (f", {half} half" if half else "")
+        rules.judge(f"bands/{band}{'_' + half if half else ''}", share >= BAND_SHARE_PCT,
+                    f"{len(inside)} of {len(members)} cells matching {patterns[0]}... in the {where} ({share:.1f}%, at least {BAND_SHARE_PCT}%)")
+
+    # Port cells at their own edge
+    strays = []
+    for edge, names in (("south", SOUTH_WEST + SOUTH_CENTRE + SOUTH_EAST), ("north", NORTH)):
+        for name, bterms in port_bits(block, names):
+            if name in SPREAD_PORTS:
+                continue
+            for bterm in bterms:
+                net = bterm.getNet()
+                for iterm in net.getITerms() if net else []:
+                    inst = iterm.getInst()
+                    if not inst.getMaster().isBlock() and band_of(cell_boxes[inst.getName()]) != edge:
+                        strays.append(f"{inst.getName()} ({bterm.getName()})")
+    rules.judge("bands/port_cells", not strays, f"{len(strays)} cells on port nets outside their edge's band {strays[:5]}")
+
+    # Pins: sides, halves and order
+    level = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
+    for group, names, edge, side in (("south_west", SOUTH_WEST, die[1], "west"), ("south_centre", SOUTH_CENTRE, die[1], "centre"),
+                                     ("south_east", SOUTH_EAST, die[1], "east"), ("north", NORTH, die[3], None)):
+        bterms = [bterm for _, found in port_bits(block, names) for bterm in found]
+        missing = [name for name, found in port_bits(block, names) if not found]
+        places = [pin_place(block, bterm) for bterm in bterms]
+        unplaced = [bterm.getName() for bterm, place in zip(bterms, places) if place is None]
+        placed = [(bterm.getName(), place) for bterm, place in zip(bterms, places) if place is not None]
+        wrong_edge = [name for name, place in placed if abs(place[1] - edge) > 1.0]
+        if side == "west":
+            wrong_half = [name for name, place in placed if place[0] >= centre]
+        elif side == "east":
+            wrong_half = [name for name, place in placed if place[0] <= centre]
+        elif side == "centre":
+            wrong_half = [name for name, place in placed if abs(place[0] - centre) > CENTRE_UM]
+        else:
+            wrong_half = []
+        xs = [place[0] for _, place in placed]
+        out_of_order = [placed[i + 1][0] for i in range(len(xs) - 1) if xs[i + 1] <= xs[i]]
+        high = [name for name, place in placed if level[place[2]] > level[TOP_LAYER]]
+        problems = ([f"missing {missing}"] if missing else []) + ([f"unplaced {unplaced[:3]}"] if unplaced else []) \
+            + ([f"off the edge {wrong_edge[:3]}"] if wrong_edge else []) + ([f"wrong half {wrong_half[:3]}"] if wrong_half else []) \
+            + ([f"out of order {out_of_order[:3]}"] if out_of_order else []) + ([f"above {TOP_LAYER} {high[:3]}"] if high else [])
+        rules.judge(f"pins/{group}", not problems, "; ".join(problems) or f"{len(placed)} pins in order")
+    listed = {bterm.getName() for _, found in port_bits(block, SOUTH_WEST + SOUTH_CENTRE + SOUTH_EAST + NORTH) for bterm in found}
+    extra = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND") and bterm.getName() not in listed]
+    rules.judge("pins/listed", not extra, f"{len(extra)} ports outside the edge lists {extra[:5]}")
+
+    # Routing layers
+    master = engines[0].getMaster()
+    engine_layers = {box.getTechLayer().getName() for box in master.getObstructions()}
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            engine_layers |= {box.getTechLayer().getName() for box in mpin.getGeometry() if box.getTechLayer()}
+    engine_high = sorted(name for name in engine_layers if name in level and level[name] > level[ENGINE_TOP_LAYER])
+    rules.judge("layers/engine", not engine_high, f"engine shapes on {sorted(engine_layers)}")
+    settings = Path(args.config).read_text() if args.config else ""
+    top = re.search(r"^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)", settings, re.M)
+    rules.judge("layers/flow", bool(top) and top[1] == TOP_LAYER,
+                f"MAX_ROUTING_LAYER {top[1] if top else 'not set'} in {args.config}, expected {TOP_LAYER}")
+    routed_high = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            if layer and layer.getType() == "ROUTING" and level[layer.getName()] > level[TOP_LAYER]:
+                routed_high.add(net.getName())
+                break
+    rules.judge("layers/signal_wires", not routed_high, f"{len(routed_high)} signal nets above {TOP_LAYER} {sorted(routed_high)[:5]}")
+
+    # Utilization
+    def area(inst):
+        return microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
+
+    top_cells = sum(area(inst) for inst in cells)
+    row_area = 0.0
+    for row in block.getRows():
+        row_area += microns(block, row.getBBox().dx()) * microns(block, row.getBBox().dy())
+    band_util = 100 * top_cells / row_area if row_area else float("inf")
+    rules.judge("utilization/top_rows", band_util <= BAND_UTIL_MAX_PCT,
+                f"{band_util:.1f}% of the top's rows ({top_cells:.0f} of {row_area:.0f} um2), at most {BAND_UTIL_MAX_PCT}%")
+    content, source = engine_content(args)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if content is None:
+        rules.judge("utilization/flat", False, "no engine content: give --engine-odb or --engine-cell-area")
+    else:
+        flat = 100 * (top_cells + len(engines) * content) / core_area
+        rules.judge("utilization/flat", FLAT_UTIL_PCT[0] <= flat <= FLAT_UTIL_PCT[1],
+                    f"{flat:.1f}% counted flat (engine content {content:.0f} um2 {source}), expected {FLAT_UTIL_PCT[0]} to {FLAT_UTIL_PCT[1]}%")
+    return rules
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", type=Path, required=True, help="placed top database")
+    parser.add_argument("--config", type=Path, help="the top's flow settings (config.mk)")
+    parser.add_argument("--engine-odb", type=Path, help="the engine's placed or final database, for its cell area")
+    parser.add_argument("--engine-cell-area", type=float, help="one engine's standard-cell and SRAM area in um2")
+    args = parser.parse_args()
+    if not args.odb.is_file():
+        print(f"FAIL input: {args.odb} does not exist", flush=True)
+        return 1
+    rules = check(args)
+    print(f"{'FLOORPLAN PASS' if not rules.failures else f'FLOORPLAN FAIL ({rules.failures} rules)'}", flush=True)
+    return 1 if rules.failures else 0
+
+
+if __name__ == "__main__":
+    code = main()
+    sys.stdout.flush()
+    os._exit(code)
