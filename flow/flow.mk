@@ -13,8 +13,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
 ENGINE_CONFIG = $(CDPD_ROOT)/flow/cdpd_engine/config.mk
 ENGINE_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/base
-# The flow's own rules are serial, so a parallel make above it runs this one with one job.
-ENGINE_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ENGINE_CONFIG) \
+# The flow's own rules are serial, so it runs outside any parallel make's job server.
+ENGINE_FLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ENGINE_CONFIG) \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ENGINE_CHECK = $(ENGINE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/check_place.tcl
 

@@ -11,7 +11,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/cdpd_top/base
 # The platform's list plus DFFHQx4, which has no scan twin, as for the engine
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
-TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_FLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # One engine's placed database, for the flat utilization
