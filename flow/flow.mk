@@ -30,7 +30,7 @@ engine-floorplan:
 
 engine-place:
 	$(ENGINE_FLOW) place
-	$(MAKE) --no-print-directory -f $(FLOW_MK) -j 4 engine-check
+	$(MAKE) --no-print-directory --output-sync=target -f $(FLOW_MK) -j 4 engine-check
 
 # Engine checks on the placed database, one session for each SDC
 engine-check: engine-check-flow engine-check-func engine-check-shift engine-check-floorplan

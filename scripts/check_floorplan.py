@@ -15,9 +15,10 @@ except ImportError:
 TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.0
 MACRO = "fakeregfile_64x64"
-MACRO_ORIENTATION = "R90"
-MACRO_HALO_UM = 2.0
-PIN_SIDE_KEEPOUT_UM = 4.0
+MACRO_ORIENTATIONS = ("R0", "MY")
+MACRO_HALO_X_UM = 4.0
+MACRO_HALO_Y_UM = 2.0
+MIDDLE_BAND = 0.1
 TOP_LAYER = "M6"
 SUPPLY_PIN_LAYER = "M6"
 WEST_OF_CLOCK = ("blk_",)
@@ -80,6 +81,10 @@ def check_settings(settings):
           f"signals route on {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}"
           f" (at most M1 to {TOP_LAYER})")
     check(high is not None and low is not None and low <= high, "routing layers are in order")
+    halo = (settings.get("MACRO_ROWS_HALO_X"), settings.get("MACRO_ROWS_HALO_Y"))
+    check(halo == (f"{MACRO_HALO_X_UM:g}", f"{MACRO_HALO_Y_UM:g}"),
+          f"SRAM row halo {halo[0]} um beside and {halo[1]} um above and below"
+          f" ({MACRO_HALO_X_UM:g} and {MACRO_HALO_Y_UM:g} required)")
     chains = settings.get("SCAN_CHAIN_CLOCKS", "").split()
     check(len(chains) == 2, f"{len(chains)} scan chains configured (2 per engine)")
     return len(chains)
@@ -113,29 +118,34 @@ def check_macros(block):
         boxes.append((name, box))
         check(box.xMin() >= core.xMin() and box.yMin() >= core.yMin()
               and box.xMax() <= core.xMax() and box.yMax() <= core.yMax(), f"{name} lies inside the core")
-        check(inst.getOrient() == MACRO_ORIENTATION,
-              f"{name} is {inst.getOrient()} ({MACRO_ORIENTATION} required)")
+        check(inst.getOrient() in MACRO_ORIENTATIONS,
+              f"{name} is {inst.getOrient()} (one of {', '.join(MACRO_ORIENTATIONS)} required)")
         check(inst.getPlacementStatus() in PLACED[1:],
               f"{name} is fixed in place ({inst.getPlacementStatus()})")
         check(micron(block, core.yMax() - box.yMax()) < 1.0, f"{name} is flush with the north edge")
+
+        # Pin edge: the vertical edge that faces the middle of the core
         pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
-        check(bool(pins) and all(pin.yMin() == box.yMin() for pin in pins),
-              f"{name} has every signal pin on its south edge, facing the datapath")
+        middle = (core.xMin() + core.xMax()) / 2
+        offset = ((box.xMin() + box.xMax()) / 2 - middle) / core.dx()
+        west = bool(pins) and all(pin.xMin() == box.xMin() for pin in pins)
+        east = bool(pins) and all(pin.xMax() == box.xMax() for pin in pins)
+        facing = (west or east) if abs(offset) <= MIDDLE_BAND else (east if offset < 0 else west)
+        check(facing, f"{name} has every signal pin on the edge that faces the middle of the core")
     for index, (name, box) in enumerate(boxes):
         for other, other_box in boxes[index + 1:]:
             check(not overlap(box, other_box), f"{name} and {other} don't overlap")
 
-    # Keep-outs: no cell within the halo, nor in the strip below the pin edge
-    halo = round(MACRO_HALO_UM * block.getDbUnitsPerMicron())
-    strip = round(PIN_SIDE_KEEPOUT_UM * block.getDbUnitsPerMicron())
+    # Keep-outs: no cell within the halo, which is wider beside the pin edges
+    halo_x = round(MACRO_HALO_X_UM * block.getDbUnitsPerMicron())
+    halo_y = round(MACRO_HALO_Y_UM * block.getDbUnitsPerMicron())
     for name, box in boxes:
-        zones = [odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo),
-                 odb.Rect(box.xMin(), box.yMin() - strip, box.xMax(), box.yMin())]
+        zone = odb.Rect(box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y)
         intruders = []
         for inst in block.getInsts():
             if inst.getMaster().isBlock() or not inst.isPlaced():
                 continue
-            if any(overlap(inst.getBBox(), zone) for zone in zones):
+            if overlap(inst.getBBox(), zone):
                 intruders.append(inst.getName())
         check(not intruders, f"{name} keep-out is free of cells"
               + (f" ({len(intruders)} inside, e.g. {intruders[0]})" if intruders else ""))

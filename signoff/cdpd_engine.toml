@@ -15,6 +15,26 @@ sdc = ["constraints/cdpd_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/cdpd_engine_shift.sdc"]
 
+# Port budgets of the partition, from the top's share of the core period: the top
+# drives every engine input from a flop in the spine and captures every output in
+# the collector, so it keeps 533 ps of the 888.9 ps period on either side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Tester budget in scan shift, as at the top
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]

@@ -51,9 +51,9 @@ export CORE_ASPECT_RATIO = 0.67
 export CORE_MARGIN = 1.08
 export FOOTPRINT_TCL = $(CDPD_FLOW)/cdpd_engine/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CDPD_FLOW)/cdpd_engine/macros.tcl
-# Rows stop 2 um beside each SRAM, and 4 um below its pin edge, for the wires into its pins.
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 4
+# Rows stop 4 um beside each SRAM, where the wires reach its pin edge, and 2 um below it.
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(CDPD_FLOW)/cdpd_engine/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

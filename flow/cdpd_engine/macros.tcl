@@ -1,10 +1,12 @@
 # Engine SRAM placement
 
-# The SRAMs sit along the north edge, away from the pins, in the order in which the data
-# passes them from west to east. R90 lays each one flat, so that its pin edge, which is the
-# west edge in R0, faces south to the datapath.
+# The SRAMs stand along the north edge, away from the pins, in the order in which the data
+# passes them from west to east. Each pin edge faces the middle of the engine, where the
+# datapath around it lies: west in R0, east in MY. Laid flat in R90 with the pins facing
+# south, the pins sit 0.1 um apart on one M4 track, and routes to them broke M4 end-of-line
+# rules by the thousand.
 set order {u_fft_sram u_coef_sram u_ifft_sram}
-set orientation R90
+set orientations {u_fft_sram MY u_coef_sram R0 u_ifft_sram R0}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,7 +37,7 @@ lassign [$horizontal getGridPatternY 0] y_origin - y_pitch
 set slot 0
 foreach owner $order {
   set inst [dict get $srams $owner]
-  $inst setOrient $orientation
+  $inst setOrient [dict get $orientations $owner]
   set box [$inst getBBox]
   if { [$box getDX] > $slot_width } {
     utl::error FLW 923 "The core is too narrow for [llength $order] SRAMs side by side"
@@ -44,7 +46,7 @@ foreach owner $order {
   set y [expr { [$core yMax] - [$box getDY] }]
   $inst setLocation $x $y
 
-  # Shift it down and west until its M4 pins sit on M4 and M5 tracks
+  # Shift it down and west until its pins sit on M4 tracks, and on M5 tracks across
   set signals [lmap iterm [$inst getITerms] {
     expr { [$iterm getSigType] eq "SIGNAL" ? $iterm : [continue] }
   }]

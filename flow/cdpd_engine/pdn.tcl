@@ -21,8 +21,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
-# The SRAM's supply pins are M4 bars. Lying in R90 they run north to south, parallel to the
-# M5 straps, so they are joined to the M6 straps by stacked vias instead.
+# The SRAM's supply pins are M4 bars across its width, and the core's M5 straps stop at its
+# halo. Its own M5 straps join the bars to the M6 straps that pass over it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,8 +1,8 @@
 # Scan chain stitching by location
 
 # Chain i runs from scan_in[i] to scan_out[i] through the scan flops of the i-th clock in
-# SCAN_CHAIN_CLOCKS. The flops of one clock are ordered along a serpentine over strips of
-# ten rows and cut into chains of equal length. Every stage inverts, since SDFH has only QN.
+# SCAN_CHAIN_CLOCKS, and the flops of one clock are cut into chains of equal length. Every
+# stage inverts, since SDFH has only QN.
 set block [ord::get_db_block]
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
@@ -76,19 +76,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order each clock's flops along the serpentine and cut them into chains
+# Order each clock's flops branch by branch and cut them into chains
+# Flops of one gated clock branch follow each other, so that few shift paths cross between
+# branches, where the skew of the tree would call for hold buffers. The branches, by their
+# centres, and the flops within each follow a serpentine over strips of ten rows.
+proc scan_serpentine { x y core strip } {
+  set row [expr { ($y - [$core yMin]) / $strip }]
+  return [list $row [expr { $row % 2 ? -$x : $x }]]
+}
+
 set core [$block getCoreArea]
 dict for {clock chains} $chains_of {
-  set keyed {}
+  set branches {}
   foreach inst [dict get $flops_of $clock] {
-    lassign [$inst getLocation] x y
-    set row [expr { ($y - [$core yMin]) / $strip }]
-    set along [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $row $along $inst]
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lindex $entry 2
-  }]
+  set keyed_branches {}
+  dict for {net flops} $branches {
+    set keyed {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend keyed [list {*}[scan_serpentine $x $y $core $strip] $inst]
+    }
+    set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lindex $entry 2
+    }]
+    set centre [scan_serpentine [expr { $sum_x / [llength $flops] }] \
+      [expr { $sum_y / [llength $flops] }] $core $strip]
+    lappend keyed_branches [list {*}$centre $sorted]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed_branches]] {
+    lappend ordered {*}[lindex $entry 2]
+  }
   set count [llength $ordered]
   set parts [llength $chains]
   if { $count < $parts } {
