@@ -12,7 +12,9 @@ TOP_SIGNOFF = signoff/cdpd_top.toml
 ENGINE_PLACED = build/flow/results/asap7/cdpd_engine/base/3_place.odb
 TOP_SYNTH = build/cdpd_top/results/asap7/cdpd_top/base/1_2_yosys.v
 
-.PHONY: ci test model-test units vectors bench function-signoff early-signoff signoff clean
+ENGINE_PICTURE = runs/engine_place.png
+
+.PHONY: layout-picture ci test model-test units vectors bench function-signoff early-signoff signoff clean
 
 # Continuous integration: model, units, bench and mutants, engine through global placement, early sign-off
 ci: model-test units function-signoff early-signoff
@@ -40,6 +42,11 @@ function-signoff:
 # Constraints and taps before routing
 early-signoff: engine-place
 	$(SIGNOFF) run $(ENGINE_SIGNOFF) --early $(ENGINE_PLACED)
+
+# Layout picture of the placed engine, committed under runs/
+layout-picture:
+	PICTURE_ODB=$(ENGINE_PLACED) PICTURE_PNG=$(ENGINE_PICTURE) PICTURE_PIXELS=460 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 clean:
 	rm -rf build/flow build/cdpd_top build/signoff

@@ -287,6 +287,11 @@ Drive loop
    256 << gain_shift, bias_acc 0 and mean 0, and the next reading used loads the
    mean.
 
+   Note that a write of a new shift does not rescale either accumulator. After
+   changing ``gain_shift`` or ``bias_shift`` you must write ``GAIN_TRIM`` and
+   ``BIAS_TRIM`` again before you unfreeze the loop, or the first reading used
+   moves the trim by the change of scale.
+
 
 Coefficient
 ===========
@@ -371,13 +376,16 @@ workload drives 1.5 x ``NUM_ENGINES`` samples per clock.
 ``NUM_ENGINES`` is set once, from the first synthesis. You take the engine and top
 cell counts (buffers and ties aside) and choose the count from 6 to 8 that brings
 ``NUM_ENGINES`` x engine + top nearest 251,000 cells. On the plan's estimate of
-29,000 cells per engine and 19,000 at the top, this count is 8.
+29,000 cells per engine and 19,000 at the top, this count would be 8. The first
+synthesis gave 71,682 cells an engine and 45,706 at the top, so six engines
+(475,800 cells) come nearest, ``NUM_ENGINES`` is 6, and the lane carries 9 samples
+per clock. The counts are recorded in ``runs/engine_first_pass.rst``.
 
 Latency is counted from the cycle in which a block's first beat is on
 ``shaper_data`` to the cycle in which its first output beat is on ``dac_code``, at
 full rate and without gaps. The limit is 240 core cycles. The budget below is the
 plan's estimate. The exact figures are the units' constants, and the workload
-run reports the measured latency.
+run reports the measured latency, 201 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +549,16 @@ Size and floorplan
 Size
 ----
 
-The plan's estimate is about 29,000 cells per engine, of which about 9,900 are
-flops, and 19,000 at the top. Eight engines and the top come to 251,000 cells
-and 24 SRAMs. Until the first synthesis records its counts in ``runs/``, every
-area below rests on this estimate.
+The plan's estimate was about 29,000 cells per engine, of which about 9,900 are
+flops, and 19,000 at the top, so that eight engines and the top came to 251,000
+cells and 24 SRAMs. The table below keeps that estimate to show the method. The
+first synthesis replaced it: an engine has 72,239 cells with 13,728 flops in
+10,562 um\ :sup:`2` of standard cells plus 688 um\ :sup:`2` of SRAMs, and the top has
+49,679 cells with 7,540 flops. With six engines the lane holds 18 SRAMs. At 53%
+an engine's outline is 188.0 x 126.7 um, and the top built from six of them with
+its bands is about 589 x 327 um. Because the engines are sized at 53% on their
+own and the channels and bands add area, the flat utilization of that outline is
+about 44%, which is below the 53% of the requirements and stays open.
 
 .. list-table::
    :header-rows: 1

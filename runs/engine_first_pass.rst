@@ -77,7 +77,18 @@ write mask pin (E3)::
     CHECK PASS cdpd_engine_func.sdc
     CHECK PASS cdpd_engine_shift.sdc
 
-Both are inside the 44 ps (5% of the period) allowed at placement. Hold is
+The SRAMs were then stood upright along the north edge, each pin edge facing the
+middle of the engine, because laid flat with the pins to the south their pins sat
+0.1 um apart on one M4 track and a trial route broke M4 end-of-line rules by the
+thousand. The chains are now stitched by clock-gate branch and then by location.
+The CI flow on a clean checkout with these settings placed at -23.2 ps (E4), the
+worst path running from ``u_mbist.active`` through a chain of slew buffers along
+the coefficient SRAM's 32 write-mask pins, which one net drives::
+
+    Timing with placement parasitics and ideal clocks: setup at slow WNS -23.2 ps TNS -23.2 ps, hold at fast WNS -9.6 ps
+
+All of E2 to E4 are inside the 44 ps (5% of the period) allowed at placement.
+Registering the test-mode mask next to the SRAM would remove the chain. Hold is
 repaired after the clock tree, which these runs did not reach.
 
 Not checked

@@ -60,3 +60,13 @@ has reached detailed routing, so overflow and DRC counts are not available.
      - not run
      - die 367.2 x 245.4 um (stand-in engines)
      - ``top_first_placement.rst``
+   * - E4
+     - engine
+     - detailed placement, CI flow on a clean checkout (SRAMs upright)
+     - -23.2
+     - -23.2
+     - -9.6
+     - not run
+     - not run
+     - 11,250 um\ :sup:`2` synthesized (72,239 cells), die 188.0 x 126.7 um
+     - ``engine_first_pass.rst``

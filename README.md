@@ -7,7 +7,7 @@ hardened engine partitions (`cdpd_engine`), maps every rail through an arcsine s
 with a drive gain and bias trimmed from a monitor photodiode, and returns 12 pairs of 8-bit DAC
 codes per clock. The target is ASAP7 at 1.125 GHz. The top level is `cdpd_top`.
 
-![Placed engine partition](runs/engine_place.png)
+![Placed engine partition, placement density (run E4)](runs/engine_place.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst` and the chip-level notes are `doc/integration.rst`.
@@ -15,30 +15,34 @@ review table is `doc/design_review.rst` and the chip-level notes are `doc/integr
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the testbench are complete
-at full size, and both levels have been taken through placement. Nothing has been routed, so no
-sign-off run beyond the function checks has been made. Open items stand in `signoff/pending`
-and in the table below.
+at full size with `NUM_ENGINES` = 6, set from the first synthesis. The engine has been taken
+through placement on its own floorplan. The top has been placed only on a stand-in of the
+engine's abstract, because the abstract needs a routed engine. Nothing has been routed, so no
+sign-off run beyond the function checks and the engine's early run has been made. Open items
+stand in `signoff/pending`.
 
-Figures are from commit `HEAD` of this README's commit unless a row names another run; the run
-records are in `runs/`.
+The RTL is not frozen. The figures below are from the commit that carries this README. The run
+names refer to `runs/runs.rst`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Testbench on RTL, 12 runs bit-exact against the model | pass | 12 of 12 pass | `signoff run --only bench`, both levels | met |
-| Lane throughput | >= 9 samples/clock, >= 1.5 per engine | 9.0 with 6 engines (1.5 per engine) | `test=workload` | met |
+| Lane throughput | >= 9 samples/clock, >= 1.5 an engine | 9.0 with 6 engines | `test=workload` | met |
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
-| Mutants caught, engine | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | `signoff run --only mutants`, engine | met |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 | `signoff run --only mutants`, top | open (pending) |
-| Engine cells at first synthesis (buffers and ties aside) | <= 87,000 (1.5 x 58,000) | 71,682 of 76,094 | runs/engine_first_synthesis.rst | met |
-| Placed engine setup WNS at SS, ideal clocks | >= -44 ps | see runs/runs.rst | runs/engine_placement.rst | see record |
-| Placed top setup WNS at SS | >= -44 ps | not yet on the real engine abstract | runs/top_placement.rst | open |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, engine | met |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff run --only mutants`, top | open |
+| Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
+| Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 | T1, `runs/top_first_placement.rst` | met |
+| Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4 | met |
+| Placed top setup WNS at SS | >= -44 ps | -737.9 ps on a stand-in engine | T1 | open |
+| Flat utilization at the start | 53% | about 44% | topflow sizing, `doc/spec.rst` | open |
 | Setup and hold at SS 0.63 V 100 C with OCV, hold at FF | closed | not routed | none | open |
-| SLVT share of cells | <= 25% | not measured on a final netlist | none | open |
+| SLVT share of cells | <= 25% | 15.3% on the placed engine | E4 | not yet on a final netlist |
 | Idle / full-load standard-cell power | <= 15% | not measured | none | open |
 | Half / full-load standard-cell power | <= 58% | not measured | none | open |
-| Flops behind clock gates | >= 90% | not measured on a final netlist | none | open |
-| SRAMs enabled while idle | none | engine bench checks enables low while idle (unit level) | tb/units engine bench | open at netlist level |
-| Static IR drop at 1.25 x full load | <= 3% per rail (0.5% engine, 1.9% top) | early estimate only | runs/top_placement.rst | open |
+| Flops behind clock gates | >= 90% | all but 13 of 13,728 engine flops | E4 | not yet on a final netlist |
+| SRAMs enabled while idle | none | enables low while idle in the engine unit bench | `tb/units` | not yet on a netlist |
+| Static IR drop at 1.25 x full load | <= 3% a rail (0.5% engine, 1.9% top) | 1.98% at the top on a stand-in, estimated power | T1 | open |
 
 ## Layout of the repository
 
@@ -70,4 +74,4 @@ bash .ci/run
 This installs the Python packages and runs `make ci`: the model and vector tests, the unit
 testbenches, `signoff run --only lock,design,bench,mutants` at both levels, the engine's flow
 through placement with its floorplan, constraint and supply checks, and `signoff run --early`
-on each level.
+on the engine. The top's early run is not in CI yet (see `signoff/pending`).
