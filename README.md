@@ -21,8 +21,9 @@ engine's abstract, because the abstract needs a routed engine. Nothing has been 
 sign-off run beyond the function checks and the engine's early run has been made. Open items
 stand in `signoff/pending`.
 
-The RTL is not frozen. The figures below are from the commit that carries this README. The run
-names refer to `runs/runs.rst`.
+The RTL is not frozen. The figures below come from the CI run of `.ci/run` on a clean clone of
+commit 31470c4, except where the Run column names a run of `runs/runs.rst` (E1 and T1 ran on
+earlier commits with the same RTL of the engine and the top).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
