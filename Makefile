@@ -15,6 +15,7 @@ TOP_SYNTH = build/cdpd_top/results/asap7/cdpd_top/base/1_2_yosys.v
 ENGINE_PICTURE = runs/engine_place.png
 
 .PHONY: layout-picture ci test model-test units vectors bench function-signoff early-signoff signoff clean
+.PHONY: signoff-engine signoff-top own-checks handoff
 
 # Continuous integration: model, units, bench and mutants, engine through global placement, early sign-off
 ci: model-test units function-signoff early-signoff
@@ -39,14 +40,28 @@ function-signoff:
 	$(SIGNOFF) run $(ENGINE_SIGNOFF) --only lock,design,bench,mutants
 	$(SIGNOFF) run $(TOP_SIGNOFF) --only lock,design,bench,mutants
 
-# Constraints and taps before routing
-early-signoff: engine-place
+# Constraints and taps before routing: the placed engine and the synthesized top
+early-signoff: engine-place top-netlist
 	$(SIGNOFF) run $(ENGINE_SIGNOFF) --early $(ENGINE_PLACED)
+	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_SYNTH)
+
+# Full sign-off: both levels to GDS, the command at each level, then the project's own checks.
+# It takes hours and runs outside CI; run it with -k to see every failure.
+signoff: signoff-engine signoff-top own-checks
+
+signoff-engine: engine-handoff
+	$(SIGNOFF) run $(ENGINE_SIGNOFF)
+
+signoff-top: top-handoff
+	$(SIGNOFF) run $(TOP_SIGNOFF)
 
 # Layout picture of the placed engine, committed under runs/
 layout-picture:
 	PICTURE_ODB=$(ENGINE_PLACED) PICTURE_PNG=$(ENGINE_PICTURE) PICTURE_PIXELS=460 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
+# Hand-off views of both levels
+handoff: engine-handoff top-handoff
+
 clean:
-	rm -rf build/flow build/cdpd_top build/signoff
+	rm -rf build/flow build/cdpd_top build/signoff build/handoff

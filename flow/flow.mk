@@ -4,7 +4,7 @@ FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 CDPD_ROOT := $(abspath $(dir $(FLOW_MK))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CDPD_ROOT)/build/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 # The platform's list plus DFFHQx4, which has no scan twin. The platform sets the list with
 # '=', so it only holds from the command line. Scan flops and clock gates stay usable, so that
@@ -20,6 +20,7 @@ ENGINE_CHECK = $(ENGINE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/check_plac
 
 .PHONY: engine-synth engine-floorplan engine-place engine-check engine-clean
 .PHONY: engine-check-flow engine-check-func engine-check-shift engine-check-floorplan
+.PHONY: engine-cts engine-grt engine-route engine-final engine-views engine-handoff
 
 # Engine stages
 engine-synth:
@@ -31,6 +32,36 @@ engine-floorplan:
 engine-place:
 	$(ENGINE_FLOW) place
 	$(MAKE) --no-print-directory --output-sync=target -f $(FLOW_MK) -j 4 engine-check
+
+engine-cts:
+	$(ENGINE_FLOW) cts
+
+engine-grt:
+	$(ENGINE_FLOW) grt
+
+engine-route:
+	$(ENGINE_FLOW) route
+
+engine-final:
+	$(ENGINE_FLOW) finish
+
+# Engine timing views and abstract, one corner a session
+ENGINE_VIEWS_DIR = $(FLOW_WORK)/views
+ENGINE_VIEW = $(ENGINE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
+  VIEW_SDC=$(CDPD_ROOT)/constraints/cdpd_engine_flow.sdc VIEW_DIR=$(ENGINE_VIEWS_DIR)
+
+engine-views: engine-final
+	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_LEF=1
+	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_typical CORNERS=typical
+	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+
+# Hand-off views of the engine
+ENGINE_HANDOFF = $(CDPD_ROOT)/build/handoff/cdpd_engine
+engine-handoff: engine-views
+	mkdir -p $(ENGINE_HANDOFF)
+	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.spef \
+	  $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_VIEWS_DIR)/cdpd_engine*.lib $(ENGINE_VIEWS_DIR)/cdpd_engine.lef \
+	  $(ENGINE_HANDOFF)/
 
 # Engine checks on the placed database, one session for each SDC
 engine-check: engine-check-flow engine-check-func engine-check-shift engine-check-floorplan

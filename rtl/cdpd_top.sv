@@ -347,6 +347,28 @@ module cdpd_top #(
 
   // Rail maps, I and Q of every pair
   for (genvar s = 0; s < 12; s++) begin : g_pair
+    logic        trim_clk;
+    logic        trim_change;
+    logic [9:0]  pair_gain;
+    logic [16:0] pair_bias_term;
+
+    // Hold a local copy of the trims beside each pair, so that the wires from the drive loop
+    // end in 27 flops a pair and the fanout into the multipliers stays local. The copy follows
+    // the drive loop's one cycle later, and loads throughout a core reset.
+    assign trim_change = core_rst | (pair_gain != gain_copy) | (pair_bias_term != bias_term);
+
+    cdpd_clock_gate u_trim_gate (
+      .clk       (clk),
+      .enable    (trim_change),
+      .scan_en   (scan_en),
+      .gated_clk (trim_clk)
+    );
+
+    always_ff @(posedge trim_clk) begin
+      pair_gain      <= gain_copy;
+      pair_bias_term <= bias_term;
+    end
+
     cdpd_rail_map u_rail_i (
       .clk           (clk),
       .rst           (core_rst),
@@ -355,8 +377,8 @@ module cdpd_top #(
       .out_valid     (dac_valid),
       .value         (collected[16 * s +: 8]),
       .segment_table (arcsine_i),
-      .gain          (gain_copy),
-      .bias_term     (bias_term),
+      .gain          (pair_gain),
+      .bias_term     (pair_bias_term),
       .code          (dac_code[16 * s +: 8])
     );
 
@@ -368,8 +390,8 @@ module cdpd_top #(
       .out_valid     (dac_valid),
       .value         (collected[16 * s + 8 +: 8]),
       .segment_table (arcsine_q),
-      .gain          (gain_copy),
-      .bias_term     (bias_term),
+      .gain          (pair_gain),
+      .bias_term     (pair_bias_term),
       .code          (dac_code[16 * s + 8 +: 8])
     );
   end

@@ -74,3 +74,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CDPD_FLOW)/common/sram_clock_detach.tcl
 export POST_CTS_TCL = $(CDPD_FLOW)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The tree runs on BUFx12 alone. With the clock wires on M5 this keeps the insertion delay
+# near 300 ps, where mixed small buffers reached about 490 ps in a trial tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Timing views
+# The typical view serves the top's power analysis.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -6,25 +6,29 @@ export CDPD_FLOW = $(CDPD_ROOT)/flow
 TOP_FLOW := $(CDPD_FLOW)/cdpd_top
 
 # Design
-# The engine enters as its abstract, so its sources stay out and its Liberty view makes it a
-# black box in synthesis.
 export PLATFORM = asap7
 export DESIGN_NAME = cdpd_top
 export DESIGN_NICKNAME = cdpd_top
 ifeq ($(origin VERILOG_FILES),undefined)
-  export VERILOG_FILES := $(shell python3 $(TOP_FLOW)/top_sources.py $(CDPD_ROOT))
+  export VERILOG_FILES := $(addprefix $(CDPD_ROOT)/,$(shell python3 -c \
+    "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+    $(CDPD_ROOT)/design.json))
 endif
 export SDC_FILE ?= $(CDPD_CONSTRAINTS)/cdpd_top_flow.sdc
 export CDPD_FLOW_SDC = $(SDC_FILE)
 
-# Engine abstract, from the engine's own run
-ENGINE_VIEWS ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/base
+# Engine
+# Synthesis reads the engine's RTL and keeps the engine a black box, with the SRAM's Liberty
+# making the SRAM one inside it, so that the top's netlist needs no routed engine. The later
+# stages take the engine's abstract from its own run.
+export SYNTH_BLACKBOXES = cdpd_engine
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+ENGINE_VIEWS ?= $(CDPD_ROOT)/build/flow/views
 export ENGINE_LEF ?= $(ENGINE_VIEWS)/cdpd_engine.lef
 export ENGINE_SLOW_LIB ?= $(ENGINE_VIEWS)/cdpd_engine_slow.lib
 export ENGINE_FAST_LIB ?= $(ENGINE_VIEWS)/cdpd_engine_fast.lib
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
-export ADDITIONAL_LIBS = $(ENGINE_SLOW_LIB)
-ifeq ($(filter clean%,$(MAKECMDGOALS)),)
+ifeq ($(findstring yosys,$(MAKECMDGOALS))$(filter clean%,$(MAKECMDGOALS)),)
   ifneq ($(words $(wildcard $(ENGINE_LEF) $(ENGINE_SLOW_LIB) $(ENGINE_FAST_LIB))),3)
     $(error The engine abstract is missing under $(ENGINE_VIEWS): build it first, or set ENGINE_VIEWS)
   endif
@@ -81,3 +85,15 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_global.tcl
 export SCAN_CHAIN_CLOCKS = core_clk axi_clk
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export POST_RESIZE_TCL = $(CDPD_FLOW)/common/repair_placed.tcl
+
+# Clock tree and repair
+# The engines' clock pins stay on the tree, which starts each one early by the insertion
+# delay that its timing view gives, so that the engines' port flops see the top's clock.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CDPD_FLOW)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

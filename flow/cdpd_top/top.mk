@@ -18,8 +18,13 @@ TOP_FLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW
 ENGINE_ODB ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/base/3_place.odb
 
 .PHONY: top-synth top-floorplan top-place top-check top-floorplan-check top-ir-early top-clean
+.PHONY: top-netlist top-cts top-grt top-route top-final top-handoff
 
 # Top stages
+# The synthesized netlist alone needs no engine abstract.
+top-netlist:
+	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
+
 top-synth:
 	$(TOP_FLOW) synth
 
@@ -28,6 +33,25 @@ top-floorplan:
 
 top-place:
 	$(TOP_FLOW) place
+
+top-cts:
+	$(TOP_FLOW) cts
+
+top-grt:
+	$(TOP_FLOW) grt
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) finish
+
+# Hand-off views of the top
+TOP_HANDOFF = $(CDPD_ROOT)/build/handoff/cdpd_top
+top-handoff: top-final
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/
 
 # Constraints, placement, supplies and placement timing on the placed top
 top-check:
