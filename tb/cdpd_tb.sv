@@ -376,6 +376,9 @@ module cdpd_tb;
   bit axi_reset_active = 1'b0;
   bit axi_released = 1'b0;
 
+  // Scan shift, in which the AXI outputs are not checked
+  bit shifting = 1'b0;
+
   // AXI protocol monitor
   int aw_count = 0;
   int w_count = 0;
@@ -427,7 +430,7 @@ module cdpd_tb;
   end
 
   task automatic axi_monitor();
-    if (axi_aresetn !== 1'b1 || axi_quiet()) begin
+    if (axi_aresetn !== 1'b1 || axi_quiet() || shifting) begin
       aw_count = 0;
       w_count = 0;
       b_count = 0;
@@ -819,11 +822,23 @@ module cdpd_tb;
       $display("%s: %s: %0d output beats match the model", run_name, what, expect_index);
   endtask
 
-  // Reset both domains and read the engine count
-  task automatic start_run();
-    logic [31:0] data;
+  // Wait for the first count expected beats, as finish_expect does for all
+  task automatic wait_beats(int count, string what);
+    int unsigned start;
+    start = cycle;
+    while (expect_index < count && cycle - start < 4 * FLUSH_CYCLES)
+      core_point();
+    if (expect_index < count)
+      fail($sformatf("%s: %0d output beats, expected %0d", what, expect_index, count));
+  endtask
+
+  // Reset both domains together
+  task automatic reset_both();
     rst_n <= 1'b0;
     axi_aresetn <= 1'b0;
+    core_reset_fall = cycle;
+    core_reset_rise = 0;
+    axi_reset_fall = axi_cycle;
     axi_reset_active = 1'b1;
     core_reset_active = 1'b1;
     wait_cycles(16);
@@ -836,6 +851,12 @@ module cdpd_tb;
     axi_reset_active = 1'b0;
     axi_released = 1'b1;
     wait_cycles(8);
+  endtask
+
+  // Reset both domains and read the engine count
+  task automatic start_run();
+    logic [31:0] data;
+    reset_both();
     expect_from_start();
     out_mode = OUT_CHECK;
     read_check(REG_ID, ID_VALUE);
@@ -1066,7 +1087,7 @@ module cdpd_tb;
 
     // Park and unpark one engine in traffic
     fork
-      drive_stream(stop, stream_q.size());
+      drive_stream(stop, param("main_end"));
       begin
         wait (stream_pos >= park_at);
         write_reg(REG_ENGINE_ENABLE, {24'h0, full & ~(8'h1 << engine)});
@@ -1077,8 +1098,31 @@ module cdpd_tb;
         poll(REG_ENGINE_PARKED, 32'h1 << engine, 32'h0, 200, "engine unparking in traffic");
       end
     join
-    finish_expect("park");
+    wait_beats(param("main_beats"), "park in traffic");
+    wait_cycles(FLUSH_CYCLES);
     read_check(REG_DROP_COUNT, param("drop_count"));
+    read_check(REG_STATUS, 32'h0, 32'h1);
+
+    // Swap at the block whose first beat ends the segment. That beat is beat 4 of
+    // the block before, so one write parks both open blocks and aborts them in one
+    // cycle, and the abort of the block before releases the coefficient lock.
+    poll(REG_STATUS, 32'h4, 32'h0, 2000, "coefficient lock before the reload");
+    load_coef(coef_a_q);
+    write_reg(REG_SWAP_INDEX, param("swap_block"));
+    drive_stream(param("main_end"), param("stop_2"));
+    wait_cycles(300);
+    read_reg(REG_DROP_COUNT, count_before);
+    write_reg(REG_ENGINE_ENABLE, 32'h0);
+    poll(REG_ENGINE_PARKED, 32'hFF, {24'h0, full}, 1000, "parking with the swap block open");
+    read_check(REG_DROP_COUNT, count_before + 2);
+    read_check(REG_SWAP_TAKEN, param("swap_block"));
+    read_check(REG_STATUS, 32'h0, 32'hB);
+    poll(REG_STATUS, 32'h4, 32'h0, 2000, "coefficient lock after the aborted swap");
+    $display("%s: blocks %0d and %0d aborted together, the swap taken at the second", run_name, param("swap_block") - 1, param("swap_block"));
+    write_reg(REG_ENGINE_ENABLE, {24'h0, full});
+    drive_stream(param("stop_2"), stream_q.size());
+    finish_expect("park");
+    read_check(REG_DROP_COUNT, param("drop_count_2"));
     read_check(REG_STATUS, 32'h0, 32'h1);
   endtask
 
@@ -1091,8 +1135,21 @@ module cdpd_tb;
     start_run();
     load_case("expect");
     load_stream("stream.hex");
+
+    // Beats before any engine is enabled are dropped at their first beat, the
+    // first beat after the reset included
+    drive_stream(0, param("prefix"));
+    wait_cycles(16);
+    read_check(REG_DROP_COUNT, param("prefix_drops"));
+    read_check(REG_BLOCK_INDEX, param("prefix_blocks"));
+    read_check(REG_STATUS, 32'h1, 32'h1);
+    read_check(REG_ENGINE_PARKED, {24'h0, all_engines()});
+    write_reg(REG_STATUS, 32'h1);
+    read_check(REG_STATUS, 32'h0, 32'h1);
+    $display("%s: %0d blocks dropped with no engine enabled", run_name, param("prefix_drops"));
+
     configure(8'(param("mask")), coef_a_q);
-    drive_stream(0, stream_q.size());
+    drive_stream(param("prefix"), stream_q.size());
     finish_expect("overrun");
     read_check(REG_STATUS, 32'h1, 32'h1);
     read_check(REG_DROP_COUNT, param("drop_count"));
@@ -1438,6 +1495,14 @@ module cdpd_tb;
         poll(REG_BIST_STATUS, 32'h1 << engine, 32'h1 << engine, 8000, "BIST completion");
         $display("%s: BIST on engine %0d done within %0d cycles", run_name, engine, cycle - started);
         read_check(REG_BIST_STATUS, 32'h1 << engine, 32'h101 << engine);
+
+        // Run it again while its done bit is still set; the bit falls at the start
+        write_reg(REG_BIST_START, 32'h1 << engine);
+        write_reg(REG_BIST_START, 32'h1 << engine, SLVERR);
+        read_check(REG_BIST_STATUS, 32'h0, 32'h1 << engine);
+        poll(REG_BIST_STATUS, 32'h1 << engine, 32'h1 << engine, 8000, "second BIST completion");
+        read_check(REG_BIST_STATUS, 32'h1 << engine, 32'h101 << engine);
+        $display("%s: BIST on engine %0d run again to the end", run_name, engine);
       end
     join
 
@@ -1555,6 +1620,21 @@ module cdpd_tb;
     monitor_on = 1'b0;
     read_check(REG_GAIN_TRIM, param("frozen_gain"));
     read_check(REG_BIAS_TRIM, param("frozen_bias") & 32'h3FF);
+
+    // Drive both trims into their limits with unit shifts and no activity delay
+    write_reg(REG_LOOP_CONTROL, 32'h1);
+    write_reg(REG_LOOP_TARGET, (param("clamp_ac_target") << 16) | param("clamp_mean_target"));
+    write_reg(REG_GAIN_TRIM, param("clamp_gain"));
+    write_reg(REG_BIAS_TRIM, param("clamp_bias") & 32'h3FF);
+    write_reg(REG_LOOP_CONTROL, 32'h0);
+    for (int i = 0; i < 2; i++) begin
+      send_reading(12'(param($sformatf("clamp_reading_%0d", i))));
+      wait_cycles(32);
+      read_check(REG_MON_LAST, param($sformatf("clamp_reading_%0d", i)));
+      read_check(REG_GAIN_TRIM, param($sformatf("clamp_gain_%0d", i)));
+      read_check(REG_BIAS_TRIM, param($sformatf("clamp_bias_%0d", i)) & 32'h3FF);
+    end
+    $display("%s: trims held at both limits", run_name);
   endtask
 
   // Issue writes and reads together; they must alternate, the write first
@@ -1605,15 +1685,7 @@ module cdpd_tb;
     end
   endtask
 
-  task automatic run_registers();
-    logic [31:0] data;
-    logic [31:0] entry;
-    logic [11:0] unmapped[14];
-    logic [11:0] read_only[8];
-    logic [3:0] strobes[6];
-    start_run();
-
-    // Reset values
+  task automatic check_reset_values();
     read_check(REG_ID, ID_VALUE);
     read_check(REG_CAPABILITY, {8'h0, 8'd64, 8'd12, 4'h0, 4'(engines)});
     read_check(REG_ENGINE_ENABLE, 32'h0);
@@ -1629,6 +1701,16 @@ module cdpd_tb;
     read_check(REG_GAIN_TRIM, 32'd256);
     read_check(REG_BIAS_TRIM, 32'h0);
     read_check(REG_MON_LAST, 32'h0);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] entry;
+    logic [11:0] unmapped[14];
+    logic [11:0] read_only[8];
+    logic [3:0] strobes[6];
+    start_run();
+    check_reset_values();
     $display("%s: reset values checked", run_name);
 
     // Read-write fields; unlisted bits read 0
@@ -1770,6 +1852,24 @@ module cdpd_tb;
     write_reg(REG_BIST_START, 32'h1);
     poll(REG_BIST_STATUS, 32'hFFFF, 32'h1, 8000, "BIST after the core reset");
     $display("%s: BIST cut by a core reset, then run again to the end", run_name);
+
+    // Shift outside reset, which leaves the flops of both domains arbitrary, then
+    // reset both domains. The outputs mean nothing until the resets have acted.
+    out_mode = OUT_OFF;
+    shifting = 1'b1;
+    core_point();
+    scan_en <= 1'b1;
+    wait_cycles(24);
+    core_point();
+    scan_en <= 1'b0;
+    reset_both();
+    shifting = 1'b0;
+    out_mode = OUT_CHECK;
+    burst_check = 1'b1;
+    check_reset_values();
+    write_reg(REG_LOOP_TARGET, 32'h0ABC_0123);
+    read_check(REG_LOOP_TARGET, 32'h0ABC_0123);
+    $display("%s: reset values checked after a shift", run_name);
   endtask
 
   // Run selection

@@ -47,6 +47,13 @@ ARCSINE_SWING_Q = 0.5
 FROZEN_GAIN = 0x16F
 FROZEN_BIAS = -77
 
+# Trims, targets and readings that drive the loop into both limits of each trim
+CLAMP_GAIN = 1020
+CLAMP_BIAS = 500
+CLAMP_MEAN_TARGET = 1000
+CLAMP_AC_TARGET = 100
+CLAMP_READINGS = (200, 4000)
+
 # Engines of the last segment of the gaps run
 TAIL_MASK = 0x3C
 
@@ -404,16 +411,56 @@ def run_park(rec, tabs):
     rec.write(ENGINE_ENABLE, full & ~(1 << 2))
     drive(rec, valid, source, park_at, unpark_at)
     rec.write(ENGINE_ENABLE, full)
-    drive(rec, valid, source, unpark_at)
+    drive(rec, valid, source, unpark_at, len(valid))
     rec.flush()
     if rec.read(DROP_COUNT) != len(open_blocks):
         raise GenError("park: the model dropped blocks in traffic")
+    rec.param("main_end", len(valid))
+    rec.param("main_beats", rec.output_count())
+
+    # Reload the shadow table and arm a swap at the block whose first beat ends the
+    # next segment. That beat is beat 4 of the block before, so the swap leaves the
+    # block before it open, and one write parks both open blocks.
+    tail = valid + [1 - (i % 2) for i in range(800)]
+    stop_2 = mid_block_position(tail, len(valid) + 200, 1)
+    last_beat = sum(tail[:stop_2]) - 1
+    swap_block = (last_beat + 2) // 4
+    rec.param("stop_2", stop_2)
+    rec.param("swap_block", swap_block)
+    rec.poll(STATUS, 0x4, 0)
+    load_coef(rec, coef)
+    rec.write(SWAP_INDEX, swap_block)
+    drive(rec, tail, source, len(valid), stop_2)
+    open_at_stop = sorted(block.index for block in rec.lane.loading if block is not None)
+    if open_at_stop != [swap_block - 1, swap_block]:
+        raise GenError(f"park: blocks {open_at_stop} open at the second stop instead of the swap block and the one before")
+    rec.gap(300)
+    rec.write(ENGINE_ENABLE, 0)
+    rec.poll(ENGINE_PARKED, full, full)
+    if rec.read(DROP_COUNT) != 4 or rec.read(SWAP_TAKEN) != swap_block or rec.read(STATUS) != 0:
+        raise GenError("park: the second stop did not abort both blocks and take the swap")
+    rec.write(ENGINE_ENABLE, full)
+    drive(rec, tail, source, stop_2)
+    rec.flush()
+    rec.param("drop_count_2", rec.read(DROP_COUNT))
     rec.close_expect("expect")
 
 
 def run_overrun(rec, tabs):
     coef, _, arcsine = tabs
     source = RandomBeats(606)
+
+    # Beats before any engine is enabled. Blocks 0 to 3 are dropped at their first
+    # beat, block 0 at the first beat after the reset, and the next block starts with
+    # the first beat after the prefix.
+    prefix = 14
+    drive(rec, [1] * prefix, source)
+    if not rec.read(STATUS) & 1:
+        raise GenError("overrun: beats with no engine enabled did not set the overrun bit")
+    rec.param("prefix", prefix)
+    rec.param("prefix_drops", rec.read(DROP_COUNT))
+    rec.param("prefix_blocks", rec.read(BLOCK_INDEX))
+    rec.write(STATUS, 1)
     configure(rec, 0x7F, coef, arcsine)
     valid = [1] * 1200
     drive(rec, valid, source)
@@ -535,10 +582,21 @@ def run_bist(rec, tabs):
     rec.write(BIST_START, 1 << 0, expect="SLVERR")
     rec.write(BIST_START, 0x3, expect="SLVERR")
     rec.write(BIST_START, 1 << engine)
-    drive(rec, valid, source, 800, pause_1)
+    rec.write(BIST_START, 1 << engine, expect="SLVERR")
+    drive(rec, valid, source, 800, 1600)
     rec.poll(BIST_STATUS, 1 << engine, 1 << engine)
     if rec.read(BIST_STATUS) & (0x100 << engine):
         raise GenError("bist: the model reports a BIST failure")
+
+    # BIST again on the same engine, while its done bit is still set
+    rec.write(BIST_START, 1 << engine)
+    rec.write(BIST_START, 1 << engine, expect="SLVERR")
+    if rec.read(BIST_STATUS) & (1 << engine):
+        raise GenError("bist: the done bit stayed set at the second start")
+    drive(rec, valid, source, 1600, pause_1)
+    rec.poll(BIST_STATUS, 1 << engine, 1 << engine)
+    if rec.read(BIST_STATUS) & (0x100 << engine):
+        raise GenError("bist: the model reports a failure of the second run")
 
     # Reload both tables through a swap, then unpark
     rec.gap(FLUSH_CYCLES)
@@ -679,6 +737,28 @@ def run_loop(rec, tabs):
     if trims(rec) != (FROZEN_GAIN, FROZEN_BIAS):
         raise GenError("loop: written trims did not hold while frozen")
     rec.close_expect("expect")
+
+    # Drive both trims into their limits with unit shifts and no activity delay: the
+    # first reading takes gain and bias above their ranges, the second below them
+    rec.write(LOOP_CONTROL, 1)
+    rec.write(LOOP_TARGET, (CLAMP_AC_TARGET << 16) | CLAMP_MEAN_TARGET)
+    rec.write(GAIN_TRIM, CLAMP_GAIN)
+    rec.write(BIAS_TRIM, signed10(CLAMP_BIAS))
+    rec.write(LOOP_CONTROL, 0)
+    expected = []
+    for number, reading in enumerate(CLAMP_READINGS):
+        rec.lane.monitor(reading)
+        rec.gap(32)
+        gain, bias = trims(rec)
+        rec.param(f"clamp_reading_{number}", reading)
+        rec.param(f"clamp_gain_{number}", gain)
+        rec.param(f"clamp_bias_{number}", bias)
+        expected.append((gain, bias))
+    if expected != [(1023, 511), (0, -512)]:
+        raise GenError(f"loop: the clamp readings give trims {expected} instead of both limits")
+    for key, value in (("clamp_gain", CLAMP_GAIN), ("clamp_bias", CLAMP_BIAS),
+                       ("clamp_mean_target", CLAMP_MEAN_TARGET), ("clamp_ac_target", CLAMP_AC_TARGET)):
+        rec.param(key, value)
     rec.param("frozen_gain", FROZEN_GAIN)
     rec.param("frozen_bias", FROZEN_BIAS)
     rec.param("skip_from", checked_1)

@@ -30,4 +30,4 @@ The generator drives the model with the same sequence of register accesses, paus
 
 ## Streams
 
-The `workload`, `half_load` and `loop` runs carry the model's single-sideband field with its carrier (peak 480 of 511). The other runs carry uniform random samples over the full 10-bit range, which exercises the saturation at every step. In `workload` every line is valid, and the testbench spaces the lines to NUM_ENGINES valid beats in every 8 cycles, 1.5 samples per clock per engine. Random gaps never put more than 20 valid beats into 32 cycles, so six engines carry every stream without a drop except in `overrun`. The `gaps` run ends with engines 2 to 5 alone at their full rate. The `park` run pauses its stream right after a block's beat 4, so that two engines hold incomplete blocks while they are parked, and its only drops are the two aborts that follow.
+The `workload`, `half_load` and `loop` runs carry the model's single-sideband field with its carrier (peak 480 of 511). The other runs carry uniform random samples over the full 10-bit range, which exercises the saturation at every step. In `workload` every line is valid, and the testbench spaces the lines to NUM_ENGINES valid beats in every 8 cycles, 1.5 samples per clock per engine. Random gaps never put more than 20 valid beats into 32 cycles, so six engines carry every stream without a drop except in `overrun`. The `gaps` run ends with engines 2 to 5 alone at their full rate. The `park` run pauses its stream twice right after a block's beat 4, so that two engines hold incomplete blocks while they are parked. At the first pause they are parked one at a time, and at the second they are parked by one write, with a table swap armed at the block that the pause leaves open. Its only drops are these four aborts. The `overrun` run starts with 14 beats while no engine is enabled, which drops blocks 0 to 3 at their first beats.
