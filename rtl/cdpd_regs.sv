@@ -119,6 +119,11 @@ module cdpd_regs #(
   logic              write_arcsine;
   logic              write_clk;
 
+  // Arcsine write beside the tables
+  logic              arcsine_clk;
+  logic [4:0]        arcsine_index;
+  logic [17:0]       arcsine_data;
+
   // Registers
   logic [N-1:0]      mask;
   logic              overrun;
@@ -342,6 +347,20 @@ module cdpd_regs #(
     coef_data <= cmd_wdata;
   end
 
+  // Register the arcsine write beside the tables, in step with write_arcsine, so that the
+  // wires from the register file to the south band end in flops
+  cdpd_clock_gate u_arcsine_gate (
+    .clk       (clk),
+    .enable    (access && access_reg == REG_ARCSINE),
+    .scan_en   (scan_en),
+    .gated_clk (arcsine_clk)
+  );
+
+  always_ff @(posedge arcsine_clk) begin
+    arcsine_index <= cmd_addr[6:2];
+    arcsine_data  <= {cmd_wdata[23:16], cmd_wdata[9:0]};
+  end
+
   // Engine enable mask
   cdpd_clock_gate u_mask_gate (
     .clk       (clk),
@@ -491,13 +510,13 @@ module cdpd_regs #(
 
     cdpd_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_arcsine && cmd_addr[6:2] == 5'(s)),
+      .enable    (write_arcsine && arcsine_index == 5'(s)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {cmd_wdata[23:16], cmd_wdata[9:0]};
+      entry <= arcsine_data;
     end
 
     if (s < 16) begin : g_i

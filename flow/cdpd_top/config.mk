@@ -40,6 +40,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/cdpd_engine_typical.lib
 export LAYER_PARASITICS_FILE = $(CDPD_FLOW)/common/set_rc.tcl
 
 # Synthesis

@@ -7,6 +7,7 @@ foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if { $site != "NULL" } {
     set ::top_row_height [expr { [$site getHeight] / double($dbu) }]
+    set site_width [expr { [$site getWidth] / double($dbu) }]
   }
 }
 
@@ -75,7 +76,9 @@ if { $channel > 12.0 - $x_grid } {
 }
 set row_a_count [expr { ($engine_count + 1) / 2 }]
 set pitch [expr { ceil(($engine_width + $channel) / $x_grid) * $x_grid }]
+# Round the core up to whole sites, because the rows stop at the last whole site
 set core_width [expr { ($row_a_count - 1) * $pitch + $engine_width }]
+set core_width [expr { ceil($core_width / $site_width - 1e-6) * $site_width }]
 
 # Size the bands from their cells, the spine also from its wires
 # About one engine's pins of wires run along the spine at any cut, on M4 and M6 at half their tracks.
@@ -89,7 +92,16 @@ set south [top_rows [expr { max($south_cells, $least) }]]
 set spine_cells [expr { [dict get $band_area spine] / ($core_width * $util) }]
 set spine_wires [expr { $engine_pins / (0.5 * (1.0 / 0.048 + 1.0 / 0.064)) }]
 set spine [top_rows [expr { max($spine_cells, $spine_wires, $least) }]]
-set north [top_rows [expr { max([dict get $band_area north] / ($core_width * $util), $least) }]]
+# The north band is deep enough for its cells to sit under the span of the AXI and monitor
+# pins (1 um a pin), so that the register file stays compact rather than a thin strip.
+set north_pins 0
+foreach bterm [$block getBTerms] {
+  if { [regexp {^(s_axi_|mon_)} [$bterm getName]] } {
+    incr north_pins
+  }
+}
+set north_span [expr { min($core_width, max(1.0 * $north_pins, 50.0)) }]
+set north [top_rows [expr { max([dict get $band_area north] / ($north_span * $util), $least) }]]
 
 # Stack the bands and rows from south to north
 set core_x [expr { ceil($margin / $x_grid) * $x_grid }]

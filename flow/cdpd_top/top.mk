@@ -18,7 +18,7 @@ TOP_FLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW
 ENGINE_ODB ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/base/3_place.odb
 
 .PHONY: top-synth top-floorplan top-place top-check top-floorplan-check top-ir-early top-clean
-.PHONY: top-netlist top-cts top-grt top-route top-final top-handoff
+.PHONY: top-netlist top-views top-cts top-grt top-route top-final top-handoff
 
 # Top stages
 # The synthesized netlist alone needs no engine abstract.
@@ -46,12 +46,22 @@ top-route:
 top-final:
 	$(TOP_FLOW) finish
 
+# Top timing views and abstract, one corner a session
+TOP_VIEWS_DIR = $(TOP_WORK)/views
+TOP_VIEW = $(TOP_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
+  VIEW_SDC=$(CDPD_ROOT)/constraints/cdpd_top_flow.sdc VIEW_DIR=$(TOP_VIEWS_DIR)
+
+top-views: top-final
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_LEF=1
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_views_typical CORNERS=typical
+	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+
 # Hand-off views of the top
 TOP_HANDOFF = $(CDPD_ROOT)/build/handoff/cdpd_top
-top-handoff: top-final
+top-handoff: top-views
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/
+	  $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS_DIR)/cdpd_top*.lib $(TOP_VIEWS_DIR)/cdpd_top.lef $(TOP_HANDOFF)/
 
 # Constraints, placement, supplies and placement timing on the placed top
 top-check:

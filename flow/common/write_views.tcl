@@ -12,6 +12,7 @@ if { [llength $corner] != 1 } {
 # Read the routed engine, or with VIEW_STAGE an earlier stage for a provisional top
 set stage [expr { [env_var_exists_and_non_empty VIEW_STAGE] ? $::env(VIEW_STAGE) : "6_final" }]
 read_db $::env(RESULTS_DIR)/$stage.odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 if { $stage == "6_final" } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
