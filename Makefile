@@ -49,6 +49,41 @@ early-signoff: engine-place top-netlist
 # It takes hours and runs outside CI; run it with -k to see every failure.
 signoff: signoff-engine signoff-top own-checks
 
+# The project's own checks on the final netlists of both levels
+ENGINE_FINAL = build/flow/results/asap7/cdpd_engine/base/6_final
+TOP_FINAL = build/cdpd_top/results/asap7/cdpd_top/base/6_final
+OWN_CHECKS = own-scan-shift own-mbist own-four-state own-flat-timing own-cell-shares own-flat-utilization \
+  own-power own-ir
+.PHONY: $(OWN_CHECKS)
+
+own-checks: $(OWN_CHECKS)
+
+own-scan-shift: engine-handoff top-handoff
+	$(PYTHON) scripts/scan_shift.py --level cdpd_engine --netlist $(ENGINE_FINAL).v
+	$(PYTHON) scripts/scan_shift.py --level cdpd_top --netlist $(TOP_FINAL).v --block-netlist $(ENGINE_FINAL).v
+
+own-mbist: engine-handoff
+	$(PYTHON) scripts/mbist_sim.py --netlist $(ENGINE_FINAL).v
+
+own-four-state: engine-handoff top-handoff
+	$(PYTHON) scripts/four_state_reset.py --netlist $(TOP_FINAL).v $(ENGINE_FINAL).v
+
+own-flat-timing: engine-handoff top-handoff
+	$(PYTHON) scripts/flat_timing.py
+
+own-cell-shares: engine-handoff top-handoff
+	$(PYTHON) scripts/cell_shares.py
+
+own-flat-utilization: engine-handoff top-handoff
+	$(PYTHON) scripts/flat_utilization.py
+
+own-power: engine-handoff top-handoff
+	$(PYTHON) scripts/power_ratios.py
+
+# The IR reading needs both levels' sign-off runs
+own-ir: signoff-engine signoff-top
+	$(PYTHON) scripts/lane_ir_drop.py
+
 signoff-engine: engine-handoff
 	$(SIGNOFF) run $(ENGINE_SIGNOFF)
 

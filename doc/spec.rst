@@ -179,6 +179,13 @@ integrator with a programmable shift. The loop uses readings only while the lane
 has been active for a programmable time, so the trims hold while the lane is idle.
 Firmware can freeze the loop and write both trims directly.
 
+Each of the 12 rail pairs holds its own registered copy of the gain and the bias
+term, so that the loop's registers in the north band drive 12 local copies in the
+south band rather than 24 rail maps. A new trim therefore reaches the rail maps two
+cycles after the loop's register changes. Likewise the arcsine index and data of a
+table write are registered beside the tables, and the table is written in the same
+cycle as the register file's write pulse.
+
 
 Arithmetic
 ==========

@@ -1,0 +1,89 @@
+==================================
+Top: placement on the real engine
+==================================
+
+The top was placed on the outline that the real engine gives, with the engine's timing
+views written from its clock-tree database (``make engine-cts``, then ``write_views.tcl``
+with ``VIEW_STAGE=4_cts``). These views carry the engine's insertion delay and its port
+arcs with placement parasitics, so the top's figures here are estimates until the views of
+the routed engine replace them.
+
+T2: drive-loop fanout fixed, register file spread
+==================================================
+
+Before this run the RTL gained a registered copy of the gain and bias term beside each of
+the 12 rail pairs, the fix that run T1 called for. The top synthesizes to 51,715 cells
+(7,792 flops, 6 engines), 2,036 more than before. Placement (commit ``f2d68ea``) showed no
+trim path among the worst, but it missed by 240 to 280 ps on paths that crossed the die
+twice in one cycle, between the register file in the north band and the arcsine tables in
+the south band::
+
+    -278.8  u_regs.bist_request[4]$_SDFF_PN0_/D
+    -242.0  u_regs.arcsine_read[10]$_DFF_P_/D
+    -278.8  u_regs.g_arcsine[2].u_gate.u_icg/ENA
+
+The table gates took their enable from the command address and the write pulse in the
+north band, and the read register in the north band took the table entries from the south
+band through a mux selected from the north. The north band itself was ten rows across the
+whole die, so the register file was spread over about 400 um. The run was stopped in its
+repair step.
+
+T3: arcsine write registered in the south band
+===============================================
+
+The arcsine index and data are now registered beside the tables, in step with the write
+pulse, so the table is written in the same cycle as before (commit ``5854269``). The read
+register sits in the south band too, so each crossing has a cycle of its own. The north
+band was made as deep as its cells need under the span of the north pins (8.4 um). The die
+is 588.9 x 335.2 um.
+
+Placement with repair came to -255.6 ps, with the drive loop and the arcsine tables clear::
+
+    Timing with placement parasitics and ideal clocks: setup at slow WNS -255.6 ps TNS -5415.6 ps, hold at fast WNS -8874.7 ps
+    u_regs.write_arcsine$_SDFF_PN0_/D      -255.6
+    u_regs.bist_request[5]$_SDFF_PN0_/D    -115.7
+    u_axi_slave.done_q$_DFF_P_/SI          -190.3  (from scan_in[1])
+
+The worst path now starts at the command data register and runs through the BIST
+acceptance logic to the write pulse, which this run had also moved to the south band::
+
+    66.4 v u_regs.cmd_wdata[3]$_DFF_P_/QN (SDFHx3_ASAP7_75t_SL)
+    628.8 v wire1761/Y (BUFx16f_ASAP7_75t_SL)
+    825.6 ^ wire581/Y (BUFx16f_ASAP7_75t_SL)
+    1062.2 v _88409_/Y (NOR2x2_ASAP7_75t_SL)
+
+Two legs of wire take 560 ps and 240 ps. The first runs inside the north band, which still
+spanned the die's width: the command data register sits where its loads in the south band
+and the spine pull it, far from the acceptance logic. The second crosses to the write pulse.
+The AXI chain's scan input runs the same length along the north band. The hold figure is
+the scan enable's tree, which the flow SDC leaves free and which only the tree repairs.
+
+The two unconstrained endpoints are the first stages of the reset synchronizers, whose
+inputs have a bound (``set_max_delay``) and no hold requirement. The place check counts
+them, so it fails. Sign-off's early run passes the constraints.
+
+Fix for the next run (T4)
+=========================
+
+The write pulse stays in the north band, where its logic is, and crosses to the table gates
+from a flop. The north band's fence is no wider than the span of the north pins, so the
+register file and the AXI slave sit together under their pins. These are floorplan changes
+only (``flow/cdpd_top/bands.tcl``, ``flow/cdpd_top/floorplan.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Worst group
+   * - T1 (stand-in engine, earlier RTL)
+     - -737.9
+     - -409,586
+     - gain to 24 rail maps
+   * - T3
+     - -255.6
+     - -5,416
+     - register file to the arcsine write pulse
+
+Not checked here: routing, and timing against the routed engine's views.
