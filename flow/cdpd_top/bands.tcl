@@ -3,7 +3,7 @@
 # Name the band of each module by instance name, first match wins
 set ::top_band_patterns {
   south_west {*u_distributor.in_data* *u_distributor.in_valid* *u_distributor.u_in_gate* *u_core_reset.*}
-  south_east {*u_rail_* *g_pair* *u_regs.g_arcsine* *u_regs.u_arcsine_gate* *u_regs.arcsine_index* *u_regs.arcsine_data* *u_regs.write_arcsine* *u_regs.arcsine_read* *u_drive_loop.gain_out* *u_drive_loop.bias_term*}
+  south_east {*u_rail_* *g_pair* *u_regs.g_arcsine* *u_regs.u_arcsine_gate* *u_regs.arcsine_index* *u_regs.arcsine_data* *u_regs.arcsine_read* *u_drive_loop.gain_out* *u_drive_loop.bias_term*}
   spine {*u_distributor.* *u_collector.*}
   north {*u_axi_slave.* *u_regs.* *u_drive_loop.* *u_axi_reset.*}
 }
@@ -93,9 +93,21 @@ proc top_band_labels { } {
   return $band_of
 }
 
+# Span of the north pins, 1 um a pin, which the north band's cells sit under
+proc top_north_span { core_width } {
+  set pins 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [regexp {^(axi_|s_axi_|mon_|scan_)} [$bterm getName]] } {
+      incr pins
+    }
+  }
+  return [expr { min($core_width, max(1.0 * $pins, 50.0)) }]
+}
+
 # Find the band rectangles
 # The bands lie between the engine rows, whose edges and row halo give their heights. The south
-# band splits at the die's centre line.
+# band splits at the die's centre line. The north band is centred under the north pins, as wide
+# as their span, so that the register file and the AXI slave stay compact.
 proc top_band_boxes { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -111,11 +123,14 @@ proc top_band_boxes { } {
   set row_a [lindex [lsort -integer $lows] 0]
   set row_b [lindex [lsort -integer $lows] end]
   set centre [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
+  set core_width [expr { ([$core xMax] - [$core xMin]) / double($dbu) }]
+  set north_half [expr { round([top_north_span $core_width] * $dbu / 2) }]
   return [dict create \
     south_west [list [$core xMin] [$core yMin] $centre [expr { $row_a - $halo }]] \
     south_east [list $centre [$core yMin] [$core xMax] [expr { $row_a - $halo }]] \
     spine [list [$core xMin] [expr { $row_a + $height + $halo }] [$core xMax] [expr { $row_b - $halo }]] \
-    north [list [$core xMin] [expr { $row_b + $height + $halo }] [$core xMax] [$core yMax]]]
+    north [list [expr { max([$core xMin], $centre - $north_half) }] [expr { $row_b + $height + $halo }] \
+             [expr { min([$core xMax], $centre + $north_half) }] [$core yMax]]]
 }
 
 # Find the channels between neighbouring engines of a row, halo included

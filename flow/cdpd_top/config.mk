@@ -82,6 +82,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
+export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_global.tcl
 export SCAN_CHAIN_CLOCKS = core_clk axi_clk
@@ -93,7 +94,8 @@ export POST_RESIZE_TCL = $(CDPD_FLOW)/common/repair_placed.tcl
 # delay that its timing view gives, so that the engines' port flops see the top's clock.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(CDPD_FLOW)/common/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # Final report

@@ -92,16 +92,9 @@ set south [top_rows [expr { max($south_cells, $least) }]]
 set spine_cells [expr { [dict get $band_area spine] / ($core_width * $util) }]
 set spine_wires [expr { $engine_pins / (0.5 * (1.0 / 0.048 + 1.0 / 0.064)) }]
 set spine [top_rows [expr { max($spine_cells, $spine_wires, $least) }]]
-# The north band is deep enough for its cells to sit under the span of the AXI and monitor
-# pins (1 um a pin), so that the register file stays compact rather than a thin strip.
-set north_pins 0
-foreach bterm [$block getBTerms] {
-  if { [regexp {^(s_axi_|mon_)} [$bterm getName]] } {
-    incr north_pins
-  }
-}
-set north_span [expr { min($core_width, max(1.0 * $north_pins, 50.0)) }]
-set north [top_rows [expr { max([dict get $band_area north] / ($north_span * $util), $least) }]]
+# The north band is deep enough for its cells to sit under the span of the north pins, so that
+# the register file stays compact rather than a thin strip across the die.
+set north [top_rows [expr { max([dict get $band_area north] / ([top_north_span $core_width] * $util), $least) }]]
 
 # Stack the bands and rows from south to north
 set core_x [expr { ceil($margin / $x_grid) * $x_grid }]
