@@ -4,8 +4,8 @@ Runs
 
 Each row is one run of a level's flow. Times are at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 27 ps setup uncertainty, from placement parasitics with
-ideal clocks unless the row says otherwise. Hold is at the fast corner. No run
-has reached detailed routing, so overflow and DRC counts are not available.
+ideal clocks unless the row says otherwise. Hold is at the fast corner. DRC is the
+detailed router's count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +70,43 @@ has reached detailed routing, so overflow and DRC counts are not available.
      - not run
      - 11,250 um\ :sup:`2` synthesized (72,239 cells), die 188.0 x 126.7 um
      - ``engine_first_pass.rst``
+   * - E5
+     - engine
+     - GDS and timing views, commit f2d68ea (RTL of 31470c4), eight threads
+     - -77.7 (sign-off, extracted)
+     - 29 endpoints, -842 in all
+     - -9.4 at FF (sign-off)
+     - 0 (global route)
+     - 0
+     - 78,703 cells, 13,175 um\ :sup:`2`, die 188.0 x 126.7 um
+     - ``engine_route.rst``
+   * - T2
+     - top
+     - global placement and repair (stopped), provisional engine views, commit f2d68ea
+     - -278.8
+     - not read
+     - not read
+     - not run
+     - not run
+     - 51,715 cells synthesized
+     - ``top_placement.rst``
+   * - T3
+     - top
+     - detailed placement, then clock tree, commit 5854269
+     - -255.6
+     - -5,416
+     - -8,875 (scan enable, flow SDC)
+     - not run
+     - not run
+     - die 588.9 x 335.2 um
+     - ``top_placement.rst``
+   * - T4
+     - top
+     - detailed placement, compact north band
+     - -183.6
+     - -11,348
+     - -8,755 (scan enable, flow SDC)
+     - not run
+     - not run
+     - die 588.9 x 333.6 um
+     - ``top_placement.rst``

@@ -1,0 +1,65 @@
+=====================================
+Engine: clock tree, routing and GDS
+=====================================
+
+Run E5 took ``cdpd_engine`` from the RTL of commit ``31470c4`` (unchanged since) through
+``make engine-views`` at ``NUM_CORES=8`` on commit ``f2d68ea``: synthesis, floorplan and
+placement as in E4 (the same 72,239 cells and the same placed slack, -23.2 ps, repeated
+exactly at eight threads), then the clock tree, global and detailed routing, filler cells,
+the final report with extraction, the GDS and the timing views.
+
+Clock tree
+==========
+
+The tree uses BUFx12 alone, with the clock wires estimated on M5. The SRAMs' six clock
+pins were taken off the clock net before the tree and hung on the nearest register leaf
+afterwards. The registers' clock arrival came out at 485 ps on average (365 to 531 ps at
+the slow corner with placement parasitics), against about 490 ps in a trial tree with
+mixed buffers, so the single buffer size did not shorten the tree: the three levels of
+clock gates (root, stage and commutator) set its depth.
+
+After the tree the SDC was read again with the ports' mean arrival, and repair at both
+corners closed setup and nearly closed hold::
+
+    final |  7 | 28 | 1 | 0 | 1 | -0.0% |  0.065 | 0.0 | 0.0 |  0 | u_coef_sram.u_macro/wmask_in[31]
+    [INFO RSZ-0046] Found 1187 endpoints with hold violations.
+    final |  0 | 20 | 0 | +1.5% | -0.261 | -0.261 | bist_start_q$_SDFF_PN0_/SI
+
+Hold repair added 2,603 buffers (1.5% of the area). The worst hold endpoints were the
+input port flops (``coef_*_q``, ``u_ingest.beat_data``), whose budgets start at the mean
+clock arrival while their own clock comes later.
+
+Routing
+=======
+
+Global routing had no overflow; M2 is the busiest layer::
+
+    M2   553311   241957   43.73%   0 / 0 / 0
+    M3   760878   238947   31.40%   0 / 0 / 0
+    Total 2857036  672934  23.55%   0 / 0 / 0
+
+Repair after global routing met setup (+1.4 ps) and hold at its 10 ps margin with 182
+more buffers. Pin access took 816 s. Detailed routing took 3 h 05 min on eight threads,
+peaking at 28.6 GB, and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 24752.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 3851.    (iteration 1)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The routed engine has 78,703 cells (13,728 scan flops, 66 clock gates, 9,506 buffers), a
+design area of 13,175 um\ :sup:`2` on the 188.0 x 126.7 um outline (57% of the core with
+the SRAMs). The flow's own drop analysis, fed over the whole M6 grid, read 1.96% on VDD
+and 2.09% on VSS at its slow-corner power of 280 mW; these are not the sign-off figures.
+
+Timing views
+============
+
+The views were written one corner a session from the flow SDC, which has no driving cell,
+with the extracted SPEF. The slack that each session read with the flow SDC::
+
+    slow     setup -77.7 ps   hold 11.7 ps
+    typical  setup 126.0 ps   hold 8.0 ps
+
+Setup at the slow corner lost 79 ps between global and detailed routing, against the gain
+that earlier runs on this kit showed; the sign-off run below has the paths.

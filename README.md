@@ -7,7 +7,7 @@ hardened engine partitions (`cdpd_engine`), maps every rail through an arcsine s
 with a drive gain and bias trimmed from a monitor photodiode, and returns 12 pairs of 8-bit DAC
 codes per clock. The target is ASAP7 at 1.125 GHz. The top level is `cdpd_top`.
 
-![Placed engine partition, placement density (run E4)](runs/engine_place.png)
+![Routed engine partition, placement density (run E5)](runs/engine_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst` and the chip-level notes are `doc/integration.rst`.
@@ -15,35 +15,44 @@ review table is `doc/design_review.rst` and the chip-level notes are `doc/integr
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the testbench are complete
-at full size with `NUM_ENGINES` = 6, set from the first synthesis. The engine has been taken
-through placement on its own floorplan. The top has been placed only on a stand-in of the
-engine's abstract, because the abstract needs a routed engine. Nothing has been routed, so no
-sign-off run beyond the function checks and the engine's early run has been made. Open items
-stand in `signoff/pending`.
+at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is not frozen: the
+top's placement still calls for a change in the register file (`runs/top_placement.rst`).
 
-The RTL is not frozen. The figures below come from the CI run of `.ci/run` on a clean clone of
-commit 31470c4, except where the Run column names a run of `runs/runs.rst` (E1 and T1 ran on
-earlier commits with the same RTL of the engine and the top).
+The engine has been routed to GDS without a routing or antenna violation (run E5,
+`runs/engine_route.rst`) and its first complete sign-off run is recorded there; its misses
+stand in `signoff/pending`. The top has been placed and taken through its clock tree on the
+engine's provisional timing views, from the engine's clock-tree database. It has not been
+routed, so the top has no sign-off run beyond the function checks and the early run.
+
+Figures come from the runs that the Run column names (`runs/runs.rst`), on the commit that
+the table of runs gives, and from the CI run of `.ci/run` on a clean clone of the commit
+that this README was landed with.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Testbench on RTL, 12 runs bit-exact against the model | pass | 12 of 12 pass | `signoff run --only bench`, both levels | met |
 | Lane throughput | >= 9 samples/clock, >= 1.5 an engine | 9.0 with 6 engines | `test=workload` | met |
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
+| Coverage, lines and branches | >= 90% each | top 99.82% and 99.79%, engine 100% and 100% | `signoff run --only coverage` | met |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, engine | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff run --only mutants`, top | open |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | `signoff run --only mutants`, top | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
-| Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 | T1, `runs/top_first_placement.rst` | met |
-| Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4 | met |
-| Placed top setup WNS at SS | >= -44 ps | -737.9 ps on a stand-in engine | T1 | open |
-| Flat utilization at the start | 53% | about 44% | topflow sizing, `doc/spec.rst` | open |
-| Setup and hold at SS 0.63 V 100 C with OCV, hold at FF | closed | not routed | none | open |
-| SLVT share of cells | <= 25% | 15.3% on the placed engine | E4 | not yet on a final netlist |
-| Idle / full-load standard-cell power | <= 15% | not measured | none | open |
-| Half / full-load standard-cell power | <= 58% | not measured | none | open |
-| Flops behind clock gates | >= 90% | all but 13 of 13,728 engine flops | E4 | not yet on a final netlist |
-| SRAMs enabled while idle | none | enables low while idle in the engine unit bench | `tb/units` | not yet on a netlist |
-| Static IR drop at 1.25 x full load | <= 3% a rail (0.5% engine, 1.9% top) | 1.98% at the top on a stand-in, estimated power | T1 | open |
+| Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies) | T1, T2 | met |
+| Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
+| Placed top setup WNS at SS | >= -44 ps | -183.6 ps on provisional engine views | T4, `runs/top_placement.rst` | open |
+| Engine routing | no violation | 0 routing and 0 antenna violations | E5 | met |
+| Engine setup and hold at SS with OCV, hold at FF | closed | setup -77.7 ps (29 endpoints), hold -9.4 ps at FF (17 endpoints) | E5 sign-off | open |
+| Top setup and hold | closed | not routed | none | open |
+| SLVT share of cells | <= 25% | 14.81% of the lane, placed netlists | `scripts/cell_shares.py` | not yet on routed netlists |
+| Flops behind clock gates | >= 90% | 99.75% of the lane, placed netlists | `scripts/cell_shares.py` | not yet on routed netlists |
+| Idle / full-load standard-cell power | <= 15% | 1.04% | `scripts/power_ratios.py`, engine after global routing, synthesized top | not yet on routed netlists |
+| Half / full-load standard-cell power | <= 58% | 67.05% | `scripts/power_ratios.py`, as above | open |
+| SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met on those netlists |
+| Flat utilization at the start | 53% | 42.7% | `scripts/flat_utilization.py` on both floorplans | open |
+| Static IR drop at 1.25 x full load | <= 3% a rail | engine sign-off drop in `runs/engine_route.rst`; top not routed | E5 | open |
+| Scan shift through every chain | pass | 2 chains of 6,864 flops, placed and clock-tree engine netlists | `scripts/scan_shift.py` | not yet on routed netlists |
+| MBIST in netlist simulation | pass | pass on the synthesized, placed and clock-tree engine | `scripts/mbist_sim.py` | not yet on the routed netlist |
+| No control output unknown after reset (four-state) | pass | pass on RTL and on the synthesized engine | `scripts/four_state_reset.py` | not yet on routed netlists |
 
 ## Layout of the repository
 
@@ -56,7 +65,7 @@ earlier commits with the same RTL of the engine and the top).
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the flow SDC of each level |
 | `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels |
 | `signoff/` | sign-off configurations, the specification's locked limits, the pending list |
-| `scripts/` | the project's own checks (floorplan rules, early IR drop) |
+| `scripts/` | the project's own checks: floorplan rules, early IR drop, scan shift, MBIST and four-state simulation, flat timing, cell shares, flat utilization, power ratios, lane IR |
 | `runs/` | table of runs and run records |
 
 ## Tools
@@ -64,7 +73,8 @@ earlier commits with the same RTL of the engine and the top).
 The project needs the tools installed on the build machine: `signoff` (the sign-off command,
 whose SIGNOFF PASS is the only sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform (`FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Python 3 with the packages in
-`requirements.txt`, and GNU make.
+`requirements.txt`, Icarus Verilog (`iverilog`, for the scan shift, MBIST and four-state
+simulations), and GNU make.
 
 ## Test command
 
@@ -75,4 +85,9 @@ bash .ci/run
 This installs the Python packages and runs `make ci`: the model and vector tests, the unit
 testbenches, `signoff run --only lock,design,bench,mutants` at both levels, the engine's flow
 through placement with its floorplan, constraint and supply checks, and `signoff run --early`
-on the engine. The top's early run is not in CI yet (see `signoff/pending`).
+on the engine's placed database and on the top's synthesized netlist.
+
+`make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then
+`make own-checks`, the project's own scripts on the final netlists. It takes hours; run it
+with `-k` to see every failure. `make handoff` builds the hand-off views (GDS, LEF, Liberty
+for each corner, netlist, SPEF and SDC) under `build/handoff/`.
