@@ -63,3 +63,44 @@ with the extracted SPEF. The slack that each session read with the flow SDC::
 
 Setup at the slow corner lost 79 ps between global and detailed routing, against the gain
 that earlier runs on this kit showed; the sign-off run below has the paths.
+
+Sign-off run
+============
+
+``signoff run signoff/cdpd_engine.toml`` ran in full on the routed engine (six cores).
+The checks that had ended when this record was written::
+
+    PASS  placement    4 of 4     PASS  equiv        6 of 6     PASS  lvs          7 of 7
+    PASS  size         2 of 2     PASS  crossings    2 of 2     PASS  parasitics   3 of 3
+    PASS  structure    6 of 6     PASS  corners     11 of 11    PASS  macros       7 of 7
+    PASS  grid         7 of 7     PASS  bench       15 of 15    PASS  coverage     3 of 3
+    PASS  design      14 of 14    PASS  power        3 of 3     PASS  exceptions   3 of 3
+    PASS  constrained 19 of 19    PASS  sdc         20 of 20
+    FAIL  electrical  11 of 13    FAIL  slack       31 of 36    FAIL  clocks       8 of 10
+    FAIL  ir           0 of 2
+
+The failures, in the tool's words::
+
+    fail setup/func/SS: -0.077708 ns (at least 0), u_ctrl.read_index[1]$_SDFFE_PP0P_/QN to u_ingest.out_sample_a[16]$_DFF_P_/D; 29 of 27789 endpoints miss, by 0.8418 ns in all
+    fail hold/func/FF: -0.009417 ns (at least 0), rst_n to rst$_DFF_P_/D; 17 of 27789 endpoints miss, by 0.02619 ns in all
+    fail slew/func/SS: 370 pins over; worst u_ingest.g_bank[1].g_group[4].entry[0][45]$_DFF_P_/D 0.4026 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.064649 ns (at most 0.044444), abort_q$_SDFF_PN0_/CLK at 0.4801, mean 0.4155; 292 of 490 port registers over
+    fail drop/VDD: 0.51729 % (at most 0.5), 3.62 mV at u_coef_sram.u_macro (93.94, 111.456)
+    fail drop/VSS: 0.54414 % (at most 0.5), 3.81 mV at u_coef_sram.u_macro (93.94, 111.456)
+
+Diagnosis and next steps:
+
+- Setup: the ingest's read mux (the bank entry selected by ``read_index`` for
+  ``out_sample_a``) lost 79 ps in detailed routing. A scripted ECO on the routed database
+  (repair of setup, slew and hold, then incremental routing) is the next stage. If it does
+  not close, the mux gets a pipeline stage in the RTL before the freeze.
+- Hold at FF: ``rst_n`` enters a flop at the port with a minimum delay of 0 from the mean
+  clock arrival, and that flop is clocked later than the mean. The ECO adds delay there.
+- Slew: the beat bus reaches the entries of both banks' twelve groups; repair after
+  detailed routing did not run in the flow. The ECO repairs the design first.
+- Port skew: the port flops hang on gated and ungated branches of a tree 485 ps deep. The
+  next clock script puts the port flops on one branch of their own.
+- Drop: the worst point is at the coefficient SRAM, 3% over the engine's share. Its cause
+  in the engine's grid has not been analysed yet.
+
+These failures stand in ``signoff/pending``.

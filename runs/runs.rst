@@ -102,10 +102,20 @@ detailed router's count of violations.
      - ``top_placement.rst``
    * - T4
      - top
-     - detailed placement, compact north band
+     - detailed placement, compact north band, commit eb3a662
      - -183.6
      - -11,348
      - -8,755 (scan enable, flow SDC)
+     - not run
+     - not run
+     - die 588.9 x 333.6 um
+     - ``top_placement.rst``
+   * - T5
+     - top
+     - detailed placement, arcsine write registers in the north band, commit 674dbb2
+     - -163.5 (functional -124.5)
+     - -1,213
+     - 11.8
      - not run
      - not run
      - die 588.9 x 333.6 um

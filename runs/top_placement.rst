@@ -62,13 +62,41 @@ The two unconstrained endpoints are the first stages of the reset synchronizers,
 inputs have a bound (``set_max_delay``) and no hold requirement. The place check counts
 them, so it fails. Sign-off's early run passes the constraints.
 
-Fix for the next run (T4)
-=========================
+T4 and T5: north band fenced under its pins
+============================================
 
 The write pulse stays in the north band, where its logic is, and crosses to the table gates
 from a flop. The north band's fence is no wider than the span of the north pins, so the
 register file and the AXI slave sit together under their pins. These are floorplan changes
 only (``flow/cdpd_top/bands.tcl``, ``flow/cdpd_top/floorplan.tcl``).
+
+T4 (commit ``eb3a662``) fenced the north band under the span of its pins and kept the write
+pulse there: -183.6 ps. Its worst path still came from the command data register, whose
+buffer tree reached the arcsine data register in the south band before the BIST acceptance
+logic beside it::
+
+    44.6 v u_regs.cmd_wdata[2]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+    432.2 v _46610_/Y (BUFx12f_ASAP7_75t_SL)
+    750.9 v wire1763/Y (BUFx16f_ASAP7_75t_SL)
+    1005.6 ^ _88419_/Y (NOR2x1_ASAP7_75t_SL)
+    -183.6 slack, u_regs.bist_request[5]$_SDFF_PN0_/D
+
+T5 (commit ``674dbb2``) keeps the arcsine index and data registers in the north band too, so
+every load of the command data is local and each crossing to the tables starts at a flop.
+The register file left the worst paths, and TNS fell from -11,348 to -1,213 ps::
+
+    Timing with placement parasitics and ideal clocks: setup at slow WNS -163.5 ps TNS -1212.8 ps, hold at fast WNS 11.8 ps
+    u_axi_slave.mon_toggle$_SDFF_PN0_/SI   -163.5  (from scan_in[1], at the core rate)
+    dac_valid (output)                     -124.5
+    u_drive_loop.gap[6]$_SDFFE_PN1P_/D      -53.1
+    u_regs.arcsine_read[17]$_DFF_P_/D       -44.6
+
+The first path is a shift path, which the flow SDC times at the core rate because it leaves
+the scan enable free; the shift mode's own SDC times it at 100 MHz. The worst functional
+path is the output ``dac_valid``: the collector's flop sits in the spine, because it also
+drives the 24 rail maps, and reaches the south pin through 350 ps of wire. The fix is in the
+RTL: a flop of its own for the port, beside the pin, as the DAC codes have. The target of
+-44 ps is not met at the top.
 
 .. list-table::
    :header-rows: 1
@@ -85,5 +113,13 @@ only (``flow/cdpd_top/bands.tcl``, ``flow/cdpd_top/floorplan.tcl``).
      - -255.6
      - -5,416
      - register file to the arcsine write pulse
+   * - T4
+     - -183.6
+     - -11,348
+     - command data to BIST acceptance
+   * - T5
+     - -163.5 (functional -124.5)
+     - -1,213
+     - scan input at the core rate, then dac_valid
 
 Not checked here: routing, and timing against the routed engine's views.

@@ -24,9 +24,9 @@ stand in `signoff/pending`. The top has been placed and taken through its clock 
 engine's provisional timing views, from the engine's clock-tree database. It has not been
 routed, so the top has no sign-off run beyond the function checks and the early run.
 
-Figures come from the runs that the Run column names (`runs/runs.rst`), on the commit that
-the table of runs gives, and from the CI run of `.ci/run` on a clean clone of the commit
-that this README was landed with.
+Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
+the table of runs gives; the project's scripts ran on the netlists that the table names.
+`.ci/run` passed on a clean clone of commit 674dbb2 in about 30 minutes.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,9 +39,10 @@ that this README was landed with.
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies) | T1, T2 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
-| Placed top setup WNS at SS | >= -44 ps | -183.6 ps on provisional engine views | T4, `runs/top_placement.rst` | open |
+| Placed top setup WNS at SS | >= -44 ps | -163.5 ps (functional paths -124.5 ps) on provisional engine views | T5, `runs/top_placement.rst` | open |
 | Engine routing | no violation | 0 routing and 0 antenna violations | E5 | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | setup -77.7 ps (29 endpoints), hold -9.4 ps at FF (17 endpoints) | E5 sign-off | open |
+| Engine slew, port skew | Liberty and 44.4 ps | 370 pins over 0.32 ns; port skew 64.6 ps | E5 sign-off | open |
 | Top setup and hold | closed | not routed | none | open |
 | SLVT share of cells | <= 25% | 14.81% of the lane, placed netlists | `scripts/cell_shares.py` | not yet on routed netlists |
 | Flops behind clock gates | >= 90% | 99.75% of the lane, placed netlists | `scripts/cell_shares.py` | not yet on routed netlists |
@@ -49,7 +50,7 @@ that this README was landed with.
 | Half / full-load standard-cell power | <= 58% | 67.05% | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met on those netlists |
 | Flat utilization at the start | 53% | 42.7% | `scripts/flat_utilization.py` on both floorplans | open |
-| Static IR drop at 1.25 x full load | <= 3% a rail | engine sign-off drop in `runs/engine_route.rst`; top not routed | E5 | open |
+| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | engine 0.517% VDD and 0.544% VSS at sign-off's power; top not routed | E5 sign-off | open |
 | Scan shift through every chain | pass | 2 chains of 6,864 flops, placed and clock-tree engine netlists | `scripts/scan_shift.py` | not yet on routed netlists |
 | MBIST in netlist simulation | pass | pass on the synthesized, placed and clock-tree engine | `scripts/mbist_sim.py` | not yet on the routed netlist |
 | No control output unknown after reset (four-state) | pass | pass on RTL and on the synthesized engine | `scripts/four_state_reset.py` | not yet on routed netlists |
