@@ -67,17 +67,25 @@ that earlier runs on this kit showed; the sign-off run below has the paths.
 Sign-off run
 ============
 
-``signoff run signoff/cdpd_engine.toml`` ran in full on the routed engine (six cores).
-The checks that had ended when this record was written::
+``signoff run signoff/cdpd_engine.toml`` ran in full on the routed engine (six cores, 52
+minutes) and ended ``SIGNOFF FAIL cdpd_engine (not signed off): 23 passed; failed: ir,
+slack, clocks, electrical, record``::
 
     PASS  placement    4 of 4     PASS  equiv        6 of 6     PASS  lvs          7 of 7
     PASS  size         2 of 2     PASS  crossings    2 of 2     PASS  parasitics   3 of 3
     PASS  structure    6 of 6     PASS  corners     11 of 11    PASS  macros       7 of 7
     PASS  grid         7 of 7     PASS  bench       15 of 15    PASS  coverage     3 of 3
     PASS  design      14 of 14    PASS  power        3 of 3     PASS  exceptions   3 of 3
-    PASS  constrained 19 of 19    PASS  sdc         20 of 20
+    PASS  constrained 19 of 19    PASS  sdc         20 of 20    PASS  routing      5 of 5
+    PASS  rtl          6 of 6     PASS  gatesim     24 of 24    PASS  drc          3 of 3
+    PASS  mutants      2 of 2     PASS  lock         2 of 2
     FAIL  electrical  11 of 13    FAIL  slack       31 of 36    FAIL  clocks       8 of 10
-    FAIL  ir           0 of 2
+    FAIL  ir           0 of 2     ERROR record       0 of 1
+
+The DRC deck ran on 50 of the die's 247 windows, and 30,789 markers in 14 rules that stock
+blocks also break were not judged. LVS traced the GDS's metal and vias to the cells' pins,
+since the kit has no LVS deck. The run's figures: 72,236 synthesized cells, 12,387
+um\ :sup:`2` of cells, 3.94e5 um of wire, 50.1 mW at TT from the workload's activity.
 
 The failures, in the tool's words::
 
@@ -103,4 +111,9 @@ Diagnosis and next steps:
 - Drop: the worst point is at the coefficient SRAM, 3% over the engine's share. Its cause
   in the engine's grid has not been analysed yet.
 
-These failures stand in ``signoff/pending``.
+- Record: the run was made without ``--record``, so ``runs/signoff.csv`` has no row yet.
+  The next full run records its figures.
+
+These failures stand in ``signoff/pending``. The project's own scripts on the routed engine
+netlist: ``scripts/scan_shift.py`` PASS (2 chains of 6,864 flops, 402 s) and
+``scripts/mbist_sim.py`` PASS (done 392 cycles after the start, no failure).

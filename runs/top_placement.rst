@@ -122,4 +122,27 @@ RTL: a flop of its own for the port, beside the pin, as the DAC codes have. The 
      - -1,213
      - scan input at the core rate, then dac_valid
 
-Not checked here: routing, and timing against the routed engine's views.
+Clock tree and global routing of T3
+====================================
+
+The placement of T3 went on through the clock tree and global routing, still on the
+provisional engine views. The tree started each engine's pin early by the engine's
+insertion delay, which left core_clk's registers at 1,042 ps and axi_clk's at 227 ps, so
+``clock_balance.tcl`` added 34 BUFx4 at the root of axi_clk (1,060 ps). Repair after the
+tree then read setup at -320.7 ps, on the AXI chain's scan input at the core rate, and
+hold at -8,133 ps on the scan enable of axi_clk's registers. That hold figure came from the
+flow SDC: one multicycle pair for both clocks moved axi_clk's hold check 8 ns late, and
+repair put 2,930 buffers on the scan enable tree for it. The SDC now gives each capturing
+clock its own pair; with it, the same database reads hold at -81 ps (a reset crossing in the
+drive loop) and the scan enable's tree misses setup by 7.9 ns, which only a new tree on the
+corrected SDC can cure. Global routing had no overflow::
+
+    M2   1601745   464324   28.99%   0 / 0 / 0
+    M4   1493558   376116   25.18%   0 / 0 / 0
+    M7    947787    17653    1.86%   0 / 0 / 0
+    Total 8190004  1578404  19.27%   0 / 0 / 0
+
+The run was stopped in its repair after global routing, at the end of the working session.
+The top has not been routed in detail.
+
+Not checked here: detailed routing, and timing against the routed engine's views.

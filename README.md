@@ -21,8 +21,9 @@ top's placement still calls for a change in the register file (`runs/top_placeme
 The engine has been routed to GDS without a routing or antenna violation (run E5,
 `runs/engine_route.rst`) and its first complete sign-off run is recorded there; its misses
 stand in `signoff/pending`. The top has been placed and taken through its clock tree on the
-engine's provisional timing views, from the engine's clock-tree database. It has not been
-routed, so the top has no sign-off run beyond the function checks and the early run.
+engine's provisional timing views, from the engine's clock-tree database, and globally
+routed without overflow. It has not been routed in detail, so the top has no sign-off run
+beyond the function checks and the early run.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names.
@@ -41,6 +42,7 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
 | Placed top setup WNS at SS | >= -44 ps | -163.5 ps (functional paths -124.5 ps) on provisional engine views | T5, `runs/top_placement.rst` | open |
 | Engine routing | no violation | 0 routing and 0 antenna violations | E5 | met |
+| Engine sign-off checks other than timing, slew, skew and drop | pass | 23 checks pass, DRC and LVS among them | E5 sign-off, `runs/engine_route.rst` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | setup -77.7 ps (29 endpoints), hold -9.4 ps at FF (17 endpoints) | E5 sign-off | open |
 | Engine slew, port skew | Liberty and 44.4 ps | 370 pins over 0.32 ns; port skew 64.6 ps | E5 sign-off | open |
 | Top setup and hold | closed | not routed | none | open |
@@ -51,8 +53,8 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met on those netlists |
 | Flat utilization at the start | 53% | 42.7% | `scripts/flat_utilization.py` on both floorplans | open |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | engine 0.517% VDD and 0.544% VSS at sign-off's power; top not routed | E5 sign-off | open |
-| Scan shift through every chain | pass | 2 chains of 6,864 flops, placed and clock-tree engine netlists | `scripts/scan_shift.py` | not yet on routed netlists |
-| MBIST in netlist simulation | pass | pass on the synthesized, placed and clock-tree engine | `scripts/mbist_sim.py` | not yet on the routed netlist |
+| Scan shift through every chain | pass | 2 chains of 6,864 flops on the routed engine netlist | E5, `scripts/scan_shift.py` | met on the engine; top not routed |
+| MBIST in netlist simulation | pass | pass on the routed engine netlist | E5, `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on RTL and on the synthesized engine | `scripts/four_state_reset.py` | not yet on routed netlists |
 
 ## Layout of the repository
