@@ -116,4 +116,5 @@ Diagnosis and next steps:
 
 These failures stand in ``signoff/pending``. The project's own scripts on the routed engine
 netlist: ``scripts/scan_shift.py`` PASS (2 chains of 6,864 flops, 402 s) and
-``scripts/mbist_sim.py`` PASS (done 392 cycles after the start, no failure).
+``scripts/mbist_sim.py`` PASS (done 392 cycles after the start, no failure), and
+``scripts/four_state_reset.py`` PASS with the synthesized top (1,968 cycles checked).

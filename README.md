@@ -55,7 +55,7 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | engine 0.517% VDD and 0.544% VSS at sign-off's power; top not routed | E5 sign-off | open |
 | Scan shift through every chain | pass | 2 chains of 6,864 flops on the routed engine netlist | E5, `scripts/scan_shift.py` | met on the engine; top not routed |
 | MBIST in netlist simulation | pass | pass on the routed engine netlist | E5, `scripts/mbist_sim.py` | met |
-| No control output unknown after reset (four-state) | pass | pass on RTL and on the synthesized engine | `scripts/four_state_reset.py` | not yet on routed netlists |
+| No control output unknown after reset (four-state) | pass | pass on RTL, and on the synthesized top with the routed engine netlist (1,968 cycles) | E5, `scripts/four_state_reset.py` | top not routed |
 
 ## Layout of the repository
 
