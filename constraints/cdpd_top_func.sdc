@@ -51,6 +51,11 @@ set_input_delay {*}$core -max 355 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# With scan_en held at 0 no SI pin is selected, so scan_in reaches no register, and nothing
+# samples scan_out; the shift mode times both at the tester's rate. The scan stitch stops if
+# scan_in drives anything but a chain. Hold stays timed, as in the shift mode.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Reset inputs
 # rst_n is asynchronous at the pin and feeds only the first stage of the core reset

@@ -184,7 +184,15 @@ term, so that the loop's registers in the north band drive 12 local copies in th
 south band rather than 24 rail maps. A new trim therefore reaches the rail maps two
 cycles after the loop's register changes. Likewise the arcsine index and data of a
 table write are registered beside the tables, and the table is written in the same
-cycle as the register file's write pulse.
+cycle as the register file's write pulse. An arcsine read takes its table select
+from a copy of the command's index registered beside the tables, in the same cycle
+as the command register.
+
+The valid that loads each rail map stage is copied in the same way: each pair
+registers the collector's beat valid into a pipeline of its own, in step with the
+collector's, and ``dac_valid`` and the drive loop's beat valid come from separate
+registers of equal value, so that each sits beside its loads. Synthesis keeps these
+copies (``keep``), since it would otherwise merge equal registers into one.
 
 
 Arithmetic
@@ -548,6 +556,12 @@ about 5,000 flops, and one load takes about 50 us at 100 MHz.
 The scan flop ``SDFHx1_ASAP7_75t_R`` has only an inverted output, so a chain can
 invert between its input and output. The scan ports are declared in the RTL of
 both levels, and outputs that have no chain yet are tied low until stitching.
+
+In the functional mode ``scan_en`` is held at 0, so no SI pin is selected and nothing
+samples ``scan_out``. The top's functional constraints therefore drop the setup check
+from ``scan_in`` and to ``scan_out`` (hold stays), and the shift mode times both at the
+tester's rate. The scan stitch stops with an error if ``scan_in`` drives anything but
+the first register of a chain.
 
 
 Size and floorplan

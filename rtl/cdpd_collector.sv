@@ -13,9 +13,10 @@ module cdpd_collector #(
   // collected beat in the south band
   output logic [191:0]                      data,
 
-  // valid of each rail map stage, and the DAC valid
-  output logic [5:0]                        map_load,
-  output logic                              dac_valid
+  // beat valid for the rail pairs' own stage valids, the DAC valid and the drive loop's copy
+  output logic                              beat_valid,
+  (* keep *) output logic                   dac_valid,
+  (* keep *) output logic                   loop_valid
 );
 
   // Engine k and engine k + GROUPS face each other across the spine
@@ -31,9 +32,12 @@ module cdpd_collector #(
   logic [191:0]             spine_data;
   logic                     spine_clk;
 
-  logic                     south_valid;
   logic                     south_clk;
-  logic [4:0]               stage_valid;
+
+  // The port, the drive loop and each rail pair get a valid register of their own, each
+  // placed beside its loads. keep stops synthesis from merging these equal registers.
+  (* keep *) logic          south_valid;
+  (* keep *) logic [4:0]    stage_valid;
 
   // Merge each pair of facing engines
   for (genvar k = 0; k < GROUPS; k++) begin : g_group
@@ -115,13 +119,15 @@ module cdpd_collector #(
       south_valid <= 1'b0;
       stage_valid <= '0;
       dac_valid   <= 1'b0;
+      loop_valid  <= 1'b0;
     end else begin
       south_valid <= spine_valid;
       stage_valid <= {stage_valid[3:0], south_valid};
       dac_valid   <= stage_valid[4];
+      loop_valid  <= stage_valid[4];
     end
   end
 
-  assign map_load = {stage_valid, south_valid};
+  assign beat_valid = spine_valid;
 
 endmodule

@@ -92,7 +92,7 @@ module cdpd_regs #(
   // Access pipeline
   logic              req_q;
   logic              cmd_write;
-  logic [11:0]       cmd_addr;
+  (* keep *) logic [11:0] cmd_addr;
   logic [31:0]       cmd_wdata;
   logic              cmd_strobe_full;
   logic              cmd_clk;
@@ -100,6 +100,9 @@ module cdpd_regs #(
   logic              access;
   register_t         access_reg;
   logic [17:0]       arcsine_read;
+  // The read mux takes its select from a copy of the index that sits beside the tables, not
+  // from the command register in the north band. keep stops synthesis from merging the two.
+  (* keep *) logic [4:0] arcsine_select;
   logic              decode_clk;
   register_t         decoded;
   logic              locked;
@@ -161,6 +164,7 @@ module cdpd_regs #(
   always_ff @(posedge cmd_clk) begin
     cmd_write       <= access_write;
     cmd_addr        <= access_addr;
+    arcsine_select  <= access_addr[6:2];
     cmd_wdata       <= access_wdata;
     cmd_strobe_full <= access_strobe_full;
   end
@@ -215,7 +219,7 @@ module cdpd_regs #(
 
   always_ff @(posedge decode_clk) begin
     access_reg   <= decoded;
-    arcsine_read <= cmd_addr[6] ? arcsine_q[cmd_addr[5:2]] : arcsine_i[cmd_addr[5:2]];
+    arcsine_read <= arcsine_select[4] ? arcsine_q[arcsine_select[3:0]] : arcsine_i[arcsine_select[3:0]];
   end
 
   // Check the access against the register state in the second cycle

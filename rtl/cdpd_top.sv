@@ -118,7 +118,8 @@ module cdpd_top #(
 
   // Output path
   logic [191:0]          collected;
-  logic [5:0]            map_load;
+  logic                  beat_valid;
+  logic                  loop_valid;
   logic [11:0]           mon_last;
   logic [9:0]            gain;
   logic [9:0]            bias;
@@ -241,7 +242,7 @@ module cdpd_top #(
     .axi_rst     (axi_rst),
     .mon_toggle  (mon_toggle),
     .mon_data    (mon_reading),
-    .dac_valid   (dac_valid),
+    .dac_valid   (loop_valid),
     .freeze      (freeze),
     .bias_shift  (bias_shift),
     .gain_shift  (gain_shift),
@@ -341,8 +342,9 @@ module cdpd_top #(
     .engine_valid (out_valid),
     .engine_data  (out_data),
     .data         (collected),
-    .map_load     (map_load),
-    .dac_valid    (dac_valid)
+    .beat_valid   (beat_valid),
+    .dac_valid    (dac_valid),
+    .loop_valid   (loop_valid)
   );
 
   // Rail maps, I and Q of every pair
@@ -351,6 +353,18 @@ module cdpd_top #(
     logic        trim_change;
     logic [9:0]  pair_gain;
     logic [16:0] pair_bias_term;
+
+    // Give each pair its own stage valids, in step with the collector's, so that no stage
+    // enable crosses the south band. keep stops synthesis from merging the 12 copies.
+    (* keep *) logic [6:0] pair_valid;
+
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        pair_valid <= '0;
+      end else begin
+        pair_valid <= {pair_valid[5:0], beat_valid};
+      end
+    end
 
     // Hold a local copy of the trims beside each pair, so that the wires from the drive loop
     // end in 27 flops a pair and the fanout into the multipliers stays local. The copy follows
@@ -373,8 +387,8 @@ module cdpd_top #(
       .clk           (clk),
       .rst           (core_rst),
       .scan_en       (scan_en),
-      .load          (map_load),
-      .out_valid     (dac_valid),
+      .load          (pair_valid[5:0]),
+      .out_valid     (pair_valid[6]),
       .value         (collected[16 * s +: 8]),
       .segment_table (arcsine_i),
       .gain          (pair_gain),
@@ -386,8 +400,8 @@ module cdpd_top #(
       .clk           (clk),
       .rst           (core_rst),
       .scan_en       (scan_en),
-      .load          (map_load),
-      .out_valid     (dac_valid),
+      .load          (pair_valid[5:0]),
+      .out_valid     (pair_valid[6]),
       .value         (collected[16 * s + 8 +: 8]),
       .segment_table (arcsine_q),
       .gain          (pair_gain),

@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep registers that the RTL copies on purpose
+# opt_merge folds equal registers into one, unless each carries keep. The RTL marks such
+# copies on their variables, and this passes the mark to the registers that drive them.
+yosys proc
+setattr -set keep 1 a:keep %ci1 t:\$dff t:\$adff %u %i
+
 # Elaborate and flatten
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
