@@ -182,7 +182,9 @@ Firmware can freeze the loop and write both trims directly.
 Each of the 12 rail pairs holds its own registered copy of the gain and the bias
 term, so that the loop's registers in the north band drive 12 local copies in the
 south band rather than 24 rail maps. A new trim therefore reaches the rail maps two
-cycles after the loop's register changes. Likewise the arcsine index and data of a
+cycles after the loop's register changes. A pair's copy loads in the cycle after the
+loop's own copy may have changed, from a flag that the loop registers with its trim
+enable and that each pair registers again, and throughout a core reset. Likewise the arcsine index and data of a
 table write are registered beside the tables, and the table is written in the same
 cycle as the register file's write pulse. An arcsine read takes its table select
 from a copy of the command's index registered beside the tables, in the same cycle
@@ -471,6 +473,12 @@ least two cycles of its own clock. The AXI reset has two stages. The core reset
 has four, and the AXI slave reads the second of them as the core's reset request,
 one AXI cycle before the core logic enters reset. Datapath registers have no
 reset, and control registers have a synchronous reset.
+
+The core reset's last stage has three copies, each taking the third stage as its
+input: one for the spine (the distributor, the collector and the engines), one
+for the north band (the AXI slave, the register file and the drive loop) and one
+for the rail pairs. All three assert and release in the same cycle, and each is
+placed beside its own loads, so that no reset wire crosses the die in one cycle.
 
 A core reset alone does the following:
 

@@ -30,13 +30,13 @@ module cdpd_drive_loop (
   output logic [9:0]        gain,
   output logic [9:0]        bias,
 
-  // copies placed beside the rail maps, the bias as bias * 64 + 128
+  // copies placed beside the rail maps, the bias as bias * 64 + 128, and the cycle before
+  // they may change
   output logic [9:0]        gain_out,
-  output logic [16:0]       bias_term
+  output logic [16:0]       bias_term,
+  output logic              trim_moved
 );
 
-  localparam logic signed [25:0] ACC_MAX = 26'sd8388607;
-  localparam logic signed [25:0] ACC_MIN = -26'sd8388608;
 
   logic               axi_rst_q;
   logic               toggle_q;
@@ -68,6 +68,8 @@ module cdpd_drive_loop (
 
   logic signed [23:0] bias_acc;
   logic signed [23:0] gain_acc;
+  logic signed [12:0] bias_error;
+  logic signed [12:0] gain_error;
   logic signed [25:0] bias_acc_sum;
   logic signed [25:0] gain_acc_sum;
   logic signed [25:0] bias_acc_load;
@@ -75,6 +77,7 @@ module cdpd_drive_loop (
   logic signed [23:0] bias_shifted;
   logic signed [23:0] gain_shifted;
   logic               integrator_clk;
+  logic               trim_enable;
   logic               trim_clk;
 
   // Register the toggle and the reading together
@@ -212,8 +215,11 @@ module cdpd_drive_loop (
   end
 
   // Step 6: integrate both errors with saturation, or load a written trim
-  assign bias_acc_sum  = 26'(bias_acc) + 26'(signed'({1'b0, mean_target})) - 26'(signed'({1'b0, reading[5]}));
-  assign gain_acc_sum  = 26'(gain_acc) + 26'(signed'({1'b0, ac_target})) - 26'(signed'({1'b0, ac}));
+  // Take the 13-bit error first, so that the accumulator sees a two-input adder
+  assign bias_error    = signed'({1'b0, mean_target}) - signed'({1'b0, reading[5]});
+  assign gain_error    = signed'({1'b0, ac_target}) - signed'({1'b0, ac});
+  assign bias_acc_sum  = 26'(bias_acc) + 26'(bias_error);
+  assign gain_acc_sum  = 26'(gain_acc) + 26'(gain_error);
   assign bias_acc_load = 26'(signed'(trim_value)) <<< bias_shift;
   assign gain_acc_load = 26'(signed'({1'b0, trim_value})) <<< gain_shift;
 
@@ -242,10 +248,11 @@ module cdpd_drive_loop (
     end
   end
 
+  // Clamp to the 24-bit range, reading the overflow from the top three bits
   function automatic logic signed [23:0] saturate(input logic signed [25:0] value);
-    if (value > ACC_MAX) begin
+    if (!value[25] && value[24:23] != 2'b00) begin
       return 24'sh7FFFFF;
-    end else if (value < ACC_MIN) begin
+    end else if (value[25] && value[24:23] != 2'b11) begin
       return -24'sh800000;
     end else begin
       return value[23:0];
@@ -256,9 +263,11 @@ module cdpd_drive_loop (
   assign bias_shifted = bias_acc >>> bias_shift;
   assign gain_shifted = gain_acc >>> gain_shift;
 
+  assign trim_enable = step[6] || gain_write || bias_write || rst;
+
   cdpd_clock_gate u_trim_gate (
     .clk       (clk),
-    .enable    (step[6] || gain_write || bias_write || rst),
+    .enable    (trim_enable),
     .scan_en   (scan_en),
     .gated_clk (trim_clk)
   );
@@ -293,10 +302,11 @@ module cdpd_drive_loop (
     end
   end
 
-  // Copy the trims toward the rail maps
+  // Copy the trims toward the rail maps, and flag the cycle after the trims may have changed
   always_ff @(posedge clk) begin
-    gain_out  <= gain;
-    bias_term <= {bias[9], bias, 6'd0} + 17'd128;
+    gain_out   <= gain;
+    bias_term  <= {bias[9], bias, 6'd0} + 17'd128;
+    trim_moved <= trim_enable;
   end
 
 endmodule

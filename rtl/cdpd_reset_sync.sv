@@ -1,24 +1,37 @@
 // Reset synchronizer
 
 module cdpd_reset_sync #(
-  parameter int EXTRA_STAGES = 0
+  parameter int EXTRA_STAGES = 0,
+  parameter int COPIES = 1
 ) (
-  input  logic clk,
-  input  logic rst_n,
-  output logic request,
-  output logic rst
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic              request,
+  output logic [COPIES-1:0] rst
 );
 
   localparam int STAGES = 2 + EXTRA_STAGES;
 
   // Plain flops with the raw reset as D, so assertion and release both follow the clock
-  logic [STAGES-1:0] stage_n;
+  (* keep *) logic [STAGES-1:0] stage_n;
 
   always_ff @(posedge clk) begin
     stage_n <= {stage_n[STAGES-2:0], rst_n};
   end
 
   assign request = ~stage_n[1];
-  assign rst     = ~stage_n[STAGES-1];
+  assign rst[0]  = ~stage_n[STAGES-1];
+
+  // Copy the last stage for distant loads, each copy placed beside its own loads
+  // keep stops synthesis from merging the copies with the last stage.
+  for (genvar c = 1; c < COPIES; c++) begin : g_copy
+    (* keep *) logic last_n;
+
+    always_ff @(posedge clk) begin
+      last_n <= stage_n[STAGES-2];
+    end
+
+    assign rst[c] = ~last_n;
+  end
 
 endmodule

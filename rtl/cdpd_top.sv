@@ -51,6 +51,8 @@ module cdpd_top #(
   // Resets
   logic                  core_request;
   logic                  core_rst;
+  logic                  north_rst;
+  logic                  pair_rst;
   logic                  axi_rst;
 
   // Bridge
@@ -125,15 +127,19 @@ module cdpd_top #(
   logic [9:0]            bias;
   logic [9:0]            gain_copy;
   logic [16:0]           bias_term;
+  logic                  trim_moved;
 
   // Reset synchronizers
+  // The core reset has a last stage for the spine, one for the north band and one for the
+  // rail pairs, so that each reaches its loads within the cycle.
   cdpd_reset_sync #(
-    .EXTRA_STAGES (2)
+    .EXTRA_STAGES (2),
+    .COPIES       (3)
   ) u_core_reset (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (core_request),
-    .rst     (core_rst)
+    .rst     ({pair_rst, north_rst, core_rst})
   );
 
   cdpd_reset_sync #(
@@ -172,7 +178,7 @@ module cdpd_top #(
     .mon_toggle         (mon_toggle),
     .mon_data           (mon_reading),
     .core_request       (core_request),
-    .core_rst           (core_rst),
+    .core_rst           (north_rst),
     .access_req         (access_req),
     .access_write       (access_write),
     .access_addr        (access_addr),
@@ -188,7 +194,7 @@ module cdpd_top #(
     .NUM_ENGINES (N)
   ) u_regs (
     .clk                (clk),
-    .rst                (core_rst),
+    .rst                (north_rst),
     .scan_en            (scan_en),
     .reset_request      (core_request),
     .access_req         (access_req),
@@ -237,7 +243,7 @@ module cdpd_top #(
   // Drive loop
   cdpd_drive_loop u_drive_loop (
     .clk         (clk),
-    .rst         (core_rst),
+    .rst         (north_rst),
     .scan_en     (scan_en),
     .axi_rst     (axi_rst),
     .mon_toggle  (mon_toggle),
@@ -256,7 +262,8 @@ module cdpd_top #(
     .gain        (gain),
     .bias        (bias),
     .gain_out    (gain_copy),
-    .bias_term   (bias_term)
+    .bias_term   (bias_term),
+    .trim_moved  (trim_moved)
   );
 
   // Distributor
@@ -359,7 +366,7 @@ module cdpd_top #(
     (* keep *) logic [6:0] pair_valid;
 
     always_ff @(posedge clk) begin
-      if (core_rst) begin
+      if (pair_rst) begin
         pair_valid <= '0;
       end else begin
         pair_valid <= {pair_valid[5:0], beat_valid};
@@ -368,8 +375,15 @@ module cdpd_top #(
 
     // Hold a local copy of the trims beside each pair, so that the wires from the drive loop
     // end in 27 flops a pair and the fanout into the multipliers stays local. The copy follows
-    // the drive loop's one cycle later, and loads throughout a core reset.
-    assign trim_change = core_rst | (pair_gain != gain_copy) | (pair_bias_term != bias_term);
+    // the drive loop's one cycle later: it loads in the cycle after the loop's copy may have
+    // changed, and throughout a core reset.
+    (* keep *) logic trim_load;
+
+    always_ff @(posedge clk) begin
+      trim_load <= trim_moved;
+    end
+
+    assign trim_change = pair_rst | trim_load;
 
     cdpd_clock_gate u_trim_gate (
       .clk       (clk),
@@ -385,7 +399,7 @@ module cdpd_top #(
 
     cdpd_rail_map u_rail_i (
       .clk           (clk),
-      .rst           (core_rst),
+      .rst           (pair_rst),
       .scan_en       (scan_en),
       .load          (pair_valid[5:0]),
       .out_valid     (pair_valid[6]),
@@ -398,7 +412,7 @@ module cdpd_top #(
 
     cdpd_rail_map u_rail_q (
       .clk           (clk),
-      .rst           (core_rst),
+      .rst           (pair_rst),
       .scan_en       (scan_en),
       .load          (pair_valid[5:0]),
       .out_valid     (pair_valid[6]),
