@@ -120,3 +120,23 @@ detailed router's count of violations.
      - not run
      - die 588.9 x 333.6 um
      - ``top_placement.rst``
+   * - T6
+     - top
+     - detailed placement on the routed engine's views, own valid registers, commit 1bb4fd4
+     - -109.9
+     - -8,932
+     - -0.7
+     - not run
+     - not run
+     - die 588.9 x 333.6 um
+     - ``top_placement.rst``
+   * - T7
+     - top
+     - detailed placement, core reset copies and trim flag, commit 67d44d9
+     - -8.8
+     - -132
+     - -0.1
+     - not run
+     - not run
+     - die 588.9 x 333.6 um
+     - ``top_placement.rst``

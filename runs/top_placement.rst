@@ -98,6 +98,42 @@ drives the 24 rail maps, and reaches the south pin through 350 ps of wire. The f
 RTL: a flop of its own for the port, beside the pin, as the DAC codes have. The target of
 -44 ps is not met at the top.
 
+T6 and T7: registers beside their loads
+=========================================
+
+From T6 on, the top is placed on the timing views of the routed engine (run E5), not on the
+provisional ones.
+
+T6 (commit ``1bb4fd4``) gives ``dac_valid``, the drive loop and each rail pair valid
+registers of their own, and the arcsine read a copy of its select beside the tables. The
+functional SDC drops setup from ``scan_in`` and to ``scan_out``, which ``scan_en`` = 0 leaves
+unused. Synthesis merges equal registers into one, so the copies carry ``keep`` in the RTL and
+``flow/common/synth.tcl`` passes it to their registers. Placement came to -109.9 ps, TNS
+-8,932 ps. ``dac_valid`` and the arcsine read left the worst paths; the core reset now led::
+
+    u_core_reset.stage_n[3]$_DFF_P_/QN        68.2
+    wire3177 .. wire845 (7 BUFx16f)          720.0
+    g_pair[5].u_rail_i.code[4]$_SDFF_PN0_/D  927.7   slack -109.9
+
+The reset synchronizer sat in the south-west band, and one register drove the rail maps,
+the drive loop and the register file across the die. Two more groups missed: each pair's
+trim compare took the drive loop's copy through 12 comparators (-55.7 ps), and the gain
+integrator's three-input sum with its comparisons against the 24-bit limits was 900 ps of
+logic (-62.9 ps).
+
+T7 (commit ``67d44d9``) gives the core reset's last stage three copies (the spine, the north
+band and the rail pairs), each placed with its loads, loads each pair's trims on a flag that
+the drive loop registers with its trim enable, and takes the loop's 13-bit error before its
+accumulator, with the overflow read from the sum's top bits. The synchronizer moves to the
+spine. Top synthesis: 51,967 cells, 7,924 flops. Placement came to -8.8 ps::
+
+    Timing with placement parasitics and ideal clocks: setup at slow WNS -8.8 ps TNS -131.8 ps, hold at fast WNS -0.1 ps
+    u_regs.drop_count[8]$_SDFF_PN0_/D        -8.8
+    g_pair[1].u_rail_i.slope[7]$_DFF_P_/D    -8.4
+
+The placed top meets the target of -44 ps. The remaining paths are the drop counter's
+32-bit increment and a rail map's lookup, both inside one band.
+
 .. list-table::
    :header-rows: 1
 
@@ -121,6 +157,14 @@ RTL: a flop of its own for the port, beside the pin, as the DAC codes have. The 
      - -163.5 (functional -124.5)
      - -1,213
      - scan input at the core rate, then dac_valid
+   * - T6 (routed engine's views)
+     - -109.9
+     - -8,932
+     - core reset to the rail maps
+   * - T7 (routed engine's views)
+     - -8.8
+     - -132
+     - drop counter, rail map lookup
 
 Clock tree and global routing of T3
 ====================================

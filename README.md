@@ -40,7 +40,7 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies) | T1, T2 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
-| Placed top setup WNS at SS | >= -44 ps | -163.5 ps (functional paths -124.5 ps) on provisional engine views | T5, `runs/top_placement.rst` | open |
+| Placed top setup WNS at SS | >= -44 ps | -8.8 ps on the routed engine's views | T7, `runs/top_placement.rst` | met |
 | Engine routing | no violation | 0 routing and 0 antenna violations | E5 | met |
 | Engine sign-off checks other than timing, slew, skew and drop | pass | 23 checks pass, DRC and LVS among them | E5 sign-off, `runs/engine_route.rst` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | setup -77.7 ps (29 endpoints), hold -9.4 ps at FF (17 endpoints) | E5 sign-off | open |
