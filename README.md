@@ -15,8 +15,8 @@ review table is `doc/design_review.rst` and the chip-level notes are `doc/integr
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the testbench are complete
-at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is not frozen: the
-top's placement still calls for a change in the register file (`runs/top_placement.rst`).
+at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
+67d44d9 (see below).
 
 The engine has been routed to GDS without a routing or antenna violation (run E5,
 `runs/engine_route.rst`) and its first complete sign-off run is recorded there; its misses
@@ -56,6 +56,25 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 | Scan shift through every chain | pass | 2 chains of 6,864 flops on the routed engine netlist | E5, `scripts/scan_shift.py` | met on the engine; top not routed |
 | MBIST in netlist simulation | pass | pass on the routed engine netlist | E5, `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on RTL, and on the synthesized top with the routed engine netlist (1,968 cycles) | E5, `scripts/four_state_reset.py` | top not routed |
+
+## RTL freeze
+
+The RTL is frozen at commit 67d44d9, the RTL of placement T7. After it, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit. The areas below are
+standard cells, with the SRAMs given apart; the engine's figures are one engine.
+
+| Level | Synthesized | At the floorplan, scan flops in | Placed |
+|---|---|---|---|
+| `cdpd_engine` | 72,239 cells, 10,562.5 um2, and 3 SRAMs of 229.3 um2 (E5 synthesis) | 72,395 cells, 11,570.3 um2, SRAMs 702.2 um2 | 73,305 cells, 11,735.0 um2 (E5) |
+| `cdpd_top` | 51,967 cells, 6,719.6 um2, engines aside (T7 synthesis) | 51,930 cells, 7,293.9 um2 | 55,446 cells, 8,139.0 um2 (T7) |
+
+Counted flat at the floorplan, the lane holds 6 x (11,570.3 + 702.2) + 7,293.9 = 80,928.9 um2
+(`scripts/flat_utilization.py`). At 53% that is a core of 152,696 um2: at the present core's
+aspect ratio of 1.776, 520.8 x 293.2 um, or a die of 525.1 x 297.5 um with the 2.16 um margin.
+The present die is 588.9 x 333.6 um (42.1% flat), because the engines, each at 53% of its own
+core, sit in two rows of three that alone are 584 um wide with their channels, and the bands
+add their own area. The 53% outline therefore needs the engines to be packed denser than 53%
+or placed otherwise; it stays open under `flat_utilization` in `signoff/pending`.
 
 ## Layout of the repository
 
