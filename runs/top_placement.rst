@@ -134,6 +134,13 @@ spine. Top synthesis: 51,967 cells, 7,924 flops. Placement came to -8.8 ps::
 The placed top meets the target of -44 ps. The remaining paths are the drop counter's
 32-bit increment and a rail map's lookup, both inside one band.
 
+The place checks now accept an endpoint without a clocked check when a ``set_max_delay``
+bounds every path to it, as they already did for the reset ports, so the reset
+synchronizers' first stages no longer fail them. On T7 the checks pass with the flow,
+functional and shift SDCs, and the floorplan rules pass (``make top-floorplan-check``). With
+the ``set_max_delay`` on ``rst_n`` deleted from a copy of the functional SDC, the check fails
+on that endpoint and that port.
+
 .. list-table::
    :header-rows: 1
 

@@ -53,6 +53,24 @@ foreach problem [sta::check_timing_cmd 1 1 1 1 $endpoints 1 1] {
     set objects $unbounded
     set message "[llength $unbounded] input ports missing set_input_delay"
   }
+
+  # Accept an endpoint with no clocked check where a set_max_delay bounds every path to it
+  if { [string match "*unconstrained endpoints*" $message] } {
+    set unbounded {}
+    foreach name $objects {
+      set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+      if { [llength $paths] == 0 || [lsearch -exact [lmap path $paths { $path is_path_delay }] 0] >= 0 } {
+        lappend unbounded $name
+      } else {
+        puts "Note: $name has no clocked check, and set_max_delay bounds its paths"
+      }
+    }
+    if { [llength $unbounded] == 0 } {
+      continue
+    }
+    set objects $unbounded
+    set message "[llength $unbounded] unconstrained endpoints"
+  }
   lappend failures "check_setup: $message"
   foreach object [lrange $objects 0 9] {
     puts "  $object"
