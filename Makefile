@@ -50,7 +50,7 @@ early-signoff: engine-place top-netlist
 signoff: signoff-engine signoff-top own-checks
 
 # The project's own checks on the final netlists of both levels
-ENGINE_FINAL = build/flow/results/asap7/cdpd_engine/base/6_final
+ENGINE_FINAL = build/flow/results/asap7/cdpd_engine/eco/6_final
 TOP_FINAL = build/cdpd_top/results/asap7/cdpd_top/base/6_final
 OWN_CHECKS = own-scan-shift own-mbist own-four-state own-flat-timing own-cell-shares own-flat-utilization \
   own-power own-ir
@@ -85,10 +85,10 @@ own-ir: signoff-engine signoff-top
 	$(PYTHON) scripts/lane_ir_drop.py
 
 signoff-engine: engine-handoff
-	$(SIGNOFF) run $(ENGINE_SIGNOFF)
+	$(SIGNOFF) run $(ENGINE_SIGNOFF) --record
 
 signoff-top: top-handoff
-	$(SIGNOFF) run $(TOP_SIGNOFF)
+	$(SIGNOFF) run $(TOP_SIGNOFF) --record
 
 # Layout picture of the placed engine, committed under runs/
 layout-picture:

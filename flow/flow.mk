@@ -20,7 +20,7 @@ ENGINE_CHECK = $(ENGINE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/check_plac
 
 .PHONY: engine-synth engine-floorplan engine-place engine-check engine-clean
 .PHONY: engine-check-flow engine-check-func engine-check-shift engine-check-floorplan
-.PHONY: engine-cts engine-grt engine-route engine-final engine-views engine-handoff
+.PHONY: engine-cts engine-grt engine-route engine-final engine-eco engine-views engine-handoff
 
 # Engine stages
 engine-synth:
@@ -45,12 +45,30 @@ engine-route:
 engine-final:
 	$(ENGINE_FLOW) finish
 
+# Engine ECO on the routed database, as the variant eco
+# The views and the hand-off read ENGINE_VARIANT: eco, or base for the routed database as it is.
+ENGINE_VARIANT ?= eco
+ENGINE_ECO_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco
+ENGINE_ECO_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco
+engine-eco: engine-final
+	$(MAKE) --no-print-directory -f $(FLOW_MK) $(ENGINE_ECO_RESULTS)/6_final.gds
+
+$(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb $(CDPD_ROOT)/flow/cdpd_engine/eco.tcl
+	$(ENGINE_ECO_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_BASE_RESULTS=$(ENGINE_RESULTS)
+
+$(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
+	cp $(ENGINE_ECO_RESULTS)/6_1_fill.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc
+	$(ENGINE_ECO_FLOW) do-6_report do-gds
+
 # Engine timing views and abstract, one corner a session
 ENGINE_VIEWS_DIR = $(FLOW_WORK)/views
-ENGINE_VIEW = $(ENGINE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
+ENGINE_VIEW = $(ENGINE_FLOW) FLOW_VARIANT=$(ENGINE_VARIANT) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
   VIEW_SDC=$(CDPD_ROOT)/constraints/cdpd_engine_flow.sdc VIEW_DIR=$(ENGINE_VIEWS_DIR)
+ENGINE_LAST = $(if $(filter eco,$(ENGINE_VARIANT)),engine-eco,engine-final)
+ENGINE_FINAL_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/$(ENGINE_VARIANT)
 
-engine-views: engine-final
+engine-views: $(ENGINE_LAST)
 	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_LEF=1
 	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_typical CORNERS=typical
 	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
@@ -59,8 +77,8 @@ engine-views: engine-final
 ENGINE_HANDOFF = $(CDPD_ROOT)/build/handoff/cdpd_engine
 engine-handoff: engine-views
 	mkdir -p $(ENGINE_HANDOFF)
-	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.spef \
-	  $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_VIEWS_DIR)/cdpd_engine*.lib $(ENGINE_VIEWS_DIR)/cdpd_engine.lef \
+	cp $(ENGINE_FINAL_RESULTS)/6_final.gds $(ENGINE_FINAL_RESULTS)/6_final.v $(ENGINE_FINAL_RESULTS)/6_final.spef \
+	  $(ENGINE_FINAL_RESULTS)/6_final.sdc $(ENGINE_VIEWS_DIR)/cdpd_engine*.lib $(ENGINE_VIEWS_DIR)/cdpd_engine.lef \
 	  $(ENGINE_HANDOFF)/
 
 # Engine checks on the placed database, one session for each SDC

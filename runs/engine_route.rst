@@ -118,3 +118,62 @@ These failures stand in ``signoff/pending``. The project's own scripts on the ro
 netlist: ``scripts/scan_shift.py`` PASS (2 chains of 6,864 flops, 402 s) and
 ``scripts/mbist_sim.py`` PASS (done 392 cycles after the start, no failure), and
 ``scripts/four_state_reset.py`` PASS with the synthesized top (1,968 cycles checked).
+
+ECO on the routed engine
+========================
+
+``make engine-eco`` runs ``flow/cdpd_engine/eco.tcl`` on run E5's ``6_final.odb`` and writes
+the variant ``eco`` of the flow (``6_1_fill.odb``, then the flow's own final report and GDS).
+Every change is a swap of a cell to its SLVT twin, whose pins and outline are the same, so
+no cell moves and no wire changes; the stage stops (FLW-0963) if any cell or net differs
+in place, outline, pins or wire. A routed ECO was tried first and left out: a
+``detailed_route`` after an incremental global route rerouted the whole engine from its
+first pass and passed 29 GB within ten minutes, and ``repair_timing``'s swaps made the
+global router drop the wires of 191 nets.
+
+The stage reads the routed wires by extraction, as the final report does, and then:
+
+- makes the late port registers' branches faster: the ingest and coefficient port gates
+  with the buffers below them, and the balancing chain above the ungated port registers
+  (``clk_regs``). The 292 port registers over the limit were all 45 to 65 ps late, while
+  every other port register lay within 20 ps of the mean, so delaying the early ones would
+  not have moved the mean;
+- makes the chain above ``root_clk_regs`` faster, whose 25 control registers launched the
+  ingest's read mux about 40 ps late;
+- reads the SDC again with the tree built, so that port budgets count from the new mean;
+- swaps the drivers of the nets over the slew limit, and the logic of every path within
+  10 ps of failing setup, registers and hold buffers aside.
+
+From the stage's log in ``build/flow/logs/asap7/cdpd_engine/eco/6_eco.log``::
+
+    ECO: u_ingest.u_port_gate.u_icg and the buffers below it, 16 cells swapped to SLVT
+    ECO: u_coef_port_gate.u_icg and the buffers below it, 6 cells swapped to SLVT
+    ECO: 17 balancing buffers above clk_regs swapped to SLVT
+    ECO: 10 balancing buffers above root_clk_regs swapped to SLVT
+    ECO: slew round 1, 39 drivers over the limit, 39 swapped to SLVT
+    ECO: setup round 1, 19 endpoints within 10 ps, 73 cells swapped to SLVT
+
+Measured in OpenSTA on the extracted wires, before and after the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E5
+     - E5 with the ECO
+   * - Setup at SS, functional mode
+     - -77.7 ps, 29 endpoints
+     - +8.8 ps
+   * - Hold at FF
+     - -9.4 ps, 17 endpoints
+     - +1.2 ps
+   * - Pins over 0.32 ns of slew at SS
+     - 370
+     - 0 (worst 0.3187 ns)
+   * - Port register skew at SS, TT, FF
+     - 64.6, 51.4, 44.0 ps
+     - 33.0, 29.6, 33.0 ps
+
+The margins are thin: hold at FF is +1.2 ps on ``rst_n``, and flat timing at the top may
+read it 4 to 6 ps worse. The stage does not touch the grid, so the drop at the coefficient
+SRAM stays.

@@ -8,7 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 ENGINE_CONFIG = ROOT / "flow" / "cdpd_engine" / "config.mk"
-ENGINE_RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "cdpd_engine" / "base"
+ENGINE_RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "cdpd_engine" / "eco"
 TOP_RESULTS = ROOT / "build" / "cdpd_top" / "results" / "asap7" / "cdpd_top" / "base"
 ENGINE_MODULE = "cdpd_engine"
 

@@ -1,0 +1,193 @@
+# Engine ECO on the routed database
+
+# Every change here is a swap to another threshold voltage of the same cell, whose pins
+# and outline are equal, so the routed wires stay as they are. A detailed_route after an
+# incremental global route reroutes the whole engine from its first pass: tried on this
+# database, it grew past 29 GB within ten minutes, where the full route took 3 hours.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_BASE_RESULTS)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# Extract the routed wires, as the final report does
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+set routed_spef $::env(RESULTS_DIR)/6_eco_routed.spef
+log_cmd write_spef $routed_spef
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $routed_spef
+}
+
+# Record every cell's place and outline, and every net's pins and wire
+proc layout_record { } {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    dict set record [$inst getName] \
+      [list [$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    dict set record net:[$net getName] [list [expr { [$net getWire] != "NULL" }] \
+      [lsort [lmap iterm [$net getITerms] { $iterm getName }]]]
+  }
+  return $record
+}
+set record_before [layout_record]
+
+# Swap a cell to its SLVT twin; 1 if it was swapped
+proc swap_to_slvt { inst } {
+  set name [[$inst getMaster] getName]
+  set twin [regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL]
+  set master [[ord::get_db] findMaster $twin]
+  if { $twin == $name || $master == "NULL" } {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Swap the tree's balancing buffers (delaybuf_*) above NET_NAME, up to the next gate or port
+proc swap_delay_chain { net_name } {
+  set net [[ord::get_db_block] findNet $net_name]
+  set swapped 0
+  while { [set driver [$net getFirstOutput]] != "NULL" } {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      break
+    }
+    if { [string match delaybuf_* [$inst getName]] } {
+      incr swapped [swap_to_slvt $inst]
+    }
+    set net [$input getNet]
+  }
+  if { $swapped == 0 } {
+    utl::error FLW 961 "No LVT or RVT balancing buffer above $net_name"
+  }
+  puts "ECO: $swapped balancing buffers above $net_name swapped to SLVT"
+}
+
+# Swap a clock gate and the tree's buffers below it, down to its registers
+proc swap_gate_tree { gate_name } {
+  set gate [[ord::get_db_block] findInst $gate_name]
+  set swapped [swap_to_slvt $gate]
+  set drivers [list $gate]
+  while { [llength $drivers] > 0 } {
+    set drivers [lassign $drivers driver]
+    foreach load [[[$driver getFirstOutput] getNet] getITerms] {
+      set inst [$load getInst]
+      if { [$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        incr swapped [swap_to_slvt $inst]
+        lappend drivers $inst
+      }
+    }
+  }
+  puts "ECO: $gate_name and the buffers below it, $swapped cells swapped to SLVT"
+}
+
+# Advance the late port registers
+# Their 292 port registers arrived 45 to 65 ps after the mean at the slow corner, against
+# 44 ps allowed, while every other port register lay within 20 ps of it. Delaying the early
+# ones would not move the mean, so the late branches are made faster. Below the ingest and
+# coefficient port gates only the gates and their trees are swapped: the gates keep their
+# clock arrival, since blk_load enables the ingest gate from its port budget, and their SLVT
+# twins set up about 20 ps sooner. The ungated port registers (clk_regs) sit below a chain
+# of 17 LVT BUFx12.
+swap_gate_tree u_ingest.u_port_gate.u_icg
+swap_gate_tree u_coef_port_gate.u_icg
+swap_delay_chain clk_regs
+
+# Advance the control registers
+# The 25 registers on root_clk_regs launch the ingest read mux (u_ctrl.read_index) about
+# 40 ps after the mean, which is half of that path's miss.
+swap_delay_chain root_clk_regs
+
+# Read the constraints again, so that port budgets count from the new mean arrival
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(CDPD_FLOW_SDC)
+set_propagated_clock [all_clocks]
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Time the repair as in the functional mode, with gating checks and driven inputs
+sta::set_gated_clk_checks_enabled 1
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair slew by swapping the drivers of the nets over the limit
+for { set round 1 } { $round <= 3 } { incr round } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if { ![string match *VIOLATED* $line] } {
+      continue
+    }
+    set pin [sta::find_pin [lindex $line 0]]
+    if { $pin == "NULL" } {
+      utl::error FLW 962 "Cannot read the slew report line '$line'"
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if { $driver != "NULL" } {
+      dict set drivers [[$driver getInst] getName] 1
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    incr swapped [swap_to_slvt [$block findInst $name]]
+  }
+  puts "ECO: slew round $round, [dict size $drivers] drivers over the limit, $swapped swapped to SLVT"
+  if { $swapped == 0 } {
+    break
+  }
+}
+
+# Repair setup by swapping the logic of each path within 10 ps of failing
+# repair_timing is not used: its swaps report to the global router, which then drops the
+# detailed wires of every net on a swapped cell (191 nets in a trial). The hold buffers
+# (hold*) on the input paths stay as they are, since speeding them up broke hold by 9 ps.
+set registers {}
+foreach inst [all_registers -cells] {
+  dict set registers [get_full_name $inst] 1
+}
+for { set round 1 } { $round <= 4 } { incr round } {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 10]
+  set swapped 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if { [sta::is_clock $pin] || [sta::pin_direction $pin] != "output" } {
+        continue
+      }
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      if { ![dict exists $registers $name] && ![string match hold* $name] } {
+        incr swapped [swap_to_slvt [sta::sta_to_db_inst $inst]]
+      }
+    }
+  }
+  puts "ECO: setup round $round, [llength $ends] endpoints within 10 ps, $swapped cells swapped to SLVT"
+  if { $swapped == 0 } {
+    break
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Stop if any cell moved or any net lost its wire or changed its pins
+set record_after [layout_record]
+set changed 0
+dict for {key value} $record_before {
+  if { ![dict exists $record_after $key] || [dict get $record_after $key] != $value } {
+    puts "ECO: changed $key"
+    incr changed
+  }
+}
+if { $changed > 0 || [dict size $record_after] != [dict size $record_before] } {
+  utl::error FLW 963 "$changed cells or nets changed place, outline, pins or wire"
+}
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
