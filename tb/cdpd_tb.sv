@@ -1209,6 +1209,7 @@ module cdpd_tb;
     int reset_cycles;
     int min_beats;
     int burst_resets;
+    logic [3:0] cut_phases;
     start_run();
     load_case("expect_a");
     load_stream("stream_a.hex");
@@ -1328,6 +1329,7 @@ module cdpd_tb;
     out_mode = OUT_CHECK;
     burst_check = 1'b1;
     burst_resets = 4 * (engines + 1);
+    cut_phases = '0;
     for (int i = 0; i <= burst_resets; i++) begin
       int cut;
       cut = param("burst_reset_beat") + i;
@@ -1357,6 +1359,7 @@ module cdpd_tb;
       $display("%s: reset %0d after output beat %0d, %0d beats matched before it", run_name, i, cut, expect_index);
       if (expect_index <= cut || expect_index > cut + 12)
         fail($sformatf("%0d beats left before the reset that follows beat %0d", expect_index, cut));
+      cut_phases[expect_index % 4] = 1'b1;
 
       // Every engine reads as parked from the first access after the reset
       axi_read(REG_ENGINE_PARKED, data, resp, 1'b1);
@@ -1366,6 +1369,14 @@ module cdpd_tb;
       burst_check = 1'b1;
       read_check(REG_ENGINE_ENABLE, 32'h0);
     end
+
+    // Check that resets cut a burst after each of its first three beats. The next
+    // beat was then in the rail maps' last stage when the core reset reached them,
+    // and the port had to show the idle code in its place.
+    if (cut_phases[3:1] != 3'b111)
+      fail($sformatf("the resets cut no output burst after some of its first three beats (phases seen %b)", cut_phases));
+    else
+      $display("%s: resets cut output bursts after their first, second and third beats", run_name);
     check_no_drops();
   endtask
 
@@ -1703,10 +1714,16 @@ module cdpd_tb;
     read_check(REG_MON_LAST, 32'h0);
   endtask
 
+  // Arcsine entry of the register run
+  function automatic logic [31:0] arcsine_pattern(int seg);
+    return {8'hA5, 8'(17 * seg + 3), 6'h3F, 10'(37 * seg - 300)};
+  endfunction
+
   task automatic run_registers();
     logic [31:0] data;
-    logic [31:0] entry;
     logic [11:0] unmapped[14];
+    logic [11:0] others[7];
+    logic [31:0] other_values[7];
     logic [11:0] read_only[8];
     logic [3:0] strobes[6];
     start_run();
@@ -1736,15 +1753,32 @@ module cdpd_tb;
     read_check(REG_BIAS_TRIM, 32'h3FF);
     write_reg(REG_BIAS_TRIM, 32'h200);
     read_check(REG_BIAS_TRIM, 32'h200);
-    for (int seg = 0; seg < 32; seg++) begin
-      entry = {8'hA5, 8'(17 * seg + 3), 6'h3F, 10'(37 * seg - 300)};
-      write_reg(REG_ARCSINE_I + 12'(4 * seg), entry);
-    end
-    for (int seg = 0; seg < 32; seg++) begin
-      entry = {8'hA5, 8'(17 * seg + 3), 6'h3F, 10'(37 * seg - 300)};
-      read_check(REG_ARCSINE_I + 12'(4 * seg), entry & 32'h00FF_03FF);
-    end
+    for (int seg = 0; seg < 32; seg++)
+      write_reg(REG_ARCSINE_I + 12'(4 * seg), arcsine_pattern(seg));
+    for (int seg = 0; seg < 32; seg++)
+      read_check(REG_ARCSINE_I + 12'(4 * seg), arcsine_pattern(seg) & 32'h00FF_03FF);
     $display("%s: read-write fields checked", run_name);
+
+    // Write each other kind of register between two reads of one table entry, an
+    // entry other than the one that the write's address bits [6:2] select. Each
+    // write stores the value that the later checks expect.
+    others = '{REG_ENGINE_ENABLE, REG_STATUS, REG_LOOP_CONTROL, REG_LOOP_TARGET, REG_GAIN_TRIM, REG_BIAS_TRIM, REG_COEF + 12'h014};
+    other_values = '{32'h0, 32'h1, LOOP_CONTROL_RESET, 32'h0ABC_0123, 32'h155, 32'h200, 32'h0000_4000};
+    foreach (others[i]) begin
+      int seg;
+      seg = (7 * i + 11) % 32;
+      read_check(REG_ARCSINE_I + 12'(4 * seg), arcsine_pattern(seg) & 32'h00FF_03FF);
+      write_reg(others[i], other_values[i]);
+      read_reg(REG_ARCSINE_I + 12'(4 * seg), data);
+      if ((data & 32'h00FF_03FF) !== (arcsine_pattern(seg) & 32'h00FF_03FF))
+        fail($sformatf("arcsine entry %0d is 0x%08h after a write of 0x%03h, expected 0x%08h", seg, data, others[i], arcsine_pattern(seg) & 32'h00FF_03FF));
+    end
+    for (int seg = 0; seg < 32; seg++) begin
+      read_reg(REG_ARCSINE_I + 12'(4 * seg), data);
+      if ((data & 32'h00FF_03FF) !== (arcsine_pattern(seg) & 32'h00FF_03FF))
+        fail($sformatf("arcsine entry %0d is 0x%08h after writes of other registers, expected 0x%08h", seg, data, arcsine_pattern(seg) & 32'h00FF_03FF));
+    end
+    $display("%s: arcsine tables unchanged by %0d writes of other registers", run_name, $size(others));
 
     // Read-only and write-only addresses
     read_only = '{REG_ID, REG_CAPABILITY, REG_ENGINE_PARKED, REG_DROP_COUNT, REG_BLOCK_INDEX, REG_SWAP_TAKEN, REG_BIST_STATUS, REG_MON_LAST};
