@@ -53,7 +53,7 @@ ENGINE_ECO_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco
 engine-eco: engine-final
 	$(MAKE) --no-print-directory -f $(FLOW_MK) $(ENGINE_ECO_RESULTS)/6_final.gds
 
-$(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb $(CDPD_ROOT)/flow/cdpd_engine/eco.tcl
+$(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.spef $(CDPD_ROOT)/flow/cdpd_engine/eco.tcl
 	$(ENGINE_ECO_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_BASE_RESULTS=$(ENGINE_RESULTS)
 

@@ -11,13 +11,11 @@ log_cmd read_db $::env(ECO_BASE_RESULTS)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
-# Extract the routed wires, as the final report does
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-set routed_spef $::env(RESULTS_DIR)/6_eco_routed.spef
-log_cmd write_spef $routed_spef
+# Read the routed wires' parasitics from the final report's extraction
+# Extracting in this session would reorder the database's wires, and the written layout then
+# broke corner spacing on M2 to M6 (6,900 routing faults at sign-off).
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $routed_spef
+  log_cmd read_spef -corner $corner $::env(ECO_BASE_RESULTS)/6_final.spef
 }
 
 # Record every cell's place and outline, and every net's pins and wire
