@@ -63,7 +63,6 @@ module cdpd_distributor #(
   // Input and spine registers
   logic                  in_valid;
   logic [239:0]          in_data;
-  logic                  in_clk;
   logic                  beat;
   logic [239:0]          beat_data;
   logic                  beat_clk;
@@ -148,16 +147,22 @@ module cdpd_distributor #(
   logic                  control_active;
   logic                  coef_clk;
 
-  // Register the input beat at the port
-  cdpd_clock_gate u_in_gate (
-    .clk       (clk),
-    .enable    (shaper_valid),
-    .scan_en   (scan_en),
-    .gated_clk (in_clk)
-  );
+  // Register the input beat at the port, with a clock gate for each sample
+  // A gate's own tree stays short, so the gate is clocked late enough for shaper_valid to
+  // reach its enable from the pin within the input budget.
+  for (genvar s = 0; s < 12; s++) begin : g_in
+    logic sample_clk;
 
-  always_ff @(posedge in_clk) begin
-    in_data <= shaper_data;
+    cdpd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (shaper_valid),
+      .scan_en   (scan_en),
+      .gated_clk (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      in_data[20 * s +: 20] <= shaper_data[20 * s +: 20];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -37,7 +37,7 @@ NORTH = ["axi_aclk", "axi_aresetn",
 SPREAD_PORTS = {"clk", "axi_aclk", "scan_en", "scan_in", "scan_out"}
 # Cells of each band, by instance name, first match wins; half is the part of the die's width
 BAND_CELLS = [
-    ("south", "west", ["u_distributor.in_data*", "u_distributor.in_valid*", "u_distributor.u_in_gate*"]),
+    ("south", "west", ["u_distributor.in_data*", "u_distributor.in_valid*", "u_distributor.g_in*"]),
     ("south", "east", ["*u_rail_*", "u_regs.g_arcsine*", "u_regs.arcsine_read*", "u_regs.arcsine_select*",
                        "u_drive_loop.gain_out*", "u_drive_loop.bias_term*", "u_collector.dac_valid*",
                        "u_core_reset.g_copy[[]2]*"]),

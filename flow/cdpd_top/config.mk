@@ -98,5 +98,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
+# Global routing
+# The flow's repair after global routing is replaced by sizing and hold repair alone.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

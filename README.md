@@ -60,7 +60,10 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 ## RTL freeze
 
 The RTL is frozen at commit 67d44d9, the RTL of placement T7. After it, an RTL change needs a
-reason from a report, a review or a failing test, written in its commit. The areas below are
+reason from a report, a review or a failing test, written in its commit. One change has
+followed, with its reason: the distributor's input register has a clock gate for each
+sample (the commit after 0419316), because T7's clock tree clocked the single gate 295 ps
+before its registers and its enable from `shaper_valid` missed by 46.5 ps after repair. The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
 | Level | Synthesized | At the floorplan, scan flops in | Placed |
