@@ -177,3 +177,25 @@ Measured in OpenSTA on the extracted wires, before and after the stage:
 The margins are thin: hold at FF is +1.2 ps on ``rst_n``, and flat timing at the top may
 read it 4 to 6 ps worse. The stage does not touch the grid, so the drop at the coefficient
 SRAM stays.
+
+Second sign-off run, on the ECO's layout
+========================================
+
+A first run on the ECO's layout failed routing, DRC and LVS: the stage had extracted the
+wires in its own session, which reordered them in the database, and the layout it wrote
+broke corner spacing on M2 to M6. The stage now reads the final report's parasitics
+instead (commit ``db673e6``), and its DEF and GDS match E5's in size again.
+
+``signoff run signoff/cdpd_engine.toml --record -j 6`` on that layout (about 52 minutes)::
+
+    SIGNOFF OPEN cdpd_engine (not signed off): 26 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: ... setup_slack_ns=0.008785 hold_slack_ns=0.001216 timed_endpoints=55970 ...
+
+Slack (36 of 36 items), electrical (13 of 13), clocks (10 of 10, port skew among them),
+routing, DRC, LVS, gate-level simulation, equivalence, mutants and the rest pass. The run's
+18 figures are in ``runs/signoff.csv``, which ``signoff run --record`` writes. Only the
+static drop stays open, as before (0.517% on VDD and 0.544% on VSS at the coefficient SRAM,
+against the engine's 0.5% share); it needs a change of the engine's grid and a new route.
+
+The project's own scripts on the ECO's netlist (``eco/6_final.v``): ``scripts/scan_shift.py``
+PASS (2 chains of 6,864 flops) and ``scripts/mbist_sim.py`` PASS.

@@ -140,3 +140,23 @@ detailed router's count of violations.
      - not run
      - die 588.9 x 333.6 um
      - ``top_placement.rst``
+   * - T7, tree and global route
+     - top
+     - clock tree (-46.5 after repair), global route without repair (-71), commit 67d44d9
+     - -71 at global route
+     - -1,331 at global route
+     - +10.0 after the tree's repair
+     - 0
+     - not run
+     - 4,513 hold buffers
+     - ``top_placement.rst``
+   * - T8
+     - top
+     - clock tree, a clock gate for each input sample, commit ce0fddb
+     - -2.0 placed, +0.08 after the tree
+     - -7.3 placed, 0 after the tree
+     - +10.0 after the tree's repair
+     - not run
+     - not run
+     - 4,095 hold buffers
+     - ``top_placement.rst``

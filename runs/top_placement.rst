@@ -141,6 +141,51 @@ functional and shift SDCs, and the floorplan rules pass (``make top-floorplan-ch
 the ``set_max_delay`` on ``rst_n`` deleted from a copy of the functional SDC, the check fails
 on that endpoint and that port.
 
+Clock tree and global routing of T7
+====================================
+
+The tree of T7 (``make top-cts``, 22 minutes) balanced the top's registers to the engines'
+internal registers, through 359 delay buffers on core_clk: core_clk's registers sit at
+1,133 ps, and ``clock_balance.tcl`` brought axi_clk from 198 ps to 1,146 ps with 38 BUFx4.
+Repair after the tree ended at -46.5 ps on one endpoint, with 4,513 hold buffers::
+
+    final |  7 | 794 | 45 | 0 | 29 | +0.0% | -46.514 | -8195.3 | -46.5 | 1 | u_distributor.u_in_gate.u_icg/ENA
+
+That endpoint is the enable of the input register's clock gate, from the port
+``shaper_valid``. The gate drives 240 registers, so the tree below it took 295 ps, and the
+gate itself was clocked that much before the registers' mean arrival, from which the port
+budget counts. This called for the one RTL change after the freeze: a gate for each sample.
+
+Global routing of T7 had no overflow after extra iterations (19.0% of the resources used,
+15 minutes). The flow's repair after it then found 692 slew misses with the global routes'
+parasitics, buffered 671 nets, and read setup at -469 ps, where the same routes without any
+repair read -71 ps (an OpenSTA session of its own, ``estimate_parasitics -global_routing``
+over the guides). The run was stopped; ``flow/cdpd_top/post_grt.tcl`` now repairs setup by
+sizing and threshold swaps and hold by local buffers, without ``repair_design``.
+
+T8: a clock gate for each input sample
+=======================================
+
+T8 (commit ``ce0fddb``, run first from a separate work tree) places at -2.0 ps (TNS -7.3 ps),
+and repair after its tree ends at +0.08 ps with no endpoint missing setup and 4,095 hold
+buffers. core_clk's registers sit at 1,179 ps.
+
+T8's global routing (31 minutes, 975,222 um of wire, no overflow after extra iterations)
+went on into ``post_grt.tcl``, whose first report read setup at -1,123.1 ps with the global
+routes' parasitics, inside the flow's own session. T7's routes, of the same length, had read
+-71 ps in a separate session over the written guides. The two figures disagree by far more
+than the designs differ, and the cause has not been found; the run was stopped at the end of
+the working session, before its repair. The next step is to compare the worst paths of the
+two kinds of session on one database (clock nets' parasitics first), before any more repair
+at this stage.
+
+.. image:: top_place.png
+   :width: 600
+
+The placed top of T7, as placement density (``scripts/layout_picture.tcl``): the six engines
+in two rows, the spine between them, the north band under its pins and the south band with
+the rail maps in its east half.
+
 .. list-table::
    :header-rows: 1
 
@@ -172,6 +217,18 @@ on that endpoint and that port.
      - -8.8
      - -132
      - drop counter, rail map lookup
+   * - T7 after the tree
+     - -46.5
+     - -46.5
+     - input register's clock gate enable
+   * - T8 (routed engine's views)
+     - -2.0
+     - -7.3
+     - arcsine read, drive loop integrator
+   * - T8 after the tree
+     - +0.08
+     - 0
+     - none
 
 Clock tree and global routing of T3
 ====================================

@@ -18,16 +18,19 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
 67d44d9 (see below).
 
-The engine has been routed to GDS without a routing or antenna violation (run E5,
-`runs/engine_route.rst`) and its first complete sign-off run is recorded there; its misses
-stand in `signoff/pending`. The top has been placed and taken through its clock tree on the
-engine's provisional timing views, from the engine's clock-tree database, and globally
-routed without overflow. It has not been routed in detail, so the top has no sign-off run
-beyond the function checks and the early run.
+The engine has been routed to GDS (run E5, `runs/engine_route.rst`) and closed by a scripted
+ECO on the routed database (`make engine-eco`: threshold swaps only, no wire touched). Its
+second complete sign-off run, on the ECO's layout, is recorded there and in
+`runs/signoff.csv`; what it still misses stands in `signoff/pending`. The top meets its
+placement target on the routed engine's views (T7, -8.8 ps; T8, -2.0 ps) and has been taken
+through its clock tree (T8: +0.08 ps after repair) and into global routing. It has not been
+routed in detail, so the top has no sign-off run beyond the function checks and the early
+run, and the project's own checks that need the top's final netlist have not run on it.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names.
-`.ci/run` passed on a clean clone of commit 674dbb2 in about 30 minutes.
+`.ci/run` passed on a clean clone of commit ce0fddb in about 33 minutes; the commits after it
+change only records, the README and `signoff/pending` rows of checks that CI does not run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -36,15 +39,15 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
 | Coverage, lines and branches | >= 90% each | top 99.82% and 99.79%, engine 100% and 100% | `signoff run --only coverage` | met |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, engine | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | `signoff run --only mutants`, top | open |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 (six survivors that change no port, listed) | `signoff run --only mutants`, top, CI on ce0fddb | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies) | T1, T2 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
-| Placed top setup WNS at SS | >= -44 ps | -8.8 ps on the routed engine's views | T7, `runs/top_placement.rst` | met |
+| Placed top setup WNS at SS | >= -44 ps | -8.8 ps (T7), -2.0 ps (T8), on the routed engine's views | T7, T8, `runs/top_placement.rst` | met |
 | Engine routing | no violation | 0 routing and 0 antenna violations | E5 | met |
-| Engine sign-off checks other than timing, slew, skew and drop | pass | 23 checks pass, DRC and LVS among them | E5 sign-off, `runs/engine_route.rst` | met |
-| Engine setup and hold at SS with OCV, hold at FF | closed | setup -77.7 ps (29 endpoints), hold -9.4 ps at FF (17 endpoints) | E5 sign-off | open |
-| Engine slew, port skew | Liberty and 44.4 ps | 370 pins over 0.32 ns; port skew 64.6 ps | E5 sign-off | open |
+| Engine sign-off, every check but the drop | pass | SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing and slack among them; IR open | E5 with the ECO, `runs/engine_route.rst`, `runs/signoff.csv` | met |
+| Engine setup and hold at SS with OCV, hold at FF | closed | slack check passes, 36 of 36 items (E5: setup -77.7 ps, hold -9.4 ps) | E5 with the ECO, sign-off | met |
+| Engine slew, port skew | Liberty and 44.4 ps | electrical check passes (E5: 370 pins over); port skew 33.0 ps at SS in OpenSTA (E5: 64.6 ps) | E5 with the ECO, sign-off | met |
 | Top setup and hold | closed | not routed | none | open |
 | SLVT share of cells | <= 25% | 14.81% of the lane, placed netlists | `scripts/cell_shares.py` | not yet on routed netlists |
 | Flops behind clock gates | >= 90% | 99.75% of the lane, placed netlists | `scripts/cell_shares.py` | not yet on routed netlists |
@@ -53,8 +56,8 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met on those netlists |
 | Flat utilization at the start | 53% | 42.7% | `scripts/flat_utilization.py` on both floorplans | open |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | engine 0.517% VDD and 0.544% VSS at sign-off's power; top not routed | E5 sign-off | open |
-| Scan shift through every chain | pass | 2 chains of 6,864 flops on the routed engine netlist | E5, `scripts/scan_shift.py` | met on the engine; top not routed |
-| MBIST in netlist simulation | pass | pass on the routed engine netlist | E5, `scripts/mbist_sim.py` | met |
+| Scan shift through every chain | pass | 2 chains of 6,864 flops on the engine's ECO netlist | E5 with the ECO, `scripts/scan_shift.py` | met on the engine; top not routed |
+| MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 with the ECO, `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on RTL, and on the synthesized top with the routed engine netlist (1,968 cycles) | E5, `scripts/four_state_reset.py` | top not routed |
 
 ## RTL freeze
@@ -62,7 +65,7 @@ the table of runs gives; the project's scripts ran on the netlists that the tabl
 The RTL is frozen at commit 67d44d9, the RTL of placement T7. After it, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit. One change has
 followed, with its reason: the distributor's input register has a clock gate for each
-sample (the commit after 0419316), because T7's clock tree clocked the single gate 295 ps
+sample (commit ce0fddb), because T7's clock tree clocked the single gate 295 ps
 before its registers and its enable from `shaper_valid` missed by 46.5 ps after repair. The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
