@@ -175,9 +175,25 @@ went on into ``post_grt.tcl``, whose first report read setup at -1,123.1 ps with
 routes' parasitics, inside the flow's own session. T7's routes, of the same length, had read
 -71 ps in a separate session over the written guides. The two figures disagree by far more
 than the designs differ, and the cause has not been found; the run was stopped at the end of
-the working session, before its repair. The next step is to compare the worst paths of the
-two kinds of session on one database (clock nets' parasitics first), before any more repair
-at this stage.
+the working session, before its repair.
+
+A first comparison on T7's global routes shows where the clock moves. With placement
+parasitics (the tree was built and balanced on them, clock wires estimated as M5) and then
+with the global routes' guides, in one session on ``5_1_grt.odb``::
+
+    placement g_engine[0].u_engine/clk                  633.0 ps
+    placement g_engine[5].u_engine/clk                  615.3 ps
+    placement g_pair[9].u_rail_i.base[6]$_DFF_P_/CLK   1144.5 ps
+    guides    g_engine[0].u_engine/clk                  354.2 ps
+    guides    g_engine[5].u_engine/clk                  493.6 ps
+    guides    g_pair[9].u_rail_i.base[6]$_DFF_P_/CLK    923.7 ps
+
+The routed clock nets are faster than the M5 estimate, and unevenly: two engines' clock pins
+that the tree balanced within 18 ps lie 139 ps apart on the routes, and the engines move
+against the top's registers. The next step is to make the estimate and the routes agree
+(clock nets held to the layers that the estimate assumes, or the estimate set to the layers
+that the router uses), rebuild the tree, and compare the worst paths of the flow's own
+session and a separate one on one database before any more repair at this stage.
 
 .. image:: top_place.png
    :width: 600
