@@ -158,10 +158,11 @@ budget counts. This called for the one RTL change after the freeze: a gate for e
 
 Global routing of T7 had no overflow after extra iterations (19.0% of the resources used,
 15 minutes). The flow's repair after it then found 692 slew misses with the global routes'
-parasitics, buffered 671 nets, and read setup at -469 ps, where the same routes without any
-repair read -71 ps (an OpenSTA session of its own, ``estimate_parasitics -global_routing``
-over the guides). The run was stopped; ``flow/cdpd_top/post_grt.tcl`` now repairs setup by
-sizing and threshold swaps and hold by local buffers, without ``repair_design``.
+parasitics, buffered 671 nets, and read setup at -469 ps; the flow's log gives no figure from
+before that repair. The run was stopped. A separate session that read the written guides
+into T7's database had read -71 ps, but that figure is void: ``read_guides`` gives
+``estimate_parasitics -global_routing`` nothing to estimate from (GRT-0008), so the session
+timed the routes without their wires. See "T8 on its global routes" below.
 
 T8: a clock gate for each input sample
 =======================================
@@ -172,28 +173,57 @@ buffers. core_clk's registers sit at 1,179 ps.
 
 T8's global routing (31 minutes, 975,222 um of wire, no overflow after extra iterations)
 went on into ``post_grt.tcl``, whose first report read setup at -1,123.1 ps with the global
-routes' parasitics, inside the flow's own session. T7's routes, of the same length, had read
--71 ps in a separate session over the written guides. The two figures disagree by far more
-than the designs differ, and the cause has not been found; the run was stopped at the end of
-the working session, before its repair.
+routes' parasitics, inside the flow's own session. The run was stopped at the end of the
+working session, before its repair.
 
-A first comparison on T7's global routes shows where the clock moves. With placement
-parasitics (the tree was built and balanced on them, clock wires estimated as M5) and then
-with the global routes' guides, in one session on ``5_1_grt.odb``::
+T8 on its global routes
+========================
 
-    placement g_engine[0].u_engine/clk                  633.0 ps
-    placement g_engine[5].u_engine/clk                  615.3 ps
-    placement g_pair[9].u_rail_i.base[6]$_DFF_P_/CLK   1144.5 ps
-    guides    g_engine[0].u_engine/clk                  354.2 ps
-    guides    g_engine[5].u_engine/clk                  493.6 ps
-    guides    g_pair[9].u_rail_i.base[6]$_DFF_P_/CLK    923.7 ps
+Two sessions of their own routed T8's tree again (``global_route`` with the flow's layer
+settings, without the pin access step) and timed the routes in the same session, once with
+the stock layer assignment and once with ``-resistance_aware``:
 
-The routed clock nets are faster than the M5 estimate, and unevenly: two engines' clock pins
-that the tree balanced within 18 ps lie 139 ps apart on the routes, and the engines move
-against the top's registers. The next step is to make the estimate and the routes agree
-(clock nets held to the layers that the estimate assumes, or the estimate set to the layers
-that the router uses), rebuild the tree, and compare the worst paths of the flow's own
-session and a separate one on one database before any more repair at this stage.
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - ``g_engine[0]`` clock pin (ps)
+     - ``g_engine[5]`` clock pin (ps)
+     - A rail register's clock (ps)
+   * - Placement (tree built on these)
+     - -11.0
+     - -15
+     -
+     - 657.0
+     - 689.9
+     - 1,155.6
+   * - Global routes, stock layers
+     - -1,226.8
+     - -250,711
+     - -318.7
+     - 993.4
+     - 769.1
+     - 1,413.5
+   * - Global routes, by resistance
+     - -227.9
+     - -16,593
+     - -49.3
+     - 774.1
+     - 719.9
+     - 1,277.2
+
+With the stock assignment the worst path runs from the north copy of the core reset through
+a ``BUFx2`` whose net of 117.9 fF reads 2,933 ps of slew at its far end and 979 ps of wire
+delay, to the drive loop's ``gap`` registers. The clock moves too: the engines' pins and the top's registers arrive 80 to 340 ps later than on the
+estimate, unevenly, which gives the hold misses. Assigned by resistance, the worst endpoints
+are clock-gate enables in the distributor and the arcsine table (-228 ps), and 860 pins still
+miss their slew limit (up to 2.46 ns). The top's flow therefore sets
+``ENABLE_RESISTANCE_AWARE``, and ``post_grt.tcl`` runs the flow's own repair (buffering, then
+setup and hold) on the routes. That reverses the previous step, which had dropped
+``repair_design`` on the strength of the void -71 ps reading.
 
 .. image:: top_place.png
    :width: 600

@@ -34,6 +34,11 @@ ifeq ($(findstring yosys,$(MAKECMDGOALS))$(filter clean%,$(MAKECMDGOALS)),)
   endif
 endif
 
+# Stream the engine's layout into the top's GDS. Its SRAM has no layout of its own.
+export ENGINE_GDS ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/eco/6_final.gds
+export ADDITIONAL_GDS = $(ENGINE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
 # Libraries and corners, as in the engine
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -99,8 +104,13 @@ export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing
-# The flow's repair after global routing is replaced by sizing and hold repair alone.
+# Layers are assigned by resistance. On T8's tree the stock assignment left long band nets
+# with up to 2.9 ns of slew and read setup at -1,227 ps and hold at -319 ps on the global
+# routes; assigned by resistance, the same tree read -228 ps and -49 ps. post_grt.tcl
+# repairs in place of the flow, so that its log gives the slack before and after each repair.
+export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 
 # Final report
