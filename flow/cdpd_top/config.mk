@@ -107,7 +107,7 @@ export HOLD_SLACK_MARGIN = 10
 # Layers are assigned by resistance. On T8's tree the stock assignment left long band nets
 # with up to 2.9 ns of slew and read setup at -1,227 ps and hold at -319 ps on the global
 # routes; assigned by resistance, the same tree read -228 ps and -49 ps. post_grt.tcl
-# repairs in place of the flow, so that its log gives the slack before and after each repair.
+# reports the slack in place of the flow's repair (see there).
 export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl

@@ -1,9 +1,10 @@
 # Top before global routing
 
 # Take the clock tree's non-default rules off its nets
-# In run T9, repair_design on the global routes split a clock net and the incremental
-# router then stopped with GRT-0183 (heap underflow). The tree's leaf nets already route at
-# single spacing.
+# The double-spaced root nets crowd the north band at the clock ports. On T8's tree, assigned
+# by resistance, global routing took 35 minutes of overflow iterations with the rules and 18
+# without them (run T9). The rules were first taken off against GRT-0183, which they did not
+# cause.
 set count 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getNonDefaultRule] != "NULL" } {
