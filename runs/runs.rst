@@ -142,9 +142,9 @@ detailed router's count of violations.
      - ``top_placement.rst``
    * - T7, tree and global route
      - top
-     - clock tree (-46.5 after repair), global route without repair (-71), commit 67d44d9
-     - -71 at global route
-     - -1,331 at global route
+     - clock tree (-46.5 after repair), global route and the flow's repair_design (stopped), commit 67d44d9
+     - -469 at global route after repair_design (a -71 read over ``read_guides`` had no wire parasitics and is void)
+     - not read
      - +10.0 after the tree's repair
      - 0
      - not run
