@@ -160,3 +160,13 @@ detailed router's count of violations.
      - not run
      - 4,095 hold buffers
      - ``top_placement.rst``
+   * - T9
+     - top
+     - T8's tree routed by resistance without repair after global routing, then detailed route, final report and GDS, flow of commit 5908281, 13 threads for detailed routing
+     - -217.2 at global route, -427.6 extracted (sign-off, func, SS)
+     - -18,058 at global route; 829 endpoints, -82,490 in all (sign-off)
+     - -52.8 at global route; -191.5 at FF (sign-off)
+     - 0 (global route)
+     - 0
+     - 64,435 cells, 851,809 um of wire, die 588.9 x 333.6 um
+     - ``top_route.rst``

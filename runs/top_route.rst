@@ -63,3 +63,96 @@ reported -129.7 ps in its own estimate but -243.0 ps once the changed nets were 
 again. The drivers of ``net10763`` and ``net10780`` lay in the top's rows, not over an engine.
 The cause inside the router is not known. The top was therefore routed in detail from the
 unrepaired global routes, and its timing is left to repair on the routed database.
+
+Detailed routing, final report and GDS
+======================================
+
+Detailed routing took 97 minutes at 13 threads (25.5 GB at its peak) and ended clean after
+eight passes::
+
+    violations by pass   26241  4568  3297  95  14  14  5  0
+
+It left 851,809 um of wire (M2 212,755, M3 212,306, M4 211,282, M5 57,848, M6 113,211,
+M7 44,405) and 723,023 vias, and no antenna violation. The final report, the fill and the
+GDS merge (with the engine's layout from its ECO) then took 13 minutes; the final report's
+static drop is 0.43% on VDD with the flow's own sources.
+
+The timing views, one corner a session from the flow SDC, read with the extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - slow
+     - -427.6
+     - -97.1
+   * - typical
+     - -182.7
+     - -135.7
+   * - fast
+     - -40.2
+     - -191.5
+
+.. image:: top_route.png
+   :width: 600
+
+The routed top of T9, as placement density (``scripts/layout_picture.tcl`` on
+``6_final.odb``).
+
+Sign-off run
+============
+
+``signoff run signoff/cdpd_top.toml -j 10 --record`` ran on T9's layout and was killed by the
+machine's out-of-memory handler 33 minutes in (exit 137), while the project's own checks ran
+beside it; its figures were therefore not recorded. The checks that had ended gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or first failing item
+   * - lock, size, design, placement, bench, equiv, grid, coverage, parasitics, corners,
+       macros, exceptions, sdc, power, rtl, ir
+     - pass
+     - ir: static drop within the limit on VDD and VSS, fed over the 58 M9 pin shapes of each
+   * - frozen, rebuilt, antenna
+     - not applicable
+     - nothing frozen or listed; the kit has no antenna rules
+   * - mutants
+     - open (listed)
+     - 24 of 30 caught (80%, 85% needed), 17 of 20 in control
+   * - slack
+     - fail
+     - setup -427.6 ps at SS in func (829 endpoints); hold -97.1 ps at SS, -191.5 ps at FF
+       (1,123 endpoints at FF); output setup -2.2 ps at dac_code[51]
+   * - electrical
+     - fail
+     - 1,344 pins over the 320 ps slew limit at SS (worst 1.72 ns, a cloned clock gate's scan
+       enable); three output buffers over their capacitance limit in shift
+   * - clocks
+     - fail
+     - core_clk port registers 92.1 ps from their mean arrival at SS (44.4 allowed)
+   * - constrained
+     - fail
+     - no bound on a scan path from core_clk into an axi_clk register's SI in func
+   * - gatesim
+     - fail
+     - every run stops at time 0 on one of the RTL's assertions inside an engine
+   * - structure
+     - fail
+     - s_axi_bresp[0] and s_axi_rresp[0] constant, s_axi_araddr[1:0] and s_axi_awaddr[1:0]
+       unread: the interface's OKAY/SLVERR responses and word addresses, now listed under
+       ``[[allow]]``
+   * - crossings
+     - fail
+     - scan_in into the engines' scan_in in func, now listed as a static crossing
+
+The worst setup path runs from ``u_distributor.swap_pending`` to the enable of the clock gate
+that clocks it (``u_lock_gate``): the register's clock arrives 230 ps after the gate's own
+clock, through the gate and the tree below it, and the enable's path crosses two long nets of 95 and 85 fF whose wire
+delays are 342 and 315 ps after extraction. Long band nets of this kind, buffered at placement
+but not after global routing, are the main cause of both the setup and the slew misses.

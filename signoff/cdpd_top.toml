@@ -37,3 +37,20 @@ scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "both reset inputs are asynchronous at the pins and enter two-flop synchronizers on their own clocks"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_engine[*].u_engine.scan_in"]
+modes = ["func"]
+reason = "the functional SDC holds scan_en at 0 and leaves scan_in untimed, so no scan flop selects it; it moves only while the chains shift"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, as the interface gives, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words and the interface ignores address bits [1:0]"

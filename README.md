@@ -21,16 +21,21 @@ at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is fr
 The engine has been routed to GDS (run E5, `runs/engine_route.rst`) and closed by a scripted
 ECO on the routed database (`make engine-eco`: threshold swaps only, no wire touched). Its
 second complete sign-off run, on the ECO's layout, is recorded there and in
-`runs/signoff.csv`; what it still misses stands in `signoff/pending`. The top meets its
-placement target on the routed engine's views (T7, -8.8 ps; T8, -2.0 ps) and has been taken
-through its clock tree (T8: +0.08 ps after repair) and into global routing. It has not been
-routed in detail, so the top has no sign-off run beyond the function checks and the early
-run, and the project's own checks that need the top's final netlist have not run on it.
+`runs/signoff.csv`; what it still misses stands in `signoff/pending`. The top met its
+placement target on the routed engine's views (T7, -8.8 ps; T8, -2.0 ps) and its tree
+repaired to +0.08 ps (T8). Run T9 took T8's tree through global and detailed routing to GDS
+(`runs/top_route.rst`). On the global routes, with layers assigned by resistance, the top
+reads setup -217.2 ps and hold -52.8 ps; three attempts to repair there stopped in the
+global router (GRT-0183), so the top was routed unrepaired, clean of routing violations, and
+its timing is open: setup -427.6 ps and hold -191.5 ps at sign-off. Its first sign-off run
+was killed by the out-of-memory handler after 27 of its checks had ended; a second run
+took the rest (`runs/top_route.rst` gives both). What fails stands in `signoff/pending`.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names.
-`.ci/run` passed on a clean clone of commit ce0fddb in about 33 minutes; the commits after it
-change only records, the README and `signoff/pending` rows of checks that CI does not run.
+`.ci/run` passed on a clean clone of commit 72d9ad0 in about 30 minutes; the commits after it
+change only records, the README, `signoff/pending` and the top's sign-off configuration,
+whose new entries the checks that CI runs do not judge.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -48,13 +53,14 @@ change only records, the README and `signoff/pending` rows of checks that CI doe
 | Engine sign-off, every check but the drop | pass | SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing and slack among them; IR open | E5 with the ECO, `runs/engine_route.rst`, `runs/signoff.csv` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | slack check passes, 36 of 36 items (E5: setup -77.7 ps, hold -9.4 ps) | E5 with the ECO, sign-off | met |
 | Engine slew, port skew | Liberty and 44.4 ps | electrical check passes (E5: 370 pins over); port skew 33.0 ps at SS in OpenSTA (E5: 64.6 ps) | E5 with the ECO, sign-off | met |
-| Top setup and hold | closed | not routed | none | open |
-| SLVT share of cells | <= 25% | 14.81% of the lane, placed netlists | `scripts/cell_shares.py` | not yet on routed netlists |
-| Flops behind clock gates | >= 90% | 99.75% of the lane, placed netlists | `scripts/cell_shares.py` | not yet on routed netlists |
+| Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
+| Flat timing over both levels | closed, every mode and corner | func setup -427.6 ps at SS, hold -98.0 ps at SS and -191.5 ps at FF; shift setup met, same hold misses | T9, `scripts/flat_timing.py` | open |
+| SLVT share of cells | <= 25% | 14.37% of the lane (engine 15.19%, top 8.32%) | `scripts/cell_shares.py` on the engine's ECO netlist and T9's final netlist | met |
+| Flops behind clock gates | >= 90% | 99.64% of the lane (89,966 of 90,288) | `scripts/cell_shares.py`, as above | met |
 | Idle / full-load standard-cell power | <= 15% | 1.04% | `scripts/power_ratios.py`, engine after global routing, synthesized top | not yet on routed netlists |
 | Half / full-load standard-cell power | <= 58% | 67.05% | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met on those netlists |
-| Flat utilization at the start | 53% | 42.7% | `scripts/flat_utilization.py` on both floorplans | open |
+| Flat utilization at the start | 53% | 42.1% | `scripts/flat_utilization.py` on the floorplans of the engine (E5) and the top (T8) | open |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | engine 0.517% VDD and 0.544% VSS at sign-off's power; top not routed | E5 sign-off | open |
 | Scan shift through every chain | pass | 2 chains of 6,864 flops on the engine's ECO netlist | E5 with the ECO, `scripts/scan_shift.py` | met on the engine; top not routed |
 | MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 with the ECO, `scripts/mbist_sim.py` | met |
