@@ -156,3 +156,39 @@ that clocks it (``u_lock_gate``): the register's clock arrives 230 ps after the 
 clock, through the gate and the tree below it, and the enable's path crosses two long nets of 95 and 85 fF whose wire
 delays are 342 and 315 ps after extraction. Long band nets of this kind, buffered at placement
 but not after global routing, are the main cause of both the setup and the slew misses.
+
+The project's own checks
+========================
+
+On the final netlists of T9 and of the engine's ECO (``eco/6_final.v``), with the final
+reports' SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Verdict
+     - Figures
+   * - ``scripts/flat_timing.py``
+     - fail
+     - func: setup -427.6 ps at SS (864 endpoints), -40.2 ps at FF; hold -98.0 ps at SS,
+       -191.5 ps at FF (1,355 endpoints). shift: setup met, hold as in func. Four sessions of
+       about 17 minutes each, two at a time.
+   * - ``scripts/cell_shares.py``
+     - pass
+     - SLVT 14.37% of the lane's 536,635 cells; 89,966 of 90,288 flops behind a clock gate
+       (99.64%)
+   * - ``scripts/power_ratios.py``
+     - fail
+     - idle / full 2.59% (pass), half / full 67.70% (limit 58%), no SRAM enabled while idle;
+       400.32, 271.03 and 10.36 mW of standard cells at TT, 42 minutes
+   * - ``scripts/four_state_reset.py``
+     - pass
+     - 1,968 cycles, 100 output beats, 103 AXI responses, no unknown control output
+   * - ``scripts/scan_shift.py``
+     - pass
+     - 14 chains and 90,280 flops flushed from scan_in to scan_out: the top's two (7,807 flops
+       on core_clk, 105 on axi_clk) and the engines' twelve of 6,864; 52 minutes in Icarus
+   * - ``scripts/flat_utilization.py``
+     - fail
+     - 42.1% at T8's floorplan (53% wanted); unchanged by routing

@@ -57,14 +57,14 @@ whose new entries the checks that CI runs do not judge.
 | Flat timing over both levels | closed, every mode and corner | func setup -427.6 ps at SS, hold -98.0 ps at SS and -191.5 ps at FF; shift setup met, same hold misses | T9, `scripts/flat_timing.py` | open |
 | SLVT share of cells | <= 25% | 14.37% of the lane (engine 15.19%, top 8.32%) | `scripts/cell_shares.py` on the engine's ECO netlist and T9's final netlist | met |
 | Flops behind clock gates | >= 90% | 99.64% of the lane (89,966 of 90,288) | `scripts/cell_shares.py`, as above | met |
-| Idle / full-load standard-cell power | <= 15% | 1.04% | `scripts/power_ratios.py`, engine after global routing, synthesized top | not yet on routed netlists |
-| Half / full-load standard-cell power | <= 58% | 67.05% | `scripts/power_ratios.py`, as above | open |
-| SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met on those netlists |
+| Idle / full-load standard-cell power | <= 15% | 2.59% (10.36 of 400.32 mW) | `scripts/power_ratios.py` on the engine's ECO netlist and T9's final netlist, TT | met |
+| Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
+| SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 42.1% | `scripts/flat_utilization.py` on the floorplans of the engine (E5) and the top (T8) | open |
-| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | engine 0.517% VDD and 0.544% VSS at sign-off's power; top not routed | E5 sign-off | open |
-| Scan shift through every chain | pass | 2 chains of 6,864 flops on the engine's ECO netlist | E5 with the ECO, `scripts/scan_shift.py` | met on the engine; top not routed |
+| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | at sign-off's power: engine 0.517% VDD and 0.544% VSS, top 0.41% VDD and 0.60% VSS; the lane figure at 1.25 x is not computed yet | E5 and T9 sign-off | open |
+| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12) | E5 with the ECO and T9, `scripts/scan_shift.py` | met |
 | MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 with the ECO, `scripts/mbist_sim.py` | met |
-| No control output unknown after reset (four-state) | pass | pass on RTL, and on the synthesized top with the routed engine netlist (1,968 cycles) | E5, `scripts/four_state_reset.py` | top not routed |
+| No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,968 cycles, 0 errors) | T9 with the engine's ECO, `scripts/four_state_reset.py` | met |
 
 ## RTL freeze
 
