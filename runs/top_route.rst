@@ -151,6 +151,40 @@ beside it; its figures were therefore not recorded. The checks that had ended ga
      - fail
      - scan_in into the engines' scan_in in func, now listed as a static crossing
 
+A second run (``--only routing,drc,lvs,structure,crossings,levels,goals,faults,record -j 6``)
+took the checks that the first had not reached, with the top's configuration now listing
+the interface's constant and unread AXI bits and scan_in's static crossing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or note
+   * - structure, crossings
+     - pass
+     - the entries above hold; the static crossing is taken on its reason, not verified
+   * - routing
+     - pass
+     - 5 of 5 items, in 33 minutes of tiles
+   * - lvs
+     - pass
+     - 7 of 7 items
+   * - drc
+     - not finished
+     - the deck runs in 402 windows of the top's GDS (the engines' layout included), about 11
+       windows in 5 minutes on six workers, so about three hours; it was stopped at the end of
+       the working session with no verdict
+   * - levels
+     - open (listed)
+     - the engine's own run says OPEN (its drop), so the top is open too
+   * - goals, record
+     - not judged
+     - a run with ``--only`` measures no bench figures, so these need the whole run
+
+Power and ir ran once more on their own (``--only power,ir``), so that the lane's drop
+could be read from a report: see the own checks below.
+
 The worst setup path runs from ``u_distributor.swap_pending`` to the enable of the clock gate
 that clocks it (``u_lock_gate``): the register's clock arrives 230 ps after the gate's own
 clock, through the gate and the tree below it, and the enable's path crosses two long nets of 95 and 85 fF whose wire
@@ -189,6 +223,11 @@ reports' SPEF:
      - pass
      - 14 chains and 90,280 flops flushed from scan_in to scan_out: the top's two (7,807 flops
        on core_clk, 105 on axi_clk) and the engines' twelve of 6,864; 52 minutes in Icarus
+   * - ``scripts/lane_ir_drop.py``
+     - pass
+     - at 1.25 times each level's sign-off power: VDD 1.160% (engine 0.647%, top 0.513% at
+       323.02 mW), VSS 1.433% (0.680% and 0.753%), against 3%; read from the engine's second
+       run and a top run of ``--only power,ir``
    * - ``scripts/flat_utilization.py``
      - fail
      - 42.1% at T8's floorplan (53% wanted); unchanged by routing

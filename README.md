@@ -61,7 +61,7 @@ whose new entries the checks that CI runs do not judge.
 | Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 42.1% | `scripts/flat_utilization.py` on the floorplans of the engine (E5) and the top (T8) | open |
-| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | at sign-off's power: engine 0.517% VDD and 0.544% VSS, top 0.41% VDD and 0.60% VSS; the lane figure at 1.25 x is not computed yet | E5 and T9 sign-off | open |
+| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power) | E5 and T9 sign-off, `scripts/lane_ir_drop.py` | lane met; engine share open |
 | Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12) | E5 with the ECO and T9, `scripts/scan_shift.py` | met |
 | MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 with the ECO, `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,968 cycles, 0 errors) | T9 with the engine's ECO, `scripts/four_state_reset.py` | met |
