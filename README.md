@@ -53,6 +53,8 @@ whose new entries the checks that CI runs do not judge.
 | Engine sign-off, every check but the drop | pass | SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing and slack among them; IR open | E5 with the ECO, `runs/engine_route.rst`, `runs/signoff.csv` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | slack check passes, 36 of 36 items (E5: setup -77.7 ps, hold -9.4 ps) | E5 with the ECO, sign-off | met |
 | Engine slew, port skew | Liberty and 44.4 ps | electrical check passes (E5: 370 pins over); port skew 33.0 ps at SS in OpenSTA (E5: 64.6 ps) | E5 with the ECO, sign-off | met |
+| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing and LVS pass; DRC not finished (402 windows, about three hours) | T9, `runs/top_route.rst` | open |
+| Top sign-off | pass | two partial runs (the first killed for memory): 20 checks pass, 4 not applicable; slack, electrical, clocks, constrained and gatesim fail, mutants and levels open, DRC not finished, goals and record not judged | T9, `runs/top_route.rst` | open |
 | Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
 | Flat timing over both levels | closed, every mode and corner | func setup -427.6 ps at SS, hold -98.0 ps at SS and -191.5 ps at FF; shift setup met, same hold misses | T9, `scripts/flat_timing.py` | open |
 | SLVT share of cells | <= 25% | 14.37% of the lane (engine 15.19%, top 8.32%) | `scripts/cell_shares.py` on the engine's ECO netlist and T9's final netlist | met |
