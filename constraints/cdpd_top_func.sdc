@@ -46,11 +46,18 @@ set_output_delay {*}$axi -max 890 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan ports
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# Each chain's ports are timed against the clock of its flops, as in the shift mode: chain 1
+# holds the axi_clk flops, every other chain core_clk flops.
+set scan_inputs [delete_from_list [get_ports {scan_en scan_in[*]}] [get_ports {scan_in[1]}]]
+set scan_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[1]}]]
 set_input_delay {*}$core -max 355 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 400 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$axi -max 890 [get_ports {scan_in[1]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$axi -max 890 [get_ports {scan_out[1]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[1]}]
 # With scan_en held at 0 no SI pin is selected, so scan_in reaches no register, and nothing
 # samples scan_out; the shift mode times both at the tester's rate. The scan stitch stops if
 # scan_in drives anything but a chain. Hold stays timed, as in the shift mode.

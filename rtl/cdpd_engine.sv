@@ -406,4 +406,38 @@ module cdpd_engine
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
 
+  // Check that no SRAM word is read in the cycle it is written, on the macro port that each
+  // wrapper selects. The check acts once rst has held for eight edges in a row. Before that
+  // the registers and the top's reset pipeline may still hold the simulator's start values,
+  // which give rst for at most five edges (the top's four synchronizer stages and rst's own
+  // register). Nothing but the assertions reads these variables.
+  logic [3:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+  logic       test_same_word;
+
+  always_ff @(posedge root_clk) begin
+    if (!rst) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign test_same_word = test_ren && test_wen && (test_raddr == test_waddr);
+
+  always_ff @(posedge root_clk) begin
+    if (reset_seen && !rst && !scan_en) begin
+      if (test_mode) begin
+        assert (!test_same_word);
+      end else begin
+        assert (!(fft_mem_ren && fft_mem_wen && (fft_mem_raddr == fft_mem_waddr)));
+        assert (!(coef_ren && coef_we_q && (coef_raddr == coef_addr_q)));
+        assert (!(ifft_mem_ren && ifft_mem_wen && (ifft_mem_raddr == ifft_mem_waddr)));
+      end
+    end
+  end
+
 endmodule

@@ -142,9 +142,27 @@ module cdpd_engine_egress (
     end
   end
 
+  // The checks act once rst has held for eight edges in a row. Before that the registers,
+  // and at the top the reset pipeline ahead of this module, may still hold the simulator's
+  // start values, which give rst for at most five edges (the top's four synchronizer stages
+  // and the engine's own reset register). Nothing but the assertions reads these variables.
+  logic [3:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge out_clk) begin
+    if (!rst) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that bursts never overlap
   always_ff @(posedge out_clk) begin
-    if (!rst && burst_start) begin
+    if (reset_seen && !rst && burst_start) begin
       assert (!burst_active);
     end
   end

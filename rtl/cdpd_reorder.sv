@@ -143,11 +143,29 @@ module cdpd_reorder
     end
   end
 
+  // The checks act once rst has held for eight edges in a row. Before that the registers,
+  // and at the top the reset pipeline ahead of this module, may still hold the simulator's
+  // start values, which give rst for at most five edges (the top's four synchronizer stages
+  // and the engine's own reset register). Nothing but the assertions reads these variables.
+  logic [3:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
+
   always_ff @(posedge control_clk) begin
-    if (!rst && mem_wen) begin
+    if (!rst) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (reset_seen && !rst && mem_wen) begin
       assert (!written[mem_waddr]);
     end
-    if (!rst && mem_ren) begin
+    if (reset_seen && !rst && mem_ren) begin
       assert (written[mem_raddr]);
       assert (!(mem_wen && (mem_waddr == mem_raddr)));
     end

@@ -51,11 +51,4 @@ module cdpd_sram_1r1w_64x64 (
     .wmask_in  (macro_wmask)
   );
 
-  // Check that no word is read in the cycle it is written
-  always_ff @(posedge clk) begin
-    if (macro_ren && macro_wen) begin
-      assert (macro_raddr != macro_waddr);
-    end
-  end
-
 endmodule

@@ -156,8 +156,8 @@ module egress_tb;
   endtask
 
   initial begin
-    step();
-    step();
+    // Hold the first reset ten cycles: the RTL's checks act once rst has held for eight
+    repeat (10) step();
     rst = 1'b0;
     for (int block = 0; block < BLOCKS; block++) begin
       if (random_below(2) == 0) begin

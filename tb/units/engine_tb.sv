@@ -401,7 +401,8 @@ module engine_tb;
     $display("engine_tb: %0d blocks, ENGINE_OUT_DELAY %0d, ENGINE_COEF_DONE %0d", block_count,
              ENGINE_OUT_DELAY, ENGINE_COEF_DONE);
 
-    wait_cycles(4);
+    // Hold the first reset ten cycles: the RTL's checks act once rst has held for eight
+    wait_cycles(10);
     rst_n = 1'b1;
     wait_cycles(2);
     write_table(0, int'(info[0][15:8]));

@@ -353,7 +353,8 @@ module ingest_tb;
     logic stop_by_reset;
     int   slot;
 
-    wait_cycles(4);
+    // Hold the first reset ten cycles: the RTL's checks act once rst has held for eight
+    wait_cycles(10);
     rst_n = 1'b1;
     first = 1'b1;
 

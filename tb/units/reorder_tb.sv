@@ -128,7 +128,8 @@ module reorder_tb;
     in_k = '0;
     in_a = '0;
     in_b = '0;
-    repeat (4) @(negedge clk);
+    // Hold the first reset ten cycles: the RTL's checks act once rst has held for eight
+    repeat (10) @(negedge clk);
     rst = 1'b0;
 
     for (int cycle = 0; cycle < cycles + latency + DRAIN; cycle++) begin
