@@ -410,18 +410,21 @@ module cdpd_engine
   // wrapper selects. The check acts once rst has held for eight edges in a row. Before that
   // the registers and the top's reset pipeline may still hold the simulator's start values,
   // which give rst for at most five edges (the top's four synchronizer stages and rst's own
-  // register). Nothing but the assertions reads these variables.
+  // register). A scan shift leaves the registers arbitrary, so it disarms the check until the
+  // next such reset. Nothing but the assertions reads these variables.
   logic [3:0] reset_edges = '0;
   logic       reset_seen = 1'b0;
   logic       test_same_word;
 
   always_ff @(posedge root_clk) begin
-    if (!rst) begin
+    if (!rst || scan_en) begin
       reset_edges <= '0;
     end else if (reset_edges != 4'd8) begin
       reset_edges <= reset_edges + 4'd1;
     end
-    if (reset_edges == 4'd8) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (reset_edges == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end

@@ -155,17 +155,21 @@ module cdpd_engine_ctrl #(
   // The checks act once rst has held for eight edges in a row. Before that the registers,
   // and at the top the reset pipeline ahead of this module, may still hold the simulator's
   // start values, which give rst for at most five edges (the top's four synchronizer stages
-  // and the engine's own reset register). Nothing but the assertions reads these variables.
+  // and the engine's own reset register). A scan shift leaves the registers arbitrary, so it
+  // disarms the checks until the next such reset. Nothing but the assertions reads these
+  // variables.
   logic [3:0] reset_edges = '0;
   logic       reset_seen = 1'b0;
 
   always_ff @(posedge root_clk) begin
-    if (!rst) begin
+    if (!rst || scan_en) begin
       reset_edges <= '0;
     end else if (reset_edges != 4'd8) begin
       reset_edges <= reset_edges + 4'd1;
     end
-    if (reset_edges == 4'd8) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (reset_edges == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end
