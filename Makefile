@@ -87,7 +87,10 @@ own-ir: signoff-engine signoff-top
 signoff-engine: engine-handoff
 	$(SIGNOFF) run $(ENGINE_SIGNOFF) --record
 
-signoff-top: top-handoff
+# The top's levels check reads the engine's report from the engine's run in its default folder,
+# so the top runs after it. An engine run that fails (not one that is open) stops the top's run,
+# whose levels check would fail with it.
+signoff-top: top-handoff signoff-engine
 	$(SIGNOFF) run $(TOP_SIGNOFF) --record
 
 # Layout picture of the placed engine, committed under runs/

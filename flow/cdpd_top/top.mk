@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CDPD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK ?= $(CDPD_ROOT)/build/cdpd_top
 TOP_NUM_CORES ?= 4
+TOP_ROUTE_CORES ?= 13
 TOP_CONFIG = $(CDPD_ROOT)/flow/cdpd_top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/cdpd_top/base
@@ -40,11 +41,33 @@ top-cts:
 top-grt:
 	$(TOP_FLOW) grt
 
+# Detailed routing runs at TOP_ROUTE_CORES threads (13 in run T9), the other stages at
+# TOP_NUM_CORES; the router's result depends on its thread count, so both stay fixed.
 top-route:
-	$(TOP_FLOW) route
+	$(TOP_FLOW) grt
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) route
 
-top-final:
+top-final: top-route
 	$(TOP_FLOW) finish
+
+# Top repair on the routed database, routed again as the variant eco (see eco.tcl)
+# The stage's output is the variant's 4_cts.odb, and the variant's own steps route and finish
+# it; they are called by name, since the variant has no earlier stages to depend on.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+TOP_ECO_REPAIR_HOLD ?= 0
+
+$(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CDPD_ROOT)/flow/cdpd_top/eco.tcl
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_REPAIR_HOLD=$(TOP_ECO_REPAIR_HOLD)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/4_cts.odb
+	$(TOP_ECO_FLOW) do-5_1_grt
+	$(TOP_ECO_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ECO_FLOW) do-finish do-gds
+
+top-eco: top-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RESULTS)/6_final.gds
 
 # Top timing views and abstract, one corner a session
 TOP_VIEWS_DIR = $(TOP_WORK)/views
