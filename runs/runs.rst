@@ -170,3 +170,23 @@ detailed router's count of violations.
      - 0
      - 64,435 cells, 851,809 um of wire, die 588.9 x 333.6 um
      - ``top_route.rst``
+   * - T10a
+     - top
+     - repair on T9's routed database (slew, setup and hold, ``eco.tcl``), then global route (stopped, GRT-0116), commit c71b564 with ``eco.tcl``
+     - -211.8 after repair, new nets without wire (not a forecast)
+     - not read
+     - -86.8 after repair, as for setup
+     - 6,432 (north band)
+     - not run
+     - 5,522 cells added, about 5,200 of them hold buffers
+     - ``top_eco.rst``
+   * - T10b
+     - top
+     - as T10a without hold repair, then global route; not routed in detail
+     - -270.0 at global route (T9: -217.2)
+     - -19,171 at global route
+     - -73.3 at global route
+     - 0
+     - not run
+     - 236 cells added, 963,124 um of global routes
+     - ``top_eco.rst``

@@ -17,3 +17,23 @@ cdpd_engine,setup_slack_ns,0.008785
 cdpd_engine,synth_cells,72236
 cdpd_engine,timed_endpoints,55970
 cdpd_engine,wire_length_um,393887
+cdpd_top,bench_cycles,4068
+cdpd_top,bench_engines,6
+cdpd_top,bench_lane_samples_per_cycle,9
+cdpd_top,bench_latency_cycles,201
+cdpd_top,bench_steady_from_ns,2122.3
+cdpd_top,bench_steady_to_ns,3287.4
+cdpd_top,cell_area_um2,9042.92
+cdpd_top,core_area_um2,192253
+cdpd_top,die_area_um2,196277
+cdpd_top,engine_samples_per_cycle,1.5
+cdpd_top,excepted_endpoints,36
+cdpd_top,exceptions,12
+cdpd_top,hold_slack_ns,-0.191511
+cdpd_top,max_delays_ns,0.888889
+cdpd_top,period_ns,0.888889
+cdpd_top,power_mw,323.024
+cdpd_top,setup_slack_ns,-0.427641
+cdpd_top,synth_cells,51784
+cdpd_top,timed_endpoints,36148
+cdpd_top,wire_length_um,851810

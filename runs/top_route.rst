@@ -231,3 +231,88 @@ reports' SPEF:
    * - ``scripts/flat_utilization.py``
      - fail
      - 42.1% at T8's floorplan (53% wanted); unchanged by routing
+
+Complete sign-off runs at both levels
+=====================================
+
+After the first two partial runs, both levels ran ``signoff run`` in full, every mode and
+corner, on the RTL of commit ``82a50bf`` (whose engine checks arm only after eight edges of
+reset; see the README's RTL freeze section). The layouts were those of the runs above: the
+engine's ECO on E5, and T9.
+
+The engine (``signoff run signoff/cdpd_engine.toml``, on the ECO's layout)::
+
+    SIGNOFF OPEN cdpd_engine (not signed off): 26 passed; open: ir
+
+As in its second run, every check passes but the static drop (DRC's deck on the 50
+windows that the command chose of the engine's 247, LVS, routing, slack 36 of 36 items,
+electrical 13 of 13, gatesim, mutants and the rest).
+
+The top (``signoff run signoff/cdpd_top.toml --record -j 9``, about two hours, most of it
+DRC): **SIGNOFF FAIL**, 21 checks passed, 4 not applicable (frozen, antenna, rebuilt,
+faults), and 20 figures recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or cause
+   * - lock, size, design, placement, structure, crossings, grid, bench, macros,
+       parasitics, corners, equiv, coverage, exceptions, sdc, power, rtl, ir, lvs,
+       routing, goals
+     - pass
+     - power 323.02 mW at TT; lane throughput 9 samples a cycle and latency 201 cycles
+       (goals)
+   * - drc
+     - fail, on the pending list alone
+     - all three items of the deck passed, over the 402 windows that the command chose of
+       the layout's 2,006 (7,041 s); the check failed because ``signoff/pending`` still
+       listed it. The row is removed.
+   * - constrained
+     - fail, on the pending list alone
+     - 19 of 20 items pass and the twentieth is the stale row: scan_in[1] and scan_out[1],
+       now budgeted against axi_clk in func, took away the unbounded path. The row is
+       removed.
+   * - levels
+     - fail
+     - the top read the engine's report in the engine's default output folder, which was
+       from a run on the RTL before ``82a50bf``: the engine's run above wrote to a folder of
+       its own
+   * - gatesim
+     - open (listed)
+     - 23 of 24: on the final netlist, run ``registers`` stopped at 4,679 ns on the engine
+       control's check of a load without an abort, after the bench's scan shift outside
+       reset
+   * - mutants
+     - open (listed)
+     - 24 of 30 (80%, 85% needed): the six survivors listed, three of them in control logic
+   * - slack
+     - open (listed)
+     - func at SS: setup -427.6 ps (829 endpoints), output dac_code[51] -2.2 ps; hold
+       -97.1 ps at SS and -191.5 ps at FF (1,123 endpoints); TT setup -182.7 ps and hold
+       -135.7 ps; FF setup -40.2 ps
+   * - clocks
+     - open (listed)
+     - core_clk's port registers 92.1, 82.7 and 77.4 ps from their mean arrival at SS, TT
+       and FF, against 44.4 ps
+   * - electrical
+     - open (listed)
+     - 1,344 pins over the slew limit at SS (worst 1.718 ns, the scan enable of a cloned
+       register-file clock gate); three output capacitances of 26.16 fF against 23.04 fF
+       in shift
+
+The gatesim stop was traced in a waveform of that run: the bench shifts the chains outside
+reset, which leaves the distributor's registers arbitrary, and every engine then saw
+``blk_load`` and ``blk_abort`` together in the next cycle. The synthesized netlist has no
+chains, so its runs passed. Commit ``c71b564`` lets a scan shift disarm the engine's checks
+until the next reset; ``signoff run signoff/cdpd_top.toml --only gatesim`` then passed 24 of
+24 on T9's final netlist and failed only on its own stale pending row, which is removed.
+
+A third pair of complete runs, on commit ``c71b564`` with the three rows removed, was under
+way when the working session's machine was shut down, and gave no verdict. T9's database
+went with that machine; ``make top-handoff`` rebuilds it from the committed flow, and the next
+complete runs are made on the rebuilt layouts. The last complete verdicts are therefore the
+ones above. Of the top's failures, drc and constrained failed on stale rows alone and gatesim
+has since passed in a run of its own; levels needs the engine's run in its default folder,
+ended before the top's run reads it (``make signoff`` runs them in that order).

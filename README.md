@@ -20,22 +20,33 @@ at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is fr
 
 The engine has been routed to GDS (run E5, `runs/engine_route.rst`) and closed by a scripted
 ECO on the routed database (`make engine-eco`: threshold swaps only, no wire touched). Its
-second complete sign-off run, on the ECO's layout, is recorded there and in
-`runs/signoff.csv`; what it still misses stands in `signoff/pending`. The top met its
-placement target on the routed engine's views (T7, -8.8 ps; T8, -2.0 ps) and its tree
-repaired to +0.08 ps (T8). Run T9 took T8's tree through global and detailed routing to GDS
-(`runs/top_route.rst`). On the global routes, with layers assigned by resistance, the top
-reads setup -217.2 ps and hold -52.8 ps; three attempts to repair there stopped in the
-global router (GRT-0183), so the top was routed unrepaired, clean of routing violations, and
-its timing is open: setup -427.6 ps and hold -191.5 ps at sign-off. Its first sign-off run
-was killed by the out-of-memory handler after 27 of its checks had ended; a second run
-took the rest (`runs/top_route.rst` gives both). What fails stands in `signoff/pending`.
+complete sign-off runs on the ECO's layout say SIGNOFF OPEN, with only the static drop open;
+what it still misses stands in `signoff/pending`. The top met its placement target on the
+routed engine's views (T7, -8.8 ps; T8, -2.0 ps) and its tree repaired to +0.08 ps (T8). Run
+T9 took T8's tree through global and detailed routing to GDS (`runs/top_route.rst`). On the
+global routes, with layers assigned by resistance, the top reads setup -217.2 ps and hold
+-52.8 ps; three attempts to repair there stopped in the global router (GRT-0183), so the top
+was routed unrepaired, clean of routing violations, and its timing is open: setup -427.6 ps
+and hold -191.5 ps at sign-off. Repair on the routed top, routed again, read worse at global
+routing or overflowed (T10a and T10b, `runs/top_eco.rst`), so T9 stays the top's layout.
+
+Both levels have run `signoff run` in full, every mode and corner, on the RTL of commit
+82a50bf (`runs/top_route.rst`, "Complete sign-off runs at both levels"): the engine SIGNOFF
+OPEN (26 passed, the drop open), the top SIGNOFF FAIL (21 passed). Of the top's failures,
+drc and constrained failed only on their own stale pending rows (every item of both passed,
+DRC's deck over 402 windows), and levels on an engine report of the RTL before; gatesim,
+open there, passed 24 of 24 after commit c71b564. What stays open is in `signoff/pending`:
+the top's slack, electrical rules, port clock skew and mutants, flat timing, flat
+utilization, the half-load power ratio and the engine's share of the drop. The runs' layouts
+were on a machine that has since been replaced; `make signoff` rebuilds them from the
+committed flow.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names.
-`.ci/run` passed on a clean clone of commit 72d9ad0 in about 30 minutes; the commits after it
-change only records, the README, `signoff/pending` and the top's sign-off configuration,
-whose new entries the checks that CI runs do not judge.
+The README's figures and state are those of commit 82a50bf's complete runs and the runs
+before them.
+`.ci/run` passed on a clean clone of commit 72d9ad0 in about 30 minutes; it has not yet run
+on the RTL of commits 82a50bf and c71b564.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -53,8 +64,8 @@ whose new entries the checks that CI runs do not judge.
 | Engine sign-off, every check but the drop | pass | SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing and slack among them; IR open | E5 with the ECO, `runs/engine_route.rst`, `runs/signoff.csv` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | slack check passes, 36 of 36 items (E5: setup -77.7 ps, hold -9.4 ps) | E5 with the ECO, sign-off | met |
 | Engine slew, port skew | Liberty and 44.4 ps | electrical check passes (E5: 370 pins over); port skew 33.0 ps at SS in OpenSTA (E5: 64.6 ps) | E5 with the ECO, sign-off | met |
-| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing and LVS pass; DRC not finished (402 windows, about three hours) | T9, `runs/top_route.rst` | open |
-| Top sign-off | pass | two partial runs (the first killed for memory): 20 checks pass, 4 not applicable; slack, electrical, clocks, constrained and gatesim fail, mutants and levels open, DRC not finished, goals and record not judged | T9, `runs/top_route.rst` | open |
+| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing, LVS and DRC pass (DRC: the deck's 3 items over the 402 windows that the command chose, 7,041 s) | T9, complete run on 82a50bf, `runs/top_route.rst` | met |
+| Top sign-off | pass | complete run: SIGNOFF FAIL, 21 pass, 4 not applicable; drc and constrained failed on stale pending rows alone (removed), levels on a stale engine report; slack, electrical, clocks, mutants and gatesim open (gatesim since passed 24 of 24, `--only gatesim` on c71b564) | T9, complete run on 82a50bf, `runs/top_route.rst` | open |
 | Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
 | Flat timing over both levels | closed, every mode and corner | func setup -427.6 ps at SS, hold -98.0 ps at SS and -191.5 ps at FF; shift setup met, same hold misses | T9, `scripts/flat_timing.py` | open |
 | SLVT share of cells | <= 25% | 14.37% of the lane (engine 15.19%, top 8.32%) | `scripts/cell_shares.py` on the engine's ECO netlist and T9's final netlist | met |
@@ -74,7 +85,13 @@ The RTL is frozen at commit 67d44d9, the RTL of placement T7. After it, an RTL c
 reason from a report, a review or a failing test, written in its commit. One change has
 followed, with its reason: the distributor's input register has a clock gate for each
 sample (commit ce0fddb), because T7's clock tree clocked the single gate 295 ps
-before its registers and its enable from `shaper_valid` missed by 46.5 ps after repair. The areas below are
+before its registers and its enable from `shaper_valid` missed by 46.5 ps after repair.
+Two more changes touch only the engine's simulation checks, whose variables nothing but the
+assertions reads, so synthesis removes them: commit 82a50bf arms the engine's checks after
+eight edges of reset in a row, because the top's gate-level runs stopped at time 0 on them
+(signoff gatesim on T9), and moves the SRAM wrapper's read-while-write check into the
+engine; commit c71b564 lets a scan shift disarm them until the next reset, because gatesim's
+run 'registers' stopped on one after its shift outside reset on T9's final netlist. The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
 | Level | Synthesized | At the floorplan, scan flops in | Placed |
@@ -126,4 +143,6 @@ on the engine's placed database and on the top's synthesized netlist.
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then
 `make own-checks`, the project's own scripts on the final netlists. It takes hours; run it
 with `-k` to see every failure. `make handoff` builds the hand-off views (GDS, LEF, Liberty
-for each corner, netlist, SPEF and SDC) under `build/handoff/`.
+for each corner, netlist, SPEF and SDC) under `build/handoff/`. `make top-eco` is the
+experiment of `runs/top_eco.rst`: repair on the routed top and a new route, as the flow's
+variant `eco`; it was judged at global routing only, and the hand-off does not read it.
