@@ -93,6 +93,14 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_global.tcl
 export SCAN_CHAIN_CLOCKS = core_clk axi_clk
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(CDPD_FLOW)/common/repair_placed.tcl
+# Slew and capacitance are repaired with a fifth in hand, at placement and after the tree: T9's
+# band nets, buffered to the limits on placement estimates and not repaired after global
+# routing, came to 1,344 pins over the slew limit at sign-off (runs/top_route.rst).
+# TOP_REPAIR_MARGIN = 0 and TOP_CTS_REPAIR_DESIGN = 0 give T9's flow, for comparison.
+TOP_REPAIR_MARGIN ?= 20
+export SLEW_MARGIN = $(TOP_REPAIR_MARGIN)
+export CAP_MARGIN = $(TOP_REPAIR_MARGIN)
+export TOP_CTS_REPAIR_DESIGN ?= 1
 
 # Clock tree and repair
 # The engines' clock pins stay on the tree, which starts each one early by the insertion

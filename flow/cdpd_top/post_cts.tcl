@@ -3,3 +3,12 @@
 # Balance the related clocks, then read the constraints again and repair
 source $::env(CDPD_FLOW)/cdpd_top/clock_balance.tcl
 source $::env(CDPD_FLOW)/common/post_cts.tcl
+
+# Repair slew and capacitance once more: setup repair clones clock gates onto the scan enable's
+# nets, and in T9 two such clones drove their enables with 1.72 ns of slew at sign-off, with no
+# repair of the design after them
+if { $::env(TOP_CTS_REPAIR_DESIGN) } {
+  repair_design_helper
+  detailed_placement
+  check_placement -verbose
+}
