@@ -128,10 +128,10 @@ module cdpd_distributor #(
   logic                  swap_now;
   logic                  table_new;
   logic [31:0]           swap_distance;
+  logic [31:0]           swap_index_q;
   logic [LOCK_WIDTH-1:0] commit_timer;
   logic [LOCK_WIDTH-1:0] lock_timer;
   logic                  lock_wait;
-  logic                  lock_clk;
 
   // Spine and fan-out registers
   logic [239:0]          spine_data;
@@ -443,17 +443,18 @@ module cdpd_distributor #(
   end
 
   // Arm the swap and take it at the first block at or after the index
-  assign swap_distance = next_block - swap_index;
+  assign swap_distance = next_block - swap_index_q;
 
-  cdpd_clock_gate u_lock_gate (
-    .clk       (clk),
-    .enable    (swap_arm || swap_pending || swap_due || commit || commit_timer != '0
-                || lock_wait || lock_timer != '0 || rst),
-    .scan_en   (scan_en),
-    .gated_clk (lock_clk)
-  );
+  // Take a copy of the swap index beside the block counter. A write of the index is refused
+  // while a swap is pending, so the copy's cycle of delay never meets a pending swap.
+  always_ff @(posedge clk) begin
+    swap_index_q <= swap_index;
+  end
 
-  always_ff @(posedge lock_clk) begin
+  // The swap and lock registers run on the free clock. A gate for them took its enable from
+  // the lock timers and the register file across the spine, and missed setup at the gate's
+  // early clock (runs T9 and T11a).
+  always_ff @(posedge clk) begin
     if (rst) begin
       swap_pending <= 1'b0;
       swap_due     <= 1'b0;
@@ -472,7 +473,7 @@ module cdpd_distributor #(
   end
 
   // Lock the shadow table until the last block of the old table has read it
-  always_ff @(posedge lock_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       commit_timer <= '0;
       lock_timer   <= '0;
@@ -515,7 +516,7 @@ module cdpd_distributor #(
   // Change together with the pending flag, so the lock never opens between them
   assign old_table_busy = lock_wait || lock_timer != '0;
 
-  always_ff @(posedge lock_clk) begin
+  always_ff @(posedge clk) begin
     if (swap_now) begin
       swap_block <= next_block;
     end

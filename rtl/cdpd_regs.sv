@@ -126,6 +126,9 @@ module cdpd_regs #(
   logic              arcsine_clk;
   logic [4:0]        arcsine_index;
   logic [17:0]       arcsine_data;
+  logic              table_write;
+  logic [4:0]        table_index;
+  logic [17:0]       table_data;
 
   // Registers
   logic [N-1:0]      mask;
@@ -351,8 +354,7 @@ module cdpd_regs #(
     coef_data <= cmd_wdata;
   end
 
-  // Register the arcsine write beside the tables, in step with write_arcsine, so that the
-  // wires from the register file to the south band end in flops
+  // Register the arcsine write's index and data, in step with write_arcsine
   cdpd_clock_gate u_arcsine_gate (
     .clk       (clk),
     .enable    (access && access_reg == REG_ARCSINE),
@@ -507,6 +509,21 @@ module cdpd_regs #(
     end
   end
 
+  // Register the arcsine write again beside the tables. The entry gates' clocks arrive early,
+  // and their enables from the north band's write registers missed setup (run T11a).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= write_arcsine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_index <= arcsine_index;
+    table_data  <= arcsine_data;
+  end
+
   // Arcsine tables are flops without reset; firmware writes them before use
   for (genvar s = 0; s < 32; s++) begin : g_arcsine
     logic        entry_clk;
@@ -514,13 +531,13 @@ module cdpd_regs #(
 
     cdpd_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_arcsine && arcsine_index == 5'(s)),
+      .enable    (table_write && table_index == 5'(s)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= arcsine_data;
+      entry <= table_data;
     end
 
     if (s < 16) begin : g_i

@@ -3,8 +3,8 @@
 # Name the band of each module by instance name, first match wins
 set ::top_band_patterns {
   south_west {*u_distributor.in_data* *u_distributor.in_valid* *u_distributor.g_in*}
-  south_east {*u_rail_* *g_pair* *u_regs.g_arcsine* *u_regs.arcsine_read* *u_regs.arcsine_select*
-    *u_drive_loop.gain_out* *u_drive_loop.bias_term* *u_collector.dac_valid*
+  south_east {*u_rail_* *g_pair* *u_regs.g_arcsine* *u_regs.table_* *u_regs.arcsine_read*
+    *u_regs.arcsine_select* *u_drive_loop.gain_out* *u_drive_loop.bias_term* *u_collector.dac_valid*
     *u_core_reset.g_copy\[2\]*}
   north {*u_axi_slave.* *u_regs.* *u_drive_loop.* *u_axi_reset.* *u_collector.loop_valid*
     *u_core_reset.g_copy\[1\]*}
