@@ -199,3 +199,43 @@ against the engine's 0.5% share); it needs a change of the engine's grid and a n
 
 The project's own scripts on the ECO's netlist (``eco/6_final.v``): ``scripts/scan_shift.py``
 PASS (2 chains of 6,864 flops) and ``scripts/mbist_sim.py`` PASS.
+
+Rebuild on the RTL of commit c71b564 (E6)
+=========================================
+
+The machine that held E5's database was replaced, so ``make engine-handoff`` rebuilt the
+engine from commit ``c71b564`` at eight threads (the engine's flow has not changed since). Its synthesis differs from E5's although
+the engine's function does not: 72,832 cells and 11,331.4 um\ :sup:`2` with the SRAMs,
+against 72,239 cells and 11,250.5 um\ :sup:`2`, with the same 13,728 flops and 66 clock
+gates. The RTL of commit ``67d44d9`` synthesized on the same machine gives E5's 72,239
+cells again, so the change comes from commits ``82a50bf`` and ``c71b564``, whose check
+variables only the assertions read. They are gone from the netlist, but the logic mapping
+around them came out differently (more SLVT XNOR gates and buffers, fewer RVT ones). E6
+is therefore a new engine layout, and E5's figures do not carry over to it.
+
+The floorplan follows the synthesized area, so E6's die is 188.6 x 127.1 um, against E5's
+188.0 x 126.7 um. Detailed routing took 2 h 20 min at eight threads (29.2 GB) and ended with
+no violation. The ECO stage ran unchanged, with the same swaps in the clock tree as on E5::
+
+    ECO: u_ingest.u_port_gate.u_icg and the buffers below it, 16 cells swapped to SLVT
+    ECO: u_coef_port_gate.u_icg and the buffers below it, 6 cells swapped to SLVT
+    ECO: 17 balancing buffers above clk_regs swapped to SLVT
+    ECO: 10 balancing buffers above root_clk_regs swapped to SLVT
+    ECO: slew round 1, 28 drivers over the limit, 28 swapped to SLVT
+    ECO: slew round 2, 1 drivers over the limit, 0 swapped to SLVT
+    ECO: setup round 1, 21 endpoints within 10 ps, 58 cells swapped to SLVT
+
+``signoff run signoff/cdpd_engine.toml --record -j 6`` on E6 with its ECO (53 minutes)::
+
+    SIGNOFF FAIL cdpd_engine (not signed off): 25 passed; failed: electrical; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    fail slew/func/SS: 1 pins over; worst _065940_/A2 0.3275 ns (at most 0.32)
+    fail drop/VDD: 0.51929 % (at most 0.5), 3.63 mV at u_coef_sram.u_macro (94.276, 111.696)
+    fail drop/VSS: 0.53857 % (at most 0.5), 3.77 mV at u_coef_sram.u_macro (94.276, 111.696)
+
+Slack (36 of 36 items: setup +13.7 ps, hold +0.6 ps), clocks, DRC (the deck on 50 of 247
+windows), LVS, routing, gatesim, equivalence, mutants and the rest pass, and the run's 18
+figures replace E5's in ``runs/signoff.csv``. The one slew miss is the one driver that the
+ECO's second slew round could not swap: ``coef_data_q[28]``, an SDFHx1 flop already in SLVT
+at the south edge, drives the scan input of its neighbour and a gate 102 um to the north. Its
+fix needs a larger flop or a buffer, so a routed ECO, and it stands in ``signoff/pending``
+with the drop, which moved by less than 0.01 percentage points from E5's.

@@ -190,3 +190,53 @@ detailed router's count of violations.
      - not run
      - 236 cells added, 963,124 um of global routes
      - ``top_eco.rst``
+   * - E6
+     - engine
+     - rebuild of E5's flow on the RTL of c71b564 (new mapping, same function), GDS, ECO and timing views, eight threads
+     - +13.7 (sign-off, extracted)
+     - not read
+     - +0.6 (sign-off)
+     - 0 (global route)
+     - 0
+     - 72,832 cells synthesized, die 188.6 x 127.1 um
+     - ``engine_route.rst``
+   * - T11a
+     - top
+     - global route on E6's provisional views (tree stage), T9's repair settings, commit 670c2c6
+     - -171.5 at global route
+     - -11,766 (316 endpoints)
+     - -78.3 at global route
+     - 0
+     - not run
+     - 8,843 hold buffers at the tree
+     - ``top_t11.rst``
+   * - T11b
+     - top
+     - as T11a, repair_design with 20% slew and capacitance margins and again after the tree
+     - -149.0 at global route
+     - -9,618 (289 endpoints)
+     - -159.1 at global route (the tree's hold repair stopped, RSZ-0064)
+     - 0
+     - not run
+     - 6,974 hold buffers at the tree
+     - ``top_t11.rst``
+   * - T11c
+     - top
+     - T11a's tree, clock nets held to M4 to M7 at global routing (no effect)
+     - -171.5 at global route
+     - -11,766
+     - -78.3
+     - 0
+     - not run
+     - the same database as T11a
+     - ``top_t11.rst``
+   * - T12
+     - top
+     - as T11a on the RTL of commit 64d35f7 (free-running lock registers, swap index copy, arcsine write stage)
+     - -165.5 at global route
+     - -6,006 (224 endpoints)
+     - -194.3 at global route (the tree's hold repair stopped, RSZ-0064)
+     - 0
+     - not run
+     - 7,198 hold buffers at the tree
+     - ``top_t11.rst``

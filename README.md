@@ -18,36 +18,42 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
 67d44d9 (see below).
 
-The engine has been routed to GDS (run E5, `runs/engine_route.rst`) and closed by a scripted
-ECO on the routed database (`make engine-eco`: threshold swaps only, no wire touched). Its
-complete sign-off runs on the ECO's layout say SIGNOFF OPEN, with only the static drop open;
-what it still misses stands in `signoff/pending`. The top met its placement target on the
-routed engine's views (T7, -8.8 ps; T8, -2.0 ps) and its tree repaired to +0.08 ps (T8). Run
-T9 took T8's tree through global and detailed routing to GDS (`runs/top_route.rst`). On the
-global routes, with layers assigned by resistance, the top reads setup -217.2 ps and hold
--52.8 ps; three attempts to repair there stopped in the global router (GRT-0183), so the top
-was routed unrepaired, clean of routing violations, and its timing is open: setup -427.6 ps
-and hold -191.5 ps at sign-off. Repair on the routed top, routed again, read worse at global
-routing or overflowed (T10a and T10b, `runs/top_eco.rst`), so T9 stays the top's layout.
+The engine was first routed to GDS as run E5 and closed by a scripted ECO on the routed
+database (`make engine-eco`: threshold swaps only, no wire touched), whose complete sign-off
+runs said SIGNOFF OPEN with only the static drop open (`runs/engine_route.rst`). The machine
+that held those layouts was replaced, and `make engine-handoff` rebuilt the engine from
+commit c71b564 as E6. The RTL changes of 82a50bf and c71b564 touch only simulation checks,
+but the synthesized mapping changed with them (72,832 cells against 72,239, the same 13,728
+flops and 66 clock gates), so E6 is a new layout. Its complete sign-off run says SIGNOFF
+FAIL: 25 checks pass, slack among them (+13.7 ps setup, +0.6 ps hold), the drop stays open
+(0.519% and 0.539% against the 0.5% share), and one pin is 7.5 ps over the slew limit, which
+needs a routed ECO. Both now stand in `signoff/pending`.
 
-Both levels have run `signoff run` in full, every mode and corner, on the RTL of commit
-82a50bf (`runs/top_route.rst`, "Complete sign-off runs at both levels"): the engine SIGNOFF
-OPEN (26 passed, the drop open), the top SIGNOFF FAIL (21 passed). Of the top's failures,
-drc and constrained failed only on their own stale pending rows (every item of both passed,
-DRC's deck over 402 windows), and levels on an engine report of the RTL before; gatesim,
-open there, passed 24 of 24 after commit c71b564. What stays open is in `signoff/pending`:
-the top's slack, electrical rules, port clock skew and mutants, flat timing, flat
-utilization, the half-load power ratio and the engine's share of the drop. The runs' layouts
-were on a machine that has since been replaced; `make signoff` rebuilds them from the
-committed flow.
+The top met its placement target on the routed engine's views (T7, -8.8 ps; T8, -2.0 ps).
+Run T9 took T8's tree through global and detailed routing to GDS (`runs/top_route.rst`),
+unrepaired after global routing because every repair there stopped in the global router
+(GRT-0183); its timing is open at sign-off (setup -427.6 ps, hold -191.5 ps at FF). Repair on
+the routed top, routed again, read worse at global routing or overflowed (T10a and T10b,
+`runs/top_eco.rst`). T9's database went with the replaced machine. While E6 was routed, runs
+T11a to T13 took the top to global routing on E6's provisional views
+(`runs/top_t11.rst`): repair margins halved the slew and capacitance misses (T11b), and the RTL
+changes of commit 64d35f7 took the clock gate enables and the swap crossing out of the worst
+paths and halved the setup TNS (T12). Hold at the fast corner is set by the balance of
+axi_clk against core_clk, which a buffer chain at the AXI clock port can match at one corner
+only; that is the next change. The top has not been routed to GDS since T9.
+
+The top's last complete sign-off run was on T9 and the RTL of commit 82a50bf
+(`runs/top_route.rst`, "Complete sign-off runs at both levels"): SIGNOFF FAIL, 21 passed.
+Its drc and constrained checks failed only on their own stale pending rows (every item of
+both passed, DRC's deck over 402 windows), and levels on an engine report of the RTL before.
+gatesim passed 24 of 24 after commit c71b564. What stays open is in `signoff/pending`: the
+top's slack, electrical rules, port clock skew and mutants, flat timing, flat utilization,
+the half-load power ratio, and the engine's drop and one slew miss.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
-the table of runs gives; the project's scripts ran on the netlists that the table names.
-The README's figures and state are those of commit 82a50bf's complete runs and the runs
-before them.
-`.ci/run` passed on a clean clone of commit 72d9ad0 in about 30 minutes; it has not yet run
-on the RTL of commits 82a50bf and c71b564.
-
+the table of runs gives; the project's scripts ran on the netlists that the table names
+(E5 and T9 for the own checks, which have not run on E6). `.ci/run` passed on a clean clone
+of commit 4d3df3b in about 30 minutes.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Testbench on RTL, 12 runs bit-exact against the model | pass | 12 of 12 pass | `signoff run --only bench`, both levels | met |
@@ -60,10 +66,10 @@ on the RTL of commits 82a50bf and c71b564.
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies) | T1, T2 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
 | Placed top setup WNS at SS | >= -44 ps | -8.8 ps (T7), -2.0 ps (T8), on the routed engine's views | T7, T8, `runs/top_placement.rst` | met |
-| Engine routing | no violation | 0 routing and 0 antenna violations | E5 | met |
-| Engine sign-off, every check but the drop | pass | SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing and slack among them; IR open | E5 with the ECO, `runs/engine_route.rst`, `runs/signoff.csv` | met |
-| Engine setup and hold at SS with OCV, hold at FF | closed | slack check passes, 36 of 36 items (E5: setup -77.7 ps, hold -9.4 ps) | E5 with the ECO, sign-off | met |
-| Engine slew, port skew | Liberty and 44.4 ps | electrical check passes (E5: 370 pins over); port skew 33.0 ps at SS in OpenSTA (E5: 64.6 ps) | E5 with the ECO, sign-off | met |
+| Engine routing | no violation | 0 routing and 0 antenna violations (E5 and E6) | E6 | met |
+| Engine sign-off, every check but the drop | pass | SIGNOFF FAIL: 25 checks pass, DRC, LVS, routing and slack among them; electrical fails on one pin (now listed), IR open (E5: SIGNOFF OPEN, IR alone) | E6 with the ECO, `runs/engine_route.rst`, `runs/signoff.csv` | open |
+| Engine setup and hold at SS with OCV, hold at FF | closed | slack check passes, 36 of 36 items: setup +13.7 ps, hold +0.6 ps | E6 with the ECO, sign-off | met |
+| Engine slew, port skew | Liberty and 44.4 ps | one pin over the slew limit (0.3275 ns against 0.32 ns), the rest of the electrical check passes; clocks check passes, port skew among its items | E6 with the ECO, sign-off | open |
 | Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing, LVS and DRC pass (DRC: the deck's 3 items over the 402 windows that the command chose, 7,041 s) | T9, complete run on 82a50bf, `runs/top_route.rst` | met |
 | Top sign-off | pass | complete run: SIGNOFF FAIL, 21 pass, 4 not applicable; drc and constrained failed on stale pending rows alone (removed), levels on a stale engine report; slack, electrical, clocks, mutants and gatesim open (gatesim since passed 24 of 24, `--only gatesim` on c71b564) | T9, complete run on 82a50bf, `runs/top_route.rst` | open |
 | Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
@@ -91,7 +97,12 @@ assertions reads, so synthesis removes them: commit 82a50bf arms the engine's ch
 eight edges of reset in a row, because the top's gate-level runs stopped at time 0 on them
 (signoff gatesim on T9), and moves the SRAM wrapper's read-while-write check into the
 engine; commit c71b564 lets a scan shift disarm them until the next reset, because gatesim's
-run 'registers' stopped on one after its shift outside reset on T9's final netlist. The areas below are
+run 'registers' stopped on one after its shift outside reset on T9's final netlist. These two
+changed the engine's synthesized mapping, though not its function (E6). Commit 64d35f7 clocks
+the distributor's swap and lock registers freely, copies the swap index beside the block
+counter and registers the arcsine write once more beside the tables, because the enables of
+the lock gate and the arcsine entry gates and the swap crossing were the worst setup paths of
+T9's sign-off (-427.6 ps) and of T11a's global routes (-171.5, -159.0 and -151.9 ps). The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
 | Level | Synthesized | At the floorplan, scan flops in | Placed |
