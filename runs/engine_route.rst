@@ -239,3 +239,6 @@ ECO's second slew round could not swap: ``coef_data_q[28]``, an SDFHx1 flop alre
 at the south edge, drives the scan input of its neighbour and a gate 102 um to the north. Its
 fix needs a larger flop or a buffer, so a routed ECO, and it stands in ``signoff/pending``
 with the drop, which moved by less than 0.01 percentage points from E5's.
+
+The project's own scripts on E6's ECO netlist (``eco/6_final.v``): ``scripts/scan_shift.py``
+PASS (2 chains, 13,728 flops, 474 s) and ``scripts/mbist_sim.py`` PASS (56 s).

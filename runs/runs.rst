@@ -240,3 +240,13 @@ detailed router's count of violations.
      - not run
      - 7,198 hold buffers at the tree
      - ``top_t11.rst``
+   * - T13
+     - top
+     - as T12 with T11b's repair margins (the committed flow of 64d35f7)
+     - -116.3 at global route
+     - -5,341 (205 endpoints)
+     - -187.7 at global route (the tree's hold repair stopped, RSZ-0064)
+     - 0
+     - not run
+     - 7,183 hold buffers at the tree
+     - ``top_t11.rst``

@@ -49,6 +49,12 @@ paths, the failing endpoints and the slew and capacitance misses.
      - -6,005.5, 224
      - -194.3, 1,072
      - 668
+   * - T13
+     - the RTL of commit ``64d35f7`` with T11b's margins (the committed flow)
+     - -116.3
+     - -5,341.0, 205
+     - -187.7, 1,107
+     - 402
 
 T11b's margins halved the slew and capacitance misses and took 22 ps off the worst setup
 path, but the tree's hold repair stopped with RSZ-0064 at -102.0 ps on
@@ -116,6 +122,17 @@ to FF more than core_clk's tree, which carries the engines' insertion allowance 
 wires, so no number of buffers balances both corners. This also explains T9's worst hold
 misses at FF (``u_regs`` -191.5 ps, ``u_drive_loop`` -122.8 ps).
 
+T13: the RTL changes with the margins
+=====================================
+
+T13 is the committed flow of commit ``64d35f7``: T12's RTL with T11b's repair margins. It
+reads the best setup of these runs at global routing, -116.3 ps with a TNS of -5,341.0 ps
+over 205 endpoints, and 402 slew and capacitance misses; its tree's hold repair stopped as
+T12's did (RSZ-0064), and hold reads -187.7 ps at ``u_drive_loop.axi_rst_q``. The margins
+therefore stay in the flow. The worst setup path is now the lock timer's own logic, which the
+placer spreads along the spine: from ``lock_timer[0]`` to ``lock_timer[2]`` it crosses two
+legs of 141 and 147 ps of wire, and its capture clock arrives 142 ps before its launch clock.
+
 Next steps
 ==========
 
@@ -125,6 +142,6 @@ Next steps
 - Balance core_clk between the bands: the south band's registers are clocked up to 190 ps
   before the north band's, which the north-to-south crossings pay for in setup.
 - Move the bias term's adder beside its launching register, so that its crossing to the south
-  band starts at a flop.
+  band starts at a flop, and keep the lock timer's logic together in the spine.
 - Read a long leaf clock net's route after detailed routing, to find why branches grew by up
   to 216 ps from the tree to the global routes.

@@ -38,7 +38,8 @@ the routed top, routed again, read worse at global routing or overflowed (T10a a
 T11a to T13 took the top to global routing on E6's provisional views
 (`runs/top_t11.rst`): repair margins halved the slew and capacitance misses (T11b), and the RTL
 changes of commit 64d35f7 took the clock gate enables and the swap crossing out of the worst
-paths and halved the setup TNS (T12). Hold at the fast corner is set by the balance of
+paths and halved the setup TNS (T12); with both, the top reads -116.3 ps of setup at global
+routing against T11a's -171.5 ps (T13). Hold at the fast corner is set by the balance of
 axi_clk against core_clk, which a buffer chain at the AXI clock port can match at one corner
 only; that is the next change. The top has not been routed to GDS since T9.
 
@@ -52,8 +53,9 @@ the half-load power ratio, and the engine's drop and one slew miss.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names
-(E5 and T9 for the own checks, which have not run on E6). `.ci/run` passed on a clean clone
-of commit 4d3df3b in about 30 minutes.
+(E5 and T9 for the own checks; of them only the engine's scan shift and MBIST have run on E6). `.ci/run` passed on a clean clone
+of commit 74b26da in about 35 minutes; the commits after it change only records and the
+README.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Testbench on RTL, 12 runs bit-exact against the model | pass | 12 of 12 pass | `signoff run --only bench`, both levels | met |
@@ -81,8 +83,8 @@ of commit 4d3df3b in about 30 minutes.
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 42.1% | `scripts/flat_utilization.py` on the floorplans of the engine (E5) and the top (T8) | open |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power) | E5 and T9 sign-off, `scripts/lane_ir_drop.py` | lane met; engine share open |
-| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12) | E5 with the ECO and T9, `scripts/scan_shift.py` | met |
-| MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 with the ECO, `scripts/mbist_sim.py` | met |
+| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12) | E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met |
+| MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 and E6 with the ECO, `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,968 cycles, 0 errors) | T9 with the engine's ECO, `scripts/four_state_reset.py` | met |
 
 ## RTL freeze
