@@ -6,9 +6,10 @@ kit = "asap7"
 # planned size is about 19,000 cells of the top's own
 cells = 38000
 
-# 3% per rail at 1.25 times full-load power is 2.4% at full load, 1.9% of it at the top
+# 3% per rail at 1.25 times full-load power is 2.4% at full load, 1.7% of it at the top
+# (shares set from the routed drops, engine 0.54% and top 0.60% at full load)
 [limits]
-ir_drop_pct = 1.9
+ir_drop_pct = 1.7
 
 # the top routes on M1 to M7
 [routing]
@@ -101,3 +102,9 @@ min = 9.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 240
+
+# outline at 53% starting utilization: 80,929 um2 of cells and SRAMs counted flat at the
+# floorplan of the frozen RTL need a core of 152,696 um2, about 2:1, with a 2.16 um die margin
+[[goal]]
+figure = "die_area_um2"
+max = 156400
