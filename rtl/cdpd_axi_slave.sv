@@ -2,8 +2,12 @@
 
 module cdpd_axi_slave (
   input  logic        clk,
-  input  logic        rst,
   input  logic        scan_en,
+
+  // AXI clock phase, AXI reset and its request one AXI cycle ahead
+  input  logic        axi_phase,
+  input  logic        rst,
+  input  logic        rst_request,
 
   // write address, write data and write response
   input  logic [11:0] s_axi_awaddr,
@@ -72,12 +76,23 @@ module cdpd_axi_slave (
   logic   take_read;
   logic   finish;
   logic   interrupted;
+  logic   edge_clk;
   logic   command_clk;
   logic   response_clk;
   logic   monitor_clk;
 
+  // Load at the AXI clock's edges
+  // Every register of the slave sits behind a gate that axi_phase opens. Synthesis leaves
+  // registers with a reset and an enable ungated, so these gates are written out.
+  cdpd_clock_gate u_edge_gate (
+    .clk       (clk),
+    .enable    (axi_phase),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clk)
+  );
+
   // Sample the core side once per AXI cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     request_q    <= core_request;
     request_prev <= request_q;
     core_rst_q   <= core_rst;
@@ -85,8 +100,9 @@ module cdpd_axi_slave (
   end
 
   // Accept nothing from the core reset request until the core has left reset
-  // for one AXI cycle, so no transfer reaches logic in reset
-  assign blocked       = core_request || request_q || core_rst_q;
+  // for one AXI cycle, nor from the AXI reset request on, so no transfer
+  // reaches logic in reset
+  assign blocked       = core_request || request_q || core_rst_q || rst_request;
   assign can_start     = state == IDLE && !blocked && !done_q;
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
   assign read_waiting  = s_axi_arvalid;
@@ -99,7 +115,7 @@ module cdpd_axi_slave (
   assign finish      = state == WAIT && done_q;
   assign interrupted = state == WAIT && !done_q && request_q && request_prev;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     if (rst) begin
       state         <= IDLE;
       prefer_read   <= 1'b0;
@@ -150,13 +166,19 @@ module cdpd_axi_slave (
           end
         end
       endcase
+
+      // Drop the core request from the AXI reset's request on. The reset that follows gives
+      // no response anyway, and the core's done is low again when the reset ends.
+      if (rst_request) begin
+        access_req <= 1'b0;
+      end
     end
   end
 
   // Hold the command for the core while the request is up
   cdpd_clock_gate u_command_gate (
     .clk       (clk),
-    .enable    (state == ACCEPT_WRITE || state == ACCEPT_READ),
+    .enable    (axi_phase && (state == ACCEPT_WRITE || state == ACCEPT_READ)),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
   );
@@ -178,7 +200,7 @@ module cdpd_axi_slave (
   // Take the response, or answer an access the core reset cut off
   cdpd_clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (finish || interrupted || rst),
+    .enable    (axi_phase && (finish || interrupted || rst)),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
@@ -202,7 +224,7 @@ module cdpd_axi_slave (
   // Register the monitor reading and flag it by a toggle
   cdpd_clock_gate u_monitor_gate (
     .clk       (clk),
-    .enable    (mon_valid || rst),
+    .enable    (axi_phase && (mon_valid || rst)),
     .scan_en   (scan_en),
     .gated_clk (monitor_clk)
   );
@@ -217,6 +239,34 @@ module cdpd_axi_slave (
 
   always_ff @(posedge monitor_clk) begin
     mon_data <= mon_data_in;
+  end
+
+  // Check the AXI clock's edges
+  // The functional constraints give the AXI ports two core periods, as multicycle paths. They
+  // hold only if every register here, the port outputs among them, moves at an edge that ends
+  // a cycle with axi_phase high, and if axi_phase is never high in two cycles in a row. A scan
+  // shift moves every register, so it disarms the check for one edge. Nothing but the
+  // assertions reads these variables.
+  logic         phase_last = 1'b0;
+  logic         phase_armed = 1'b0;
+  logic [108:0] registers;
+  logic [108:0] registers_last;
+
+  assign registers = {state, prefer_read, request_q, request_prev, core_rst_q, done_q, access_req,
+                      access_write, access_addr, access_wdata, access_strobe_full,
+                      s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                      s_axi_bresp, s_axi_rresp, s_axi_rdata, mon_toggle, mon_data};
+
+  always_ff @(posedge clk) begin
+    phase_last     <= axi_phase;
+    phase_armed    <= !scan_en;
+    registers_last <= registers;
+    if (phase_armed && !scan_en) begin
+      assert (!(axi_phase === 1'b1 && phase_last === 1'b1));
+      if (!phase_last) begin
+        assert (registers === registers_last);
+      end
+    end
   end
 
 endmodule

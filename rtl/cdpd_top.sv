@@ -12,8 +12,8 @@ module cdpd_top #(
   output logic                       dac_valid,
   output logic [191:0]               dac_code,
 
-  // AXI4-Lite
-  input  logic                       axi_aclk,
+  // AXI4-Lite, on the core clock's edges that end a cycle with axi_phase high
+  input  logic                       axi_phase,
   input  logic                       axi_aresetn,
   input  logic [11:0]                s_axi_awaddr,
   input  logic                       s_axi_awvalid,
@@ -53,6 +53,8 @@ module cdpd_top #(
   logic                  core_rst;
   logic                  north_rst;
   logic                  pair_rst;
+  logic                  axi_edge_clk;
+  logic                  axi_request;
   logic                  axi_rst;
 
   // Bridge
@@ -142,20 +144,31 @@ module cdpd_top #(
     .rst     ({pair_rst, north_rst, core_rst})
   );
 
+  // The AXI reset is synchronized at the AXI clock's edges, so that it acts in whole AXI
+  // cycles. Its request comes one AXI cycle ahead, in which the slave takes no new transfer.
+  cdpd_clock_gate u_axi_edge_gate (
+    .clk       (clk),
+    .enable    (axi_phase),
+    .scan_en   (scan_en),
+    .gated_clk (axi_edge_clk)
+  );
+
   cdpd_reset_sync #(
-    .EXTRA_STAGES (0)
+    .EXTRA_STAGES (1)
   ) u_axi_reset (
-    .clk     (axi_aclk),
+    .clk     (axi_edge_clk),
     .rst_n   (axi_aresetn),
-    .request (),
+    .request (axi_request),
     .rst     (axi_rst)
   );
 
-  // AXI domain
+  // AXI slave
   cdpd_axi_slave u_axi_slave (
-    .clk                (axi_aclk),
-    .rst                (axi_rst),
+    .clk                (clk),
     .scan_en            (scan_en),
+    .axi_phase          (axi_phase),
+    .rst                (axi_rst),
+    .rst_request        (axi_request),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),

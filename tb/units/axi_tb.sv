@@ -27,9 +27,11 @@ module axi_tb;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  // Clocks: AXI rising edges fall on every other core rising edge
-  logic clk      = 1'b0;
-  logic axi_aclk = 1'b0;
+  // Clocks: the master's AXI clock rises with every other core rising edge, and axi_phase is
+  // high in the core cycle that ends on its rising edge
+  logic clk       = 1'b0;
+  logic axi_aclk  = 1'b0;
+  logic axi_phase = 1'b0;
 
   initial begin
     #5;
@@ -51,10 +53,16 @@ module axi_tb;
     end
   end
 
+  always @(negedge clk) begin
+    axi_phase <= !axi_aclk;
+  end
+
   logic        rst_n;
   logic        axi_aresetn;
   logic        core_request;
   logic        core_rst;
+  logic        axi_edge_clk;
+  logic        axi_request;
   logic        axi_rst;
 
   logic [11:0] awaddr;
@@ -141,12 +149,16 @@ module axi_tb;
     .clk (clk), .rst_n (rst_n), .request (core_request), .rst (core_rst)
   );
 
-  cdpd_reset_sync #(.EXTRA_STAGES(0)) u_axi_reset (
-    .clk (axi_aclk), .rst_n (axi_aresetn), .request (), .rst (axi_rst)
+  cdpd_clock_gate u_axi_edge_gate (
+    .clk (clk), .enable (axi_phase), .scan_en (1'b0), .gated_clk (axi_edge_clk)
+  );
+
+  cdpd_reset_sync #(.EXTRA_STAGES(1)) u_axi_reset (
+    .clk (axi_edge_clk), .rst_n (axi_aresetn), .request (axi_request), .rst (axi_rst)
   );
 
   cdpd_axi_slave u_slave (
-    .clk (axi_aclk), .rst (axi_rst), .scan_en (1'b0),
+    .clk (clk), .scan_en (1'b0), .axi_phase (axi_phase), .rst (axi_rst), .rst_request (axi_request),
     .s_axi_awaddr (awaddr), .s_axi_awvalid (awvalid), .s_axi_awready (awready),
     .s_axi_wdata (wdata), .s_axi_wstrb (wstrb), .s_axi_wvalid (wvalid), .s_axi_wready (wready),
     .s_axi_bresp (bresp), .s_axi_bvalid (bvalid), .s_axi_bready (bready),
@@ -273,15 +285,71 @@ module axi_tb;
     end
   end
 
+  // Outputs change only at the AXI clock's edges
+  int           core_edges = 0;
+  logic         phase_last;
+  logic [40:0]  outputs;
+  logic [40:0]  outputs_last;
+
+  assign outputs = {awready, wready, arready, bvalid, bresp, rvalid, rresp, rdata};
+
+  always @(posedge clk) begin
+    if (core_edges > 2 && phase_last === 1'b0 && outputs !== outputs_last) begin
+      $display("ERROR %0t: AXI outputs changed at a core edge that is no AXI edge", $time);
+      errors++;
+    end
+    core_edges++;
+    phase_last   <= axi_phase;
+    outputs_last <= outputs;
+  end
+
+  // The AXI reset's timing at the port, counted in AXI edges: the slave is in reset at an edge
+  // three edges after one that sampled axi_aresetn low, and takes no new transfer at an edge
+  // two after one. A READY that is high at an edge was raised at the edge before, and a
+  // response likewise. aresetn_seen[k] is axi_aresetn as sampled k + 1 edges ago.
+  int         axi_edges = 0;
+  logic [3:0] aresetn_seen;
+
+  // Count the AXI edges from the first that samples axi_aresetn high to the first transfer
+  int         release_edge = -1;
+  int         first_transfer_gap = -1;
+  bit         release_open = 0;
+
+  always @(posedge axi_aclk) begin
+    if (axi_aresetn === 1'b1 && aresetn_seen[0] === 1'b0) begin
+      release_edge       = axi_edges;
+      first_transfer_gap = -1;
+      release_open       = 1;
+    end else if (release_open && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready))) begin
+      first_transfer_gap = axi_edges - release_edge;
+      release_open       = 0;
+    end
+  end
+
+  always @(posedge axi_aclk) begin
+    if (axi_edges > 4) begin
+      if ((awready === 1'b1 || wready === 1'b1 || arready === 1'b1) && aresetn_seen[3:2] !== 2'b11) begin
+        $display("ERROR %0t: READY high at an AXI edge after the slave's reset or its request", $time);
+        errors++;
+      end
+      if ((bvalid === 1'b1 || rvalid === 1'b1) && aresetn_seen[3] !== 1'b1) begin
+        $display("ERROR %0t: response valid at an AXI edge after the slave's reset", $time);
+        errors++;
+      end
+    end
+    axi_edges++;
+    aresetn_seen <= {aresetn_seen[2:0], axi_aresetn};
+  end
+
   // A response only for an access in flight
   always @(posedge axi_aclk) begin
-    if (!axi_aresetn || axi_rst) begin
+    if (!axi_aresetn || aresetn_seen !== 4'b1111) begin
       // the slave answers until its synchronized reset takes effect
     end else if (bvalid === 1'b1 && outstanding_writes == 0) begin
       $display("ERROR %0t: write response without a write", $time);
       errors++;
     end
-    if (!axi_aresetn || axi_rst) begin
+    if (!axi_aresetn || aresetn_seen !== 4'b1111) begin
     end else if (rvalid === 1'b1 && outstanding_reads == 0) begin
       $display("ERROR %0t: read response without a read", $time);
       errors++;
@@ -767,6 +835,11 @@ module axi_tb;
         $display("ERROR: loop target %08h after an AXI reset", value);
         errors++;
       end
+      if (first_transfer_gap != 4) begin
+        $display("ERROR: offset %0d: first transfer %0d AXI edges after the release, expected 4",
+                 offset, first_transfer_gap);
+        errors++;
+      end
       write_expect(A_LOOP_TARGET, 32'h0555_0666, OKAY, "loop target");
       read_expect(A_ENABLE, 32'h0000_00FF, OKAY, "enable kept across an AXI reset");
       read_value(A_BLOCK, value);
@@ -779,6 +852,80 @@ module axi_tb;
     reset_axi(4);
     core_cycles(10);
     read_expect(A_MON_LAST, block_before, OKAY, "no monitor reading from an AXI reset");
+
+    $display("first write and first read after an AXI reset alone, at the fourth AXI edge after the release");
+    for (int hold = 2; hold < 6; hold++) begin
+      reset_axi(hold);
+      if (hold % 2 == 0) begin
+        write_expect(A_LOOP_TARGET, 32'(hold), OKAY, "first write after an AXI reset");
+      end else begin
+        read_expect(A_LOOP_TARGET, 32'(hold - 1), OKAY, "first read after an AXI reset");
+      end
+      if (first_transfer_gap != 4) begin
+        $display("ERROR: hold %0d: first transfer %0d AXI edges after the release, expected 4",
+                 hold, first_transfer_gap);
+        errors++;
+      end
+    end
+
+    // E0 is the first AXI edge that samples axi_aresetn low, R0 the first that samples it high.
+    // The master offers the read while the reset is low, which AXI does not allow it, so that
+    // the checks above see that no READY rises from E2 until R3.
+    $display("a read offered at AXI edge E2 to E5 of an AXI reset is taken at R4");
+    for (int k = 2; k < 6; k++) begin
+      @(negedge axi_aclk);
+      axi_aresetn = 1'b0;
+      fork
+        begin
+          repeat (k - 1) @(negedge axi_aclk);
+          read_expect(A_ID, 32'h43445044, OKAY, $sformatf("read offered at E%0d", k));
+        end
+        begin
+          repeat (k + 3) @(negedge axi_aclk);
+          axi_aresetn = 1'b1;
+        end
+      join
+      if (first_transfer_gap != 4) begin
+        $display("ERROR: read offered at E%0d taken %0d AXI edges after the release, expected 4",
+                 k, first_transfer_gap);
+        errors++;
+      end
+    end
+
+    $display("monitor readings at AXI edges E0 to E3 of an AXI reset: E2 and E3 are dropped");
+    for (int k = 0; k < 4; k++) begin
+      logic [11:0] fresh;
+      read_value(A_MON_LAST, block_before);
+      fresh = block_before[11:0] ^ 12'h5A5;
+      @(negedge axi_aclk);
+      axi_aresetn = 1'b0;
+      repeat (k) @(negedge axi_aclk);
+      mon_valid = 1'b1;
+      mon_data  = fresh;
+      @(negedge axi_aclk);
+      mon_valid = 1'b0;
+      repeat (4) @(negedge axi_aclk);
+      axi_aresetn = 1'b1;
+      core_cycles(10);
+      read_expect(A_MON_LAST, (k < 2) ? 32'(fresh) : block_before, OKAY, $sformatf("reading at E%0d", k));
+    end
+    $display("monitor readings at AXI edges R0 to R4 of an AXI reset: R0 to R2 are dropped");
+    for (int k = 0; k < 5; k++) begin
+      logic [11:0] fresh;
+      read_value(A_MON_LAST, block_before);
+      fresh = block_before[11:0] ^ 12'hA5A;
+      @(negedge axi_aclk);
+      axi_aresetn = 1'b0;
+      repeat (3) @(negedge axi_aclk);
+      axi_aresetn = 1'b1;
+      repeat (k) @(negedge axi_aclk);
+      mon_valid = 1'b1;
+      mon_data  = fresh;
+      @(negedge axi_aclk);
+      mon_valid = 1'b0;
+      core_cycles(10);
+      read_expect(A_MON_LAST, (k >= 3) ? 32'(fresh) : block_before, OKAY, $sformatf("reading at R%0d", k));
+    end
     stream_on = 0;
 
     $display("%0d errors", errors);

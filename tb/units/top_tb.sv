@@ -13,10 +13,12 @@ module top_tb #(
   // Top cycles: input, spine and fan-out registers; collector, rail map and output registers
   localparam int TOP_CYCLES   = 4 + 9;
 
-  logic clk      = 1'b0;
-  logic axi_aclk = 1'b0;
+  logic clk       = 1'b0;
+  logic axi_aclk  = 1'b0;
+  logic axi_phase = 1'b0;
 
-  // AXI rising edges fall on every other core rising edge
+  // The master's AXI clock rises with every other core rising edge, and axi_phase is high in
+  // the core cycle that ends on its rising edge
   initial begin
     #5;
     forever begin
@@ -35,6 +37,10 @@ module top_tb #(
       axi_aclk = 1'b0;
       #10;
     end
+  end
+
+  always @(negedge clk) begin
+    axi_phase <= !axi_aclk;
   end
 
   logic           rst_n;
@@ -66,7 +72,7 @@ module top_tb #(
     .shaper_data   (shaper_data),
     .dac_valid     (dac_valid),
     .dac_code      (dac_code),
-    .axi_aclk      (axi_aclk),
+    .axi_phase     (axi_phase),
     .axi_aresetn   (axi_aresetn),
     .s_axi_awaddr  (awaddr),
     .s_axi_awvalid (awvalid),
