@@ -36,11 +36,6 @@
       "port": "clk",
       "period_ns": 0.8889,
       "target_ns": 0.8889
-    },
-    {
-      "port": "axi_aclk",
-      "period_ns": 1.7778,
-      "target_ns": 1.7778
     }
   ],
   "reset": {

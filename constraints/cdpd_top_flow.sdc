@@ -9,11 +9,6 @@ unset_case_analysis [get_ports scan_en]
 # scan_en is constant in both sign-off modes and changes only at the tester's pace, at least
 # one shift period of 10 ns (11 core periods) before a capture edge. Its paths to the SE pins
 # get that here, so that repair does not size its large tree for the core period.
-# The multipliers count periods of the capturing clock, so axi_clk's registers get 6 of its
-# periods (10.7 ns).
 set_multicycle_path -setup -end 11 -from [get_ports scan_en] -to [get_clocks core_clk]
-set_multicycle_path -setup -end 6 -from [get_ports scan_en] -to [get_clocks axi_clk]
-# Hold stays on the launch edge, as for any multicycle path. A single pair for both clocks
-# moved axi_clk's hold check 8 ns late, and hold repair buffered the scan enable tree for it.
+# Hold stays on the launch edge, as for any multicycle path
 set_multicycle_path -hold -end 10 -from [get_ports scan_en] -to [get_clocks core_clk]
-set_multicycle_path -hold -end 5 -from [get_ports scan_en] -to [get_clocks axi_clk]

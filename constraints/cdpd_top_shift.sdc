@@ -1,9 +1,8 @@
 # Top constraints, scan shift mode
 
-# Tester clocks (ps, fF)
-# The tester drives both clock ports in phase, so the two domains stay timed together.
+# Tester clock (ps, fF)
+# Every chain shifts on clk
 create_clock -name core_clk -period 10000 [get_ports clk]
-create_clock -name axi_clk -period 10000 [get_ports axi_aclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -23,24 +22,13 @@ set_load 10 [all_outputs]
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set axi [at_mean_arrival axi_clk]
 
-# AXI domain, with its own chain 1
-set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready mon_valid mon_data[*] scan_in[1]}]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid scan_out[1]}]
-set_input_delay {*}$axi -max 2500 $axi_inputs
-set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 2500 $axi_outputs
-set_output_delay {*}$axi -min 0 $axi_outputs
-
-# Core domain, with every other chain
+# Every port but the resets
 set core_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {rst_n axi_aresetn}]]
-set core_inputs [delete_from_list $core_inputs $axi_inputs]
-set core_outputs [delete_from_list [all_outputs] $axi_outputs]
 set_input_delay {*}$core -max 2500 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 2500 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -max 2500 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]
 
 # Reset inputs
 # rst_n is asynchronous at the pin and feeds only the first stage of the core reset

@@ -1,6 +1,7 @@
 include = "signoff/cdpd_top.limits.toml"
 design = "design.json"
 patience = 8
+# axi_clk is virtual and times only the AXI and monitor ports, whose registers run on core_clk
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
@@ -36,7 +37,7 @@ reason = "scan flops are swapped in and stitched by the flow after floorplan and
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
-reason = "both reset inputs are asynchronous at the pins and enter two-flop synchronizers on their own clocks"
+reason = "both reset inputs are asynchronous at the pins and enter flop chains on core_clk, the AXI reset's behind the clock gate that axi_phase opens at axi_clk's edges"
 
 [[crossing]]
 scheme = "static"
