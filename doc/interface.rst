@@ -12,7 +12,8 @@ Top-level ports
 
 ``cdpd_top`` has the parameter ``NUM_ENGINES`` (6 to 8, default from
 ``cdpd_pkg``). Every port is registered at the boundary, and each port group is
-timed on the clock given in the table.
+timed on the clock given in the table. ``axi_clk`` is the AXI clock outside the
+block, which has no port of its own (see "AXI clock phase" below).
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +61,12 @@ timed on the clock given in the table.
      - ``core_clk``
      - south, east half
      - 12 pairs, pair s in bits [16s+15:16s] as {Q[7:0], I[7:0]}, offset binary, 0x80 on every rail while ``dac_valid`` is low
-   * - ``axi_aclk``
+   * - ``axi_phase``
      - in
      - 1
-     - clock
+     - ``core_clk``
      - north
-     - AXI clock
+     - high in every second core cycle, the one that ends on a rising edge of the AXI clock
    * - ``axi_aresetn``
      - in
      - 1
@@ -155,7 +156,7 @@ timed on the clock given in the table.
      - 2 + 2 x ``NUM_ENGINES``
      - shift clocks
      - north
-     - chain 0 top core domain, chain 1 top AXI domain, chain 2 + 2e + c engine e chain c
+     - chains 0 and 1 top, chain 2 + 2e + c engine e chain c, every chain on ``clk``
    * - ``scan_out``
      - out
      - 2 + 2 x ``NUM_ENGINES``
@@ -178,9 +179,43 @@ pins follow their order. From the west corner eastward:
 #. ``dac_valid``, then ``dac_code[0]`` to ``dac_code[191]``, from the centre over
    the east half, in the DAC interface's order.
 
-The north edge carries, from west to east, ``axi_aclk``, ``axi_aresetn``, the
+The north edge carries, from west to east, ``axi_phase``, ``axi_aresetn``, the
 ``s_axi_*`` ports grouped by channel (AW, W, B, AR, R), ``mon_valid``,
 ``mon_data``, ``scan_en``, ``scan_in`` and ``scan_out``.
+
+AXI clock phase
+---------------
+
+Every register of the block runs on ``clk``. The AXI clock (562.5 MHz) is derived
+outside from the source of ``clk``, with a rising edge on every other rising edge
+of ``clk``, and the block receives its phase instead of the clock. The chip's
+clock generator drives ``axi_phase`` from the divider that makes the AXI clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Core cycle
+     - n
+     - n + 1
+     - n + 2
+     - n + 3
+   * - ``axi_phase`` during the cycle
+     - 0
+     - 1
+     - 0
+     - 1
+   * - Rising edge of ``clk`` at its end
+     - core only
+     - AXI clock edge
+     - core only
+     - AXI clock edge
+
+The AXI4-Lite ports and the monitor reading keep the AXI clock's protocol and
+timing. Their inputs are sampled, and their outputs change, only at the rising
+edges of ``clk`` that end a cycle in which ``axi_phase`` was high. A master on the
+AXI clock therefore sees a plain AXI4-Lite slave at 562.5 MHz. ``axi_phase`` must
+never be high in two cycles in a row, and the slave checks this in simulation.
 
 Port timing
 -----------
@@ -191,7 +226,9 @@ adds to these budgets nor takes from them, and only the spread of arrival across
 the port registers does. The minimum external delay is 0 on every port. The
 budget in the last column is the clock period less the external delay, from
 which the uncertainty and the register's own setup or clock-to-output time are
-still taken.
+still taken. The AXI and monitor ports are timed against ``axi_clk``, whose edges
+lie on every other ``core_clk`` edge at the same mean arrival, so their budget
+spans two core periods.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +406,39 @@ order or together, and the slave waits for both.
 
 A write takes effect only if all four strobes are set. Any other strobe pattern
 leaves every register and table as it was and gets SLVERR.
+
+AXI reset
+---------
+
+``axi_aresetn`` resets the AXI slave alone. It is synchronized at the AXI clock's
+edges, so its effect is given in AXI clock edges. E0 is the first AXI edge that
+samples ``axi_aresetn`` low, and R0 the first that samples it high again. Because
+the pin is asynchronous, each can come one AXI edge later when the pin changes
+close to an edge. ``axi_aresetn`` must be low at two AXI edges at least.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - AXI edge
+     - Slave
+   * - E0, E1
+     - works as usual, and can raise a READY at E1
+   * - E2
+     - takes a transfer whose READY rose at E1, raises no READY, and withdraws its request to the register file
+   * - E3 to R2
+     - in reset: every READY, ``s_axi_bvalid`` and ``s_axi_rvalid`` low, ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` 0
+   * - R3
+     - out of reset, raises READY for a VALID that is high at this edge, unless the core logic holds it off (see "Requests that meet")
+   * - R4
+     - earliest edge at which the first transfer after the reset is taken
+
+Every READY is therefore low in the cycles from E2 to R3, and the slave takes no
+address or write data at E3 to R3. A response that is on the B or R channel after
+E2 is withdrawn at E3, and an access that is not answered by E2 gets no response.
+A master that raises VALID in the first cycle after R0 has its first transfer
+taken at R4, four AXI cycles after R0. A monitor reading sampled at E2 to R2 does
+not reach the core, and one sampled at E1 or before, or at R3 or after, does.
 
 Register map
 ------------
@@ -626,11 +696,11 @@ named below tell you which block an action took effect at.
    * - An access in the first cycle after a core reset
      - It waits with its READY low until the slave accepts it as above, and then completes normally.
    * - An AXI reset with an access in flight
-     - The access gets no response, since the slave resets ``s_axi_bvalid`` and ``s_axi_rvalid``. A write may or may not have been performed in the core. No READY is high while the slave is in reset. The sample stream and every setting carry on.
+     - The access gets no response, since the slave resets ``s_axi_bvalid`` and ``s_axi_rvalid``. A write may or may not have been performed in the core. No READY is high while the slave is in reset (see "AXI reset"). The sample stream and every setting carry on.
    * - An access in the first cycle after an AXI reset
-     - It waits with its READY low until the slave's reset synchronizer has released it, and then completes normally.
+     - It waits with its READY low until R3, is taken at R4, and then completes normally.
    * - A monitor reading during a reset
-     - A reading during an AXI reset never reaches the core. A reading during a core reset is lost, and ``MON_LAST`` reads 0 after it.
+     - A reading sampled at AXI edges E2 to R2 of an AXI reset never reaches the core. A reading during a core reset is lost, and ``MON_LAST`` reads 0 after it.
    * - A core reset while BIST runs
      - BIST stops and ``BIST_STATUS`` reads 0. The SRAM contents are undefined, and they are reloaded as after every core reset.
    * - A write with ``s_axi_wstrb`` other than 0xF

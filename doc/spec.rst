@@ -450,29 +450,59 @@ Clocks, resets and modes
      - 0.8889 ns (1.125 GHz)
      - the DAC rate divided by 12
    * - ``axi_clk``
-     - ``axi_aclk``
+     - none, virtual
      - 1.7778 ns (562.5 MHz)
      - divided from the same source outside the block, rising edges aligned with every other ``core_clk`` edge
 
-The two clocks are related, and every path between them, the register bridge between
-``cdpd_axi_slave`` and ``cdpd_regs`` included, is timed as a synchronous path of
-one core period. No clock is asynchronous to another. Setup uncertainty is 27 ps
-and hold uncertainty 8 ps on every clock, with 5% OCV derates.
+Every register of the block runs on ``core_clk``, and one clock tree from ``clk``
+reaches all of them. The AXI slave and its reset synchronizer hold the registers
+that work at the AXI clock's rate. They sit behind clock gates that the input
+``axi_phase`` opens, and ``axi_phase`` is high in the core cycle that ends on a
+rising edge of the AXI clock, so these registers load at the AXI clock's edges
+and at no other edge.
 
-There are two modes. In ``func`` the clocks run as above. In ``shift`` both clock
-ports run at 100 MHz (10 ns) from the tester and ``scan_en`` is 1.
+The AXI clock is not a port of the block. The functional constraints create it as
+the virtual clock ``axi_clk``, whose edges lie on every other ``core_clk`` edge
+at the registers' mean clock arrival, so that the AXI and monitor ports keep the
+specification's budgets against it. Paths from those inputs into the slave and
+from the slave to those outputs are multicycle paths of two core periods. They
+rest on two checks in the slave's simulation: every register of the slave changes
+only after a cycle with ``axi_phase`` high, and ``axi_phase`` is never high in
+two cycles in a row. Every other path is a single-cycle ``core_clk`` path, the
+register bridge between ``cdpd_axi_slave`` and ``cdpd_regs`` included.
+
+The AXI clock had a port and a tree of its own in earlier layouts. Two trees can
+be balanced at one corner only, because a buffer chain at a clock port speeds up
+from the slow to the fast corner more than ``core_clk``'s tree does. Balanced at
+the slow corner, the AXI clock arrived about 250 ps early at the fast corner, and
+every path from the AXI slave into the core missed hold there. With one tree, the
+balance holds at every corner.
+
+No clock is asynchronous to another. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps on every clock, with 5% OCV derates.
+
+There are two modes. In ``func`` the clocks run as above. In ``shift``, ``clk``
+runs at 100 MHz (10 ns) from the tester and ``scan_en`` is 1, which opens every
+clock gate, so every chain shifts on ``clk``.
 
 Resets
 ------
 
 The core reset ``rst_n`` and the AXI reset ``axi_aresetn`` are active low and
 asynchronous at the pins. Each passes through ``cdpd_reset_sync``, a chain of
-plain flops on its own clock, so the reset is asserted and released on that clock.
-Both clocks must run while a reset is applied, and a reset must be held low for at
-least two cycles of its own clock. The AXI reset has two stages. The core reset
-has four, and the AXI slave reads the second of them as the core's reset request,
-one AXI cycle before the core logic enters reset. Datapath registers have no
-reset, and control registers have a synchronous reset.
+plain flops, so the reset is asserted and released on the clock. The core reset's
+chain loads at every core edge and has four stages, and the AXI slave reads the
+second of them as the core's reset request, one AXI cycle before the core logic
+enters reset. The AXI reset's chain loads at the AXI clock's edges and has three
+stages. The slave reads the second of them as its own reset request, one AXI
+cycle before it enters reset. From the request on it raises no READY and drops
+its request to the register file, so that no transfer is taken while the slave
+is in reset and the bridge is idle when the reset ends.
+
+The core clock must run and ``axi_phase`` must toggle while a reset is applied.
+``rst_n`` must be held low for at least two core cycles and ``axi_aresetn`` for
+at least two AXI cycles. Datapath registers have no reset, and control registers
+have a synchronous reset.
 
 The core reset's last stage has three copies, each taking the third stage as its
 input: one for the spine (the distributor, the collector and the engines), one
@@ -498,8 +528,9 @@ A core reset alone does the following:
 An AXI reset alone resets the slave and the monitor input register. The access in
 flight gets no response, no transfer is accepted while the slave is in reset, and
 no monitor reading is passed to the core. The sample stream and every setting
-carry on. The exact outcome at the AXI port is given in the interface
-specification.
+carry on. The first transfer after the reset is taken four AXI cycles after the
+first AXI edge that samples ``axi_aresetn`` high. The exact outcome at the AXI
+port, edge by edge, is given in the interface specification.
 
 Clock gating
 ------------
@@ -510,9 +541,10 @@ a root gate at its clock pin. It is open while the engine loads a beat, while a
 block is in the pipeline, and during a coefficient write, BIST, reset or scan
 shift. Every pipeline stage has its own gate below the root. The top gates every
 register group by its valid or write enable. The synchronized reset of each
-domain is ORed into every gate enable of that domain, so every gated control
-register sees its reset. The read and write enables of every SRAM are low while
-no block is in flight.
+reset domain is ORed into every gate enable of that domain, so every gated
+control register sees its reset. In the AXI slave every gate enable also
+requires ``axi_phase``, so the reset acts at the AXI clock's edges too. The read
+and write enables of every SRAM are low while no block is in flight.
 
 
 Memories and BIST
