@@ -81,7 +81,7 @@ def elaborate_rtl(out):
         f"write_verilog -noattr {elaborated}",
         ""]))
     print(f"four_state: elaborating {len(sources)} RTL files with Yosys")
-    run(["yosys", "-q", "-m", "slang", "-s", str(script)], out / "elaborate.log", 600, dict(os.environ, TMPDIR="/tmp"))
+    run(["yosys", "-q", "-s", str(script)], out / "elaborate.log", 600, dict(os.environ, TMPDIR="/tmp"))
     return [elaborated], [exists(CELL_FOLDER / "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
 
 

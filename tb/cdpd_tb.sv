@@ -47,23 +47,31 @@ module cdpd_tb;
   // A bench process resumed at a rising edge runs before the DUT's flops of that
   // edge in this simulator, so a write there would reach the DUT one edge early.
   // cycle and axi_cycle count rising edges and are updated before the edge.
+  // axi_aclk is the bench's own AXI clock for its master and monitor. The DUT
+  // sees it only as axi_phase, which is high in every core cycle that ends with
+  // a rising AXI edge, and which changes at the falling core edge like any input.
   real period_ns = 0.8889;
   logic clk = 1'b0;
   logic axi_aclk = 1'b0;
+  logic axi_phase = 1'b1;
   int unsigned cycle = 0;
   int unsigned axi_cycle = 0;
+  realtime axi_edge_ns = -1.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
       cycle++;
-      if (!axi_aclk)
+      if (!axi_aclk) begin
         axi_cycle++;
+        axi_edge_ns = $realtime;
+      end
       clk = 1'b1;
       axi_aclk = !axi_aclk;
       #(period_ns / 2.0);
       clk = 1'b0;
+      axi_phase = !axi_aclk;
     end
   end
 
@@ -95,6 +103,32 @@ module cdpd_tb;
   logic [11:0] mon_data = '0;
   logic scan_en = 1'b0;
 
+  // AXI inputs at the pins
+  // A master on the AXI clock may still be changing its outputs at the core edge
+  // between two AXI edges (890 ps of input delay against an 888.9 ps core period),
+  // so the bench drives noise on them there. The slave must never take it.
+  bit axi_noise_on = 1'b0;
+  logic axi_settling = 1'b0;
+  logic [95:0] axi_noise = '0;
+
+  always @(negedge clk) begin
+    axi_settling = axi_noise_on && axi_aclk;
+    if (axi_settling)
+      axi_noise = {$urandom, $urandom, $urandom};
+  end
+
+  wire [11:0] pin_awaddr = axi_settling ? axi_noise[11:0] : s_axi_awaddr;
+  wire pin_awvalid = axi_settling ? axi_noise[12] : s_axi_awvalid;
+  wire [31:0] pin_wdata = axi_settling ? axi_noise[44:13] : s_axi_wdata;
+  wire [3:0] pin_wstrb = axi_settling ? axi_noise[48:45] : s_axi_wstrb;
+  wire pin_wvalid = axi_settling ? axi_noise[49] : s_axi_wvalid;
+  wire pin_bready = axi_settling ? axi_noise[50] : s_axi_bready;
+  wire [11:0] pin_araddr = axi_settling ? axi_noise[62:51] : s_axi_araddr;
+  wire pin_arvalid = axi_settling ? axi_noise[63] : s_axi_arvalid;
+  wire pin_rready = axi_settling ? axi_noise[64] : s_axi_rready;
+  wire pin_mon_valid = axi_settling ? axi_noise[65] : mon_valid;
+  wire [11:0] pin_mon_data = axi_settling ? axi_noise[77:66] : mon_data;
+
   cdpd_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -102,27 +136,27 @@ module cdpd_tb;
     .shaper_data(shaper_data),
     .dac_valid(dac_valid),
     .dac_code(dac_code),
-    .axi_aclk(axi_aclk),
+    .axi_phase(axi_phase),
     .axi_aresetn(axi_aresetn),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awaddr(pin_awaddr),
+    .s_axi_awvalid(pin_awvalid),
     .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wdata(pin_wdata),
+    .s_axi_wstrb(pin_wstrb),
+    .s_axi_wvalid(pin_wvalid),
     .s_axi_wready(s_axi_wready),
     .s_axi_bresp(s_axi_bresp),
     .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_bready(pin_bready),
+    .s_axi_araddr(pin_araddr),
+    .s_axi_arvalid(pin_arvalid),
     .s_axi_arready(s_axi_arready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .mon_valid(mon_valid),
-    .mon_data(mon_data),
+    .s_axi_rready(pin_rready),
+    .mon_valid(pin_mon_valid),
+    .mon_data(pin_mon_data),
     .scan_en(scan_en),
     .scan_in('0),
     .scan_out()
@@ -379,6 +413,30 @@ module cdpd_tb;
   // Scan shift, in which the AXI outputs are not checked
   bit shifting = 1'b0;
 
+  // AXI output timing
+  // The functional constraints time the AXI ports over two core periods, which
+  // holds only if every AXI output moves at a rising core edge that is also an
+  // AXI edge. Check every change of them once the first reset has acted.
+  bit axi_timing_armed = 1'b0;
+  int axi_output_edges = 0;
+  realtime axi_output_edge_ns = -1.0;
+  wire [40:0] axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+  logic [40:0] axi_outputs_seen = '0;
+
+  always @(axi_outputs) begin
+    if (axi_timing_armed && !shifting) begin
+      if ($realtime != axi_edge_ns) begin
+        fail($sformatf("AXI outputs changed off an AXI edge (the last AXI edge was at %0.3f ns): awready %b wready %b bvalid %b bresp %b arready %b rvalid %b rresp %b, rdata bits changed %h",
+                       axi_edge_ns, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, axi_outputs[31:0] ^ axi_outputs_seen[31:0]));
+      end
+      else if (axi_output_edge_ns != axi_edge_ns) begin
+        axi_output_edges++;
+        axi_output_edge_ns = axi_edge_ns;
+      end
+    end
+    axi_outputs_seen = axi_outputs;
+  end
+
   // AXI protocol monitor
   int aw_count = 0;
   int w_count = 0;
@@ -391,13 +449,23 @@ module cdpd_tb;
   logic [1:0] r_resp_held = '0;
   logic [31:0] r_data_held = '0;
 
-  // The slave is in reset from the third AXI cycle after axi_aresetn falls to
-  // the first after it rises (two synchronizer stages, registered outputs)
-  function automatic bit axi_quiet();
+  // AXI reset windows, in AXI edges. E0 is the first AXI edge after axi_aresetn
+  // falls, at axi_reset_fall + 1, and R0 the first after it rises. Every READY is
+  // low after edges E2 to R2, and the slave is in reset after edges E3 to R2.
+  function automatic bit axi_ready_low();
     if (axi_reset_active)
       return axi_cycle >= axi_reset_fall + 3;
-    return axi_released && axi_cycle <= axi_reset_rise + 1;
+    return axi_released && axi_cycle <= axi_reset_rise + 3;
   endfunction
+
+  function automatic bit axi_in_reset();
+    if (axi_reset_active)
+      return axi_cycle >= axi_reset_fall + 4;
+    return axi_released && axi_cycle <= axi_reset_rise + 3;
+  endfunction
+
+  // The first transfer after an AXI reset is taken at R4
+  localparam int AXI_FIRST_TRANSFER = 5;
 
   // The core logic is in reset from the fifth core cycle after rst_n falls to
   // the fourth after it rises (four synchronizer stages); cycle is the later
@@ -430,7 +498,7 @@ module cdpd_tb;
   end
 
   task automatic axi_monitor();
-    if (axi_aresetn !== 1'b1 || axi_quiet() || shifting) begin
+    if (axi_aresetn !== 1'b1 || axi_ready_low() || shifting) begin
       aw_count = 0;
       w_count = 0;
       b_count = 0;
@@ -438,8 +506,12 @@ module cdpd_tb;
       r_count = 0;
       b_held = 1'b0;
       r_held = 1'b0;
-      if (axi_quiet() && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
-        fail($sformatf("AXI outputs not low in AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      if (axi_ready_low() && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b0)
+        fail($sformatf("READY high around an AXI reset (AXI edge %0d, reset from %0d to %0d): awready %b wready %b arready %b",
+                       axi_cycle, axi_reset_fall, axi_reset_rise, s_axi_awready, s_axi_wready, s_axi_arready));
+      if (axi_in_reset() && {s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata} !== '0)
+        fail($sformatf("responses not cleared in AXI reset (AXI edge %0d, reset from %0d to %0d): bvalid %b bresp %b rvalid %b rresp %b rdata %h",
+                       axi_cycle, axi_reset_fall, axi_reset_rise, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata));
     end
     else if (axi_released) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
@@ -485,6 +557,8 @@ module cdpd_tb;
   // AXI master
   bit axi_abort = 1'b0;
   int response_delay = 0;
+  int unsigned aw_accept_cycle = 0;
+  int unsigned w_accept_cycle = 0;
   int unsigned ar_accept_cycle = 0;
   bit write_accepted = 1'b0;
   bit read_accepted = 1'b0;
@@ -501,8 +575,10 @@ module cdpd_tb;
       axi_point();
       if (axi_abort)
         break;
-      if (ready)
+      if (ready) begin
+        aw_accept_cycle = axi_cycle;
         break;
+      end
       waited++;
       if (waited == AXI_TIMEOUT) begin
         fail($sformatf("write address 0x%03h never accepted", addr));
@@ -525,8 +601,10 @@ module cdpd_tb;
       axi_point();
       if (axi_abort)
         break;
-      if (ready)
+      if (ready) begin
+        w_accept_cycle = axi_cycle;
         break;
+      end
       waited++;
       if (waited == AXI_TIMEOUT) begin
         fail("write data never accepted");
@@ -850,6 +928,7 @@ module cdpd_tb;
     core_reset_active = 1'b0;
     axi_reset_active = 1'b0;
     axi_released = 1'b1;
+    axi_timing_armed = 1'b1;
     wait_cycles(8);
   endtask
 
@@ -1380,9 +1459,8 @@ module cdpd_tb;
     check_no_drops();
   endtask
 
-  // Drop the AXI reset, with a monitor reading while the slave is in reset
-  task automatic axi_reset_pulse(int cycles);
-    axi_point();
+  // Drop or raise the AXI reset at an AXI point, the master giving up its access
+  task automatic axi_reset_fall_now();
     axi_abort = 1'b1;
     s_axi_awvalid <= 1'b0;
     s_axi_wvalid <= 1'b0;
@@ -1392,17 +1470,58 @@ module cdpd_tb;
     axi_aresetn <= 1'b0;
     axi_reset_fall = axi_cycle;
     axi_reset_active = 1'b1;
+  endtask
+
+  task automatic axi_reset_rise_now();
+    axi_abort = 1'b0;
+    axi_aresetn <= 1'b1;
+    axi_reset_rise = axi_cycle;
+    axi_reset_active = 1'b0;
+  endtask
+
+  // Drop the AXI reset, with a monitor reading while the slave is in reset
+  task automatic axi_reset_pulse(int cycles);
+    axi_point();
+    axi_reset_fall_now();
     repeat (4) axi_point();
     mon_valid <= 1'b1;
     mon_data <= 12'hABC;
     axi_point();
     mon_valid <= 1'b0;
     repeat (cycles - 5) axi_point();
-    axi_abort = 1'b0;
-    axi_aresetn <= 1'b1;
-    axi_reset_rise = axi_cycle;
-    axi_reset_active = 1'b0;
+    axi_reset_rise_now();
   endtask
+
+  // Drop the AXI reset for cycles AXI cycles, with a monitor reading at each AXI
+  // edge given by its distance from the fall (E0 is 1, R0 is cycles + 1)
+  task automatic axi_reset_readings(int cycles, int unsigned distances[$], logic [11:0] values[$]);
+    int unsigned fall;
+    axi_point();
+    fall = axi_cycle;
+    fork
+      begin
+        axi_reset_fall_now();
+        repeat (cycles) axi_point();
+        axi_reset_rise_now();
+      end
+      begin
+        foreach (distances[i]) begin
+          while (axi_cycle + 1 < fall + distances[i])
+            axi_point();
+          mon_valid <= 1'b1;
+          mon_data <= values[i];
+          axi_point();
+          mon_valid <= 1'b0;
+        end
+      end
+    join
+  endtask
+
+  // Check the AXI edge that took the first transfer after the last AXI reset
+  function automatic void check_first_transfer(string what, int unsigned taken);
+    if (taken != axi_reset_rise + AXI_FIRST_TRANSFER)
+      fail($sformatf("%s after the AXI reset taken at R%0d, expected at R%0d", what, int'(taken) - int'(axi_reset_rise) - 1, AXI_FIRST_TRANSFER - 1));
+  endfunction
 
   task automatic run_axi_reset();
     logic [1:0] resp;
@@ -1433,6 +1552,7 @@ module cdpd_tb;
           end
         join
         axi_read(REG_ENGINE_ENABLE, data, resp, 1'b1);
+        check_first_transfer("read raised with the release", ar_accept_cycle);
         if (resp !== OKAY || data !== {24'h0, all_engines()})
           fail($sformatf("read in the first cycle after the AXI reset: %b, 0x%08h", resp, data));
         read_check(REG_MON_LAST, {20'h0, reading});
@@ -1440,9 +1560,9 @@ module cdpd_tb;
         if (data !== LOOP_TARGET_RESET && data !== 32'h0BAD_0BAD)
           fail($sformatf("LOOP_TARGET is 0x%08h after a write dropped by the AXI reset", data));
         if (data == LOOP_TARGET_RESET)
-      $display("%s: write dropped by the AXI reset was not performed", run_name);
-    else
-      $display("%s: write dropped by the AXI reset was performed", run_name);
+          $display("%s: write dropped by the AXI reset was not performed", run_name);
+        else
+          $display("%s: write dropped by the AXI reset was performed", run_name);
 
         // Read in flight across the AXI reset
         wait (stream_pos >= reset_2);
@@ -1454,6 +1574,8 @@ module cdpd_tb;
           end
         join
         axi_write(REG_LOOP_TARGET, 32'h0777_0333, 4'hF, resp, 1'b0, 1'b1);
+        check_first_transfer("write address raised with the release", aw_accept_cycle);
+        check_first_transfer("write data raised with the release", w_accept_cycle);
         if (resp !== OKAY)
           fail($sformatf("write in the first cycle after the AXI reset answered %b", resp));
         read_check(REG_LOOP_TARGET, 32'h0777_0333);
@@ -1461,6 +1583,31 @@ module cdpd_tb;
       end
     join
     read_check(REG_ENGINE_ENABLE, {24'h0, all_engines()});
+    $display("%s: first transfers after the AXI resets taken at R%0d", run_name, AXI_FIRST_TRANSFER - 1);
+
+    // Readings at the edges that bound an AXI reset of 6 cycles: E1 and R3 reach
+    // the core, E2 and R2 do not
+    axi_reset_readings(6, {2, 3}, {12'h5A1, 12'h5A2});
+    wait_cycles(32);
+    read_check(REG_MON_LAST, 32'h5A1);
+    axi_reset_readings(6, {9}, {12'h5A3});
+    wait_cycles(32);
+    read_check(REG_MON_LAST, 32'h5A1);
+    axi_reset_readings(6, {10}, {12'h5A4});
+    wait_cycles(32);
+    read_check(REG_MON_LAST, 32'h5A4);
+    $display("%s: readings at E1 and R3 reached the core, at E2 and R2 not", run_name);
+
+    // A read raised in the first cycle after R0 is taken at R4 too
+    axi_point();
+    axi_reset_fall_now();
+    repeat (6) axi_point();
+    axi_reset_rise_now();
+    axi_point();
+    axi_read(REG_LOOP_TARGET, data, resp, 1'b1);
+    check_first_transfer("read raised after R0", ar_accept_cycle);
+    if (resp !== OKAY || data !== 32'h0777_0333)
+      fail($sformatf("read raised after R0: %b, 0x%08h", resp, data));
 
     // Clear the mask while the last blocks are in flight. Once the last beat has
     // left, no block is in flight, so every engine must read as parked.
@@ -1915,6 +2062,12 @@ module cdpd_tb;
     end
     case_dir = {"tests/cases/", run_name};
     $display("%s: core period %0.4f ns", run_name, period_ns);
+
+    // Drive noise on the AXI inputs between AXI edges, except in the runs that
+    // give the power activity, where it would add toggles that no master makes
+    axi_noise_on = run_name != "workload" && run_name != "half_load" && run_name != "idle";
+    if (axi_noise_on)
+      $display("%s: AXI inputs carry noise at the core edges between AXI edges", run_name);
     case (run_name)
       "workload": run_workload();
       "half_load": run_half_load();
@@ -1930,6 +2083,9 @@ module cdpd_tb;
       "registers": run_registers();
       default: fail("unknown run");
     endcase
+    $display("%s: AXI outputs moved at %0d AXI edges", run_name, axi_output_edges);
+    if (axi_output_edges == 0)
+      fail("the AXI outputs never moved, so their timing was not checked");
     $display("FIGURE cycles %0d", cycle);
     $display("%s: %0d core cycles, %0d errors", run_name, cycle, errors);
     if (errors == 0)

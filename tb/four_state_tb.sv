@@ -23,9 +23,12 @@ module four_state_tb;
   localparam int MAX_ERRORS = 10;
 
   // Clocks, the AXI clock rising with every other core edge
+  // The DUT sees the AXI clock only as axi_phase, high in every core cycle that
+  // ends with a rising AXI edge and changed at the falling core edge.
   real period_ns = 0.8889;
   reg clk = 1'b0;
   reg axi_aclk = 1'b0;
+  reg axi_phase = 1'b1;
   integer cycle = 0;
 
   initial begin
@@ -38,6 +41,7 @@ module four_state_tb;
       axi_aclk = !axi_aclk;
       #(period_ns / 2.0);
       clk = 1'b0;
+      axi_phase = !axi_aclk;
     end
   end
 
@@ -76,7 +80,7 @@ module four_state_tb;
     .shaper_data(shaper_data),
     .dac_valid(dac_valid),
     .dac_code(dac_code),
-    .axi_aclk(axi_aclk),
+    .axi_phase(axi_phase),
     .axi_aresetn(axi_aresetn),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
