@@ -16,34 +16,75 @@ ENGINE_PICTURE = runs/engine_place.png
 
 .PHONY: layout-picture ci test model-test units vectors bench function-signoff early-signoff signoff clean
 .PHONY: signoff-engine signoff-top own-checks handoff
+.PHONY: units-datapath units-engine units-top function-engine function-top
+.PHONY: ci-engine-place ci-engine-check ci-top-netlist early-engine early-top
 
-# Continuous integration: model, units, bench and mutants, engine through global placement, early sign-off
-ci: model-test units function-signoff early-signoff
+# Continuous integration
+# Each step runs through .ci/step, which keeps its output in build/ci/STEP.log and prints
+# that log if the step fails. The engine's flow through global placement is the longest step,
+# so it starts at once beside the others.
+CI_LOGS = build/ci
+STEP = .ci/step $(CI_LOGS)
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+ENGINE_SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 6
+EARLY_SIGNOFF_CORES ?= 4
+
+ci: model-test units function-signoff ci-engine-check early-signoff
 
 test: ci
 
 # Reference model and generated vectors
 model-test:
-	$(PYTHON) -m pytest -q tests
+	$(STEP) $@ $(PYTHON) -m pytest -q tests
 
 vectors:
 	$(PYTHON) tests/cases/gen_vectors.py
 
 # Unit testbenches of the RTL owners
-units:
-	$(MAKE) -C tb/units
-	$(PYTHON) tb/units/engine_units.py
-	$(PYTHON) tb/units/top_units.py
+units: units-datapath units-engine units-top
+
+units-datapath:
+	$(STEP) $@ $(MAKE) --no-print-directory -C tb/units
+
+units-engine:
+	$(STEP) $@ $(PYTHON) tb/units/engine_units.py
+
+units-top:
+	$(STEP) $@ $(PYTHON) tb/units/top_units.py
 
 # Sign-off function checks at both levels
-function-signoff:
-	$(SIGNOFF) run $(ENGINE_SIGNOFF) --only lock,design,bench,mutants
-	$(SIGNOFF) run $(TOP_SIGNOFF) --only lock,design,bench,mutants
+# Write beside the default folders, which keep each level's last whole run.
+function-signoff: function-engine function-top
+
+function-engine:
+	$(STEP) $@ $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(ENGINE_SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
+	  --out build/signoff/cdpd_engine.function
+
+function-top:
+	$(STEP) $@ $(SIGNOFF) run $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
+	  --out build/signoff/cdpd_top.function
+
+# Engine through global placement, then its checks beside its early sign-off
+ci-engine-place:
+	$(STEP) $@ $(ENGINE_FLOW) place
+
+ci-engine-check: ci-engine-place
+	$(STEP) $@ $(MAKE) --no-print-directory --output-sync=target engine-check
+
+ci-top-netlist:
+	$(STEP) $@ $(MAKE) --no-print-directory top-netlist
 
 # Constraints and taps before routing: the placed engine and the synthesized top
-early-signoff: engine-place top-netlist
-	$(SIGNOFF) run $(ENGINE_SIGNOFF) --early $(ENGINE_PLACED)
-	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(TOP_SYNTH)
+early-signoff: early-engine early-top
+
+early-engine: ci-engine-place
+	$(STEP) $@ $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(EARLY_SIGNOFF_CORES) --early $(ENGINE_PLACED) \
+	  --out build/signoff/cdpd_engine.early
+
+early-top: ci-top-netlist
+	$(STEP) $@ $(SIGNOFF) run $(TOP_SIGNOFF) -j $(EARLY_SIGNOFF_CORES) --early $(TOP_SYNTH) \
+	  --out build/signoff/cdpd_top.early
 
 # Full sign-off: both levels to GDS, the command at each level, then the project's own checks.
 # It takes hours and runs outside CI; run it with -k to see every failure.
@@ -102,4 +143,4 @@ layout-picture:
 handoff: engine-handoff top-handoff
 
 clean:
-	rm -rf build/flow build/cdpd_top build/signoff build/handoff
+	rm -rf build/flow build/cdpd_top build/signoff build/handoff build/ci
