@@ -21,22 +21,22 @@ ENGINE_PICTURE = runs/engine_place.png
 
 # Continuous integration
 # Each step runs through .ci/step, which keeps its output in build/ci/STEP.log and prints
-# that log if the step fails. The engine's flow through global placement is the longest step,
-# so it starts at once beside the others.
+# that log if the step fails. The engine's flow through global placement, its checks and its
+# early sign-off set the run's length, so they start first. The other steps run at a lower
+# priority, so that the engine keeps its cores while everything runs side by side.
 CI_LOGS = build/ci
 STEP = .ci/step $(CI_LOGS)
+LOW = nice -n 10
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-ENGINE_SIGNOFF_CORES ?= 4
-TOP_SIGNOFF_CORES ?= 6
-EARLY_SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 6
 
-ci: model-test units function-signoff ci-engine-check early-signoff
+ci: ci-engine-check early-signoff function-signoff units model-test
 
 test: ci
 
 # Reference model and generated vectors
 model-test:
-	$(STEP) $@ $(PYTHON) -m pytest -q tests
+	$(STEP) $@ $(LOW) $(PYTHON) -m pytest -q tests
 
 vectors:
 	$(PYTHON) tests/cases/gen_vectors.py
@@ -45,24 +45,24 @@ vectors:
 units: units-datapath units-engine units-top
 
 units-datapath:
-	$(STEP) $@ $(MAKE) --no-print-directory -C tb/units
+	$(STEP) $@ $(LOW) $(MAKE) --no-print-directory -C tb/units
 
 units-engine:
-	$(STEP) $@ $(PYTHON) tb/units/engine_units.py
+	$(STEP) $@ $(LOW) $(PYTHON) tb/units/engine_units.py
 
 units-top:
-	$(STEP) $@ $(PYTHON) tb/units/top_units.py
+	$(STEP) $@ $(LOW) $(PYTHON) tb/units/top_units.py
 
 # Sign-off function checks at both levels
 # Write beside the default folders, which keep each level's last whole run.
 function-signoff: function-engine function-top
 
 function-engine:
-	$(STEP) $@ $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(ENGINE_SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
+	$(STEP) $@ $(LOW) $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
 	  --out build/signoff/cdpd_engine.function
 
 function-top:
-	$(STEP) $@ $(SIGNOFF) run $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
+	$(STEP) $@ $(LOW) $(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) \
 	  --out build/signoff/cdpd_top.function
 
 # Engine through global placement, then its checks beside its early sign-off
@@ -73,17 +73,17 @@ ci-engine-check: ci-engine-place
 	$(STEP) $@ $(MAKE) --no-print-directory --output-sync=target engine-check
 
 ci-top-netlist:
-	$(STEP) $@ $(MAKE) --no-print-directory top-netlist
+	$(STEP) $@ $(LOW) $(MAKE) --no-print-directory top-netlist
 
 # Constraints and taps before routing: the placed engine and the synthesized top
 early-signoff: early-engine early-top
 
 early-engine: ci-engine-place
-	$(STEP) $@ $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(EARLY_SIGNOFF_CORES) --early $(ENGINE_PLACED) \
+	$(STEP) $@ $(SIGNOFF) run $(ENGINE_SIGNOFF) -j $(SIGNOFF_CORES) --early $(ENGINE_PLACED) \
 	  --out build/signoff/cdpd_engine.early
 
 early-top: ci-top-netlist
-	$(STEP) $@ $(SIGNOFF) run $(TOP_SIGNOFF) -j $(EARLY_SIGNOFF_CORES) --early $(TOP_SYNTH) \
+	$(STEP) $@ $(LOW) $(SIGNOFF) run $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --early $(TOP_SYNTH) \
 	  --out build/signoff/cdpd_top.early
 
 # Full sign-off: both levels to GDS, the command at each level, then the project's own checks.

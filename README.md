@@ -148,10 +148,14 @@ simulations), and GNU make.
 bash .ci/run
 ```
 
-This installs the Python packages and runs `make ci`: the model and vector tests, the unit
-testbenches, `signoff run --only lock,design,bench,mutants` at both levels, the engine's flow
-through placement with its floorplan, constraint and supply checks, and `signoff run --early`
-on the engine's placed database and on the top's synthesized netlist.
+This installs the Python packages and runs `make -k -j 8 ci`: the model and vector tests, the
+unit testbenches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+engine's flow through placement with its floorplan, constraint and supply checks, and
+`signoff run --early` on the engine's placed database and on the top's synthesized netlist.
+The steps run side by side, and the engine's flow, the longest of them, starts first. Each
+step writes its output to `build/ci/STEP.log`, a step that fails prints its log, and the run
+ends with a table of the steps, their verdicts and their times. The function checks write to
+`build/signoff/NAME.function`, so that `build/signoff/NAME` keeps each level's last whole run.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at each level and then
 `make own-checks`, the project's own scripts on the final netlists. It takes hours; run it
