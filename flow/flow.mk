@@ -55,7 +55,7 @@ engine-eco: engine-final
 
 $(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.spef $(CDPD_ROOT)/flow/cdpd_engine/eco.tcl
 	$(ENGINE_ECO_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_BASE_RESULTS=$(ENGINE_RESULTS)
+	  ECO_BASE_RESULTS=$(ENGINE_RESULTS) ECO_HOLD_GUARD=15
 
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
 	cp $(ENGINE_ECO_RESULTS)/6_1_fill.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc

@@ -12,7 +12,10 @@ try:
 except ImportError:
     odb = None
 
-TARGET_UTILIZATION = 53.0
+# The engine's share of the top's 53% outline: six tall engines, their channels and the south band
+TARGET_UTILIZATION = 62.0
+# SRAM row height as a share of the core's free height
+SRAM_ROW = 0.5
 UTILIZATION_TOLERANCE = 2.0
 MACRO = "fakeregfile_64x64"
 MACRO_ORIENTATIONS = ("R0", "MY")
@@ -75,6 +78,8 @@ def check_settings(settings):
     print("Flow settings")
     check(settings.get("CORE_UTILIZATION") == f"{TARGET_UTILIZATION:g}",
           f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')} (target {TARGET_UTILIZATION:g})")
+    check(settings.get("ENGINE_SRAM_ROW") == f"{SRAM_ROW:g}",
+          f"ENGINE_SRAM_ROW is {settings.get('ENGINE_SRAM_ROW')} (target {SRAM_ROW:g})")
     low = layer_number(settings.get("MIN_ROUTING_LAYER"))
     high = layer_number(settings.get("MAX_ROUTING_LAYER"))
     check(low is not None and low >= 1 and settings.get("MAX_ROUTING_LAYER") == TOP_LAYER,
@@ -122,7 +127,9 @@ def check_macros(block):
               f"{name} is {inst.getOrient()} (one of {', '.join(MACRO_ORIENTATIONS)} required)")
         check(inst.getPlacementStatus() in PLACED[1:],
               f"{name} is fixed in place ({inst.getPlacementStatus()})")
-        check(micron(block, core.yMax() - box.yMax()) < 1.0, f"{name} is flush with the north edge")
+        row = core.yMin() + SRAM_ROW * (core.dy() - box.getDY())
+        check(micron(block, abs(box.yMin() - row)) < 1.0,
+              f"{name} stands at {SRAM_ROW:g} of the core's free height ({micron(block, box.yMin()):.2f} um)")
 
         # Pin edge: the vertical edge that faces the middle of the core
         pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]

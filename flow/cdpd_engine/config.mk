@@ -42,13 +42,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.889
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
-# The core holds the synthesized cells, scan flops included, and the three SRAMs at 53%.
-# Its height is two thirds of its width, the share of one engine in a die twice as wide as
-# tall with two rows of four engines.
+# The engines stand in one line on the top's south band, pins south, so an engine is tall and
+# narrow: 85 x 242.5 um, its core at 62%. Six such engines with their channels and the band
+# make the top's 53% outline. The SRAMs stand halfway up, where the data turns back south.
 export PRE_FLOORPLAN_TCL = $(CDPD_FLOW)/common/scan_swap.tcl
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.67
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 2.9
 export CORE_MARGIN = 1.08
+export ENGINE_SRAM_ROW = 0.5
 export FOOTPRINT_TCL = $(CDPD_FLOW)/cdpd_engine/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CDPD_FLOW)/cdpd_engine/macros.tcl
 # Rows stop 4 um beside each SRAM, where the wires reach its pin edge, and 2 um below it.
@@ -68,15 +69,24 @@ export POST_GLOBAL_PLACE_TCL = $(CDPD_FLOW)/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = core_clk core_clk
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(CDPD_FLOW)/common/repair_placed.tcl
+# Slew and capacitance are repaired with a fifth in hand. E6 met them on placement estimates,
+# and one 102 um net from a scan flop then read 7.5 ps over the slew limit at sign-off.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(CDPD_FLOW)/common/sram_clock_detach.tcl
+export PRE_CTS_TCL = $(CDPD_FLOW)/cdpd_engine/pre_cts.tcl
 export POST_CTS_TCL = $(CDPD_FLOW)/common/post_cts.tcl
+# Hold is repaired to 10 ps at both corners. On the tall engine a 20 ps margin took 11,109 hold
+# buffers and stopped short (RSZ-0064), since the delay lines' register-to-register paths carry
+# no logic.
 export HOLD_SLACK_MARGIN = 10
-# The tree runs on BUFx12 alone. With the clock wires on M5 this keeps the insertion delay
-# near 300 ps, where mixed small buffers reached about 490 ps in a trial tree.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree runs on SLVT BUFx12 alone, and the clock gates are SLVT x2 (pre_cts.tcl). On the
+# placed tall engine the registers' clock arrived at 461 ps (median, slow corner) with LVT
+# buffers and RVT x1 gates, 80 ps between the 10th and 90th percentile, and at 345 ps, 26 ps
+# apart, with these; the top's tree carries the engine's insertion on every branch.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # Timing views
 # The typical view serves the top's power analysis.

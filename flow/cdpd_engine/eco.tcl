@@ -46,62 +46,6 @@ proc swap_to_slvt { inst } {
   return 1
 }
 
-# Swap the tree's balancing buffers (delaybuf_*) above NET_NAME, up to the next gate or port
-proc swap_delay_chain { net_name } {
-  set net [[ord::get_db_block] findNet $net_name]
-  set swapped 0
-  while { [set driver [$net getFirstOutput]] != "NULL" } {
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if { $input == "NULL" } {
-      break
-    }
-    if { [string match delaybuf_* [$inst getName]] } {
-      incr swapped [swap_to_slvt $inst]
-    }
-    set net [$input getNet]
-  }
-  if { $swapped == 0 } {
-    utl::error FLW 961 "No LVT or RVT balancing buffer above $net_name"
-  }
-  puts "ECO: $swapped balancing buffers above $net_name swapped to SLVT"
-}
-
-# Swap a clock gate and the tree's buffers below it, down to its registers
-proc swap_gate_tree { gate_name } {
-  set gate [[ord::get_db_block] findInst $gate_name]
-  set swapped [swap_to_slvt $gate]
-  set drivers [list $gate]
-  while { [llength $drivers] > 0 } {
-    set drivers [lassign $drivers driver]
-    foreach load [[[$driver getFirstOutput] getNet] getITerms] {
-      set inst [$load getInst]
-      if { [$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
-        incr swapped [swap_to_slvt $inst]
-        lappend drivers $inst
-      }
-    }
-  }
-  puts "ECO: $gate_name and the buffers below it, $swapped cells swapped to SLVT"
-}
-
-# Advance the late port registers
-# Their 292 port registers arrived 45 to 65 ps after the mean at the slow corner, against
-# 44 ps allowed, while every other port register lay within 20 ps of it. Delaying the early
-# ones would not move the mean, so the late branches are made faster. Below the ingest and
-# coefficient port gates only the gates and their trees are swapped: the gates keep their
-# clock arrival, since blk_load enables the ingest gate from its port budget, and their SLVT
-# twins set up about 20 ps sooner. The ungated port registers (clk_regs) sit below a chain
-# of 17 LVT BUFx12.
-swap_gate_tree u_ingest.u_port_gate.u_icg
-swap_gate_tree u_coef_port_gate.u_icg
-swap_delay_chain clk_regs
-
-# Advance the control registers
-# The 25 registers on root_clk_regs launch the ingest read mux (u_ctrl.read_index) about
-# 40 ps after the mean, which is half of that path's miss.
-swap_delay_chain root_clk_regs
-
 # Read the constraints again, so that port budgets count from the new mean arrival
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(CDPD_FLOW_SDC)
@@ -146,7 +90,10 @@ for { set round 1 } { $round <= 3 } { incr round } {
 # Repair setup by swapping the logic of each path within 10 ps of failing
 # repair_timing is not used: its swaps report to the global router, which then drops the
 # detailed wires of every net on a swapped cell (191 nets in a trial). The hold buffers
-# (hold*) on the input paths stay as they are, since speeding them up broke hold by 9 ps.
+# (hold*) on the input paths stay as they are, since speeding them up broke hold by 9 ps,
+# and a cell whose output has less than ECO_HOLD_GUARD ps of hold slack is not swapped, so
+# that hold keeps the flow's 10 ps margin.
+set hold_guard $::env(ECO_HOLD_GUARD)
 set registers {}
 foreach inst [all_registers -cells] {
   dict set registers [get_full_name $inst] 1
@@ -161,6 +108,10 @@ for { set round 1 } { $round <= 4 } { incr round } {
       }
       set inst [$pin instance]
       set name [get_full_name $inst]
+      set hold [get_property $pin slack_min]
+      if { $hold != "INF" && $hold < $hold_guard } {
+        continue
+      }
       if { ![dict exists $registers $name] && ![string match hold* $name] } {
         incr swapped [swap_to_slvt [sta::sta_to_db_inst $inst]]
       }

@@ -1,7 +1,8 @@
 # Engine SRAM placement
 
-# The SRAMs stand along the north edge, away from the pins, in the order in which the data
-# passes them from west to east. Each pin edge faces the middle of the engine, where the
+# The SRAMs stand in one row, in the order in which the data passes them from west to east.
+# ENGINE_SRAM_ROW sets the row's height as a share of the core's free height: 1 puts it flush
+# with the north edge, away from the pins, and 0.5 halfway up a tall engine. Each pin edge faces the middle of the engine, where the
 # datapath around it lies: west in R0, east in MY. Laid flat in R90 with the pins facing
 # south, the pins sit 0.1 um apart on one M4 track, and routes to them broke M4 end-of-line
 # rules by the thousand.
@@ -27,8 +28,9 @@ if { [dict size $srams] != [llength $order] } {
   utl::error FLW 922 "Found SRAMs in [dict keys $srams], expected $order"
 }
 
-# Spread them evenly over the core's width, flush with its north edge
+# Spread them evenly over the core's width, at the row's height
 set core [$block getCoreArea]
+set row_share [expr { [env_var_exists_and_non_empty ENGINE_SRAM_ROW] ? $::env(ENGINE_SRAM_ROW) : 1.0 }]
 set slot_width [expr { ([$core xMax] - [$core xMin]) / [llength $order] }]
 set vertical [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set horizontal [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
@@ -43,7 +45,7 @@ foreach owner $order {
     utl::error FLW 923 "The core is too narrow for [llength $order] SRAMs side by side"
   }
   set x [expr { [$core xMin] + ($slot * 2 + 1) * $slot_width / 2 - [$box getDX] / 2 }]
-  set y [expr { [$core yMax] - [$box getDY] }]
+  set y [expr { round([$core yMin] + $row_share * ([$core dy] - [$box getDY])) }]
   $inst setLocation $x $y
 
   # Shift it down and west until its pins sit on M4 tracks, and on M5 tracks across

@@ -22,9 +22,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
 # The SRAM's supply pins are M4 bars across its width, and the core's M5 straps stop at its
-# halo. Its own M5 straps join the bars to the M6 straps that pass over it.
+# halo. Its own M5 straps join the bars to the M6 straps that pass over it. They stand at half
+# the core's pitch: E6's drop peaked at the coefficient SRAM (0.54% of the engine's 0.7% share),
+# whose 2 mW enter through these straps, and the denser engine draws more.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
