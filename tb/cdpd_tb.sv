@@ -1527,6 +1527,7 @@ module cdpd_tb;
     logic [1:0] resp;
     logic [31:0] data;
     logic [11:0] reading;
+    int errors_before;
     int reset_1;
     int reset_2;
     start_run();
@@ -1583,10 +1584,12 @@ module cdpd_tb;
       end
     join
     read_check(REG_ENGINE_ENABLE, {24'h0, all_engines()});
-    $display("%s: first transfers after the AXI resets taken at R%0d", run_name, AXI_FIRST_TRANSFER - 1);
+    if (errors == 0)
+      $display("%s: first transfers after the AXI resets taken at R%0d", run_name, AXI_FIRST_TRANSFER - 1);
 
     // Readings at the edges that bound an AXI reset of 6 cycles: E1 and R3 reach
     // the core, E2 and R2 do not
+    errors_before = errors;
     axi_reset_readings(6, {2, 3}, {12'h5A1, 12'h5A2});
     wait_cycles(32);
     read_check(REG_MON_LAST, 32'h5A1);
@@ -1596,7 +1599,8 @@ module cdpd_tb;
     axi_reset_readings(6, {10}, {12'h5A4});
     wait_cycles(32);
     read_check(REG_MON_LAST, 32'h5A4);
-    $display("%s: readings at E1 and R3 reached the core, at E2 and R2 not", run_name);
+    if (errors == errors_before)
+      $display("%s: readings at E1 and R3 reached the core, at E2 and R2 not", run_name);
 
     // A read raised in the first cycle after R0 is taken at R4 too
     axi_point();
