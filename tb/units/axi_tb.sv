@@ -1,6 +1,9 @@
 // AXI slave and register file unit testbench
 
-module axi_tb;
+module axi_tb #(
+  // Start the AXI clock this many core cycles late, so that a run covers either phase
+  parameter int AXI_LATE = 0
+);
 
   localparam int N = 8;
 
@@ -44,7 +47,7 @@ module axi_tb;
   end
 
   initial begin
-    #5;
+    #(5 + 10 * AXI_LATE);
     forever begin
       axi_aclk = 1'b1;
       #10;
@@ -341,6 +344,96 @@ module axi_tb;
     aresetn_seen <= {aresetn_seen[2:0], axi_aresetn};
   end
 
+  // No transfer is taken at an AXI edge if the core logic was in reset at it or at the core
+  // edge before it. The check runs on the core clock, so that a reset of one core cycle counts.
+  bit reset_since_axi_edge = 0;
+
+  always @(posedge clk) begin
+    if (phase_last === 1'b1) begin
+      if (((awvalid && awready) || (wvalid && wready) || (arvalid && arready))
+          && (core_rst === 1'b1 || reset_since_axi_edge)) begin
+        $display("ERROR %0t: transfer taken at an AXI edge while the core logic was in reset", $time);
+        errors++;
+      end
+      reset_since_axi_edge = 0;
+    end else if (core_rst === 1'b1) begin
+      reset_since_axi_edge = 1;
+    end
+  end
+
+  // Count the register file's performs, the responses and the readings that the drive loop takes
+  int          performs = 0;
+  int          responses = 0;
+  logic [11:0] readings_taken [$];
+
+  always @(posedge clk) begin
+    if (u_regs.access === 1'b1) begin
+      performs++;
+    end
+    if (u_loop.reading_event === 1'b1) begin
+      readings_taken.push_back(u_loop.reading_q);
+    end
+  end
+
+  always @(posedge axi_aclk) begin
+    if ((bvalid && bready) || (rvalid && rready)) begin
+      responses++;
+    end
+  end
+
+  // The bridge is a level handshake: the slave holds the request until it has seen done, and
+  // the register file holds done until the request has dropped. Checked outside resets only.
+  bit   bridge_checks = 0;
+  logic request_last;
+  logic done_last;
+
+  always @(posedge clk) begin
+    if (bridge_checks) begin
+      if (request_last === 1'b1 && access_req === 1'b0 && done_last !== 1'b1) begin
+        $display("ERROR %0t: the slave dropped its request before done", $time);
+        errors++;
+      end
+      if (done_last === 1'b1 && access_done === 1'b0 && request_last !== 1'b0) begin
+        $display("ERROR %0t: the register file dropped done while the request was up", $time);
+        errors++;
+      end
+    end
+    request_last <= access_req;
+    done_last    <= access_done;
+  end
+
+  // Follow one access across a core reset, from its start to its response: whether its
+  // transfer was taken, whether the core answered it before its reset, and whether it was taken
+  // only after the reset. Count the core resets apart.
+  bit follow               = 0;
+  bit handshake_seen       = 0;
+  bit reset_seen           = 0;
+  bit done_before_reset    = 0;
+  bit accepted_after_reset = 0;
+  int core_resets          = 0;
+  bit core_rst_last        = 0;
+
+  always @(posedge clk) begin
+    if (follow) begin
+      if (access_done === 1'b1 && handshake_seen && !reset_seen) begin
+        done_before_reset = 1;
+      end
+      if (phase_last === 1'b1 && ((awvalid && awready) || (arvalid && arready))) begin
+        handshake_seen = 1;
+        if (reset_seen) begin
+          accepted_after_reset = 1;
+        end
+      end
+      if (core_rst === 1'b1) begin
+        reset_seen = 1;
+      end
+    end
+    if (core_rst === 1'b1 && !core_rst_last) begin
+      core_resets++;
+    end
+    core_rst_last = (core_rst === 1'b1);
+  end
+
   // A response only for an access in flight
   always @(posedge axi_aclk) begin
     if (!axi_aresetn || aresetn_seen !== 4'b1111) begin
@@ -522,6 +615,22 @@ module axi_tb;
     rst_n = 1'b1;
   endtask
 
+  // Pull rst_n low from just after core edge C0 to just before C2, so that C1 alone samples it
+  // low. That is the least that a two-cycle pulse gives when both its edges fall close to a
+  // clock edge. C1 is an AXI edge or a core-only edge as asked.
+  task automatic reset_core_shortest(bit at_axi_edge);
+    do begin
+      @(negedge clk);
+      #1;
+    end while ((axi_phase === 1'b1) == at_axi_edge);
+    @(posedge clk);
+    #0.5;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #9.5;
+    rst_n = 1'b1;
+  endtask
+
   task automatic reset_axi(int hold);
     @(negedge axi_aclk);
     axi_aresetn = 1'b0;
@@ -540,6 +649,8 @@ module axi_tb;
   initial begin
     logic [31:0] value;
     logic [31:0] block_before;
+    logic [31:0] swap_at;
+    int          responses_before;
     logic [1:0]  resp;
     errors             = 0;
     accepted_in_reset  = 0;
@@ -703,6 +814,67 @@ module axi_tb;
       errors++;
     end
 
+    $display("back-to-back accesses, each performed once and answered once");
+    bridge_checks = 1;
+    block_before  = performs;
+    responses_before = responses;
+    read_value(A_BLOCK, swap_at);
+    write_expect(A_SWAP_INDEX, swap_at + 32'd3, OKAY, "swap index, performed once");
+    read_value(A_STATUS, value);
+    if (value[2:1] !== 2'b11) begin
+      $display("ERROR: status %08h after one swap index write, expected pending and locked", value);
+      errors++;
+    end
+    write_expect(A_SWAP_INDEX, swap_at + 32'd4, SLVERR, "swap index while pending");
+    read_expect(A_SWAP_INDEX, swap_at + 32'd3, OKAY, "swap index kept");
+    fork
+      for (int i = 0; i < 8; i++) begin
+        write_expect(A_LOOP_TARGET, 32'h0100_0200 + 32'(i), OKAY, "back to back");
+      end
+      for (int i = 0; i < 8; i++) begin
+        read_expect(A_ID, 32'h43445044, OKAY, "back to back");
+      end
+    join
+    if (performs - block_before != 21 || responses - responses_before != 21) begin
+      $display("ERROR: 21 accesses, %0d performed by the register file and %0d answered",
+               performs - block_before, responses - responses_before);
+      errors++;
+    end
+    stream_on = 1;
+    wait (swap_taken === 1'b1);
+    stream_on = 0;
+    core_cycles(150);
+    bridge_checks = 0;
+
+    $display("monitor readings at every AXI edge and every other, each taken once and in order");
+    begin
+      logic [11:0] sent [$];
+      readings_taken.delete();
+      @(negedge axi_aclk);
+      for (int i = 0; i < 24; i++) begin
+        mon_valid = (i < 12) || (i % 2 == 0);
+        mon_data  = 12'($urandom);
+        if (mon_valid) begin
+          sent.push_back(mon_data);
+        end
+        @(negedge axi_aclk);
+      end
+      mon_valid = 1'b0;
+      core_cycles(10);
+      if (readings_taken.size() != sent.size()) begin
+        $display("ERROR: %0d readings sent, the drive loop took %0d", sent.size(), readings_taken.size());
+        errors++;
+      end else begin
+        for (int i = 0; i < sent.size(); i++) begin
+          if (readings_taken[i] !== sent[i]) begin
+            $display("ERROR: reading %0d taken as %03h, sent %03h", i, readings_taken[i], sent[i]);
+            errors++;
+          end
+        end
+      end
+      read_expect(A_MON_LAST, 32'(sent[$]), OKAY, "last of the readings");
+    end
+
     $display("BIST start rules");
     write_expect(A_ENABLE, 32'h0000_00F0, OKAY, "enable");
     core_cycles(20);
@@ -814,6 +986,89 @@ module axi_tb;
       end
       read_expect(A_CAPABILITY, {8'd0, 8'd64, 8'd12, 4'd0, 4'(N)}, OKAY, "first read after core reset");
     end
+
+    $display("shortest core reset, sampled low at one AXI edge or one core-only edge, with an access in flight");
+    for (int phase = 0; phase < 2; phase++) begin
+      int outcomes [3];
+      outcomes = '{0, 0, 0};
+      for (int run = 0; run < 32; run++) begin
+        logic [31:0] fresh;
+        logic [31:0] data;
+        logic [1:0]  access_resp;
+        bit          write_access;
+        int          resets_before;
+        int          offset;
+        write_access         = run < 16;
+        offset               = run % 16;
+        fresh                = 32'h0100_0300 + 32'(run);
+        handshake_seen       = 0;
+        reset_seen           = 0;
+        done_before_reset    = 0;
+        accepted_after_reset = 0;
+        resets_before        = core_resets;
+        follow               = 1;
+        fork
+          begin
+            if (write_access) begin
+              axi_write(A_LOOP_TARGET, fresh, 4'hF, access_resp);
+            end else begin
+              axi_read(A_ID, data, access_resp);
+            end
+            follow = 0;
+          end
+          begin
+            core_cycles(offset);
+            reset_core_shortest(phase == 1);
+          end
+        join
+        // an access in the first cycle after the reset ends
+        read_value(A_LOOP_TARGET, value);
+        if (core_resets != resets_before + 1) begin
+          $display("ERROR: phase %0d run %0d: %0d core resets, expected one", phase, run,
+                   core_resets - resets_before);
+          errors++;
+        end
+        if (!reset_seen) begin
+          // answered before the reset, which then cleared the target
+          outcomes[1]++;
+          if (access_resp !== OKAY || (!write_access && data !== 32'h43445044) || value !== 32'h0200_0800) begin
+            $display("ERROR: phase %0d run %0d: access answered before the reset with %b, target %08h after it",
+                     phase, run, access_resp, value);
+            errors++;
+          end
+        end else if (accepted_after_reset) begin
+          outcomes[2]++;
+          if (access_resp !== OKAY || (write_access ? value !== fresh : data !== 32'h43445044)) begin
+            $display("ERROR: phase %0d run %0d: access taken after the reset answered %b, target %08h",
+                     phase, run, access_resp, value);
+            errors++;
+          end
+        end else begin
+          outcomes[done_before_reset]++;
+          if (access_resp !== (done_before_reset ? OKAY : SLVERR)) begin
+            $display("ERROR: phase %0d run %0d: answered %b, but the core %s it before its reset",
+                     phase, run, access_resp, done_before_reset ? "answered" : "did not answer");
+            errors++;
+          end
+          if (!write_access && data !== (done_before_reset ? 32'h43445044 : 32'd0)) begin
+            $display("ERROR: phase %0d run %0d: read data %08h with %b", phase, run, data, access_resp);
+            errors++;
+          end
+          if (value !== 32'h0200_0800) begin
+            $display("ERROR: phase %0d run %0d: loop target %08h after the reset, not its reset value",
+                     phase, run, value);
+            errors++;
+          end
+        end
+      end
+      $display("  C1 %s: %0d answered SLVERR, %0d answered by the core before the reset, %0d taken after it",
+               (phase == 1) ? "an AXI edge" : "a core-only edge", outcomes[0], outcomes[1], outcomes[2]);
+      if (outcomes[0] == 0 || outcomes[1] == 0) begin
+        $display("ERROR: the sweep did not cover both outcomes");
+        errors++;
+      end
+    end
+    check_defaults("after the shortest core reset");
 
     $display("AXI reset with an access in flight; core settings and traffic carry on");
     stream_on = 1;

@@ -22,16 +22,18 @@ CELL_MODEL = FLOW_HOME / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 
 
 def benches(rtl):
-    """Return (name, top, sources) of every testbench."""
+    """Return (name, top, sources, options) of every testbench."""
     units = ROOT / "tb/units"
     gate = [rtl / "cdpd_clock_gate.sv", CELL_MODEL]
+    axi = [units / "axi_tb.sv", rtl / "cdpd_reset_sync.sv", rtl / "cdpd_axi_slave.sv", rtl / "cdpd_regs.sv",
+           rtl / "cdpd_drive_loop.sv", rtl / "cdpd_distributor.sv"] + gate
     return [
-        ("dist", "dist_tb", [units / "dist_tb.sv", rtl / "cdpd_distributor.sv"] + gate),
-        ("rail", "rail_tb", [units / "rail_tb.sv", rtl / "cdpd_rail_map.sv"] + gate),
-        ("loop", "loop_tb", [units / "loop_tb.sv", rtl / "cdpd_drive_loop.sv"] + gate),
-        ("axi", "axi_tb",
-         [units / "axi_tb.sv", rtl / "cdpd_reset_sync.sv", rtl / "cdpd_axi_slave.sv", rtl / "cdpd_regs.sv",
-          rtl / "cdpd_drive_loop.sv", rtl / "cdpd_distributor.sv"] + gate),
+        ("dist", "dist_tb", [units / "dist_tb.sv", rtl / "cdpd_distributor.sv"] + gate, []),
+        ("rail", "rail_tb", [units / "rail_tb.sv", rtl / "cdpd_rail_map.sv"] + gate, []),
+        ("loop", "loop_tb", [units / "loop_tb.sv", rtl / "cdpd_drive_loop.sv"] + gate, []),
+        ("axi", "axi_tb", axi, []),
+        # the same bench with the AXI clock one core cycle later, so axi_phase takes the other phase
+        ("axi_late", "axi_tb", axi, ["-GAXI_LATE=1"]),
     ]
 
 
@@ -153,7 +155,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder to test")
     parser.add_argument("--build", type=Path, default=ROOT / "build/top_units", help="build folder")
-    parser.add_argument("--only", action="append", help="run only this step: dist, rail, loop, axi, lint or top")
+    parser.add_argument("--only", action="append", help="run only this step: dist, rail, loop, axi, axi_late, lint or top")
     parser.add_argument("--jobs", type=int, default=2, help="compile jobs")
     parser.add_argument("--broken", action="store_true",
                         help="run every testbench on copies with a planted fault; each must fail")
@@ -185,17 +187,20 @@ def main():
             if bench == "top":
                 failed = not run_smoke(copy, build / f"broken{index}", args.jobs)
             else:
-                name, top, sources = next(entry for entry in benches(copy) if entry[0] == bench)
-                failed = not run_bench(f"{name}_fault{index}", top, sources, build, args.jobs)
+                failed = False
+                for name, top, sources, options in benches(copy):
+                    if name == bench or name.startswith(f"{bench}_"):
+                        failed = failed or not run_bench(f"{name}_fault{index}", top, sources, build, args.jobs,
+                                                         options)
             results[f"{bench} fault {index}"] = failed
             print(f"[fault {index}] {'caught' if failed else 'MISSED'}", flush=True)
         print("summary: " + ", ".join(f"{name} {'caught' if ok else 'MISSED'}" for name, ok in results.items()))
         return 0 if results and all(results.values()) else 1
 
     results = {}
-    for name, top, sources in runs:
+    for name, top, sources, options in runs:
         if name in steps:
-            results[name] = run_bench(name, top, sources, build, args.jobs)
+            results[name] = run_bench(name, top, sources, build, args.jobs, options)
     if "lint" in steps:
         results["lint"] = lint_top(rtl, build)
     if "top" in steps:
