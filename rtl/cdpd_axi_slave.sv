@@ -36,9 +36,8 @@ module cdpd_axi_slave (
   output logic        mon_toggle,
   output logic [11:0] mon_data,
 
-  // core reset request and core reset
+  // core reset request, held until a cycle after the core reset
   input  logic        core_request,
-  input  logic        core_rst,
 
   // bridge to the register file
   output logic        access_req,
@@ -66,7 +65,6 @@ module cdpd_axi_slave (
   logic   prefer_read;
   logic   request_q;
   logic   request_prev;
-  logic   core_rst_q;
   logic   done_q;
   logic   blocked;
   logic   can_start;
@@ -95,14 +93,13 @@ module cdpd_axi_slave (
   always_ff @(posedge edge_clk) begin
     request_q    <= core_request;
     request_prev <= request_q;
-    core_rst_q   <= core_rst;
     done_q       <= access_done;
   end
 
-  // Accept nothing from the core reset request until the core has left reset
-  // for one AXI cycle, nor from the AXI reset request on, so no transfer
-  // reaches logic in reset
-  assign blocked       = core_request || request_q || core_rst_q || rst_request;
+  // Accept nothing from the core reset request until one AXI cycle after it
+  // has dropped, nor from the AXI reset request on, so no transfer reaches
+  // logic in reset
+  assign blocked       = core_request || request_q || rst_request;
   assign can_start     = state == IDLE && !blocked && !done_q;
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
   assign read_waiting  = s_axi_arvalid;
@@ -249,10 +246,10 @@ module cdpd_axi_slave (
   // assertions reads these variables.
   logic         phase_last = 1'b0;
   logic         phase_armed = 1'b0;
-  logic [108:0] registers;
-  logic [108:0] registers_last;
+  logic [107:0] registers;
+  logic [107:0] registers_last;
 
-  assign registers = {state, prefer_read, request_q, request_prev, core_rst_q, done_q, access_req,
+  assign registers = {state, prefer_read, request_q, request_prev, done_q, access_req,
                       access_write, access_addr, access_wdata, access_strobe_full,
                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
                       s_axi_bresp, s_axi_rresp, s_axi_rdata, mon_toggle, mon_data};

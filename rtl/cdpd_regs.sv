@@ -96,6 +96,7 @@ module cdpd_regs #(
   logic [31:0]       cmd_wdata;
   logic              cmd_strobe_full;
   logic              cmd_clk;
+  logic              request_stale;
   logic              start;
   logic              access;
   register_t         access_reg;
@@ -172,8 +173,19 @@ module cdpd_regs #(
     cmd_strobe_full <= access_strobe_full;
   end
 
+  // Take no request that was up during a core reset until it has dropped
+  // The slave answers such a request with SLVERR, so an access cut off by the reset never lands
+  // after it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_stale <= 1'b1;
+    end else if (!access_req) begin
+      request_stale <= 1'b0;
+    end
+  end
+
   // Start once per request, and never while a core reset is on its way
-  assign start = req_q && !access_done && !access && !reset_request;
+  assign start = req_q && !request_stale && !access_done && !access && !reset_request;
 
   always_comb begin
     decoded = REG_NONE;

@@ -7,6 +7,7 @@ module cdpd_reset_sync #(
   input  logic              clk,
   input  logic              rst_n,
   output logic              request,
+  output logic              request_held,
   output logic [COPIES-1:0] rst
 );
 
@@ -21,6 +22,18 @@ module cdpd_reset_sync #(
 
   assign request = ~stage_n[1];
   assign rst[0]  = ~stage_n[STAGES-1];
+
+  // Hold the request from the second stage until one cycle after the last
+  // A single edge that samples rst_n low makes every stage one cycle wide. Held over the later
+  // stages and one more flop, the request spans four cycles, so that logic loading at every
+  // other edge samples it at two edges in a row.
+  logic tail_n;
+
+  always_ff @(posedge clk) begin
+    tail_n <= stage_n[STAGES-1];
+  end
+
+  assign request_held = ~(&stage_n[STAGES-1:1] & tail_n);
 
   // Copy the last stage for distant loads, each copy placed beside its own loads
   // keep stops synthesis from merging the copies with the last stage.

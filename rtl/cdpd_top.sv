@@ -50,6 +50,7 @@ module cdpd_top #(
 
   // Resets
   logic                  core_request;
+  logic                  core_request_held;
   logic                  core_rst;
   logic                  north_rst;
   logic                  pair_rst;
@@ -139,9 +140,10 @@ module cdpd_top #(
     .COPIES       (3)
   ) u_core_reset (
     .clk     (clk),
-    .rst_n   (rst_n),
-    .request (core_request),
-    .rst     ({pair_rst, north_rst, core_rst})
+    .rst_n        (rst_n),
+    .request      (core_request),
+    .request_held (core_request_held),
+    .rst          ({pair_rst, north_rst, core_rst})
   );
 
   // The AXI reset is synchronized at the AXI clock's edges, so that it acts in whole AXI
@@ -156,10 +158,11 @@ module cdpd_top #(
   cdpd_reset_sync #(
     .EXTRA_STAGES (1)
   ) u_axi_reset (
-    .clk     (axi_edge_clk),
-    .rst_n   (axi_aresetn),
-    .request (axi_request),
-    .rst     (axi_rst)
+    .clk          (axi_edge_clk),
+    .rst_n        (axi_aresetn),
+    .request      (axi_request),
+    .request_held (),
+    .rst          (axi_rst)
   );
 
   // AXI slave
@@ -190,8 +193,7 @@ module cdpd_top #(
     .mon_data_in        (mon_data),
     .mon_toggle         (mon_toggle),
     .mon_data           (mon_reading),
-    .core_request       (core_request),
-    .core_rst           (north_rst),
+    .core_request       (core_request_held),
     .access_req         (access_req),
     .access_write       (access_write),
     .access_addr        (access_addr),

@@ -63,6 +63,7 @@ module axi_tb #(
   logic        rst_n;
   logic        axi_aresetn;
   logic        core_request;
+  logic        core_request_held;
   logic        core_rst;
   logic        axi_edge_clk;
   logic        axi_request;
@@ -149,7 +150,7 @@ module axi_tb #(
 
   // Design under test: the top's control path without the engines
   cdpd_reset_sync #(.EXTRA_STAGES(2)) u_core_reset (
-    .clk (clk), .rst_n (rst_n), .request (core_request), .rst (core_rst)
+    .clk (clk), .rst_n (rst_n), .request (core_request), .request_held (core_request_held), .rst (core_rst)
   );
 
   cdpd_clock_gate u_axi_edge_gate (
@@ -157,7 +158,7 @@ module axi_tb #(
   );
 
   cdpd_reset_sync #(.EXTRA_STAGES(1)) u_axi_reset (
-    .clk (axi_edge_clk), .rst_n (axi_aresetn), .request (axi_request), .rst (axi_rst)
+    .clk (axi_edge_clk), .rst_n (axi_aresetn), .request (axi_request), .request_held (), .rst (axi_rst)
   );
 
   cdpd_axi_slave u_slave (
@@ -168,7 +169,7 @@ module axi_tb #(
     .s_axi_araddr (araddr), .s_axi_arvalid (arvalid), .s_axi_arready (arready),
     .s_axi_rdata (rdata), .s_axi_rresp (rresp), .s_axi_rvalid (rvalid), .s_axi_rready (rready),
     .mon_valid (mon_valid), .mon_data_in (mon_data), .mon_toggle (mon_toggle), .mon_data (mon_reading),
-    .core_request (core_request), .core_rst (core_rst),
+    .core_request (core_request_held),
     .access_req (access_req), .access_write (access_write), .access_addr (access_addr),
     .access_wdata (access_wdata), .access_strobe_full (access_strobe_full),
     .access_done (access_done), .access_error (access_error), .access_rdata (access_rdata)
@@ -989,8 +990,9 @@ module axi_tb #(
 
     $display("shortest core reset, sampled low at one AXI edge or one core-only edge, with an access in flight");
     for (int phase = 0; phase < 2; phase++) begin
-      int outcomes [3];
-      outcomes = '{0, 0, 0};
+      // answered SLVERR, answered by the core in flight, taken after the reset, done before it
+      int outcomes [4];
+      outcomes = '{0, 0, 0, 0};
       for (int run = 0; run < 32; run++) begin
         logic [31:0] fresh;
         logic [31:0] data;
@@ -1030,7 +1032,7 @@ module axi_tb #(
         end
         if (!reset_seen) begin
           // answered before the reset, which then cleared the target
-          outcomes[1]++;
+          outcomes[3]++;
           if (access_resp !== OKAY || (!write_access && data !== 32'h43445044) || value !== 32'h0200_0800) begin
             $display("ERROR: phase %0d run %0d: access answered before the reset with %b, target %08h after it",
                      phase, run, access_resp, value);
@@ -1061,8 +1063,8 @@ module axi_tb #(
           end
         end
       end
-      $display("  C1 %s: %0d answered SLVERR, %0d answered by the core before the reset, %0d taken after it",
-               (phase == 1) ? "an AXI edge" : "a core-only edge", outcomes[0], outcomes[1], outcomes[2]);
+      $display("  C1 %s: %0d answered SLVERR, %0d answered by the core before its reset, %0d done before the reset, %0d taken after it",
+               (phase == 1) ? "an AXI edge" : "a core-only edge", outcomes[0], outcomes[1], outcomes[3], outcomes[2]);
       if (outcomes[0] == 0 || outcomes[1] == 0) begin
         $display("ERROR: the sweep did not cover both outcomes");
         errors++;
