@@ -347,10 +347,11 @@ module axi_tb #(
 
   // No transfer is taken at an AXI edge if the core logic was in reset at it or at the core
   // edge before it. The check runs on the core clock, so that a reset of one core cycle counts.
+  // A core edge is an AXI edge when axi_phase was high in the cycle that it ends.
   bit reset_since_axi_edge = 0;
 
   always @(posedge clk) begin
-    if (phase_last === 1'b1) begin
+    if (axi_phase === 1'b1) begin
       if (((awvalid && awready) || (wvalid && wready) || (arvalid && arready))
           && (core_rst === 1'b1 || reset_since_axi_edge)) begin
         $display("ERROR %0t: transfer taken at an AXI edge while the core logic was in reset", $time);
@@ -419,7 +420,7 @@ module axi_tb #(
       if (access_done === 1'b1 && handshake_seen && !reset_seen) begin
         done_before_reset = 1;
       end
-      if (phase_last === 1'b1 && ((awvalid && awready) || (arvalid && arready))) begin
+      if (axi_phase === 1'b1 && ((awvalid && awready) || (arvalid && arready))) begin
         handshake_seen = 1;
         if (reset_seen) begin
           accepted_after_reset = 1;
