@@ -989,21 +989,29 @@ module axi_tb #(
       read_expect(A_CAPABILITY, {8'd0, 8'd64, 8'd12, 4'd0, 4'(N)}, OKAY, "first read after core reset");
     end
 
+    // Each run offers a register write, a read or an arcsine write, whose table keeps its
+    // contents through the reset and so shows whether the write was performed.
     $display("shortest core reset, sampled low at one AXI edge or one core-only edge, with an access in flight");
     for (int phase = 0; phase < 2; phase++) begin
-      // answered SLVERR, answered by the core in flight, taken after the reset, done before it
+      // answered SLVERR, answered by the core before its reset, taken after the reset, done before it
       int outcomes [4];
       outcomes = '{0, 0, 0, 0};
-      for (int run = 0; run < 32; run++) begin
+      for (int run = 0; run < 48; run++) begin
         logic [31:0] fresh;
         logic [31:0] data;
+        logic [31:0] after;
         logic [1:0]  access_resp;
-        bit          write_access;
+        logic [1:0]  want_resp;
+        logic [11:0] entry_addr;
+        int          kind;
+        int          entry;
         int          resets_before;
         int          offset;
-        write_access         = run < 16;
+        kind                 = run / 16;
         offset               = run % 16;
-        fresh                = 32'h0100_0300 + 32'(run);
+        entry                = 16 + offset;
+        entry_addr           = A_ARCSINE_Q + 12'(4 * offset);
+        fresh                = (kind == 2) ? table_word(table_model[entry] ^ 18'h2A5A5) : 32'h0100_0300 + 32'(run);
         handshake_seen       = 0;
         reset_seen           = 0;
         done_before_reset    = 0;
@@ -1012,11 +1020,11 @@ module axi_tb #(
         follow               = 1;
         fork
           begin
-            if (write_access) begin
-              axi_write(A_LOOP_TARGET, fresh, 4'hF, access_resp);
-            end else begin
-              axi_read(A_ID, data, access_resp);
-            end
+            case (kind)
+              0:       axi_write(A_LOOP_TARGET, fresh, 4'hF, access_resp);
+              1:       axi_read(A_ID, data, access_resp);
+              default: axi_write(entry_addr, fresh, 4'hF, access_resp);
+            endcase
             follow = 0;
           end
           begin
@@ -1025,41 +1033,43 @@ module axi_tb #(
           end
         join
         // an access in the first cycle after the reset ends
-        read_value(A_LOOP_TARGET, value);
+        read_value((kind == 2) ? entry_addr : A_LOOP_TARGET, after);
         if (core_resets != resets_before + 1) begin
           $display("ERROR: phase %0d run %0d: %0d core resets, expected one", phase, run,
                    core_resets - resets_before);
           errors++;
         end
+
+        // OKAY only for an access done before the reset, answered by the core before its reset,
+        // or taken after it; performed exactly when answered OKAY
         if (!reset_seen) begin
-          // answered before the reset, which then cleared the target
           outcomes[3]++;
-          if (access_resp !== OKAY || (!write_access && data !== 32'h43445044) || value !== 32'h0200_0800) begin
-            $display("ERROR: phase %0d run %0d: access answered before the reset with %b, target %08h after it",
-                     phase, run, access_resp, value);
-            errors++;
-          end
         end else if (accepted_after_reset) begin
           outcomes[2]++;
-          if (access_resp !== OKAY || (write_access ? value !== fresh : data !== 32'h43445044)) begin
-            $display("ERROR: phase %0d run %0d: access taken after the reset answered %b, target %08h",
-                     phase, run, access_resp, value);
-            errors++;
-          end
         end else begin
           outcomes[done_before_reset]++;
-          if (access_resp !== (done_before_reset ? OKAY : SLVERR)) begin
-            $display("ERROR: phase %0d run %0d: answered %b, but the core %s it before its reset",
-                     phase, run, access_resp, done_before_reset ? "answered" : "did not answer");
-            errors++;
+        end
+        want_resp = (!reset_seen || accepted_after_reset || done_before_reset) ? OKAY : SLVERR;
+        if (access_resp !== want_resp) begin
+          $display("ERROR: phase %0d run %0d: answered %b, expected %b (reset seen %0d, core answer before it %0d, taken after it %0d)",
+                   phase, run, access_resp, want_resp, reset_seen, done_before_reset, accepted_after_reset);
+          errors++;
+        end
+        if (kind == 1 && data !== ((access_resp === OKAY) ? 32'h43445044 : 32'd0)) begin
+          $display("ERROR: phase %0d run %0d: read data %08h with %b", phase, run, data, access_resp);
+          errors++;
+        end
+        if (kind == 0 && after !== (accepted_after_reset ? fresh : 32'h0200_0800)) begin
+          $display("ERROR: phase %0d run %0d: loop target %08h after the reset", phase, run, after);
+          errors++;
+        end
+        if (kind == 2) begin
+          if (access_resp === OKAY) begin
+            table_model[entry] = {fresh[23:16], fresh[9:0]};
           end
-          if (!write_access && data !== (done_before_reset ? 32'h43445044 : 32'd0)) begin
-            $display("ERROR: phase %0d run %0d: read data %08h with %b", phase, run, data, access_resp);
-            errors++;
-          end
-          if (value !== 32'h0200_0800) begin
-            $display("ERROR: phase %0d run %0d: loop target %08h after the reset, not its reset value",
-                     phase, run, value);
+          if (after !== table_word(table_model[entry])) begin
+            $display("ERROR: phase %0d run %0d: arcsine entry %08h after an answer %b, expected %08h",
+                     phase, run, after, access_resp, table_word(table_model[entry]));
             errors++;
           end
         end
