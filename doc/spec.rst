@@ -461,6 +461,12 @@ that work at the AXI clock's rate. They sit behind clock gates that the input
 rising edge of the AXI clock, so these registers load at the AXI clock's edges
 and at no other edge.
 
+``axi_phase`` drives the enables of these clock gates directly, without a
+register at the port, unlike the other inputs. A registered copy would be high in
+the cycle after, which ends on a core-only edge, so the slave would load at the
+wrong edges. The pin is timed as a clock-gate enable, against the gates' setup
+before the rising edge of ``clk``, with the 355 ps input delay of the core ports.
+
 The AXI clock is not a port of the block. The functional constraints create it as
 the virtual clock ``axi_clk``, whose edges lie on every other ``core_clk`` edge
 at the registers' mean clock arrival, so that the AXI and monitor ports keep the
@@ -485,15 +491,112 @@ There are two modes. In ``func`` the clocks run as above. In ``shift``, ``clk``
 runs at 100 MHz (10 ns) from the tester and ``scan_en`` is 1, which opens every
 clock gate, so every chain shifts on ``clk``.
 
+AXI slave and core
+------------------
+
+The slave's registers load only at AXI edges, so every signal that the slave
+drives into the core lasts at least two core cycles, and the slave sees a signal
+of the core only at AXI edges. No signal therefore crosses between them as a
+one-cycle pulse. Each is either a level that stays until the other side has
+answered it or a toggle, so that the core takes every request and every reading
+once and the slave misses no answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - Signals
+     - From, to
+     - Scheme
+     - Taken once because
+   * - ``access_req`` with the command (``access_write``, ``access_addr``,
+       ``access_wdata``, ``access_strobe_full``)
+     - slave to ``cdpd_regs``
+     - level, raised at an AXI edge together with the command, and dropped at the
+       AXI edge at which the response goes out on the B or R channel
+     - the register file starts an access only while no access is in progress
+       and it holds no answer (``access_done`` low), so a request that stays up
+       after it was performed is not taken again
+   * - ``access_done`` with ``access_error`` and ``access_rdata``
+     - ``cdpd_regs`` to slave
+     - level, set with the answer in the cycle after the access, and held until
+       the register file has seen the request low
+     - the slave acts on it only while it waits for an answer, and raises no new
+       request until it has seen ``access_done`` low at an AXI edge
+   * - ``mon_toggle`` with ``mon_data``
+     - slave to drive loop
+     - toggle, inverted at every AXI edge that takes a reading, with the reading
+       registered at the same edge
+     - the drive loop compares the toggle with its own copy one cycle older,
+       which gives one event for each inversion
+   * - ``request_held`` of the core reset
+     - reset synchronizer to slave
+     - level of at least four core cycles (see "Resets")
+     - the slave gives up an access only after it has seen the request at two AXI
+       edges in a row
+
+An access runs as follows, counted in core edges from the AXI edge A at which the
+transfer is taken and the request rises. A + 2, A + 4 and so on are AXI edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - A
+     - the slave raises ``access_req`` with the command
+   * - A + 1
+     - the register file registers the request
+   * - A + 3
+     - the register file registers the answer and any write pulse, and
+       ``access_done`` rises, at a core-only edge
+   * - A + 4
+     - the slave samples ``access_done``
+   * - A + 6
+     - the response is on the B or R channel, and ``access_req`` drops
+   * - A + 8
+     - ``access_done`` drops
+   * - A + 10
+     - the slave samples ``access_done`` low
+   * - A + 12
+     - earliest READY of the next access, whose transfer is taken at A + 14
+
+Back-to-back accesses therefore follow each other every seven AXI cycles when the
+master takes each response at once. A reading taken at AXI edge M inverts
+``mon_toggle`` at M, the drive loop registers the toggle and the reading at
+M + 1, and it takes the reading in the cycle after that. Readings come at most
+once an AXI cycle, which is the rate that the loop's pipeline is built for.
+
+The AXI unit testbench (``tb/units/axi_tb.sv``) checks this at both phases of
+``axi_phase`` against the core's own cycle, as the runs ``axi`` and ``axi_late`` of
+``tb/units/top_units.py``. It compares the register file's accesses with the
+responses over 21 back-to-back accesses, a write of ``SWAP_INDEX`` among them,
+checks the level handshake at every core edge, and checks that 18 readings, 12 of
+them at consecutive AXI edges, reach the drive loop once each and in order.
+
 Resets
 ------
 
 The core reset ``rst_n`` and the AXI reset ``axi_aresetn`` are active low and
 asynchronous at the pins. Each passes through ``cdpd_reset_sync``, a chain of
 plain flops, so the reset is asserted and released on the clock. The core reset's
-chain loads at every core edge and has four stages, and the AXI slave reads the
-second of them as the core's reset request, one AXI cycle before the core logic
-enters reset. The AXI reset's chain loads at the AXI clock's edges and has three
+chain loads at every core edge and has four stages. Its second stage is the core's
+reset request, one AXI cycle before the core logic enters reset, and the register
+file starts no access while it is high.
+
+``rst_n`` low for two core cycles can be sampled low at a single core edge, and
+then every stage is high for one core cycle only, which can fall between two AXI
+edges. The AXI slave therefore takes the request held from the second stage until
+one core cycle after the last (``request_held``). That is at least four core
+cycles, so the slave sees it at two AXI edges in a row whatever the phase. From
+then on the slave raises no READY until one AXI cycle after the held request has
+dropped. It answers with SLVERR an access that it had taken and that the core did
+not answer before its reset, once it has seen the request at two AXI edges in a
+row. The register file takes no request that was up during a core reset until the
+slave has dropped it, so such an access is never performed after the reset.
+
+The AXI reset's chain loads at the AXI clock's edges and has three
 stages. The slave reads the second of them as its own reset request, one AXI
 cycle before it enters reset. From the request on it raises no READY and drops
 its request to the register file, so that no transfer is taken while the slave
@@ -505,10 +608,34 @@ at least two AXI cycles. Datapath registers have no reset, and control registers
 have a synchronous reset.
 
 The core reset's last stage has three copies, each taking the third stage as its
-input: one for the spine (the distributor, the collector and the engines), one
-for the north band (the AXI slave, the register file and the drive loop) and one
-for the rail pairs. All three assert and release in the same cycle, and each is
-placed beside its own loads, so that no reset wire crosses the die in one cycle.
+input, so all three assert and release in the same cycle. Each is placed in the
+band of most of its loads, and the chain itself and ``request_held`` sit in the
+spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Copy
+     - Band
+     - Loads
+   * - ``core_rst``
+     - spine
+     - the distributor, the collector and the engines' ``rst_n`` pins, which all
+       face the spine, and two of the collector's valid registers, ``dac_valid`` in
+       the south band and ``loop_valid`` in the north band
+   * - ``north_rst``
+     - north band
+     - the register file and the drive loop, and the register that carries an
+       arcsine write to the tables in the south band
+   * - ``pair_rst``
+     - south band, east half
+     - the 12 rail pairs, their stage valids, trim copies and rail maps
+
+Three loads sit away from their copy, beside the logic that they serve: the
+collector's ``dac_valid`` and ``loop_valid`` registers and the register file's
+arcsine write register. Their reset wires cross one engine row, or both rows for
+the arcsine write register, and are timed as single-cycle paths like any other.
 
 A core reset alone does the following:
 
@@ -522,8 +649,8 @@ A core reset alone does the following:
   mask is 0, so no engine runs until firmware has reloaded the coefficient table,
   swapped, and enabled the engines again.
 * The AXI slave accepts no transfer while the core logic is in reset. It
-  completes with SLVERR an access that it had accepted and that the core did not
-  answer before the reset.
+  completes with SLVERR, and without performing it, an access that it had
+  accepted and that the core did not answer before the reset.
 
 An AXI reset alone resets the slave and the monitor input register. The access in
 flight gets no response, no transfer is accepted while the slave is in reset, and
@@ -588,10 +715,10 @@ Scan
 ====
 
 Every flop except the reset synchronizers is on a scan chain. Each engine has two
-chains of similar length, and the top has one chain per clock domain. Top chain 0
-is the core domain, chain 1 the AXI domain, and chain 2 + 2e + c is chain c of
-engine e. On the plan's estimate of 9,900 flops per engine, an engine chain holds
-about 5,000 flops, and one load takes about 50 us at 100 MHz.
+chains of similar length. The top's own flops, all on ``clk``, form top chains 0
+and 1, and chain 2 + 2e + c is chain c of engine e. On the plan's estimate of
+9,900 flops per engine, an engine chain holds about 5,000 flops, and one load
+takes about 50 us at 100 MHz.
 
 The scan flop ``SDFHx1_ASAP7_75t_R`` has only an inverted output, so a chain can
 invert between its input and output. The scan ports are declared in the RTL of
@@ -722,10 +849,10 @@ as follows:
 
 The top carries the current of the whole block from bumps 70.7 um apart, while an
 engine spreads its own current over about 100 um of short straps. Each SRAM is
-taken as 2 mW, 48 mW for all 24. At the plan's estimate of 2 to 3 W/mm\ :sup:`2`,
-bumps fed at single points would drop several percent, so the M8 and M9 mesh is
-sized from a drop analysis of the first placed floorplan with estimated power.
-This is the tightest budget of the design.
+taken as 2 mW, 36 mW for the 18 SRAMs of six engines. At the plan's estimate of
+2 to 3 W/mm\ :sup:`2`, bumps fed at single points would drop several percent, so
+the M8 and M9 mesh is sized from a drop analysis of the first placed floorplan
+with estimated power. This is the tightest budget of the design.
 
 
 Power
