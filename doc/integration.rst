@@ -17,25 +17,44 @@ Clocks
 
 Both clocks come from the DAC clock. The core clock is the DAC rate divided by 12
 and the AXI clock is the core clock divided by 2, with every AXI rising edge on a
-core rising edge. The block times every path between the two clocks as
-synchronous, so the chip's clock network must keep that alignment at the block's
-pins, and any skew between the two pins comes out of the margin of the paths
-between the domains. The AXI port and the
-monitor reading are timed on ``axi_aclk`` and must be launched by the AXI clock
-that the block receives, not by a core-clock phase of it.
+core rising edge. The block has one clock pin, ``clk``, and runs every register on
+it. Instead of the AXI clock it takes ``axi_phase`` from the divider that makes
+the AXI clock, high in every core cycle that ends on an AXI rising edge, and its
+AXI slave loads only at those edges. Drive ``axi_phase`` from a flop on the core
+clock, because it enables clock gates directly and is timed as a core input.
 
-The port delays are counted from the mean arrival of each clock at the block's
+The port delays are counted from the mean arrival of ``core_clk`` at the block's
 port registers. You time the neighbours' side of the south edge to the same
-reference, and the clock tree's insertion delay in the block needs no allowance.
+reference. The arcs of the block's Liberty view include its insertion delay, so
+the chip's timing sees the clock of the port registers as it arrives.
+
+The AXI master runs on the AXI clock's own tree, so the balance of that tree
+against ``core_clk`` at the block's port registers is yours to hold. The block
+gives no hold margin beyond that of its own sign-off, which assumes that the
+master's data change no earlier than ``core_clk`` arrives at the port registers
+and that the master needs the outputs held no later than that. The limits on the
+skew, for hold and for setup, are given in the interface specification ("AXI
+clock alignment"). As an example, a master built of the kit's
+``DFFHQNx1_ASAP7_75t_R`` has a clock-to-output delay of at least 32 ps at the
+fast corner, so its AXI clock may arrive up to 32 ps plus its wire delay ahead of
+``core_clk`` at the block's port registers.
+
+In the chip's timing, create the AXI clock as a generated clock, divided by 2 from
+the source of the core clock, and propagate both trees. The Liberty view relates
+the AXI and monitor pins to ``clk``, so give the paths between the master and
+these pins the same multicycle paths as the block's own constraints: two core
+periods for setup, counted at the block's end for the inputs and at its start for
+the outputs, with hold at the launching edge. The chip's timing then checks the
+skew limits directly.
 
 
 Resets
 ======
 
-Both resets are active low and asynchronous at the pins, and both clocks must run
-while either is low. At power-up, assert ``rst_n`` and ``axi_aresetn`` together
-and hold them as long as the specification requires. You can release them in any
-order. The AXI port accepts its first access once both domains are out of reset,
+Both resets are active low and asynchronous at the pins. The core clock must run
+and ``axi_phase`` must toggle while either is low. At power-up, assert ``rst_n``
+and ``axi_aresetn`` together and hold them as long as the specification requires.
+You can release them in any order. The AXI port accepts its first access once both domains are out of reset,
 and holds its READYs low until then.
 
 Either reset can be applied alone later. A core reset stops the lane and loses
@@ -74,8 +93,9 @@ time. A set overrun bit means that the enabled engines could not take the input.
 Scan and BIST
 =============
 
-In the ``shift`` mode both clock ports run at 100 MHz from the tester and
-``scan_en`` is 1. The block has 2 + 2 x ``NUM_ENGINES`` chains, numbered as in the
+In the ``shift`` mode ``clk`` runs at 100 MHz from the tester and ``scan_en`` is
+1. Every chain shifts on ``clk``, and ``axi_phase`` has no effect, because
+``scan_en`` opens every clock gate. The block has 2 + 2 x ``NUM_ENGINES`` chains, numbered as in the
 interface specification. A chain can invert between its input and its output,
 because the scan flop has only an inverted output. The reset synchronizers are not
 on a chain.

@@ -11,8 +11,10 @@ Top-level ports
 ===============
 
 ``cdpd_top`` has the parameter ``NUM_ENGINES`` (6 to 8, default from
-``cdpd_pkg``). Every port is registered at the boundary, and each port group is
-timed on the clock given in the table. ``axi_clk`` is the AXI clock outside the
+``cdpd_pkg``). Every data and control port is registered at the boundary, except
+``axi_phase``, which drives clock-gate enables (see "AXI clock phase"). The
+resets enter their synchronizers, and ``scan_en`` and the scan chains serve the
+shift mode. Each port group is timed on the clock given in the table. ``axi_clk`` is the AXI clock outside the
 block, which has no port of its own (see "AXI clock phase" below).
 
 .. list-table::
@@ -66,7 +68,7 @@ block, which has no port of its own (see "AXI clock phase" below).
      - 1
      - ``core_clk``
      - north
-     - high in every second core cycle, the one that ends on a rising edge of the AXI clock
+     - high in every second core cycle, the one that ends on a rising edge of the AXI clock, not registered
    * - ``axi_aresetn``
      - in
      - 1
@@ -217,6 +219,11 @@ edges of ``clk`` that end a cycle in which ``axi_phase`` was high. A master on t
 AXI clock therefore sees a plain AXI4-Lite slave at 562.5 MHz. ``axi_phase`` must
 never be high in two cycles in a row, and the slave checks this in simulation.
 
+``axi_phase`` is the one input that is not registered at the boundary. It drives
+the enables of the AXI slave's clock gates directly, because a registered copy
+would be high in the cycle after, which ends on a core-only edge. It is timed as
+a clock-gate enable, with the input delay of the core ports.
+
 Port timing
 -----------
 
@@ -279,6 +286,44 @@ spans two core periods.
 
 The reset inputs are asynchronous and feed only the first flop of their
 synchronizer, which resolves any arrival time, so they have no hold requirement.
+
+AXI clock alignment
+-------------------
+
+In the chip the AXI master runs on the AXI clock's own tree, while the block's
+AXI and monitor port registers run on ``clk``. The block is signed off for AXI
+inputs that change no earlier than ``core_clk``'s mean arrival at its port
+registers and for a master that needs the outputs held only up to that instant
+(minimum delay 0 on both). The spread of arrival across the port registers and
+the 8 ps hold uncertainty are covered inside the block, and it gives no hold
+margin beyond that instant. The chip must therefore keep the skew between the AXI
+clock at the master's flops and ``core_clk`` at the block's port registers within
+the following limits. ``core_clk`` at the port registers is the clock at the
+``clk`` pin plus the block's insertion delay, which the arcs of the block's
+Liberty view include.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - The AXI clock at the master's flops may be
+   * - hold, AXI inputs
+     - early by at most the master's minimum clock-to-output delay plus the
+       minimum wire delay to the block's pins
+   * - hold, AXI outputs
+     - late by at most the minimum wire delay from the block's pins to the
+       master's flops less the master's hold time
+   * - setup, AXI inputs
+     - late by at most 890 ps less the master's maximum clock-to-output delay and
+       the wire delay to the block's pins
+   * - setup, AXI outputs
+     - early by at most 890 ps less the wire delay from the block's pins and the
+       master's setup time
+
+An AXI clock aligned with ``core_clk`` at the port registers meets both hold
+limits with any master whose flops have a positive clock-to-output delay and no
+hold time beyond the wire delay back from the block.
 
 
 Engine ports
@@ -692,7 +737,7 @@ named below tell you which block an action took effect at.
    * - A trim write and a monitor reading that the loop uses in the same cycle
      - The order is free. Freeze the loop (``LOOP_CONTROL[0]``) before you write a trim that must hold exactly.
    * - A core reset with an access in flight
-     - The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the core's reset request until one AXI cycle after the core logic has left reset. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0), and a later response from the core is discarded. A response already on the B or R channel stays as it was. An access answered with SLVERR this way may or may not have been performed. Registers are reset anyway, but a coefficient or arcsine write may or may not have landed, so repeat it.
+     - The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the core's reset request until one AXI cycle after the core logic has left reset, also for the shortest core reset, in which a single core edge samples ``rst_n`` low. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0) and is not performed, neither before the reset nor after it. A response already on the B or R channel stays as it was. Repeat a coefficient or arcsine write that was answered with SLVERR.
    * - An access in the first cycle after a core reset
      - It waits with its READY low until the slave accepts it as above, and then completes normally.
    * - An AXI reset with an access in flight
