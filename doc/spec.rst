@@ -608,9 +608,9 @@ at least two AXI cycles. Datapath registers have no reset, and control registers
 have a synchronous reset.
 
 The core reset's last stage has three copies, each taking the third stage as its
-input, so all three assert and release in the same cycle. Each is placed in the
-band of most of its loads, and the chain itself and ``request_held`` sit in the
-spine.
+input, so all three assert and release in the same cycle. In the line of engines
+every load of all three sits in the south band, and each copy is placed among its
+own loads.
 
 .. list-table::
    :header-rows: 1
@@ -620,22 +620,22 @@ spine.
      - Band
      - Loads
    * - ``core_rst``
-     - spine
-     - the distributor, the collector and the engines' ``rst_n`` pins, which all
-       face the spine, and two of the collector's valid registers, ``dac_valid`` in
-       the south band and ``loop_valid`` in the north band
+     - south band
+     - the distributor, the collector, the engines' ``rst_n`` pins along the band's
+       north edge, and the collector's ``dac_valid`` and ``loop_valid`` registers
    * - ``north_rst``
-     - north band
+     - south band
      - the register file and the drive loop, and the register that carries an
-       arcsine write to the tables in the south band
+       arcsine write to the tables
    * - ``pair_rst``
      - south band, east half
      - the 12 rail pairs, their stage valids, trim copies and rail maps
 
-Three loads sit away from their copy, beside the logic that they serve: the
-collector's ``dac_valid`` and ``loop_valid`` registers and the register file's
-arcsine write register. Their reset wires cross one engine row, or both rows for
-the arcsine write register, and are timed as single-cycle paths like any other.
+The AXI slave in the north band takes ``request_held`` from the chain, over an M7
+wire across the engine line. ``core_rst`` reaches the engines' ``rst_n`` pins from
+x of about 42 um to 510 um, so it is the longest reset wire, and it is timed as a
+single-cycle path like any other (run T14b read it as the worst setup path after
+the tree's repair, -35.7 ps on placement parasitics).
 
 A core reset alone does the following:
 
@@ -739,55 +739,37 @@ Size
 
 The plan's estimate was about 29,000 cells per engine, of which about 9,900 are
 flops, and 19,000 at the top, so that eight engines and the top came to 251,000
-cells and 24 SRAMs. The table below keeps that estimate to show the method. The
-first synthesis replaced it: an engine has 72,239 cells with 13,728 flops in
-10,562 um\ :sup:`2` of standard cells plus 688 um\ :sup:`2` of SRAMs, and the top has
-49,679 cells with 7,540 flops. With six engines the lane holds 18 SRAMs. At 53%
-an engine's outline is 188.0 x 126.7 um, and the top built from six of them with
-its bands is about 589 x 327 um. Because the engines are sized at 53% on their
-own and the channels and bands add area, the flat utilization of that outline is
-about 44%, which is below the 53% of the requirements and stays open.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Content
-     - Basis
-     - Area (um\ :sup:`2`)
-   * - Engine flops, 8 x 9,900
-     - 0.3645 um\ :sup:`2` each (scan flop)
-     - 28,870
-   * - Other engine cells, 8 x 19,100
-     - about 0.065 um\ :sup:`2` each
-     - 9,930
-   * - Top cells, 19,000
-     - about 0.1 um\ :sup:`2` each, more of them flops
-     - 1,900
-   * - SRAMs, 24
-     - 234.1 um\ :sup:`2` each
-     - 5,620
-   * - Total
-     -
-     - 46,320
+cells and 24 SRAMs. The first synthesis replaced it: an engine has 72,239 cells
+with 13,728 flops in 10,562 um\ :sup:`2` of standard cells plus 688 um\ :sup:`2` of
+SRAMs, and the top has 49,679 cells with 7,540 flops. With six engines the lane
+holds 18 SRAMs.
 
 Utilization is counted flat, as the standard cells of both levels plus the SRAMs
-over the core area, and starts at 53%. The core is therefore about
-87,400 um\ :sup:`2`, which at a 2:1 aspect ratio gives about 420 x 210 um. The
-outline is fixed from the first synthesis by the same method:
+over the top's core area, and starts at 53%. At the floorplan, with scan flops
+swapped in, an engine holds 12,353 um\ :sup:`2` and the top 7,266 um\ :sup:`2`, so
+the lane holds 81,387 um\ :sup:`2` and needs a core of about 153,600 um\ :sup:`2`.
+The outline is derived as follows:
 
-1. Sum the synthesized area of ``NUM_ENGINES`` engines, the top and the SRAMs, and
-   divide by 0.53.
-2. Take the width as twice the height for that area.
-3. Size the south band, spine and north band from the top's own cells.
-4. Split the rest into two rows of four engines (for eight) with channels of at
-   most 12 um between them. The engine outline follows from the row height and
-   width.
+1. The engines stand in one line, so the die's width is six engine widths plus
+   five channels, and its height is one engine's height plus the bands.
+2. The south band must carry one engine's worth of wires (492 pins) along its
+   length on M4 and M6 at half their tracks, which takes 27.0 um. Its cells need
+   24.8 um at 53%, so the wires set its height.
+3. The engine's outline follows from the width and height left over. An engine of
+   85.0 x 242.5 um holds its content at 62% of its own core.
+4. The channels then take what is left to bring the flat figure to 53%: 7.86 um
+   each.
 
-The channels hold no cells, so the engines come out denser than 53%. On the
-estimate an engine has 5,550 um\ :sup:`2` of content in about 96 x 100 um, which is
-58% with 12 um channels and 53% with none. The floorplan script reports both
-utilizations.
+The result is a die of 553.8 x 280.8 um (155,504 um\ :sup:`2`, aspect 1.97), and
+53.6% counted flat at the floorplan (``scripts/flat_utilization.py``).
+
+A first layout placed the engines in two rows of three, flipped so that their pins
+faced a spine between the rows, each engine at 53% of its own core. Its die was
+588.9 x 333.6 um, 42.1% counted flat, because the spine's wiring room and a
+north band came on top of the engine rows. At the same 60% engine density, two
+rows of three engines of 178.7 x 118.7 um give a die of 549.4 x 319.7 um
+(175,667 um\ :sup:`2`, aspect 1.72), over the outline goal, so the engines stand
+in one line.
 
 Bands
 -----
@@ -802,31 +784,36 @@ south to north it holds these bands:
    * - Band
      - Contents
    * - South band
-     - input port registers under the west half, rail maps, arcsine tables and DAC registers under the east half
-   * - Engine row A
-     - engines 0 to 3, flipped (MX) so that their pin edge faces north
-   * - Spine
-     - distributor pipeline and fan-out, collector OR tree, block sequencing, coefficient write broadcast
-   * - Engine row B
-     - engines 4 to 7 in R0, pin edge facing south
+     - every register and gate of the top but the AXI slave: input port
+       registers under the west half, the distributor and the collector along the
+       whole band, rail maps, arcsine tables and DAC registers under the east half,
+       the register file and the drive loop
+   * - Engine line
+     - engines 0 to 5 in R0 from west to east, pin edge facing south onto the band
    * - North band
-     - AXI slave, ``cdpd_regs``, drive loop
+     - the AXI slave and the port buffers of the north pins, ten rows deep
 
-Every engine pin therefore faces the spine. Engines route on M1 to M6 and the top
-on M1 to M7, so the buses between the south band and the spine cross row A on
-vertical M7 over the engines. Channels between neighbouring engines carry no
-logic. Inside an engine the SRAMs sit along the edge away from the pins, with
-their pin edge facing the datapath.
+Every engine pin therefore faces the south band, and only the band runs the length
+of the block. Engines route on M1 to M6 and the top on M1 to M7, so the wires
+between the north band and the south band cross the engines on vertical M7.
+Channels between neighbouring engines carry no logic. Inside an engine the pins
+sit on the south edge in the order of the band's buses, and the SRAMs stand in one
+row halfway up, where the data turns back south, with their pin edges facing the
+datapath.
 
 Power grid and IR drop
 ----------------------
 
-Each engine has M1 and M2 rails and M5 and M6 straps, with its power pins on M6.
-The top adds M5 and M6 straps over its own rows, vias on M7 only under the M8
-straps, and an M8 and M9 mesh. Bumps form one 50 um array over the whole block,
-with VDD and VSS alternating in a checkerboard, so each rail's nearest bumps are
-70.7 um apart. An outline of about 420 x 210 um holds 32 bump sites, 16 per rail.
-Each bump is modelled as a 16 um pad feeding the M9 straps under it.
+Each engine has M1 and M2 rails and M5 and M6 straps, with its power pins on the M6
+straps (5.4 um apart). The top adds M5 and M6 straps over its own rows, and vertical
+M7 straps of 0.544 um over the whole block at a ninth of the engine pitch (10.32
+um), a VDD and VSS pair centred on each engine, so that every M6 pin of an engine is
+joined to M7 at every crossing. An M8 mesh (2 um at 6 um) and an M9 mesh (4 um at 10
+um, aligned to the bumps) carry the current from the bumps down to M7. Bumps form
+one 50 um array over the whole block, with VDD and VSS alternating in a
+checkerboard, so each rail's nearest bumps are 70.7 um apart. The outline of 553.8 x
+280.8 um holds 55 bump sites, 11 by 5. Each bump is modelled as a 16 um pad feeding
+the M9 straps under it.
 
 Static IR drop must be at most 3% per rail at 1.25 times full-load power. The
 analysis is linear, so this is 2.4% at full-load power. The drops of the two
@@ -842,17 +829,17 @@ as follows:
      - Share at full load
    * - Engine
      - from its M6 pins to its cells and SRAMs
-     - 0.5%
+     - 0.7%
    * - Top
      - from the bumps to the engines' pins and to the top's cells
-     - 1.9%
+     - 1.7%
 
 The top carries the current of the whole block from bumps 70.7 um apart, while an
-engine spreads its own current over about 100 um of short straps. Each SRAM is
-taken as 2 mW, 36 mW for the 18 SRAMs of six engines. At the plan's estimate of
-2 to 3 W/mm\ :sup:`2`, bumps fed at single points would drop several percent, so
-the M8 and M9 mesh is sized from a drop analysis of the first placed floorplan
-with estimated power. This is the tightest budget of the design.
+engine spreads its own current over its own straps, joined to M7 every 10 um. Each
+SRAM is taken as 2 mW, 36 mW for the 18 of six engines. At the plan's estimate of 2
+to 3 W/mm\ :sup:`2`, bumps fed at single points would drop several percent, so the
+M8 and M9 mesh is sized from a drop analysis of the first placed floorplan with
+estimated power. This is the tightest budget of the design.
 
 
 Power

@@ -13,20 +13,20 @@ except ImportError:
     # Run again inside OpenROAD, which provides the database module
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__, *sys.argv[1:]])
 
-ASPECT = (1.6, 2.4)
+ASPECT = (1.8, 2.2)
 CHANNEL_MAX_UM = 12.0
 HALO_UM = 2.0
 CENTRE_UM = 5.0
-# The engines start at 53%, and the channels, the spine's wiring room and the south band's west
-# half add area of the top's own, so the flat figure lies below 53% by construction.
-FLAT_UTIL_PCT = (35.0, 56.0)
+# The outline starts at 53% counted flat; the engines are hard, so the figure lands within a
+# channel's width of it
+FLAT_UTIL_PCT = (52.0, 55.0)
 BAND_UTIL_MAX_PCT = 70.0
 TOP_LAYER = "M7"
 ENGINE_TOP_LAYER = "M6"
 SOUTH_WEST = ["shaper_valid", "shaper_data"]
 SOUTH_CENTRE = ["clk", "rst_n"]
 SOUTH_EAST = ["dac_valid", "dac_code"]
-NORTH = ["axi_aclk", "axi_aresetn",
+NORTH = ["axi_phase", "axi_aresetn",
          "s_axi_awaddr", "s_axi_awvalid", "s_axi_awready",
          "s_axi_wdata", "s_axi_wstrb", "s_axi_wvalid", "s_axi_wready",
          "s_axi_bresp", "s_axi_bvalid", "s_axi_bready",
@@ -34,16 +34,13 @@ NORTH = ["axi_aclk", "axi_aresetn",
          "s_axi_rdata", "s_axi_rresp", "s_axi_rvalid", "s_axi_rready",
          "mon_valid", "mon_data", "scan_en", "scan_in", "scan_out"]
 # These ports fan out over the whole block, so their cells are not held to a band.
-SPREAD_PORTS = {"clk", "axi_aclk", "scan_en", "scan_in", "scan_out"}
-# Cells of each band, by instance name, first match wins; half is the part of the die's width
+SPREAD_PORTS = {"clk", "scan_en", "scan_in", "scan_out"}
+# Cells of each band, by instance name, first match wins; half is the part of the die's width.
+# The engines stand in one line with their pins on the south band, which holds all but the AXI
+# slave.
 BAND_CELLS = [
-    ("south", "west", ["u_distributor.in_data*", "u_distributor.in_valid*", "u_distributor.g_in*"]),
-    ("south", "east", ["*u_rail_*", "u_regs.g_arcsine*", "u_regs.arcsine_read*", "u_regs.arcsine_select*",
-                       "u_drive_loop.gain_out*", "u_drive_loop.bias_term*", "u_collector.dac_valid*",
-                       "u_core_reset.g_copy[[]2]*"]),
-    ("north", None, ["u_axi_slave.*", "u_regs.*", "u_drive_loop.*", "u_axi_reset.*", "u_collector.loop_valid*",
-                     "u_core_reset.g_copy[[]1]*"]),
-    ("spine", None, ["u_distributor.*", "u_collector.*", "u_core_reset.*"]),
+    ("north", None, ["u_axi_slave.*", "u_axi_reset.*", "u_axi_edge_gate.*"]),
+    ("south", None, ["u_*"]),
 ]
 BAND_SHARE_PCT = 90.0
 
@@ -143,31 +140,25 @@ def check(args):
     boxes = {inst.getName(): box_um(block, inst.getBBox()) for inst in engines}
     index = {inst.getName(): int(re.search(r"(\d+)", inst.getName())[1]) for inst in engines}
     by_index = sorted(engines, key=lambda inst: index[inst.getName()])
-    row_a_count = (len(engines) + 1) // 2
-    row_a, row_b = by_index[:row_a_count], by_index[row_a_count:]
-    for name, row, orient in (("row_a", row_a, "MX"), ("row_b", row_b, "R0")):
-        wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in row if inst.getOrient() != orient]
-        rules.judge(f"engines/{name}/orientation", not wrong, ", ".join(wrong) or f"all {orient}")
-        lows = {round(boxes[inst.getName()][1], 3) for inst in row}
-        rules.judge(f"engines/{name}/aligned", len(lows) == 1, f"bottom edges at {sorted(lows)} um")
-        xs = [boxes[inst.getName()][0] for inst in row]
-        rules.judge(f"engines/{name}/order", xs == sorted(xs),
-                    "indices ascend west to east" if xs == sorted(xs) else f"x by index {xs}")
-    a_top = max(boxes[inst.getName()][3] for inst in row_a)
-    a_bottom = min(boxes[inst.getName()][1] for inst in row_a)
-    b_bottom = min(boxes[inst.getName()][1] for inst in row_b)
-    b_top = max(boxes[inst.getName()][3] for inst in row_b)
-    rules.judge("engines/row_a_south", a_top < b_bottom, f"row A {a_bottom:.2f} to {a_top:.2f} um, row B from {b_bottom:.2f} um")
+    wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in by_index if inst.getOrient() != "R0"]
+    rules.judge("engines/orientation", not wrong, ", ".join(wrong) or "all R0, pins south")
+    lows = {round(boxes[inst.getName()][1], 3) for inst in by_index}
+    rules.judge("engines/aligned", len(lows) == 1, f"bottom edges at {sorted(lows)} um")
+    xs = [boxes[inst.getName()][0] for inst in by_index]
+    rules.judge("engines/order", xs == sorted(xs), "indices ascend west to east" if xs == sorted(xs) else f"x by index {xs}")
+    row_bottom = min(boxes[inst.getName()][1] for inst in by_index)
+    row_top = max(boxes[inst.getName()][3] for inst in by_index)
+    rules.judge("engines/one_line", row_bottom > core[1] and row_top < core[3],
+                f"engines from {row_bottom:.2f} to {row_top:.2f} um, core {core[1]:.2f} to {core[3]:.2f} um")
 
     # Channels between neighbours, blocked and empty
     channels = []
-    for row in (row_a, row_b):
-        ordered = sorted(row, key=lambda inst: boxes[inst.getName()][0])
-        for west, east in zip(ordered, ordered[1:]):
-            left, right = boxes[west.getName()][2], boxes[east.getName()][0]
-            low = min(boxes[west.getName()][1], boxes[east.getName()][1])
-            high = max(boxes[west.getName()][3], boxes[east.getName()][3])
-            channels.append((west.getName(), east.getName(), (left, low, right, high)))
+    ordered = sorted(by_index, key=lambda inst: boxes[inst.getName()][0])
+    for west, east in zip(ordered, ordered[1:]):
+        left, right = boxes[west.getName()][2], boxes[east.getName()][0]
+        low = min(boxes[west.getName()][1], boxes[east.getName()][1])
+        high = max(boxes[west.getName()][3], boxes[east.getName()][3])
+        channels.append((west.getName(), east.getName(), (left, low, right, high)))
     gaps = [channel[2][2] - channel[2][0] for channel in channels]
     rules.judge("channels/width", all(0 < gap <= CHANNEL_MAX_UM for gap in gaps),
                 f"{min(gaps):.2f} to {max(gaps):.2f} um, limit {CHANNEL_MAX_UM} um")
@@ -187,7 +178,7 @@ def check(args):
     near = [name for name, box in cell_boxes.items()
             if any(overlaps(box, (e[0] - HALO_UM, e[1] - HALO_UM, e[2] + HALO_UM, e[3] + HALO_UM)) for e in boxes.values())]
     rules.judge("cells/halo", not near, f"{len(near)} cells within {HALO_UM} um of an engine {near[:5]}")
-    bands = {"south": (core[1], a_bottom), "spine": (a_top, b_bottom), "north": (b_top, core[3])}
+    bands = {"south": (core[1], row_bottom), "north": (row_top, core[3])}
 
     def band_of(box):
         centre = (box[1] + box[3]) / 2

@@ -1,15 +1,28 @@
 # Band membership of the top's cells
 
-# Name the band of each module by instance name, first match wins
-set ::top_band_patterns {
-  south_west {*u_distributor.in_data* *u_distributor.in_valid* *u_distributor.g_in*}
-  south_east {*u_rail_* *g_pair* *u_regs.g_arcsine* *u_regs.table_* *u_regs.arcsine_read*
-    *u_regs.arcsine_select* *u_drive_loop.gain_out* *u_drive_loop.bias_term* *u_collector.dac_valid*
-    *u_core_reset.g_copy\[2\]*}
-  north {*u_axi_slave.* *u_regs.* *u_drive_loop.* *u_axi_reset.* *u_collector.loop_valid*
-    *u_core_reset.g_copy\[1\]*}
-  spine {*u_distributor.* *u_collector.* *u_core_reset.*}
+# Name the band of each module by instance name, first match wins; the last band takes the rest
+# TOP_LAYOUT line sets one row of engines with their pins on the south band, which holds all but
+# the AXI slave. TOP_LAYOUT rows sets two rows with their pins facing a spine between them.
+set ::top_layout $::env(TOP_LAYOUT)
+if { $::top_layout == "line" } {
+  set ::top_band_patterns {
+    north {*u_axi_slave.* *u_axi_reset.* *u_axi_edge_gate.*}
+    south {*u_*}
+  }
+} elseif { $::top_layout == "rows" } {
+  set ::top_band_patterns {
+    south_west {*u_distributor.in_data* *u_distributor.in_valid* *u_distributor.g_in*}
+    south_east {*u_rail_* *g_pair* *u_regs.g_arcsine* *u_regs.table_* *u_regs.arcsine_read*
+      *u_regs.arcsine_select* *u_drive_loop.gain_out* *u_drive_loop.bias_term* *u_collector.dac_valid*
+      *u_core_reset.g_copy\[2\]*}
+    north {*u_axi_slave.* *u_regs.* *u_drive_loop.* *u_axi_reset.* *u_collector.loop_valid*
+      *u_core_reset.g_copy\[1\]*}
+    spine {*u_distributor.* *u_collector.* *u_core_reset.*}
+  }
+} else {
+  utl::error FLW 130 "TOP_LAYOUT is '$::top_layout', expected line or rows"
 }
+set ::top_default_band [lindex [dict keys $::top_band_patterns] end]
 
 # Label the top's standard cells with their bands
 # Cells named by the RTL take their pattern's band, and cells on a port's net the band at that
@@ -51,6 +64,8 @@ proc top_band_labels { } {
     set box [[lindex $pins 0] getBBox]
     if { [$box yMax] > ([$die yMin] + [$die yMax]) / 2 } {
       set band north
+    } elseif { $::top_layout == "line" } {
+      set band south
     } elseif { [$box xMin] < $centre } {
       set band south_west
     } else {
@@ -108,8 +123,8 @@ proc top_north_span { core_width } {
 }
 
 # Find the band rectangles
-# The bands lie between the engine rows, whose edges and row halo give their heights. The south
-# band splits at the die's centre line. The north band is centred under the north pins, as wide
+# The bands lie beside the engine rows, whose edges and row halo give their heights. In two rows
+# the south band splits at the die's centre line. The north band is centred under the north pins, as wide
 # as their span, so that the register file and the AXI slave stay compact.
 proc top_band_boxes { } {
   set block [ord::get_db_block]
@@ -128,12 +143,18 @@ proc top_band_boxes { } {
   set centre [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
   set core_width [expr { ([$core xMax] - [$core xMin]) / double($dbu) }]
   set north_half [expr { round([top_north_span $core_width] * $dbu / 2) }]
+  set north [list [expr { max([$core xMin], $centre - $north_half) }] [expr { $row_b + $height + $halo }] \
+    [expr { min([$core xMax], $centre + $north_half) }] [$core yMax]]
+  if { $::top_layout == "line" } {
+    return [dict create \
+      north $north \
+      south [list [$core xMin] [$core yMin] [$core xMax] [expr { $row_a - $halo }]]]
+  }
   return [dict create \
     south_west [list [$core xMin] [$core yMin] $centre [expr { $row_a - $halo }]] \
     south_east [list $centre [$core yMin] [$core xMax] [expr { $row_a - $halo }]] \
     spine [list [$core xMin] [expr { $row_a + $height + $halo }] [$core xMax] [expr { $row_b - $halo }]] \
-    north [list [expr { max([$core xMin], $centre - $north_half) }] [expr { $row_b + $height + $halo }] \
-             [expr { min([$core xMax], $centre + $north_half) }] [$core yMax]]]
+    north $north]
 }
 
 # Find the channels between neighbouring engines of a row, halo included
@@ -180,7 +201,7 @@ proc top_lift_channels { } {
   }
 }
 
-# Fence every standard cell into its band, the unlabeled ones into the spine
+# Fence every standard cell into its band, the unlabeled ones into the last band
 proc top_fence_bands { } {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -191,12 +212,12 @@ proc top_fence_bands { } {
     dict set groups $band [odb::dbGroup_create $region band_$band]
   }
   set labels [top_band_labels]
-  set counts [dict create south_west 0 south_east 0 spine 0 north 0]
+  set counts [dict create]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
       continue
     }
-    set band [expr { [dict exists $labels $inst] ? [dict get $labels $inst] : "spine" }]
+    set band [expr { [dict exists $labels $inst] ? [dict get $labels $inst] : $::top_default_band }]
     [dict get $groups $band] addInst $inst
     dict incr counts $band
   }

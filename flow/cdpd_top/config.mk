@@ -58,9 +58,14 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
 # The outline is built from the engine's size and the top's own cells, bands at TOP_UTIL.
+# The engines stand in one line with their pins on the south band (TOP_LAYOUT = line), or in two
+# rows facing a spine (rows). The channels between them carry no cells. At 7.776 um (18 x 0.432)
+# six tall engines and the band give a die of about 553.7 x 280.8 um, within the outline goal,
+# at 53.3% counted flat.
+export TOP_LAYOUT ?= line
 # The reset synchronizers keep their plain flops and stay off the chains.
 export TOP_UTIL ?= 53
-export TOP_CHANNEL_UM ?= 10.0
+export TOP_CHANNEL_UM ?= 7.776
 export TOP_DIE_MARGIN_UM ?= 2.16
 export SCAN_EXCLUDE = *u_core_reset.* *u_axi_reset.*
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
@@ -82,15 +87,17 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 # Global placement fences each band's cells into its rows. The placer's density stays above
-# TOP_UTIL, so that a band's cells fit it. Ports are buffered ahead of the placer, and the
-# placement is not timing-driven, because buffers added inside the placer would join no fence.
+# TOP_UTIL, so that a band's cells fit it. Ports are buffered ahead of the placer. The placement
+# is not timing-driven: buffers added inside the placer would join no fence, and with the south
+# band left unfenced for them the placer diverged (GPL-0307, run T15). Timing is repaired after
+# placement, after the tree and on the global routes.
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_global.tcl
-export SCAN_CHAIN_CLOCKS = core_clk axi_clk
+export SCAN_CHAIN_CLOCKS = core_clk core_clk
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = $(CDPD_FLOW)/common/repair_placed.tcl
 # Slew and capacitance are repaired with a fifth in hand, at placement and after the tree: T9's
@@ -104,11 +111,13 @@ export TOP_CTS_REPAIR_DESIGN ?= 1
 
 # Clock tree and repair
 # The engines' clock pins stay on the tree, which starts each one early by the insertion
-# delay that its timing view gives, so that the engines' port flops see the top's clock.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# delay that its timing view gives, so that the engines' port flops see the top's clock. As in
+# the engine, the tree runs on SLVT BUFx12 and the clock gates are swapped to SLVT x2, so that
+# the top's registers sit as few picoseconds as possible past the engines' flops.
+export PRE_CTS_TCL = $(CDPD_FLOW)/common/clock_gate_swap.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing

@@ -45,7 +45,10 @@ foreach mterm [$engine_master getMTerms] {
 # Sum the top's own cells by band
 # The few cells left unlabeled are spread over the bands in proportion.
 set band_of [top_band_labels]
-set band_area [dict create south_west 0 south_east 0 spine 0 north 0]
+set band_area [dict create]
+foreach band [dict keys $::top_band_patterns] {
+  dict set band_area $band 0
+}
 set top_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -64,7 +67,7 @@ dict for { band area } $band_area {
   dict set band_area $band [expr { $area * $top_area / $labeled }]
 }
 
-# Lay the engines out in two rows with plain channels
+# Lay the engines out in rows with plain channels
 # An engine's x origin stays on a multiple of the site and M5 track pitches, so its pins land on tracks.
 set util [expr { $::env(TOP_UTIL) / 100.0 }]
 set channel $::env(TOP_CHANNEL_UM)
@@ -74,34 +77,46 @@ set x_grid 0.432
 if { $channel > 12.0 - $x_grid } {
   utl::error FLW 104 "TOP_CHANNEL_UM $channel leaves no room to snap under the 12 um channel limit"
 }
-set row_a_count [expr { ($engine_count + 1) / 2 }]
+set row_a_count [expr { $::top_layout == "line" ? $engine_count : ($engine_count + 1) / 2 }]
 set pitch [expr { ceil(($engine_width + $channel) / $x_grid) * $x_grid }]
 # Round the core up to whole sites, because the rows stop at the last whole site
 set core_width [expr { ($row_a_count - 1) * $pitch + $engine_width }]
 set core_width [expr { ceil($core_width / $site_width - 1e-6) * $site_width }]
 
-# Size the bands from their cells, the spine also from its wires
-# About one engine's pins of wires run along the spine at any cut, on M4 and M6 at half their tracks.
+# Size the bands from their cells, and the band beside the engine pins also from its wires
+# About one engine's pins of wires run along that band at any cut, on M4 and M6 at half their
+# tracks, above the cells.
 proc top_rows { height } {
   return [expr { ceil($height / $::top_row_height - 1e-6) * $::top_row_height }]
 }
 set least [expr { 10 * $::top_row_height }]
-set half_width [expr { $core_width / 2.0 }]
-set south_cells [expr { max([dict get $band_area south_west], [dict get $band_area south_east]) / ($half_width * $util) }]
-set south [top_rows [expr { max($south_cells, $least) }]]
-set spine_cells [expr { [dict get $band_area spine] / ($core_width * $util) }]
-set spine_wires [expr { $engine_pins / (0.5 * (1.0 / 0.048 + 1.0 / 0.064)) }]
-set spine [top_rows [expr { max($spine_cells, $spine_wires, $least) }]]
+set wires [expr { $engine_pins / (0.5 * (1.0 / 0.048 + 1.0 / 0.064)) }]
 # The north band is deep enough for its cells to sit under the span of the north pins, so that
-# the register file stays compact rather than a thin strip across the die.
+# it stays compact rather than a thin strip across the die.
 set north [top_rows [expr { max([dict get $band_area north] / ([top_north_span $core_width] * $util), $least) }]]
-
-# Stack the bands and rows from south to north
 set core_x [expr { ceil($margin / $x_grid) * $x_grid }]
 set core_y [top_rows $margin]
-set row_a_y [expr { $core_y + $south + $halo }]
-set row_b_y [expr { $row_a_y + $engine_height + 2 * $halo + $spine }]
-set core_top [expr { $row_b_y + $engine_height + $halo + $north }]
+if { $::top_layout == "line" } {
+  # One row of engines, pins south, on the south band
+  set south_cells [expr { [dict get $band_area south] / ($core_width * $util) }]
+  set south [top_rows [expr { max($south_cells, $wires, $least) }]]
+  set row_a_y [expr { $core_y + $south + $halo }]
+  set row_b_y $row_a_y
+  set core_top [expr { $row_a_y + $engine_height + $halo + $north }]
+  set band_report [format "south %.2f um (cells %.1f, wires %.1f), north %.2f um" $south $south_cells $wires $north]
+} else {
+  # Two rows of engines, pins facing the spine between them
+  set half_width [expr { $core_width / 2.0 }]
+  set south_cells [expr { max([dict get $band_area south_west], [dict get $band_area south_east]) / ($half_width * $util) }]
+  set south [top_rows [expr { max($south_cells, $least) }]]
+  set spine_cells [expr { [dict get $band_area spine] / ($core_width * $util) }]
+  set spine [top_rows [expr { max($spine_cells, $wires, $least) }]]
+  set row_a_y [expr { $core_y + $south + $halo }]
+  set row_b_y [expr { $row_a_y + $engine_height + 2 * $halo + $spine }]
+  set core_top [expr { $row_b_y + $engine_height + $halo + $north }]
+  set band_report [format "south %.2f um, spine %.2f um (cells %.1f, wires %.1f), north %.2f um" \
+    $south $spine $spine_cells $wires $north]
+}
 set core_right [expr { $core_x + $core_width }]
 set die_width [expr { $core_right + $core_x }]
 set die_height [expr { $core_top + $core_y }]
@@ -124,12 +139,10 @@ set core_area [expr { $core_width * ($core_top - $core_y) }]
 set flat [expr { ($top_area + $engine_count * $engine_cells) / $core_area }]
 utl::report [format "Engine %s: %.2f x %.2f um, %d signal pins, %d placed" \
   [$engine_master getName] $engine_width $engine_height $engine_pins $engine_count]
-utl::report [format "Top cells: %.0f um2 (south west %.0f, south east %.0f, spine %.0f, north %.0f)" \
-  $top_area [dict get $band_area south_west] [dict get $band_area south_east] \
-  [dict get $band_area spine] [dict get $band_area north]]
-utl::report [format "Bands: south %.2f um, spine %.2f um (cells %.1f, wires %.1f), north %.2f um" \
-  $south $spine $spine_cells $spine_wires $north]
-utl::report [format "Die %.3f x %.3f um, aspect %.2f, engine pitch %.3f um, channel %.3f um" \
-  $die_width $die_height [expr { $die_width / $die_height }] $pitch [expr { $pitch - $engine_width }]]
+utl::report [format "Top cells: %.0f um2 (%s)" $top_area \
+  [join [lmap { band area } $band_area { format "%s %.0f" $band $area }] ", "]]
+utl::report "Bands: $band_report"
+utl::report [format "Die %.3f x %.3f um (%.0f um2), aspect %.2f, engine pitch %.3f um, channel %.3f um" \
+  $die_width $die_height [expr { $die_width * $die_height }] [expr { $die_width / $die_height }] $pitch [expr { $pitch - $engine_width }]]
 utl::report [format "Flat utilization %.1f%% (engine content %.0f um2, %s)" \
   [expr { 100 * $flat }] $engine_cells $engine_basis]

@@ -13,13 +13,15 @@ proc engine_index { inst } {
 }
 set ordered [lsort -command { apply { { a b } { expr { [engine_index $a] - [engine_index $b] } } } } $engines]
 
-# Place row A flipped, pins north, and row B upright, pins south
+# Place the engines
+# In one line every engine stands upright with its pins south, on the south band. In two rows,
+# row A is flipped with its pins north and row B upright with its pins south, both on the spine.
 set column 0
 foreach inst $ordered {
   if { $column < $row_a_count } {
     set x [expr { $core_x + $column * $pitch }]
     set y $row_a_y
-    set orient MX
+    set orient [expr { $::top_layout == "line" ? "R0" : "MX" }]
   } else {
     set x [expr { $core_x + ($column - $row_a_count) * $pitch }]
     set y $row_b_y
@@ -97,7 +99,7 @@ place_edge [port_bits {dac_valid dac_code}] south [expr { $centre + 2 * $centre_
 
 # Place the north edge by channel, centred over the north band
 set north_ports [port_bits {
-  axi_aclk axi_aresetn
+  axi_phase axi_aresetn
   s_axi_awaddr s_axi_awvalid s_axi_awready
   s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
   s_axi_bresp s_axi_bvalid s_axi_bready

@@ -1,7 +1,6 @@
 # Top after the clock tree
 
-# Balance the related clocks, then read the constraints again and repair
-source $::env(CDPD_FLOW)/cdpd_top/clock_balance.tcl
+# Read the constraints again and repair
 source $::env(CDPD_FLOW)/common/post_cts.tcl
 
 # Repair slew and capacitance once more: setup repair clones clock gates onto the scan enable's
@@ -12,3 +11,8 @@ if { $::env(TOP_CTS_REPAIR_DESIGN) } {
   detailed_placement
   check_placement -verbose
 }
+
+# Report the tree's arrivals by band
+source $::env(CDPD_FLOW)/cdpd_top/clock_report.tcl
+estimate_parasitics -placement
+clock_arrival_report $::env(REPORTS_DIR)/4_clock_arrivals.rpt
