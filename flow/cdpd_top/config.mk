@@ -123,10 +123,13 @@ export HOLD_SLACK_MARGIN = 10
 # Global routing
 # Layers are assigned by resistance. On T8's tree the stock assignment left long band nets
 # with up to 2.9 ns of slew and read setup at -1,227 ps and hold at -319 ps on the global
-# routes; assigned by resistance, the same tree read -228 ps and -49 ps. post_grt.tcl
-# reports the slack in place of the flow's repair (see there).
+# routes; assigned by resistance, the same tree read -228 ps and -49 ps. The flow's own repair
+# after global routing uses the incremental router, which stopped with GRT-0183 on this design;
+# post_grt.tcl repairs on the routes and routes the whole design again instead, for
+# TOP_GRT_REPAIR_ROUNDS rounds.
 export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_GRT_REPAIR_ROUNDS ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 

@@ -99,7 +99,8 @@ set core_y [top_rows $margin]
 if { $::top_layout == "line" } {
   # One row of engines, pins south, on the south band
   set south_cells [expr { [dict get $band_area south] / ($core_width * $util) }]
-  set south [top_rows [expr { max($south_cells, $wires, $least) }]]
+  set south_least [expr { [env_var_exists_and_non_empty TOP_SOUTH_MIN_UM] ? $::env(TOP_SOUTH_MIN_UM) : 0 }]
+  set south [top_rows [expr { max($south_cells, $wires, $least, $south_least) }]]
   set row_a_y [expr { $core_y + $south + $halo }]
   set row_b_y $row_a_y
   set core_top [expr { $row_a_y + $engine_height + $halo + $north }]

@@ -1,25 +1,59 @@
 # Top after global routing
 
-# Report slack on the global routes, without repair
-# Repair here stopped three times with GRT-0183 (heap underflow) in the incremental router,
-# on nets that repair_design or hold repair had just buffered: twice inside this stage and
-# once in a session of its own from the saved routes (run T9). The top is therefore routed
-# unrepaired, and its timing is repaired on the routed database.
+# Write the path, clock and rule reports on the global routes, for the run records
+# The routes' parasitics live only in this session, so they are read here, named by STEM.
+source $::env(CDPD_FLOW)/cdpd_top/clock_report.tcl
+proc grt_reports { stem } {
+  set path_fields {slew capacitance fanout net}
+  set base $::env(REPORTS_DIR)/$stem
+  clock_arrival_report ${base}_clock_arrivals.rpt
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields $path_fields \
+    -digits 1 > ${base}_setup_paths.rpt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields $path_fields \
+    -digits 1 > ${base}_hold_paths.rpt
+  report_checks -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 0 \
+    -sort_by_slack -format end -digits 1 > ${base}_setup_endpoints.rpt
+  report_checks -path_delay min -group_path_count 3000 -endpoint_path_count 1 -slack_max 0 \
+    -sort_by_slack -format end -digits 1 > ${base}_hold_endpoints.rpt
+  report_check_types -max_slew -max_capacitance -violators -format end > ${base}_rules.rpt
+}
+
+# Report the slack on the first global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+grt_reports 5_1_grt_first
 
-# Path and rule reports on the global routes, for the run records: the routes' parasitics
-# live only in this session, so the paths are read here
-set grt_reports $::env(REPORTS_DIR)
-set path_fields {slew capacitance fanout net}
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields $path_fields \
-  -digits 1 > $grt_reports/5_1_grt_setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields $path_fields \
-  -digits 1 > $grt_reports/5_1_grt_hold_paths.rpt
-report_checks -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 0 \
-  -sort_by_slack -format end -digits 1 > $grt_reports/5_1_grt_setup_endpoints.rpt
-report_checks -path_delay min -group_path_count 3000 -endpoint_path_count 1 -slack_max 0 \
-  -sort_by_slack -format end -digits 1 > $grt_reports/5_1_grt_hold_endpoints.rpt
-report_check_types -max_slew -max_capacitance -violators -format end > $grt_reports/5_1_grt_rules.rpt
+# Repair on the global routes, then route the whole design again
+# The incremental router stopped three times with GRT-0183 (heap underflow during 3D maze
+# routing) on nets that repair had just buffered (run T9), so it is never used here. Repair
+# reads the routes' parasitics, estimating the nets that it adds from placement, the new and
+# resized cells are legalized, and every net is routed again from the start. Each round costs
+# one global route.
+set rounds $::env(TOP_GRT_REPAIR_ROUNDS)
+for { set round 1 } { $round <= $rounds } { incr round } {
+  utl::report "Repair on the global routes: round $round of $rounds"
+  repair_design_helper
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+
+  # Route every net again, as the first global route did
+  set access_args {}
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+if { $rounds > 0 } {
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
+# Report on the routes that the flow keeps
+grt_reports 5_1_grt
