@@ -7,7 +7,9 @@ requirements and the plan alone. The review worked concrete cases through the
 design and kept only the faults that it could show with a failing case. Rows 1 to
 13 are the findings on the plan. Rows 14 to 19 are the findings of a second
 review, on the later changes to dealing, the coefficient table, parking, resets
-and the drive loop. Row 20 is a later finding on the drive loop. The
+and the drive loop. Row 20 is a later finding on the drive loop. Rows 21 to 30
+are the findings of a third review, on the floorplan of one line of engines and
+the AXI slave on the core clock. The
 specification carries every fix. A cover marked planned has not been run yet.
 The model tests named here pass.
 
@@ -210,3 +212,89 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - ``tests/test_model.py``, gain holds after a reset and an unfreeze. The
        loop unit testbench (``tb/units/top_units.py --only loop``), first
        reading after a reset and after an unfreeze. ``test=loop``.
+   * - 21
+     - The south band is sized for one engine's 492 wires, but beside the
+       arcsine tables it carries their 576 bits to every rail pair as well as the
+       sample buses: about 856 to 1,050 wires at the worst cut, 47 to 58 um at
+       half the M4 and M6 tracks, against a band of 27 um.
+     - high
+     - Open. The first global routes of T14b and T15 (27 um band) and of T16
+       (38.9 um band) all went into the router's overflow iterations, with the
+       overflow in the band and over the engines, on the engines' own beat and
+       output buses (2,592 wires for six engines) and the table's entries. The fix
+       planned is in the RTL: deal the beats and collect the outputs along the
+       band, a register stage beside each engine, so that one lane-wide bus runs
+       its length.
+     - Runs T14b and T15 at global routing, and T16 (``runs/top_line.rst``).
+   * - 22
+     - The plan said that the top reaches an engine's M6 pins only through vias
+       under the M8 straps, so only some pins would be fed and the engine's drop
+       would exceed its 0.7% share.
+     - medium
+     - The plan's text was wrong, not the grid: vertical M7 straps stand every
+       10.32 um over every engine and join each M6 pin at every crossing. The
+       specification now says so.
+     - Planned: the top's sign-off drop analysis on the new floorplan.
+   * - 23
+     - A core reset held for the shortest legal two cycles is seen by one core
+       edge only, and the AXI slave, which samples the request at AXI edges,
+       can miss it; an access in flight then completes with OKAY after the reset.
+     - medium
+     - ``request_held`` in ``cdpd_reset_sync`` stays high for at least four core
+       cycles, the slave takes it as the core's reset request, and the register
+       file performs no request that was up during the reset.
+     - ``tb/units/axi_tb.sv``, shortest core reset at both phases (runs ``axi``
+       and ``axi_late``), failing on the RTL before the fix.
+   * - 24
+     - Signals from the phase-gated slave stay two core cycles, so the core could
+       take a monitor reading or a register request twice, or miss a one-cycle
+       answer.
+     - medium
+     - None needed: the bridge is a level handshake and the monitor reading a
+       toggle, each taken once. The specification now states the handshake.
+     - ``axi_tb``, back-to-back accesses and readings at every AXI edge, each
+       taken once (runs ``axi`` and ``axi_late``).
+   * - 25
+     - One tree inside the block moves the skew between the AXI master's clock
+       and the core clock to the AXI ports, where the block's minimum input
+       delay of 0 cannot hold hold at the fast corner.
+     - medium
+     - The interface and the integration notes state the alignment that the chip
+       must hold between the AXI clock at the master and ``clk`` at the block.
+     - None in the block: a chip-level requirement.
+   * - 26
+     - A setup multiplier of 2 on the AXI ports alone moves their hold checks by a
+       core period, and ``-setup 2`` on outputs without ``-start`` widens the window.
+     - low
+     - The constraints give setup 2 with hold 1, ``-end`` on inputs and ``-start``
+       on outputs, each with its reason.
+     - ``signoff run --early`` on the synthesized top (sdc, constrained and
+       exceptions pass).
+   * - 27
+     - ``axi_phase`` cannot be both registered at the boundary and the direct
+       enable of the slave's clock gates.
+     - low
+     - It drives the gate enables unregistered; the specification and the
+       interface say so and why.
+     - The slave's assertion that its registers change only after ``axi_phase``
+       is high, and the bench's check that AXI outputs move only at AXI edges.
+   * - 28
+     - The outline's derivation claims 53% flat, but its channels give 53.6%.
+     - low
+     - The specification states 53.6%, and the floorplan check allows 52% to
+       55%. 53.0% would need 9.1 um channels and a die over the outline goal.
+     - ``scripts/flat_utilization.py`` and ``scripts/check_top_floorplan.py`` on
+       T15's floorplan.
+   * - 29
+     - The reset copies were described for two rows, with the register file and
+       the drive loop in a north band.
+     - low
+     - The specification now places every load of the three copies in the south
+       band, with only the AXI slave north.
+     - ``scripts/check_top_floorplan.py``, band rules, on T15's placement.
+   * - 30
+     - The drop analysis took 2 mW for each of 24 SRAMs, but six engines hold 18.
+     - low
+     - 36 mW for the 18 SRAMs.
+     - The sign-off drop analysis of each engine takes 2 mW per SRAM from the
+       specification's limits (``macro_mw``).

@@ -180,8 +180,8 @@ has been active for a programmable time, so the trims hold while the lane is idl
 Firmware can freeze the loop and write both trims directly.
 
 Each of the 12 rail pairs holds its own registered copy of the gain and the bias
-term, so that the loop's registers in the north band drive 12 local copies in the
-south band rather than 24 rail maps. A new trim therefore reaches the rail maps two
+term, so that the loop's registers drive 12 local copies beside the pairs rather
+than 24 rail maps along the band. A new trim therefore reaches the rail maps two
 cycles after the loop's register changes. A pair's copy loads in the cycle after the
 loop's own copy may have changed, from a flag that the loop registers with its trim
 enable and that each pair registers again, and throughout a core reset. Likewise the arcsine index and data of a

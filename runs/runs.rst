@@ -250,3 +250,53 @@ detailed router's count of violations.
      - not run
      - 7,183 hold buffers at the tree
      - ``top_t11.rst``
+   * - T14a
+     - top
+     - global placement on two rows of three engines of 178.7 x 118.7 um at 60% (provisional views at their tree stage), the T13 netlist; stopped in ``repair_design`` after 40 minutes
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - die 549.4 x 319.7 um, 175,667 um\ :sup:`2`, 47.3% flat
+     - ``top_line.rst``
+   * - T14b
+     - top
+     - one line of engines of 85.0 x 242.5 um at 62% (provisional views at their tree stage), the T13 netlist, tree and repair; stopped in the first global route after 15 overflow iterations (55 minutes)
+     - -35.7 after the tree's repair
+     - -78.5 (4 endpoints)
+     - +10.0 after the tree's repair (7,615 hold buffers)
+     - not read
+     - not run
+     - die 536.5 x 280.8 um, 150,651 um\ :sup:`2`, 55.3% flat
+     - ``top_line.rst``
+   * - E7
+     - engine
+     - the tall outline (85.0 x 242.5 um, 62%), SLVT tree and gates, commit 4f3ab77's flow on E6's netlist, eight threads
+     - -8.8 after the tree (placement parasitics, the slow corner alone)
+     - not read
+     - +1.6 after the tree (the fast corner alone; 2,122 hold buffers)
+     - 0 (global route)
+     - detailed route in progress
+     - 62.1% at the floorplan
+     - ``top_line.rst``
+   * - T15
+     - top
+     - the line of engines (commit d65e69a's flow) on E7's views at the tree stage, the AXI slave on the core clock, SLVT tree and gates; the first attempt placed with timing and diverged (GPL-0307)
+     - not read (first global route still in its overflow iterations)
+     - not read
+     - not read
+     - over 19 overflow iterations (over an hour)
+     - not run
+     - die 553.8 x 280.8 um, 155,504 um\ :sup:`2`, 53.6% flat; registers at 798 ps after the tree; setup -121.6 ps (139 endpoints, TNS -5,947 ps) and hold +10.0 ps with 6,606 hold buffers after the tree's repair
+     - ``top_line.rst``
+   * - T16
+     - top
+     - as T15 with a south band of 38.9 um and channels of 2.6 um, placed without the routability mode (it diverged twice, GPL-0307)
+     - not read (first global route still in its overflow iterations)
+     - not read
+     - not read
+     - over 9 overflow iterations
+     - not run
+     - die 527.8 x 292.7 um, 154,496 um\ :sup:`2`; registers at 731 ps after the tree; setup +0.1 ps and hold +10.0 ps with 2,775 hold buffers after the tree's repair
+     - ``top_line.rst``

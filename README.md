@@ -7,7 +7,7 @@ hardened engine partitions (`cdpd_engine`), maps every rail through an arcsine s
 with a drive gain and bias trimmed from a monitor photodiode, and returns 12 pairs of 8-bit DAC
 codes per clock. The target is ASAP7 at 1.125 GHz. The top level is `cdpd_top`.
 
-![Routed engine partition, placement density (run E5)](runs/engine_route.png)
+![The routed top with its six engines, placement density (run T9, the outline of two rows before the line of engines)](runs/top_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst` and the chip-level notes are `doc/integration.rst`.
@@ -16,56 +16,62 @@ review table is `doc/design_review.rst` and the chip-level notes are `doc/integr
 
 The design is **not signed off**. The RTL, the reference model and the testbench are complete
 at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
-67d44d9 (see below).
+67d44d9, with the changes listed under "RTL freeze" below.
 
-The engine was first routed to GDS as run E5 and closed by a scripted ECO on the routed
-database (`make engine-eco`: threshold swaps only, no wire touched), whose complete sign-off
-runs said SIGNOFF OPEN with only the static drop open (`runs/engine_route.rst`). The machine
-that held those layouts was replaced, and `make engine-handoff` rebuilt the engine from
-commit c71b564 as E6. The RTL changes of 82a50bf and c71b564 touch only simulation checks,
-but the synthesized mapping changed with them (72,832 cells against 72,239, the same 13,728
-flops and 66 clock gates), so E6 is a new layout. Its complete sign-off run says SIGNOFF
-FAIL: 25 checks pass, slack among them (+13.7 ps setup, +0.6 ps hold), the drop stays open
-(0.519% and 0.539% against the 0.5% share), and one pin is 7.5 ps over the slew limit, which
-needs a routed ECO. Both now stand in `signoff/pending`.
+Both levels have a new outline, and neither has been routed in it
+yet. The engines now stand in one line on a south band that holds all of the top but the AXI
+slave, each engine 85.0 x 242.5 um at 62% of its own core, and the top's die is 553.8 x
+280.8 um (155,504 um2, within the specification's outline goal of 156,400 um2), 53.6%
+counted flat (`runs/top_line.rst`). Two rows of three engines at the same density gave a die
+of 175,667 um2 (T14a), over the goal. The AXI slave now runs on the core clock and loads only
+in the cycles that a new input, `axi_phase`, marks, so that one clock tree serves every
+register of the top: a buffer chain at a second clock port had balanced axi_clk to core_clk
+at the slow corner only, which left axi_clk about 250 ps early at the fast corner (T11 to
+T13). The change went through a design review of the new plan; its findings and their fixes
+are rows 21 to 30 of `doc/design_review.rst`.
 
-The top met its placement target on the routed engine's views (T7, -8.8 ps; T8, -2.0 ps).
-Run T9 took T8's tree through global and detailed routing to GDS (`runs/top_route.rst`),
-unrepaired after global routing because every repair there stopped in the global router
-(GRT-0183); its timing is open at sign-off (setup -427.6 ps, hold -191.5 ps at FF). Repair on
-the routed top, routed again, read worse at global routing or overflowed (T10a and T10b,
-`runs/top_eco.rst`). T9's database went with the replaced machine. While E6 was routed, runs
-T11a to T13 took the top to global routing on E6's provisional views
-(`runs/top_t11.rst`): repair margins halved the slew and capacitance misses (T11b), and the RTL
-changes of commit 64d35f7 took the clock gate enables and the swap crossing out of the worst
-paths and halved the setup TNS (T12); with both, the top reads -116.3 ps of setup at global
-routing against T11a's -171.5 ps (T13). Hold at the fast corner is set by the balance of
-axi_clk against core_clk, which a buffer chain at the AXI clock port can match at one corner
-only; that is the next change. The top has not been routed to GDS since T9.
+The engine in the new outline is run E7 (`make engine-final`, eight threads): its tree on SLVT
+buffers and SLVT clock gates clocks the registers at a mean of 357 ps at the slow corner after
+E6's 434 ps, and its global routes have no overflow.
+E7 was still in detailed routing when these figures were written, so it has no routed
+database, views or sign-off yet, and E6 stays the engine of record.
 
-The top's last complete sign-off run was on T9 and the RTL of commit 82a50bf
-(`runs/top_route.rst`, "Complete sign-off runs at both levels"): SIGNOFF FAIL, 21 passed.
-Its drc and constrained checks failed only on their own stale pending rows (every item of
-both passed, DRC's deck over 402 windows), and levels on an engine report of the RTL before.
-gatesim passed 24 of 24 after commit c71b564. What stays open is in `signoff/pending`: the
-top's slack, electrical rules, port clock skew and mutants, flat timing, flat utilization,
-the half-load power ratio, and the engine's drop and one slew miss.
+The top on E7's provisional views (its tree stage) is run T15: its tree clocks the top's
+registers at a mean of 798 ps at the slow corner after T13's 1,235 ps, with the thirds of the
+south band within 3 ps of each other.
+Its first global route went into the router's overflow iterations for over an hour, and so
+did that of T16 with a band 12 um taller: each engine has its own 240-bit beat bus and
+192-bit output bus, 2,592 wires for six, and all of them run along the band to one
+distributor and one collector, more than the band's horizontal tracks hold
+(`runs/top_line.rst`). The next change is in the RTL: deal the beats and collect the outputs
+along the band, with a register stage beside each engine. The repair on the global routes
+without the incremental router (`post_grt.tcl`: repair, legalize, route every net again) is
+in the flow, but no run has completed it yet.
+
+The last complete sign-off runs are E6's (SIGNOFF FAIL: 25 checks pass, slack among them at
++13.7 ps setup and +0.6 ps hold; one pin 7.5 ps over the slew limit) and T9's on the old
+outline and the RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). T9's
+database went with a replaced machine, and the top has not been routed to GDS since T9. What
+stays open is in `signoff/pending`: the top's slack, electrical rules, port clock skew,
+mutants and outline, flat timing, the half-load power ratio, and the engine's slew miss.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
-the table of runs gives; the project's scripts ran on the netlists that the table names
-(E5 and T9 for the own checks; of them only the engine's scan shift and MBIST have run on E6). `.ci/run` passed on a clean clone
-of commit 74b26da in about 35 minutes; the commits after it change only records and the
-README.
+the table of runs gives; the project's scripts ran on the netlists that the table names (E5
+and T9 for the own checks; of them only the engine's scan shift and MBIST have run on E6).
+`.ci/run` passed on a clean clone of commit d65e69a in 1,773 s, with coverage in its function
+checks, while the machine also ran two place-and-route jobs (load average about 23 on 15
+cores); the commits after it change records, documents and the global-routing stage only.
+
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Testbench on RTL, 12 runs bit-exact against the model | pass | 12 of 12 pass | `signoff run --only bench`, both levels | met |
 | Lane throughput | >= 9 samples/clock, >= 1.5 an engine | 9.0 with 6 engines | `test=workload` | met |
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
-| Coverage, lines and branches | >= 90% each | top 99.82% and 99.79%, engine 100% and 100% | `signoff run --only coverage` | met |
+| Coverage, lines and branches | >= 90% each | top 99.83% and 99.81%, engine 100% and 100% | `signoff run --only coverage`, CI on d65e69a | met |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, engine | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 (six survivors that change no port, listed) | `signoff run --only mutants`, top, CI on ce0fddb | open |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 (five survivors that change no port by reasoning, listed; no proof has run) | `signoff run --only mutants`, top, CI on d65e69a | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
-| Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies) | T1, T2 | met |
+| Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies; 51,685 with the AXI slave on the core clock) | T1, T2, T15 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
 | Placed top setup WNS at SS | >= -44 ps | -8.8 ps (T7), -2.0 ps (T8), on the routed engine's views | T7, T8, `runs/top_placement.rst` | met |
 | Engine routing | no violation | 0 routing and 0 antenna violations (E5 and E6) | E6 | met |
@@ -81,9 +87,9 @@ README.
 | Idle / full-load standard-cell power | <= 15% | 2.59% (10.36 of 400.32 mW) | `scripts/power_ratios.py` on the engine's ECO netlist and T9's final netlist, TT | met |
 | Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
-| Flat utilization at the start | 53% | 42.1% | `scripts/flat_utilization.py` on the floorplans of the engine (E5) and the top (T8) | open |
-| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.5%) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power) | E5 and T9 sign-off, `scripts/lane_ir_drop.py` | lane met; engine share open |
-| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12) | E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met |
+| Flat utilization at the start | 53% | 53.6% (T8's old outline: 42.1%) | `scripts/flat_utilization.py` on the floorplans of E7 and T15 | met |
+| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
+| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 |
 | MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 and E6 with the ECO, `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,968 cycles, 0 errors) | T9 with the engine's ECO, `scripts/four_state_reset.py` | met |
 
@@ -104,7 +110,13 @@ changed the engine's synthesized mapping, though not its function (E6). Commit 6
 the distributor's swap and lock registers freely, copies the swap index beside the block
 counter and registers the arcsine write once more beside the tables, because the enables of
 the lock gate and the arcsine entry gates and the swap crossing were the worst setup paths of
-T9's sign-off (-427.6 ps) and of T11a's global routes (-171.5, -159.0 and -151.9 ps). The areas below are
+T9's sign-off (-427.6 ps) and of T11a's global routes (-171.5, -159.0 and -151.9 ps).
+Commits 0144e60, e6d882d and 02762ca move the AXI slave onto the core clock, loading at the
+edges that the new input `axi_phase` marks, because no buffer chain at a second clock port
+balanced axi_clk to core_clk at both corners (hold at the fast corner and RSZ-0064 in T11b
+to T13). Commit ad87219 holds the core's reset request to the slave for four core cycles,
+because a review of the new plan showed that the shortest legal core reset could pass
+between two AXI edges unseen (`doc/design_review.rst`, row 23). The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
 | Level | Synthesized | At the floorplan, scan flops in | Placed |
@@ -112,13 +124,11 @@ standard cells, with the SRAMs given apart; the engine's figures are one engine.
 | `cdpd_engine` | 72,239 cells, 10,562.5 um2, and 3 SRAMs of 229.3 um2 (E5 synthesis) | 72,395 cells, 11,570.3 um2, SRAMs 702.2 um2 | 73,305 cells, 11,735.0 um2 (E5) |
 | `cdpd_top` | 51,967 cells, 6,719.6 um2, engines aside (T7 synthesis) | 51,930 cells, 7,293.9 um2 | 55,446 cells, 8,139.0 um2 (T7) |
 
-Counted flat at the floorplan, the lane holds 6 x (11,570.3 + 702.2) + 7,293.9 = 80,928.9 um2
-(`scripts/flat_utilization.py`). At 53% that is a core of 152,696 um2: at the present core's
-aspect ratio of 1.776, 520.8 x 293.2 um, or a die of 525.1 x 297.5 um with the 2.16 um margin.
-The present die is 588.9 x 333.6 um (42.1% flat), because the engines, each at 53% of its own
-core, sit in two rows of three that alone are 584 um wide with their channels, and the bands
-add their own area. The 53% outline therefore needs the engines to be packed denser than 53%
-or placed otherwise; it stays open under `flat_utilization` in `signoff/pending`.
+Counted flat at the floorplan of the frozen RTL, the lane held 6 x (11,570.3 + 702.2) +
+7,293.9 = 80,928.9 um2 (`scripts/flat_utilization.py`), which at 53% needs a core of
+152,696 um2. On the old outline of two rows the figure was 42.1%. The line of tall engines
+at 62% holds 6 x (11,651.2 + 702.2) + 7,266.4 = 81,386.7 um2 on a core of 151,912 um2,
+53.6% (E7 and T15).
 
 ## Layout of the repository
 
