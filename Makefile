@@ -16,7 +16,7 @@ ENGINE_PICTURE = runs/engine_place.png
 
 .PHONY: layout-picture ci test model-test units vectors bench function-signoff early-signoff signoff clean
 .PHONY: signoff-engine signoff-top own-checks handoff
-.PHONY: units-datapath units-engine units-top function-engine function-top
+.PHONY: units-datapath units-engine units-top function-engine function-top mutant-proofs
 .PHONY: ci-engine-place ci-engine-check ci-top-netlist early-engine early-top
 
 # Continuous integration
@@ -30,7 +30,7 @@ LOW = nice -n 10
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 6
 
-ci: ci-engine-check early-signoff function-signoff units model-test
+ci: ci-engine-check early-signoff function-signoff units model-test mutant-proofs
 
 test: ci
 
@@ -40,6 +40,10 @@ model-test:
 
 vectors:
 	$(PYTHON) tests/cases/gen_vectors.py
+
+# Formal runs on the top's surviving mutants, each with a control that must fail
+mutant-proofs:
+	$(STEP) $@ $(LOW) $(PYTHON) formal/run_proofs.py
 
 # Unit testbenches of the RTL owners
 units: units-datapath units-engine units-top

@@ -283,10 +283,10 @@ detailed router's count of violations.
    * - T15
      - top
      - the line of engines (commit d65e69a's flow) on E7's views at the tree stage, the AXI slave on the core clock, SLVT tree and gates; the first attempt placed with timing and diverged (GPL-0307)
-     - not read (first global route still in its overflow iterations)
+     - not read (stopped in the first global route)
      - not read
      - not read
-     - over 19 overflow iterations (over an hour)
+     - 19 overflow iterations in 95 minutes, then stopped to free the cores for E7
      - not run
      - die 553.8 x 280.8 um, 155,504 um\ :sup:`2`, 53.6% flat; registers at 798 ps after the tree; setup -121.6 ps (139 endpoints, TNS -5,947 ps) and hold +10.0 ps with 6,606 hold buffers after the tree's repair
      - ``top_line.rst``

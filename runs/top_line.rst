@@ -114,7 +114,7 @@ The first global route of the line
 ==================================
 
 T14b, on the 27 um band, was still in the router's overflow iterations after 55 minutes and
-15 iterations, and was stopped. T15 took over 20 iterations and more than an hour. The
+15 iterations, and was stopped. T15 was stopped after 19 iterations and 95 minutes. The
 router's congestion report after 15 iterations (``congestion-15.rpt``, its first 20,000
 entries) places the overflow as follows:
 

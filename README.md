@@ -69,7 +69,7 @@ cores); the commits after it change records, documents and the global-routing st
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
 | Coverage, lines and branches | >= 90% each | top 99.83% and 99.81%, engine 100% and 100% | `signoff run --only coverage`, CI on d65e69a | met |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, engine | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 (five survivors that change no port by reasoning, listed; no proof has run) | `signoff run --only mutants`, top, CI on d65e69a | open |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20; four of the five survivors proven to change no port (`formal/run_proofs.py`, 18 of 18 verdicts as expected), one (14) differs only from power-on states that the check never starts in | `signoff run --only mutants`, top, CI on d65e69a | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies; 51,685 with the AXI slave on the core clock) | T1, T2, T15 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
@@ -142,6 +142,7 @@ at 62% holds 6 x (11,651.2 + 702.2) + 7,266.4 = 81,386.7 um2 on a core of 151,91
 | `flow/` | OpenROAD-flow-scripts configurations and hook scripts of both levels |
 | `signoff/` | sign-off configurations, the specification's locked limits, the pending list |
 | `scripts/` | the project's own checks: floorplan rules, early IR drop, scan shift, MBIST and four-state simulation, flat timing, cell shares, flat utilization, power ratios, lane IR |
+| `formal/` | formal runs on the top's surviving mutants (`formal/run_proofs.py`) |
 | `runs/` | table of runs and run records |
 
 ## Tools
@@ -160,6 +161,7 @@ bash .ci/run
 
 This installs the Python packages and runs `make -k -j 8 ci`: the model and vector tests, the
 unit testbenches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+formal runs on the top's surviving mutants, the
 engine's flow through placement with its floorplan, constraint and supply checks, and
 `signoff run --early` on the engine's placed database and on the top's synthesized netlist.
 The steps run side by side, and the engine's flow, the longest of them, starts first. Each
