@@ -272,12 +272,12 @@ detailed router's count of violations.
      - ``top_line.rst``
    * - E7
      - engine
-     - the tall outline (85.0 x 242.5 um, 62%), SLVT tree and gates, commit 4f3ab77's flow on E6's netlist, eight threads
+     - the tall outline (85.0 x 242.5 um, 62%), SLVT tree and gates, commit 4f3ab77's flow on E6's netlist, eight threads, to GDS
      - -8.8 after the tree (placement parasitics, the slow corner alone)
      - not read
      - +1.6 after the tree (the fast corner alone; 2,122 hold buffers)
      - 0 (global route)
-     - detailed route in progress
+     - 0 (detailed route, 2 h 58 min at eight threads; 405,020 um of wire)
      - 62.1% at the floorplan
      - ``top_line.rst``
    * - T15

@@ -88,6 +88,17 @@ buffers, were clocked 120 ps after the mean, and hold from the ``blk_data`` inpu
 58 ps with a hold margin of 20 ps, after 11,109 hold buffers (RSZ-0064). E7 repaired hold to
 10 ps at the tree with 2,122 buffers, and 144 more on the global routes, with no miss left.
 Its global routes have no overflow (531,861 um, M2 39.6% and M3 48.6% of their resources).
+Detailed routing took 2 h 58 min at eight threads, on a machine shared with two top runs, and
+ended with no violation, by pass::
+
+    violations by pass   24579  4516  3488  225  21  2  1  1  0
+
+It left 405,020 um of wire (M2 87,568, M3 189,745, M4 60,583, M5 58,737, M6 8,386) and
+833,575 vias. The final report and the GDS followed. A make target started after them began
+the floorplan and placement again, because git had rewritten the hook scripts' dates while
+their contents stayed the same, and it was stopped in global placement: the routed database,
+its extraction and its GDS (``6_final.*``) predate it and are intact, but the stage databases
+from ``2_2_floorplan_macro`` to ``3_3_place_gp`` are now the restarted ones.
 
 Placement of the line
 =====================
