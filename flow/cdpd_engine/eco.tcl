@@ -99,25 +99,32 @@ foreach inst [all_registers -cells] {
   dict set registers [get_full_name $inst] 1
 }
 for { set round 1 } { $round <= 4 } { incr round } {
+  # Collect the paths' cell outputs first: a hold query releases the setup paths' storage
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 10]
-  set swapped 0
+  set outputs {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
-      if { [sta::is_clock $pin] || [sta::pin_direction $pin] != "output" } {
+      if { [sta::is_clock $pin] || [sta::pin_direction $pin] != "output" || [$pin instance] == [sta::top_instance] } {
         continue
       }
-      set inst [$pin instance]
-      set name [get_full_name $inst]
-      set hold [get_property $pin slack_min]
-      if { $hold != "INF" && $hold < $hold_guard } {
-        continue
-      }
-      if { ![dict exists $registers $name] && ![string match hold* $name] } {
-        incr swapped [swap_to_slvt [sta::sta_to_db_inst $inst]]
-      }
+      dict set outputs [get_full_name $pin] [$pin instance]
     }
   }
-  puts "ECO: setup round $round, [llength $ends] endpoints within 10 ps, $swapped cells swapped to SLVT"
+  set swapped 0
+  set guarded 0
+  dict for { pin_name inst } $outputs {
+    set name [get_full_name $inst]
+    if { [dict exists $registers $name] || [string match hold* $name] } {
+      continue
+    }
+    set hold [get_property [sta::find_pin $pin_name] slack_min]
+    if { $hold != "INF" && $hold < $hold_guard } {
+      incr guarded
+      continue
+    }
+    incr swapped [swap_to_slvt [sta::sta_to_db_inst $inst]]
+  }
+  puts "ECO: setup round $round, [llength $ends] endpoints within 10 ps, $swapped cells swapped to SLVT, $guarded kept for hold"
   if { $swapped == 0 } {
     break
   }
