@@ -273,9 +273,9 @@ detailed router's count of violations.
    * - E7
      - engine
      - the tall outline (85.0 x 242.5 um, 62%), SLVT tree and gates, commit 4f3ab77's flow on E6's netlist, eight threads, to GDS
-     - -8.8 after the tree (placement parasitics, the slow corner alone)
+     - -30.3 routed, +5.5 after the ECO (extracted, the flow SDC); -8.8 after the tree
      - not read
-     - +1.6 after the tree (the fast corner alone; 2,122 hold buffers)
+     - -3.9 routed and after the ECO; +1.6 after the tree (the fast corner alone; 2,122 hold buffers)
      - 0 (global route)
      - 0 (detailed route, 2 h 58 min at eight threads; 405,020 um of wire)
      - 62.1% at the floorplan

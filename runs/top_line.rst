@@ -204,3 +204,28 @@ The top's registers now sit 440 to 500 ps earlier than in T13, and the band's th
 14 ps of each other. The north band's branch crosses the engines and arrives 30 to 50 ps after
 the band, which hold repair absorbs inside one clock. T16's taller band, placed without the
 routability mode, met setup after the tree with less than half of T15's hold buffers.
+
+E7's ECO
+========
+
+The engine's ECO (``eco.tcl``, threshold swaps on the routed database, no wire touched) ran on
+E7 with the extracted parasitics of its final report, both corners loaded, from the flow SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup, worst
+     - Hold, worst
+   * - E7 as routed
+     - -30.3 ps
+     - -3.9 ps
+   * - After one slew driver and 38 path cells swapped to SLVT (none kept back by the 15 ps hold guard)
+     - +5.5 ps
+     - -3.9 ps
+
+Its first run with the hold guard stopped with a segmentation fault, because reading a pin's
+hold slack releases the storage of the setup paths that the loop was still walking; the loop
+now collects the paths' cell outputs first (commit ef46091). The hold miss of 3.9 ps at the
+fast corner is E7's own, and the ECO, which swaps only toward faster cells, leaves it.
+

@@ -33,9 +33,10 @@ are rows 21 to 30 of `doc/design_review.rst`.
 The engine in the new outline is run E7 (`make engine-final`, eight threads): its tree on SLVT
 buffers and SLVT clock gates clocks the registers at a mean of 357 ps at the slow corner after
 E6's 434 ps, and its global routes have no overflow.
-E7 is routed with no violation (405,020 um of wire, 2 h 58 min at eight threads). Its ECO,
-timing views and sign-off had not run when these figures were written, so E6 stays the
-engine of record.
+E7 is routed with no violation (405,020 um of wire, 2 h 58 min at eight threads), and its
+ECO took setup from -30.3 to +5.5 ps with 38 threshold swaps, with hold at -3.9 ps at the
+fast corner, in the flow's own timing on the extracted routes. Its sign-off had not run when
+these figures were written, so E6 stays the engine of record.
 
 The top on E7's provisional views (its tree stage) is run T15: its tree clocks the top's
 registers at a mean of 798 ps at the slow corner after T13's 1,235 ps, with the thirds of the
