@@ -229,3 +229,19 @@ hold slack releases the storage of the setup paths that the loop was still walki
 now collects the paths' cell outputs first (commit ef46091). The hold miss of 3.9 ps at the
 fast corner is E7's own, and the ECO, which swaps only toward faster cells, leaves it.
 
+A sign-off run of E7's ECO database, ``signoff run signoff/cdpd_engine.toml --only
+slack,clocks,electrical`` at six jobs (its folder ``build/signoff/e7-partial``), read:
+
+.. code-block:: text
+
+    FAIL  electrical   13 of 14 items passed, 305 s
+            fail pending/*: nothing fails under the pending row cdpd_engine:electrical: remove the row
+    FAIL  slack        34 of 36 items passed, 308 s
+            fail hold/func/FF: -0.004477 ns (at least 0), blk_data[10] to u_ingest.beat_data[10]$_DFF_P_/D;
+            5 of 27789 endpoints miss, by 0.01449 ns in all
+
+Every electrical item passes, so the 20% slew margin at placement removed E6's one slew miss,
+and its pending row went. Every setup item passes. Hold misses at the fast corner on five
+input paths into the ingest port registers; the row ``cdpd_engine:slack`` lists it. The
+clocks check had not finished when this record was written.
+
