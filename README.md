@@ -18,8 +18,8 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
 67d44d9, with the changes listed under "RTL freeze" below.
 
-Both levels have a new outline, and neither has been routed in it
-yet. The engines now stand in one line on a south band that holds all of the top but the AXI
+Both levels have a new outline. The engine has been routed in it (E7),
+and the top not yet. The engines now stand in one line on a south band that holds all of the top but the AXI
 slave, each engine 85.0 x 242.5 um at 62% of its own core, and the top's die is 553.8 x
 280.8 um (155,504 um2, within the specification's outline goal of 156,400 um2), 53.6%
 counted flat (`runs/top_line.rst`). Two rows of three engines at the same density gave a die
