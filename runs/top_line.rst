@@ -243,5 +243,12 @@ slack,clocks,electrical`` at six jobs (its folder ``build/signoff/e7-partial``),
 Every electrical item passes, so the 20% slew margin at placement removed E6's one slew miss,
 and its pending row went. Every setup item passes. Hold misses at the fast corner on five
 input paths into the ingest port registers; the row ``cdpd_engine:slack`` lists it. The
-clocks check had not finished when this record was written.
+clocks check then read::
+
+    FAIL  clocks       9 of 10 items passed, 996 s
+            fail port_skew/func/SS/core_clk: 0.051994 ns (at most 0.044444), abort_q$_SDFF_PN0_/CLK
+            at 0.4139, mean 0.3619; 52 of 490 port registers over
+
+so the tall engine's port registers spread 52.0 ps from their mean at the slow corner, against
+44.4 ps allowed (``cdpd_engine:clocks``). The setup slack is +4.8 ps.
 

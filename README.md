@@ -40,8 +40,9 @@ electrical checks on the ECO's database (`signoff run --only slack,clocks,electr
 every electrical item, so E6's slew miss is gone, and every setup item; hold misses at the
 fast corner by 4.5 ps on 5 of 27,789 endpoints, the `blk_data` inputs into the ingest port
 registers, which needs a routed ECO (`signoff/pending`, `cdpd_engine:slack`). Its clocks
-check had not finished when these figures were written, and no complete sign-off run has
-been made on E7.
+check fails on port skew, 52.0 ps against 44.4 ps at the slow corner (52 of 490 port
+registers over, `cdpd_engine:clocks`), with setup slack +4.8 ps. No complete sign-off run
+has been made on E7.
 
 The top on E7's provisional views (its tree stage) is run T15: its tree clocks the top's
 registers at a mean of 798 ps at the slow corner after T13's 1,235 ps, with the thirds of the
@@ -85,7 +86,7 @@ cores); the commits after it change records, documents and the global-routing st
 | Engine routing | no violation | 0 routing and 0 antenna violations (E5 and E6) | E6 | met |
 | Engine sign-off, every check but the drop | pass | SIGNOFF FAIL: 25 checks pass, DRC, LVS, routing and slack among them; electrical fails on one pin (now listed), IR open (E5: SIGNOFF OPEN, IR alone) | E6 with the ECO, `runs/engine_route.rst`, `runs/signoff.csv` | open |
 | Engine setup and hold at SS with OCV, hold at FF | closed | E7: setup passes in every mode and corner, hold -4.5 ps at FF on 5 of 27,789 endpoints (E6: 36 of 36, setup +13.7 ps, hold +0.6 ps) | E7 with the ECO, `signoff run --only slack,clocks,electrical` | open on E7 |
-| Engine slew, port skew | Liberty and 44.4 ps | E7: every electrical item passes (E6 had one pin 7.5 ps over the slew limit); clocks not yet read on E7 (E6: passes) | E7 with the ECO, `signoff run --only slack,clocks,electrical` | slew met; port skew open on E7 |
+| Engine slew, port skew | Liberty and 44.4 ps | E7: every electrical item passes (E6 had one pin 7.5 ps over the slew limit); port registers spread 52.0 ps at SS, 52 of 490 over (E6: passes) | E7 with the ECO, `signoff run --only slack,clocks,electrical` | slew met; port skew open on E7 |
 | Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing, LVS and DRC pass (DRC: the deck's 3 items over the 402 windows that the command chose, 7,041 s) | T9, complete run on 82a50bf, `runs/top_route.rst` | met |
 | Top sign-off | pass | complete run: SIGNOFF FAIL, 21 pass, 4 not applicable; drc and constrained failed on stale pending rows alone (removed), levels on a stale engine report; slack, electrical, clocks, mutants and gatesim open (gatesim since passed 24 of 24, `--only gatesim` on c71b564) | T9, complete run on 82a50bf, `runs/top_route.rst` | open |
 | Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
