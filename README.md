@@ -67,9 +67,9 @@ ports.
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
 and T9 for the own checks; of them only the engine's scan shift and MBIST have run on E6).
-`.ci/run` passed on a clean clone of commit d65e69a in 1,773 s, with coverage in its function
-checks, while the machine also ran two place-and-route jobs (load average about 23 on 15
-cores); the commits after it change records, documents and the global-routing stage only.
+`.ci/run` passed on a clean clone of commit f39d24c in 1,447 s, with coverage in its function
+checks and the formal runs on the top's mutants, while the machine also ran a top's global
+routing; the commits after it change only the README, records and pending rows.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
