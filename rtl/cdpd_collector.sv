@@ -19,7 +19,8 @@ module cdpd_collector #(
   (* keep *) output logic                   loop_valid
 );
 
-  // Engine k and engine k + GROUPS face each other across the spine
+  // Engines 2k and 2k + 1 stand side by side in the line of engines, so that each group
+  // register takes two short buses and only the groups' buses run along the south band
   localparam int GROUPS = (NUM_ENGINES + 1) / 2;
 
   logic [GROUPS-1:0]        group_valid_in;
@@ -39,16 +40,16 @@ module cdpd_collector #(
   (* keep *) logic          south_valid;
   (* keep *) logic [4:0]    stage_valid;
 
-  // Merge each pair of facing engines
+  // Merge each pair of neighbouring engines
   for (genvar k = 0; k < GROUPS; k++) begin : g_group
     logic group_clk;
 
-    if (k + GROUPS < NUM_ENGINES) begin : g_pair
-      assign group_valid_in[k] = engine_valid[k] || engine_valid[k + GROUPS];
-      assign group_data_in[k]  = engine_data[k] | engine_data[k + GROUPS];
+    if (2 * k + 1 < NUM_ENGINES) begin : g_pair
+      assign group_valid_in[k] = engine_valid[2 * k] || engine_valid[2 * k + 1];
+      assign group_data_in[k]  = engine_data[2 * k] | engine_data[2 * k + 1];
     end else begin : g_single
-      assign group_valid_in[k] = engine_valid[k];
-      assign group_data_in[k]  = engine_data[k];
+      assign group_valid_in[k] = engine_valid[2 * k];
+      assign group_data_in[k]  = engine_data[2 * k];
     end
 
     cdpd_clock_gate u_gate (

@@ -52,6 +52,7 @@ module cdpd_top #(
   logic                  core_request;
   logic                  core_request_held;
   logic                  core_rst;
+  logic [N-1:0]          engine_rst;
   logic                  north_rst;
   logic                  pair_rst;
   logic                  axi_edge_clk;
@@ -133,17 +134,19 @@ module cdpd_top #(
   logic                  trim_moved;
 
   // Reset synchronizers
-  // The core reset has a last stage for the spine, one for the north band and one for the
-  // rail pairs, so that each reaches its loads within the cycle.
+  // The core reset has a last stage for the spine, one for the north band, one for the
+  // rail pairs and one for each engine, so that each reaches its loads within the cycle. One
+  // copy for all six engines ran the length of the band and was the worst setup path after
+  // the tree in run T14b.
   cdpd_reset_sync #(
     .EXTRA_STAGES (2),
-    .COPIES       (3)
+    .COPIES       (3 + N)
   ) u_core_reset (
     .clk     (clk),
     .rst_n        (rst_n),
     .request      (core_request),
     .request_held (core_request_held),
-    .rst          ({pair_rst, north_rst, core_rst})
+    .rst          ({engine_rst, pair_rst, north_rst, core_rst})
   );
 
   // The AXI reset is synchronized at the AXI clock's edges, so that it acts in whole AXI
@@ -326,7 +329,7 @@ module cdpd_top #(
   for (genvar e = 0; e < N; e++) begin : g_engine
     cdpd_engine u_engine (
       .clk        (clk),
-      .rst_n      (!core_rst),
+      .rst_n      (!engine_rst[e]),
       .blk_data   (blk_data[e]),
       .blk_load   (blk_load[e]),
       .blk_beat   (blk_beat[e]),

@@ -59,17 +59,23 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # Floorplan
 # The outline is built from the engine's size and the top's own cells, bands at TOP_UTIL.
 # The engines stand in one line with their pins on the south band (TOP_LAYOUT = line), or in two
-# rows facing a spine (rows). The channels between them carry no cells. At 7.776 um (18 x 0.432)
-# six tall engines and the band give a die of about 553.7 x 280.8 um, within the outline goal,
-# at 53.3% counted flat.
+# rows facing a spine (rows). The channels between them carry no cells. At 2.592 um (6 x 0.432)
+# six tall engines and a south band of 38.88 um give a die of 527.8 x 292.7 um (run T16),
+# within the outline goal, at about 53.9% counted flat.
 export TOP_LAYOUT ?= line
 # The reset synchronizers keep their plain flops and stay off the chains.
 export TOP_UTIL ?= 53
-export TOP_CHANNEL_UM ?= 7.776
+export TOP_CHANNEL_UM ?= 2.592
+# The south band carries the engines' buses, the distributor's spine and the collector's
+# groups along its length on M2, M4 and M6: 38.88 um gives it about 1,200 horizontal tracks
+# (run T16 against T15's 26 um). The narrower channels keep the die within the outline goal.
+export TOP_SOUTH_MIN_UM ?= 38.88
 export TOP_DIE_MARGIN_UM ?= 2.16
 export SCAN_EXCLUDE = *u_core_reset.* *u_axi_reset.*
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
+# South pins at five M5 tracks, about 58 um of shaper pins and 46 um of DAC pins about the centre
+export TOP_SOUTH_PIN_PITCH_UM ?= 0.24
 
 # Rows keep 2.16 um from an engine's edge and never enter a channel
 export TOP_ROW_HALO_UM = 2.16
@@ -93,6 +99,9 @@ export MAX_ROUTING_LAYER = M7
 # placement, after the tree and on the global routes.
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
+# With the taller south band the routability mode diverged twice (GPL-0307, run T16); the
+# congestion is judged at global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_start.tcl

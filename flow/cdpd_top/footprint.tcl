@@ -93,9 +93,19 @@ set die_right [expr { [$die xMax] / double($dbu) }]
 set centre [expr { ($die_left + $die_right) / 2 }]
 set edge_gap 2.0
 set centre_gap 1.0
-place_edge [port_bits {shaper_valid shaper_data}] south [expr { $die_left + $edge_gap }] [expr { $centre - 2 * $centre_gap }]
+# The shaper's pins end just west of the centre and the DAC's start just east of it, at
+# TOP_SOUTH_PIN_PITCH_UM, so that the input registers, the rail maps and the arcsine table
+# that all 24 rail maps read stay in one stretch of the band. Spread over the two halves of
+# the edge (T15, T16), the rail maps followed their pins over 310 um of the band, and the
+# table, the collected beat and the DAC codes ran its length (runs/top_line.rst).
+set shaper_bits [port_bits {shaper_valid shaper_data}]
+set dac_bits [port_bits {dac_valid dac_code}]
+set pitch $::env(TOP_SOUTH_PIN_PITCH_UM)
+set shaper_start [expr { max($die_left + $edge_gap, $centre - 2 * $centre_gap - ([llength $shaper_bits] - 1) * $pitch) }]
+set dac_end [expr { min($die_right - $edge_gap, $centre + 2 * $centre_gap + ([llength $dac_bits] - 1) * $pitch) }]
+place_edge $shaper_bits south $shaper_start [expr { $centre - 2 * $centre_gap }]
 place_edge [port_bits {clk rst_n}] south [expr { $centre - $centre_gap / 2 }] [expr { $centre + $centre_gap / 2 }]
-place_edge [port_bits {dac_valid dac_code}] south [expr { $centre + 2 * $centre_gap }] [expr { $die_right - $edge_gap }]
+place_edge $dac_bits south [expr { $centre + 2 * $centre_gap }] $dac_end
 
 # Place the north edge by channel, centred over the north band
 set north_ports [port_bits {
