@@ -62,24 +62,53 @@ $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
 	$(ENGINE_ECO_FLOW) do-6_report do-gds
 
 # Engine timing views and abstract, one corner a session
+# The views are files of their own, remade in a second make after the flow, when the routed
+# database, the SDC, the script or the variant is newer. The top's flow depends on the abstract,
+# so views written again from an unchanged database would rebuild the top from its synthesis.
 ENGINE_VIEWS_DIR = $(FLOW_WORK)/views
+ENGINE_VIEW_SDC = $(CDPD_ROOT)/constraints/cdpd_engine_flow.sdc
 ENGINE_VIEW = $(ENGINE_FLOW) FLOW_VARIANT=$(ENGINE_VARIANT) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
-  VIEW_SDC=$(CDPD_ROOT)/constraints/cdpd_engine_flow.sdc VIEW_DIR=$(ENGINE_VIEWS_DIR)
+  VIEW_SDC=$(ENGINE_VIEW_SDC) VIEW_DIR=$(ENGINE_VIEWS_DIR)
 ENGINE_LAST = $(if $(filter eco,$(ENGINE_VARIANT)),engine-eco,engine-final)
 ENGINE_FINAL_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/$(ENGINE_VARIANT)
+ENGINE_VIEW_FILES = $(ENGINE_VIEWS_DIR)/cdpd_engine.lef $(ENGINE_VIEWS_DIR)/cdpd_engine_slow.lib \
+  $(ENGINE_VIEWS_DIR)/cdpd_engine_typical.lib $(ENGINE_VIEWS_DIR)/cdpd_engine_fast.lib
+ENGINE_VIEW_INPUTS = $(ENGINE_FINAL_RESULTS)/6_final.odb $(ENGINE_FINAL_RESULTS)/6_final.spef $(ENGINE_VIEW_SDC) \
+  $(CDPD_ROOT)/flow/common/write_views.tcl $(ENGINE_VIEWS_DIR)/cdpd_engine.variant
 
+# Record the variant, and write the record only when the variant changes
 engine-views: $(ENGINE_LAST)
+	mkdir -p $(ENGINE_VIEWS_DIR)
+	echo $(ENGINE_VARIANT) | cmp -s - $(ENGINE_VIEWS_DIR)/cdpd_engine.variant || \
+	  echo $(ENGINE_VARIANT) > $(ENGINE_VIEWS_DIR)/cdpd_engine.variant
+	$(MAKE) --no-print-directory -f $(FLOW_MK) $(ENGINE_VIEW_FILES)
+
+# Inputs that only the flow and the recipe above write, so that a dry run can go on without them
+$(ENGINE_FINAL_RESULTS)/6_final.odb $(ENGINE_FINAL_RESULTS)/6_final.spef $(ENGINE_VIEWS_DIR)/cdpd_engine.variant: ;
+
+# The slow session writes the abstract too
+$(ENGINE_VIEWS_DIR)/cdpd_engine_slow.lib $(ENGINE_VIEWS_DIR)/cdpd_engine.lef &: $(ENGINE_VIEW_INPUTS)
 	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_LEF=1
+
+$(ENGINE_VIEWS_DIR)/cdpd_engine_typical.lib: $(ENGINE_VIEW_INPUTS)
 	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_typical CORNERS=typical
+
+$(ENGINE_VIEWS_DIR)/cdpd_engine_fast.lib: $(ENGINE_VIEW_INPUTS)
 	$(ENGINE_VIEW) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 
 # Hand-off views of the engine
 ENGINE_HANDOFF = $(CDPD_ROOT)/build/handoff/cdpd_engine
+HANDOFF_CHECK ?= $(or $(PYTHON_EXE),python3) $(CDPD_ROOT)/scripts/check_handoff.py
+
 engine-handoff: engine-views
+	rm -rf $(ENGINE_HANDOFF)
 	mkdir -p $(ENGINE_HANDOFF)
-	cp $(ENGINE_FINAL_RESULTS)/6_final.gds $(ENGINE_FINAL_RESULTS)/6_final.v $(ENGINE_FINAL_RESULTS)/6_final.spef \
-	  $(ENGINE_FINAL_RESULTS)/6_final.sdc $(ENGINE_VIEWS_DIR)/cdpd_engine*.lib $(ENGINE_VIEWS_DIR)/cdpd_engine.lef \
-	  $(ENGINE_HANDOFF)/
+	cp $(ENGINE_FINAL_RESULTS)/6_final.gds $(ENGINE_HANDOFF)/cdpd_engine.gds
+	cp $(ENGINE_FINAL_RESULTS)/6_final.v $(ENGINE_HANDOFF)/cdpd_engine.v
+	cp $(ENGINE_FINAL_RESULTS)/6_final.spef $(ENGINE_HANDOFF)/cdpd_engine.spef
+	cp $(ENGINE_VIEW_FILES) $(ENGINE_HANDOFF)/
+	cp $(CDPD_ROOT)/constraints/cdpd_engine_func.sdc $(CDPD_ROOT)/constraints/cdpd_engine_shift.sdc $(ENGINE_HANDOFF)/
+	$(HANDOFF_CHECK) --level cdpd_engine --dir $(ENGINE_HANDOFF)
 
 # Engine checks on the placed database, one session for each SDC
 engine-check: engine-check-flow engine-check-func engine-check-shift engine-check-floorplan
