@@ -70,21 +70,51 @@ top-eco: top-final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RESULTS)/6_final.gds
 
 # Top timing views and abstract, one corner a session
+# As for the engine, the views are files of their own, remade in a second make after the flow
+# when the routed database, the constraints or the script is newer.
+TOP_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 TOP_VIEWS_DIR = $(TOP_WORK)/views
+TOP_VIEW_SDC = $(CDPD_ROOT)/flow/common/top_views.sdc
 TOP_VIEW = $(TOP_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
-  VIEW_SDC=$(CDPD_ROOT)/constraints/cdpd_top_flow.sdc VIEW_DIR=$(TOP_VIEWS_DIR)
+  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_DIR=$(TOP_VIEWS_DIR)
+TOP_VIEW_FILES = $(TOP_VIEWS_DIR)/cdpd_top.lef $(TOP_VIEWS_DIR)/cdpd_top_slow.lib \
+  $(TOP_VIEWS_DIR)/cdpd_top_typical.lib $(TOP_VIEWS_DIR)/cdpd_top_fast.lib
+TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) \
+  $(CDPD_ROOT)/constraints/cdpd_top_flow.sdc $(CDPD_ROOT)/constraints/cdpd_top_func.sdc \
+  $(CDPD_ROOT)/flow/common/write_views.tcl
 
 top-views: top-final
+	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_VIEW_FILES)
+
+# Inputs that only the flow writes, so that a dry run can go on without them
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef: ;
+
+# The slow session writes the abstract too
+$(TOP_VIEWS_DIR)/cdpd_top_slow.lib $(TOP_VIEWS_DIR)/cdpd_top.lef &: $(TOP_VIEW_INPUTS)
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEW_LEF=1
+
+$(TOP_VIEWS_DIR)/cdpd_top_typical.lib: $(TOP_VIEW_INPUTS)
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_views_typical CORNERS=typical
+
+$(TOP_VIEWS_DIR)/cdpd_top_fast.lib: $(TOP_VIEW_INPUTS)
 	$(TOP_VIEW) RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 
 # Hand-off views of the top
+# The check compares the engine cell in the top's GDS with the engine layout that the top's
+# flow streams in (ENGINE_GDS, as in the top's configuration).
 TOP_HANDOFF = $(CDPD_ROOT)/build/handoff/cdpd_top
+ENGINE_GDS ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/eco/6_final.gds
+HANDOFF_CHECK ?= $(or $(PYTHON_EXE),python3) $(CDPD_ROOT)/scripts/check_handoff.py
+
 top-handoff: top-views
+	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS_DIR)/cdpd_top*.lib $(TOP_VIEWS_DIR)/cdpd_top.lef $(TOP_HANDOFF)/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/cdpd_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/cdpd_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/cdpd_top.spef
+	cp $(TOP_VIEW_FILES) $(TOP_HANDOFF)/
+	cp $(CDPD_ROOT)/constraints/cdpd_top_func.sdc $(CDPD_ROOT)/constraints/cdpd_top_shift.sdc $(TOP_HANDOFF)/
+	$(HANDOFF_CHECK) --level cdpd_top --dir $(TOP_HANDOFF) --engine-gds $(ENGINE_GDS)
 
 # Constraints, placement, supplies and placement timing on the placed top
 top-check:
