@@ -144,7 +144,11 @@ layout-picture:
 	  openroad -no_splash -exit scripts/layout_picture.tcl
 
 # Hand-off views of both levels
-handoff: engine-handoff top-handoff
+# The top's flow reads the engine's views and layout, so the engine's hand-off is made first,
+# also under -j.
+handoff:
+	$(MAKE) --no-print-directory engine-handoff
+	$(MAKE) --no-print-directory top-handoff
 
 clean:
 	rm -rf build/flow build/cdpd_top build/signoff build/handoff build/ci
