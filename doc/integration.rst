@@ -124,30 +124,80 @@ on top of it.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout and the installed tools. No
-view is kept in the repository.
+You build the hand-off views of both levels with ``make handoff``, from a clean
+checkout and the installed tools. It takes the engine through its ECO and the top
+through its final report, writes the timing views and the abstracts, and copies
+every file below into ``build/handoff/``. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 42 58
 
-   * - View
+   * - File under ``build/handoff/``
      - Use
-   * - GDS
-     - layout of the top with its engines, for the chip's assembly and checks
-   * - LEF
-     - abstract of the top, with its pins and obstructions, for the chip's floorplan and routing
-   * - Liberty
-     - timing model of the top at its ports, for the chip's timing
-   * - Netlist
-     - Verilog netlists of the top and the engine, for simulation and equivalence
-   * - SPEF
-     - extracted parasitics of both levels
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+   * - ``cdpd_top/cdpd_top.gds``
+     - layout of the block with the engines' layout streamed in, for the chip's
+       assembly, DRC and LVS
+   * - ``cdpd_top/cdpd_top.lef``
+     - abstract of the block with its pins and obstructions, for the chip's
+       floorplan and routing
+   * - ``cdpd_top/cdpd_top_slow.lib``
+     - timing model of the block at SS (0.63 V, 100 C), for the chip's setup and
+       hold checks (estimate)
+   * - ``cdpd_top/cdpd_top_typical.lib``
+     - timing model at TT (0.70 V, 25 C), for the chip's power analysis
+       (estimate)
+   * - ``cdpd_top/cdpd_top_fast.lib``
+     - timing model at FF (0.77 V, 0 C), for the chip's hold checks (estimate)
+   * - ``cdpd_top/cdpd_top.v``
+     - final netlist of the top, with each engine as an instance of
+       ``cdpd_engine``, for simulation and equivalence
+   * - ``cdpd_top/cdpd_top.spef``
+     - parasitics extracted from the routed top, engines excluded
+   * - ``cdpd_top/cdpd_top_func.sdc``, ``cdpd_top/cdpd_top_shift.sdc``
+     - sign-off constraints of the block in the ``func`` and ``shift`` modes
+   * - ``cdpd_engine/cdpd_engine.gds``
+     - layout of one engine after its ECO, the one that the top's GDS contains
+   * - ``cdpd_engine/cdpd_engine.lef``
+     - abstract of the engine, which the top's flow places
+   * - ``cdpd_engine/cdpd_engine_slow.lib``,
+       ``cdpd_engine/cdpd_engine_typical.lib``,
+       ``cdpd_engine/cdpd_engine_fast.lib``
+     - timing models of the engine at SS, TT and FF, which the top's flow and
+       timing read (estimate)
+   * - ``cdpd_engine/cdpd_engine.v``
+     - final netlist of the engine, which completes the top's netlist for
+       gate-level simulation
+   * - ``cdpd_engine/cdpd_engine.spef``
+     - parasitics extracted from the routed engine, for timing across both
+       levels with the top's SPEF
+   * - ``cdpd_engine/cdpd_engine_func.sdc``,
+       ``cdpd_engine/cdpd_engine_shift.sdc``
+     - sign-off constraints of the engine in the ``func`` and ``shift`` modes
 
-The SRAM macro has a typical-corner view only. Every timing and power figure that
-rests on it, the Liberty view included, is therefore an estimate.
+Each Liberty view is written in a session that loads only its own corner.
+With several corners loaded, the fast view took the slow corner's
+clock-to-output delays, which would hide hold misses in the chip's timing. The
+views are written with a 30 ps slew at every input but ``clk`` and no driving
+cell, so no driver delay on ``clk`` is counted into the arcs. You give the real
+drivers in the chip's constraints.
+
+The SDC files read the sign-off command's clock procedures
+(``/opt/signoff/sdc.tcl``), which refer the port delays to the register whose
+clock arrives nearest the mean. They time the block by itself, in OpenROAD or
+OpenSTA.
+
+The SRAM macro (``fakeregfile_64x64``) has a single Liberty view, a typical one,
+which the flow reads at every corner. Every Liberty view in the table rests on
+it, so each is an estimate, and so is every timing or power figure taken from
+them. The SRAM has no layout in the kit either, and its cell is empty in both
+GDS files.
+
+At the end of each level, ``scripts/check_handoff.py`` stops the build when a
+file is missing or empty, or names another design. For the top it also
+compares the counts of shapes and instances in the ``cdpd_engine`` cell of the
+top's GDS with those of the engine's own layout, and the number of engines
+placed in the top's GDS with the number that its netlist instantiates.
 
 
 Open items
