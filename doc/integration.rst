@@ -7,8 +7,8 @@ four copies of it, each with its own dispersion value and wavelength. You place
 each copy between the lane's pulse shaper and its DAC interface. The block's
 south edge abuts both, the pulse shaper under the west half and the DAC interface
 under the east half, and the sample buses cross that edge without wiring of their
-own. The pin order along the edge is given in the interface specification
-(``doc/interface.rst``), and both neighbours must follow it. The AXI4-Lite port,
+own. The pin order and pitch along the edge are given in the interface
+specification ("South-edge pin order"), and both neighbours must follow them. The AXI4-Lite port,
 the monitor reading and the scan ports enter from the north edge.
 
 

@@ -165,7 +165,12 @@ An engine finishes every block ``ENGINE_OUT_DELAY`` cycles after its beat 5, and
 consecutive commits are at least four cycles apart, so the four-beat bursts reach
 the top in block order and never overlap. Every engine drives zero on
 ``out_data`` outside its burst, and the collector ORs the engines' buses and
-valids into one registered bus.
+valids into one registered bus. It does so in two registered stages: each group
+register takes two neighbouring engines of the line (0 and 1, 2 and 3, 4 and 5)
+and sits beside their pins, and the second stage ORs the three groups, masked by
+their valids. Only the three group buses therefore run along the band to the
+rail maps, where pairing engines k and k + 3 ran six 192-bit buses to one place
+(run T16).
 
 Each of the 24 rails (I and Q of the 12 pairs) then passes through
 ``cdpd_rail_map``. It looks up the segment of its rail's arcsine table (I rails use
@@ -607,10 +612,10 @@ The core clock must run and ``axi_phase`` must toggle while a reset is applied.
 at least two AXI cycles. Datapath registers have no reset, and control registers
 have a synchronous reset.
 
-The core reset's last stage has three copies, each taking the third stage as its
-input, so all three assert and release in the same cycle. In the line of engines
-every load of all three sits in the south band, and each copy is placed among its
-own loads.
+The core reset's last stage has nine copies, each taking the third stage as its
+input, so all of them assert and release in the same cycle: three for the top's
+own logic and one for each engine's ``rst_n`` pin. In the line of engines every
+load sits in the south band, and each copy is placed among its own loads.
 
 .. list-table::
    :header-rows: 1
@@ -621,21 +626,24 @@ own loads.
      - Loads
    * - ``core_rst``
      - south band
-     - the distributor, the collector, the engines' ``rst_n`` pins along the band's
-       north edge, and the collector's ``dac_valid`` and ``loop_valid`` registers
+     - the distributor, the collector, and the collector's ``dac_valid`` and
+       ``loop_valid`` registers
    * - ``north_rst``
      - south band
      - the register file and the drive loop, and the register that carries an
        arcsine write to the tables
    * - ``pair_rst``
-     - south band, east half
+     - south band, about the centre
      - the 12 rail pairs, their stage valids, trim copies and rail maps
+   * - ``engine_rst[e]``
+     - south band, under engine e
+     - the ``rst_n`` pin of engine e
 
 The AXI slave in the north band takes ``request_held`` from the chain, over an M7
-wire across the engine line. ``core_rst`` reaches the engines' ``rst_n`` pins from
-x of about 42 um to 510 um, so it is the longest reset wire, and it is timed as a
-single-cycle path like any other (run T14b read it as the worst setup path after
-the tree's repair, -35.7 ps on placement parasitics).
+wire across the engine line. A single copy for all six ``rst_n`` pins ran from x
+of about 42 um to 510 um and was the worst setup path after the tree's repair in
+run T14b (-35.7 ps on placement parasitics), hence a copy for each engine. Every
+copy is timed as a single-cycle path like any other.
 
 A core reset alone does the following:
 
@@ -785,9 +793,10 @@ south to north it holds these bands:
      - Contents
    * - South band
      - every register and gate of the top but the AXI slave: input port
-       registers under the west half, the distributor and the collector along the
-       whole band, rail maps, arcsine tables and DAC registers under the east half,
-       the register file and the drive loop
+       registers just west of the centre, the distributor's fan-out registers and
+       the collector's group registers under their engines, rail maps, arcsine
+       tables and DAC registers just east of the centre, the register file and the
+       drive loop
    * - Engine line
      - engines 0 to 5 in R0 from west to east, pin edge facing south onto the band
    * - North band
