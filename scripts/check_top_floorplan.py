@@ -17,6 +17,9 @@ ASPECT = (1.8, 2.2)
 CHANNEL_MAX_UM = 12.0
 HALO_UM = 2.0
 CENTRE_UM = 5.0
+# The sample pins are packed about the centre at 0.24 um, within 4 um of it at their inner end
+SAMPLE_PITCH_UM = 0.24
+SAMPLE_INNER_UM = 4.0
 # The outline starts at 53% counted flat; the engines are hard, so the figure lands within a
 # channel's width of it
 FLAT_UTIL_PCT = (52.0, 55.0)
@@ -247,6 +250,15 @@ def check(args):
             + ([f"off the edge {wrong_edge[:3]}"] if wrong_edge else []) + ([f"wrong half {wrong_half[:3]}"] if wrong_half else []) \
             + ([f"out of order {out_of_order[:3]}"] if out_of_order else []) + ([f"above {TOP_LAYER} {high[:3]}"] if high else [])
         rules.judge(f"pins/{group}", not problems, "; ".join(problems) or f"{len(placed)} pins in order")
+
+        # Check that the sample pins are packed about the centre
+        if side in ("west", "east") and xs:
+            inner = max(xs) if side == "west" else min(xs)
+            span = max(xs) - min(xs)
+            packed = span <= (len(xs) - 1) * SAMPLE_PITCH_UM * 1.01 and abs(inner - centre) <= SAMPLE_INNER_UM
+            rules.judge(f"pins/{group}_packed", packed,
+                        f"{len(xs)} pins over {span:.2f} um, inner pin {abs(inner - centre):.2f} um from the centre "
+                        f"(at most {(len(xs) - 1) * SAMPLE_PITCH_UM:.2f} um and {SAMPLE_INNER_UM} um)")
     listed = {bterm.getName() for _, found in port_bits(block, SOUTH_WEST + SOUTH_CENTRE + SOUTH_EAST + NORTH) for bterm in found}
     extra = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND") and bterm.getName() not in listed]
     rules.judge("pins/listed", not extra, f"{len(extra)} ports outside the edge lists {extra[:5]}")
@@ -287,12 +299,23 @@ def check(args):
     band_util = 100 * top_cells / row_area if row_area else float("inf")
     rules.judge("utilization/top_rows", band_util <= BAND_UTIL_MAX_PCT,
                 f"{band_util:.1f}% of the top's rows ({top_cells:.0f} of {row_area:.0f} um2), at most {BAND_UTIL_MAX_PCT}%")
+    # Count the starting utilization on the floorplan, before placement adds its buffers
     content, source = engine_content(args)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    floorplan_path = args.floorplan_odb or args.odb.with_name("2_floorplan.odb")
+    start_cells = None
+    if floorplan_path.exists():
+        database = odb.dbDatabase.create()
+        odb.read_db(database, str(floorplan_path))
+        start = database.getChip().getBlock()
+        start_cells = sum(area(inst) for inst in start.getInsts()
+                          if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("TAPCELL"))
     if content is None:
         rules.judge("utilization/flat", False, "no engine content: give --engine-odb or --engine-cell-area")
+    elif start_cells is None:
+        rules.judge("utilization/flat", False, f"no floorplan database at {floorplan_path}")
     else:
-        flat = 100 * (top_cells + len(engines) * content) / core_area
+        flat = 100 * (start_cells + len(engines) * content) / core_area
         rules.judge("utilization/flat", FLAT_UTIL_PCT[0] <= flat <= FLAT_UTIL_PCT[1],
                     f"{flat:.1f}% counted flat (engine content {content:.0f} um2 {source}), expected {FLAT_UTIL_PCT[0]} to {FLAT_UTIL_PCT[1]}%")
     return rules
@@ -304,6 +327,8 @@ def main():
     parser.add_argument("--config", type=Path, help="the top's flow settings (config.mk)")
     parser.add_argument("--engine-odb", type=Path, help="the engine's placed or final database, for its cell area")
     parser.add_argument("--engine-cell-area", type=float, help="one engine's standard-cell and SRAM area in um2")
+    parser.add_argument("--floorplan-odb", type=Path,
+                        help="the top's floorplan database, for the starting utilization (default 2_floorplan.odb beside --odb)")
     args = parser.parse_args()
     if not args.odb.is_file():
         print(f"FAIL input: {args.odb} does not exist", flush=True)

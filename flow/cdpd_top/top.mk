@@ -15,8 +15,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 TOP_FLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-# One engine's placed database, for the flat utilization
-ENGINE_ODB ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/base/3_place.odb
+# One engine's floorplan, for the flat utilization at the start
+ENGINE_ODB ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/base/2_floorplan.odb
 
 .PHONY: top-synth top-floorplan top-place top-check top-floorplan-check top-ir-early top-clean
 .PHONY: top-netlist top-views top-cts top-grt top-route top-final top-handoff
