@@ -93,22 +93,195 @@ time. A set overrun bit means that the enabled engines could not take the input.
 Scan and BIST
 =============
 
+Scan chains
+-----------
+
 In the ``shift`` mode ``clk`` runs at 100 MHz from the tester and ``scan_en`` is
 1. Every chain shifts on ``clk``, and ``axi_phase`` has no effect, because
-``scan_en`` opens every clock gate. The block has 2 + 2 x ``NUM_ENGINES`` chains, numbered as in the
-interface specification. A chain can invert between its input and its output,
-because the scan flop has only an inverted output. The reset synchronizers are not
-on a chain.
+``scan_en`` opens every clock gate. Hold ``rst_n`` and ``axi_aresetn`` high while
+you shift, as the shift checks below do.
 
-BIST tests the three SRAMs of one engine at a time and can run in traffic on the
-other engines. To run it on engine e:
+The flow replaces every flop by its scan twin before the floorplan is sized, and
+stitches the chains after global placement. The scan flops of each level are cut
+into chains of equal length, ordered by clock-gate branch and then by place, and
+each chain starts and ends at a buffer beside its ports. Only the top's nine reset
+synchronizer flops are left off the chains. The engines' chains are not joined to
+the top's. Each of them has its own pair of scan ports on the block, wired to its
+engine, so the block has 2 + 2 x ``NUM_ENGINES`` chains, 14 with six engines.
 
-#. Clear bit e of ``ENGINE_ENABLE``, and wait for bit e of ``ENGINE_PARKED``.
-#. Write 1 << e to ``BIST_START``.
-#. Poll ``BIST_STATUS`` until done bit e is set, and read fail bit e.
-#. Reload the coefficient table and swap as in bring-up steps 3 and 4, because
-   BIST clears both tables of the engine.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 28 8 12 26
+
+   * - Chain
+     - Level
+     - Ports
+     - Clock
+     - Length (flops)
+     - Taken from
+   * - 0, 1
+     - top
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``clk``
+     - 3,984 each
+     - T15, the stitch at placement; no routed netlist of this outline yet
+   * - 2 + 2e + c
+     - engine e, its chain c
+     - ``scan_in[2 + 2e + c]`` and ``scan_out[2 + 2e + c]`` of the top, wired to
+       ``scan_in[c]`` and ``scan_out[c]`` of engine e
+     - ``clk``
+     - 6,864 each
+     - E7 with its ECO, traced and shifted (below)
+
+The longest chain is an engine's, so one load of every chain takes 6,864 shift
+cycles, 68.6 us at 100 MHz. Every stage inverts, because the scan flop has only an
+inverted output, so a chain of odd length inverts between its input and its
+output. Every chain above has an even length and shifts without inversion. The
+lengths follow from the flop count, so read them again from the netlist that you
+receive.
+
+Memory BIST
+-----------
+
+Each engine holds a March C- BIST that tests its three SRAMs together. A run takes
+392 core cycles from the start at the engine and leaves every word of the three
+SRAMs at 0. You start it over AXI on a parked engine, while the other engines
+carry traffic. Parking one engine takes 1.5 samples per clock from the lane, so
+at full load blocks are dropped and counted in ``DROP_COUNT`` until the engine is
+enabled again. BIST can run on several engines at once, started by one write each.
+The registers are described in the interface specification ("Register map").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 58
+
+   * - Address
+     - Register
+     - Access
+     - Use for BIST
+   * - 0x010
+     - ``ENGINE_ENABLE``
+     - RW
+     - clear bit e to park engine e, set it again afterwards
+   * - 0x014
+     - ``ENGINE_PARKED``
+     - RO
+     - bit e is 1 once engine e has no block in flight and no BIST running
+   * - 0x030
+     - ``BIST_START``
+     - WO
+     - write 1 << e to start BIST on engine e
+   * - 0x034
+     - ``BIST_STATUS``
+     - RO
+     - bits [7:0] done and bits [15:8] failed, one bit per engine
+
+To run BIST on engine e:
+
+#. Clear bit e of ``ENGINE_ENABLE``, and poll ``ENGINE_PARKED`` until bit e is 1.
+#. Write 1 << e to ``BIST_START``. The answer is OKAY when the run starts.
+#. Poll ``BIST_STATUS`` until done bit e is 1, then read fail bit e. A 1 means
+   that a word of one of the SRAMs read back wrong. Done bit e falls within six
+   core cycles of the write, sooner than a following access can read it, so a done
+   bit left from an earlier run is never seen as the new result.
+#. Wait for ``STATUS[2]`` to be 0, write ``COEF[0]`` to ``COEF[63]``, write
+   ``SWAP_INDEX`` with the value of ``BLOCK_INDEX``, and wait for ``STATUS[1]`` to
+   fall, which needs a block at the input. Write the 64 words once more, so that
+   the shadow table of engine e holds them too.
 #. Set bit e of ``ENGINE_ENABLE`` again.
+
+``BIST_START`` is refused with SLVERR in every case that the table lists, and
+nothing starts. The register file makes the check, so the engine never receives
+such a request. The engine has a guard of its own for a start that comes while
+it is not parked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Request
+     - Answer
+     - Covered by
+   * - ``BIST_START`` for an engine whose bit in ``ENGINE_ENABLE`` is set
+     - SLVERR, no BIST starts
+     - AXI unit bench; testbench run ``registers``
+   * - ``BIST_START`` for an engine whose bit is clear but which has not parked
+       yet (blocks in flight)
+     - SLVERR, no BIST starts
+     - no bench
+   * - ``BIST_START`` for an engine that is already running BIST
+     - SLVERR, the run goes on
+     - testbench runs ``bist`` and ``registers``
+   * - ``BIST_START`` with no bit or more than one bit set, or for an engine at
+       or above ``NUM_ENGINES``
+     - SLVERR, no BIST starts
+     - AXI unit bench; testbench runs ``bist`` and ``registers``
+   * - ``bist_start`` at the engine's port while ``parked`` is low
+     - ignored, ``bist_done`` and ``bist_fail`` keep their values
+     - engine unit bench; the MBIST netlist check (below)
+   * - A core reset during a run
+     - the run stops, ``BIST_STATUS`` reads 0
+     - testbench run ``registers``
+
+Results
+-------
+
+Each check ran on the netlist of the routed engine E7 after its ECO
+(``eco/6_final.v``, the RTL of commit c71b564). The MBIST check runs the engine
+with its three SRAMs in Icarus and compares ``bist_done`` and ``bist_fail`` with
+the expected values, and its ``--fault`` option plants a stuck cell (address 42,
+bit 17) in one SRAM's model, which the check must then fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check on E7 with its ECO
+     - Outcome
+     - Expected
+     - Result
+   * - ``scripts/mbist_sim.py``
+     - done after 392 cycles, fail 0
+     - pass
+     - PASS, 49 s
+   * - ``scripts/mbist_sim.py --fault coef`` (stuck at 1)
+     - done after 392 cycles, fail 1
+     - fail
+     - FAIL, as expected, 38 s
+   * - ``scripts/mbist_sim.py --fault fft --stuck-at 0``
+     - done after 392 cycles, fail 1
+     - fail
+     - FAIL, as expected, 40 s
+   * - ``scripts/mbist_sim.py --fault ifft`` (stuck at 1)
+     - done after 392 cycles, fail 1
+     - fail
+     - FAIL, as expected, 44 s
+
+The scan shift check traces every chain from ``scan_in`` to ``scan_out`` through
+the netlist, then shifts for the longest chain plus 128 cycles at 10 ns with
+``scan_en`` at 1 and compares each ``scan_out`` with its input pattern. The first
+128 bits of each pattern repeat 0011 with inverted bits at growing spacings, so
+that no other delay or polarity matches, and the rest is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 44
+
+   * - Level
+     - Netlist
+     - Cycles
+     - Result
+   * - ``cdpd_engine``
+     - E7 with its ECO
+     - 6,992
+     - PASS: 2 chains of 6,864 flops, all 13,728 scan flops on them, each
+       ``scan_out`` repeats its pattern 6,864 cycles later, not inverted (453 s)
+   * - ``cdpd_top`` with six engines
+     - none
+     - not run
+     - No routed top exists in the present outline, so the 14 chains of the block
+       have not been shifted on a netlist of it. The last such run was T9 on the old
+       outline, with chains of the top on two clocks.
 
 
 Power
