@@ -361,6 +361,91 @@ def scan_activity(path):
     return srams, gates
 
 
+def liberty_group(text, start):
+    """Return the end of the brace group that opens at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    stop("unbalanced braces in the SRAM's Liberty")
+
+
+def sram_energies(path):
+    """Read the energy of one transition of every SRAM pin (pJ) and the leakage (mW) from its Liberty."""
+    text = re.sub(r"/\*.*?\*/", " ", Path(path).read_text(), flags=re.S).replace("\\\n", " ")
+    load = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(pf|ff)\s*\)", text, re.I)
+    volt = re.search(r"voltage_unit\s*:\s*\"([\d.]+)(mV|V)\"", text)
+    leak_unit = re.search(r"leakage_power_unit\s*:\s*\"([\d.]+)(nW|uW|mW)\"", text)
+    leakage = re.search(r"(?<!\w)cell_leakage_power\s*:\s*([\d.eE+-]+)", text)
+    if not (load and volt and leak_unit and leakage):
+        stop(f"the units or the leakage of {path} cannot be read")
+    farad_pf = float(load.group(1)) * {"pf": 1.0, "ff": 1e-3}[load.group(2).lower()]
+    volt_v = float(volt.group(1)) * {"V": 1.0, "mV": 1e-3}[volt.group(2)]
+    leakage_mw = float(leakage.group(1)) * float(leak_unit.group(1)) * {"nW": 1e-6, "uW": 1e-3, "mW": 1.0}[leak_unit.group(2)]
+    energies = {}
+    for match in re.finditer(r"\b(pin|bus)\s*\(\s*(\w+)\s*\)\s*\{", text):
+        body = text[match.end() - 1:liberty_group(text, match.end() - 1)]
+        values = set()
+        for group in re.finditer(r"\binternal_power\s*\(\s*\)\s*\{", body):
+            power = body[group.end() - 1:liberty_group(body, group.end() - 1)]
+            for table in re.findall(r"values\s*\(([^)]*)\)", power):
+                values |= {float(item) for item in re.findall(r"[\d.eE+-]+", table)}
+        if len(values) > 1:
+            stop(f"pin {match.group(2)} of {path} has energies that depend on slew, edge or state {sorted(values)}, "
+                 "which this estimate does not model")
+        if values:
+            energies[match.group(2)] = values.pop() * farad_pf * volt_v * volt_v
+    if not energies:
+        stop(f"no pin of {path} has internal power")
+    return energies, leakage_mw
+
+
+def sram_estimate(path, energies, leakage_mw):
+    """Return the SRAM power (mW) and the count of SRAMs, from the toggles of their pins in a SAIF window."""
+    value = re.compile(r"^\s*\((\S+) \(T0 \d+\) \(T1 \d+\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC (\d+)\)\)$")
+    per_ns = None
+    duration = None
+    scope = []
+    pins = {}
+    toggles = {}
+    for line in open(path):
+        text = line.strip()
+        if text.startswith("(TIMESCALE "):
+            scale = re.fullmatch(r"\(TIMESCALE (\d+)\s*(fs|ps|ns)\)", text)
+            per_ns = {"fs": 1e6, "ps": 1e3, "ns": 1.0}[scale.group(2)] / int(scale.group(1))
+        elif text.startswith("(DURATION "):
+            duration = int(text[10:].rstrip(")"))
+        elif text.startswith("(INSTANCE "):
+            scope.append(text[10:])
+            pins = {}
+        elif text == "(NET":
+            scope.append(None)
+        elif text == ")" and scope:
+            name = scope.pop()
+            if name is not None and {"ren_in", "wen_in", "wclk"} <= pins.keys():
+                toggles["/".join(item for item in scope + [name] if item)] = pins
+            if name is not None:
+                pins = {}
+        else:
+            match = value.match(text)
+            if match:
+                pin = re.sub(r"\\?\[\d+\\?\]$", "", match.group(1))
+                pins[pin] = pins.get(pin, 0) + int(match.group(2))
+    if not per_ns or not duration or not toggles:
+        stop(f"no SRAM pins or no duration in {path}")
+    missing = {pin for instance in toggles.values() for pin in energies if pin not in instance}
+    if missing:
+        stop(f"the SRAMs in {path} lack activity on {', '.join(sorted(missing))}")
+    seconds = duration / per_ns * 1e-9
+    energy_pj = sum(count * energies[pin] for instance in toggles.values() for pin, count in instance.items()
+                    if pin in energies)
+    return energy_pj * 1e-12 / seconds * 1e3 + leakage_mw * len(toggles), len(toggles)
+
+
 # Activity windows from the RTL testbench
 # The testbench prints its steady window only after the run (it counts output beats under load),
 # so the window is taken from a run on the RTL, and every netlist run must print the same one.
@@ -439,6 +524,21 @@ for path, values in enabled:
 say(f"idle: {len(enabled)} of {len(srams)} SRAMs ({expected_srams} expected) enabled in the window")
 open_gates = [values for values in gates if values["GCLK"][1]]
 say(f"idle: {len(open_gates)} of {len(gates)} clock gates pass clock edges in the window")
+
+
+# Estimate the SRAM power from the macro's Liberty and the toggles of its pins
+# OpenSTA's macro figure holds the clock pins' internal power and the leakage, but none of the
+# internal power that the Liberty gives the address and data buses, so every pin is summed here.
+energies, sram_leakage_mw = sram_energies(KIT_LIBERTY / f"{MACRO}.lib")
+say(f"SRAM Liberty: {', '.join(f'{pin} {energy:g} pJ' for pin, energy in sorted(energies.items()))} a transition, "
+    f"leakage {sram_leakage_mw * 1e3:g} uW")
+sram_estimates = {}
+for name in RUNS:
+    estimate, count = sram_estimate(activity[name], energies, sram_leakage_mw)
+    if count != expected_srams:
+        stop(f"{name}: {count} SRAMs in the activity, {expected_srams} expected")
+    sram_estimates[name] = estimate
+    say(f"{name}: {count} SRAMs {estimate:.2f} mW from their Liberty and pin toggles (estimate)")
 
 
 # Report the power of each run
@@ -545,10 +645,11 @@ half_ratio = results["half_load"]["cells_mw"] / full
 idle_pass = idle_ratio <= IDLE_LIMIT
 half_pass = half_ratio <= HALF_LIMIT
 print()
-print(f"{'run':<10} {'cells mW':>9} {'SRAMs mW':>9} {'annotated':>10}")
+print(f"{'run':<10} {'cells mW':>9} {'SRAMs mW':>9} {'estimate':>9} {'annotated':>10}")
 for name in RUNS:
     result = results[name]
-    print(f"{name:<10} {result['cells_mw']:>9.2f} {result['sram_mw']:>9.2f} {min(result['annotated']) * 100:>9.1f}%")
+    print(f"{name:<10} {result['cells_mw']:>9.2f} {result['sram_mw']:>9.2f} {sram_estimates[name]:>9.2f} "
+          f"{min(result['annotated']) * 100:>9.1f}%")
 print()
 what = "engines only, the top from RTL is left out" if rtl_top else "whole lane"
 say(f"netlists: engine {engine_netlist.name}{', top ' + top_netlist.name if top_netlist else ''} ({what})")
@@ -556,7 +657,12 @@ if not clock_tree:
     say("note: a netlist without its clock tree leaves clock power an estimate until the final netlists are used")
 if not (engine_spef and (top_spef or rtl_top)):
     say("note: wire loads are missing without parasitics, so these figures are estimates")
-say("note: SRAM power rests on the typical-only Liberty of the macro and is reported apart")
+say("note: SRAM power rests on the typical-only Liberty of the macro and is reported apart; 'SRAMs mW' is "
+    "OpenSTA's (clock pins and leakage), 'estimate' adds the buses' internal power")
+full_total = full + sram_estimates["workload"]
+for name, label in (("idle", "idle / full load"), ("half_load", "half / full load")):
+    ratio = (results[name]["cells_mw"] + sram_estimates[name]) / full_total
+    say(f"{label + ' with SRAMs':<28} {ratio * 100:6.2f}%  estimate, not judged")
 say(f"idle / full load      {idle_ratio * 100:6.2f}%  limit {IDLE_LIMIT * 100:.0f}%  {'PASS' if idle_pass else 'FAIL'}")
 say(f"half / full load      {half_ratio * 100:6.2f}%  limit {HALF_LIMIT * 100:.0f}%  {'PASS' if half_pass else 'FAIL'}")
 say(f"SRAMs enabled idle    {len(enabled)} of {len(srams)}  {'PASS' if sram_pass else 'FAIL'}")
