@@ -293,6 +293,88 @@ array. The block's own grid ends in an M8 and M9 mesh under the bumps. The IR-dr
 specification runs from the bumps, so the package and the chip add their own drop
 on top of it.
 
+Power figures
+-------------
+
+The specification's power targets compare the standard-cell power at idle and at
+half load with that at full load. ``scripts/power_ratios.py`` takes the activity
+of three testbench runs in their steady windows on the final netlists, with the
+extracted parasitics, and reports the power at TT in OpenSTA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Load
+     - Testbench run
+     - Activity in the window
+   * - Full load
+     - ``workload``
+     - every engine enabled, a full-scale random field in 6 of every 8 cycles
+       (9 samples per clock with six engines)
+   * - Half load
+     - ``half_load``
+     - engines 0 to 3 enabled, a beat in every other cycle (6.75 GSa/s)
+   * - Idle
+     - ``idle``
+     - every engine enabled, the clock running, no valid beat for 2,000 cycles
+
+The SRAM macro has a typical-only Liberty, so every SRAM figure is an estimate.
+The script sums the Liberty's internal energy of every SRAM pin over its toggles
+in the window, and adds the leakage (128.9 uW a macro). OpenSTA's own figure for
+the macros holds only their clock pins and leakage.
+
+No routed top exists in the present outline, so the figures below are those of
+the six engines alone (``--top-netlist rtl``). The top runs from its RTL in the
+testbench and is left out of the power. The netlist is E7 with its ECO, with its
+SPEF, and the lane's figures are left to the final run of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 16 14 16 12
+
+   * - Load
+     - Standard cells (mW)
+     - SRAMs, 18 (mW, estimate)
+     - Standard cells / full load
+     - Limit
+     - With SRAMs / full load (estimate)
+     - State
+   * - Full load
+     - 379.36
+     - 117.23
+     - 100%
+     -
+     - 100%
+     -
+   * - Half load
+     - 254.37
+     - 78.91
+     - 67.05%
+     - 58%
+     - 67.11%
+     - missed
+   * - Idle
+     - 4.83
+     - 2.32
+     - 1.27%
+     - 15%
+     - 1.44%
+     - met
+   * - Lane, top and six engines
+     - not run
+     - not run
+     - not run
+     -
+     - not run
+     - no routed top
+
+No SRAM is enabled in the idle window (0 of 18), and the SRAMs draw their leakage
+alone there. Half load misses its limit, because four of the six engines carry
+two thirds of the full-load traffic and the power follows the traffic. At full
+load the estimate comes to 6.5 mW a macro, against the 2 mW a macro that the
+specification takes for the IR analysis.
+
 
 Hand-off views
 ==============
