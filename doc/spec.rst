@@ -639,8 +639,7 @@ load sits in the south band, and each copy is placed among its own loads.
      - south band, under engine e
      - the ``rst_n`` pin of engine e
 
-The AXI slave in the north band takes ``request_held`` from the chain, over an M7
-wire across the engine line. A single copy for all six ``rst_n`` pins ran from x
+The AXI slave takes ``request_held`` from the chain within the south band. A single copy for all six ``rst_n`` pins ran from x
 of about 42 um to 510 um and was the worst setup path after the tree's repair in
 run T14b (-35.7 ps on placement parasitics), hence a copy for each engine. Every
 copy is timed as a single-cycle path like any other.
@@ -759,17 +758,18 @@ the lane holds 81,387 um\ :sup:`2` and needs a core of about 153,600 um\ :sup:`2
 The outline is derived as follows:
 
 1. The engines stand in one line, so the die's width is six engine widths plus
-   five channels, and its height is one engine's height plus the bands.
-2. The south band must carry one engine's worth of wires (492 pins) along its
-   length on M4 and M6 at half their tracks, which takes 27.0 um. Its cells need
-   24.8 um at 53%, so the wires set its height.
+   five channels, and its height is one engine's height plus the south band.
+2. The south band must carry the engines' buses, the distributor's spine and the
+   collector's groups along its length on M2, M4 and M6. With 26 um (run T15) and
+   38.9 um (run T16) the global routes overflowed in the band, so it is 42.39 um,
+   about 1,300 horizontal tracks. Its cells need about 26 um at 53%.
 3. The engine's outline follows from the width and height left over. An engine of
    85.0 x 242.5 um holds its content at 62% of its own core.
-4. The channels then take what is left to bring the flat figure to 53%: 7.86 um
-   each.
+4. The channels take what is left within the outline goal and an aspect of at
+   least 1.8: 3.54 um each, about 220 vertical tracks for the north pins' wires.
 
-The result is a die of 553.8 x 280.8 um (155,504 um\ :sup:`2`, aspect 1.97), and
-53.6% counted flat at the floorplan (``scripts/flat_utilization.py``).
+The result is a die of 532.2 x 293.5 um (156,191 um\ :sup:`2`, aspect 1.81), and
+53.3% counted flat at the floorplan (``scripts/flat_utilization.py``).
 
 A first layout placed the engines in two rows of three, flipped so that their pins
 faced a spine between the rows, each engine at 53% of its own core. Its die was
@@ -783,7 +783,7 @@ Bands
 -----
 
 The outline is about twice as wide as tall, with its long side to the south. From
-south to north it holds these bands:
+south to north it holds a band of cells and the line of engines:
 
 .. list-table::
    :header-rows: 1
@@ -792,20 +792,24 @@ south to north it holds these bands:
    * - Band
      - Contents
    * - South band
-     - every register and gate of the top but the AXI slave: input port
-       registers just west of the centre, the distributor's fan-out registers and
+     - every register and gate of the top: input port registers just west of the
+       centre, the distributor's fan-out registers and
        the collector's group registers under their engines, rail maps, arcsine
        tables and DAC registers just east of the centre, the register file and the
-       drive loop
+       drive loop, the AXI slave and the port buffers of the north pins
    * - Engine line
      - engines 0 to 5 in R0 from west to east, pin edge facing south onto the band
-   * - North band
-     - the AXI slave and the port buffers of the north pins, ten rows deep
 
 Every engine pin therefore faces the south band, and only the band runs the length
-of the block. Engines route on M1 to M6 and the top on M1 to M7, so the wires
-between the north band and the south band cross the engines on vertical M7.
-Channels between neighbouring engines carry no logic. Inside an engine the pins
+of the block. Engines route on M1 to M6 and the top on M1 to M7, but the global
+router gives the top no track at all over an engine, M7 included (its resources
+over the die rise from 805,746 to 3,775,866 when the engines are taken out). The
+north pins therefore stand over the three channels nearest the centre, 50 to a
+channel one M5 track apart, and their wires run straight down the channels to the
+south band. A north band of 2.7 um under the AXI slave (runs T15 to T17) left the
+130 wires between it and the south band to jog along it to the channels, and the
+global routes overflowed there. Channels between neighbouring engines carry no
+logic. Inside an engine the pins
 sit on the south edge in the order of the band's buses, and the SRAMs stand in one
 row halfway up, where the data turns back south, with their pin edges facing the
 datapath.
@@ -820,8 +824,8 @@ um), a VDD and VSS pair centred on each engine, so that every M6 pin of an engin
 joined to M7 at every crossing. An M8 mesh (2 um at 6 um) and an M9 mesh (4 um at 10
 um, aligned to the bumps) carry the current from the bumps down to M7. Bumps form
 one 50 um array over the whole block, with VDD and VSS alternating in a
-checkerboard, so each rail's nearest bumps are 70.7 um apart. The outline of 553.8 x
-280.8 um holds 55 bump sites, 11 by 5. Each bump is modelled as a 16 um pad feeding
+checkerboard, so each rail's nearest bumps are 70.7 um apart. The outline of 532.2 x
+293.5 um holds bump sites 11 by 5 (``flow/cdpd_top/pdn.tcl`` centres them). Each bump is modelled as a 16 um pad feeding
 the M9 straps under it.
 
 Static IR drop must be at most 3% per rail at 1.25 times full-load power. The

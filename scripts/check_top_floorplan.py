@@ -181,7 +181,12 @@ def check(args):
     near = [name for name, box in cell_boxes.items()
             if any(overlaps(box, (e[0] - HALO_UM, e[1] - HALO_UM, e[2] + HALO_UM, e[3] + HALO_UM)) for e in boxes.values())]
     rules.judge("cells/halo", not near, f"{len(near)} cells within {HALO_UM} um of an engine {near[:5]}")
-    bands = {"south": (core[1], row_bottom), "north": (row_top, core[3])}
+    settings = Path(args.config).read_text() if args.config else ""
+    north_setting = re.search(r"^export TOP_NORTH_BAND \??= *(\S+)", settings, re.M)
+    north_band = north_setting is None or north_setting.group(1) != "0"
+    bands = {"south": (core[1], row_bottom), "north": (row_top, core[3])} if north_band else {"south": (core[1], row_bottom)}
+    band_cells = BAND_CELLS if north_band else [("south", None, ["u_*"])]
+    print(f"     north band: {'yes' if north_band else 'none, the AXI slave in the south band'}", flush=True)
 
     def band_of(box):
         centre = (box[1] + box[3]) / 2
@@ -198,11 +203,11 @@ def check(args):
     groups = {}
     for name, box in cell_boxes.items():
         plain = name.replace("\\", "")
-        for band, half, patterns in BAND_CELLS:
+        for band, half, patterns in band_cells:
             if any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns):
                 groups.setdefault((band, half), []).append(box)
                 break
-    for band, half, patterns in BAND_CELLS:
+    for band, half, patterns in band_cells:
         members = groups.get((band, half), [])
         inside = [box for box in members if band_of(box) == band
                   and (half is None or ((box[0] + box[2]) / 2 < centre) == (half == "west"))]
@@ -213,7 +218,7 @@ def check(args):
 
     # Port cells at their own edge
     strays = []
-    for edge, names in (("south", SOUTH_WEST + SOUTH_CENTRE + SOUTH_EAST), ("north", NORTH)):
+    for edge, names in (("south", SOUTH_WEST + SOUTH_CENTRE + SOUTH_EAST), ("north" if north_band else "south", NORTH)):
         for name, bterms in port_bits(block, names):
             if name in SPREAD_PORTS:
                 continue
@@ -259,6 +264,13 @@ def check(args):
             rules.judge(f"pins/{group}_packed", packed,
                         f"{len(xs)} pins over {span:.2f} um, inner pin {abs(inner - centre):.2f} um from the centre "
                         f"(at most {(len(xs) - 1) * SAMPLE_PITCH_UM:.2f} um and {SAMPLE_INNER_UM} um)")
+    # Check that the north pins stand over channels when there is no north band
+    if not north_band:
+        north_x = [pin_place(block, bterm)[0] for _, found in port_bits(block, NORTH) for bterm in found
+                   if pin_place(block, bterm) is not None]
+        off = [x for x in north_x if not any(area[0] < x < area[2] for _, _, area in channels)]
+        rules.judge("pins/north_over_channels", north_x and not off,
+                    f"{len(north_x) - len(off)} of {len(north_x)} north pins over a channel" + (f", off at {off[:3]}" if off else ""))
     listed = {bterm.getName() for _, found in port_bits(block, SOUTH_WEST + SOUTH_CENTRE + SOUTH_EAST + NORTH) for bterm in found}
     extra = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND") and bterm.getName() not in listed]
     rules.judge("pins/listed", not extra, f"{len(extra)} ports outside the edge lists {extra[:5]}")

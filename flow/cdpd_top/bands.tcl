@@ -3,10 +3,16 @@
 # Name the band of each module by instance name, first match wins; the last band takes the rest
 # TOP_LAYOUT line sets one row of engines with their pins on the south band, which holds all but
 # the AXI slave. TOP_LAYOUT rows sets two rows with their pins facing a spine between them.
+# With TOP_NORTH_BAND 0 the line has no north band: the AXI slave joins the south band, and the
+# north pins stand over the channels, whose wires run straight down to it.
 set ::top_layout $::env(TOP_LAYOUT)
-if { $::top_layout == "line" } {
+if { $::top_layout == "line" && $::env(TOP_NORTH_BAND) } {
   set ::top_band_patterns {
     north {*u_axi_slave.* *u_axi_reset.* *u_axi_edge_gate.*}
+    south {*u_*}
+  }
+} elseif { $::top_layout == "line" } {
+  set ::top_band_patterns {
     south {*u_*}
   }
 } elseif { $::top_layout == "rows" } {
@@ -62,7 +68,7 @@ proc top_band_labels { } {
       continue
     }
     set box [[lindex $pins 0] getBBox]
-    if { [$box yMax] > ([$die yMin] + [$die yMax]) / 2 } {
+    if { [$box yMax] > ([$die yMin] + [$die yMax]) / 2 && [dict exists $::top_band_patterns north] } {
       set band north
     } elseif { $::top_layout == "line" } {
       set band south
@@ -145,10 +151,11 @@ proc top_band_boxes { } {
   set north_half [expr { round([top_north_span $core_width] * $dbu / 2) }]
   set north [list [expr { max([$core xMin], $centre - $north_half) }] [expr { $row_b + $height + $halo }] \
     [expr { min([$core xMax], $centre + $north_half) }] [$core yMax]]
-  if { $::top_layout == "line" } {
-    return [dict create \
-      north $north \
-      south [list [$core xMin] [$core yMin] [$core xMax] [expr { $row_a - $halo }]]]
+  set south [list [$core xMin] [$core yMin] [$core xMax] [expr { $row_a - $halo }]]
+  if { $::top_layout == "line" && [dict exists $::top_band_patterns north] } {
+    return [dict create north $north south $south]
+  } elseif { $::top_layout == "line" } {
+    return [dict create south $south]
   }
   return [dict create \
     south_west [list [$core xMin] [$core yMin] $centre [expr { $row_a - $halo }]] \

@@ -59,17 +59,24 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # Floorplan
 # The outline is built from the engine's size and the top's own cells, bands at TOP_UTIL.
 # The engines stand in one line with their pins on the south band (TOP_LAYOUT = line), or in two
-# rows facing a spine (rows). The channels between them carry no cells. At 2.592 um (6 x 0.432)
-# six tall engines and a south band of 38.88 um give a die of 527.8 x 292.7 um (run T16),
-# within the outline goal, at about 53.9% counted flat.
+# rows facing a spine (rows). The channels between them carry no cells. At 3.456 um (8 x 0.432)
+# six tall engines and a south band of 42.39 um give a die of about 532.2 x 293.5 um, within
+# the outline goal, at about 53.3% counted flat.
 export TOP_LAYOUT ?= line
+# The global router takes every layer over an engine, M7 too, so wires between a north band and
+# the south band had to cross in the channels, jogging along a north band 2.7 um deep; its
+# overflow held T15 to T17 in the router's extra iterations. With no north band, the north pins
+# stand over the three channels nearest the centre and run straight down to the south band.
+export TOP_NORTH_BAND ?= 0
+export TOP_NORTH_CHANNELS ?= 3
 # The reset synchronizers keep their plain flops and stay off the chains.
 export TOP_UTIL ?= 53
-export TOP_CHANNEL_UM ?= 2.592
+export TOP_CHANNEL_UM ?= 3.456
 # The south band carries the engines' buses, the distributor's spine and the collector's
-# groups along its length on M2, M4 and M6: 38.88 um gives it about 1,200 horizontal tracks
-# (run T16 against T15's 26 um). The narrower channels keep the die within the outline goal.
-export TOP_SOUTH_MIN_UM ?= 38.88
+# groups along its length on M2, M4 and M6: 42.39 um gives it about 1,300 horizontal tracks
+# (run T16 against T15's 26 um). The narrow channels keep the die within the outline goal, and
+# each still has about 220 vertical tracks for the north pins' wires.
+export TOP_SOUTH_MIN_UM ?= 42.39
 export TOP_DIE_MARGIN_UM ?= 2.16
 export SCAN_EXCLUDE = *u_core_reset.* *u_axi_reset.*
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl

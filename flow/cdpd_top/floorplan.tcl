@@ -93,7 +93,11 @@ set least [expr { 10 * $::top_row_height }]
 set wires [expr { $engine_pins / (0.5 * (1.0 / 0.048 + 1.0 / 0.064)) }]
 # The north band is deep enough for its cells to sit under the span of the north pins, so that
 # it stays compact rather than a thin strip across the die.
-set north [top_rows [expr { max([dict get $band_area north] / ([top_north_span $core_width] * $util), $least) }]]
+if { [dict exists $band_area north] } {
+  set north [top_rows [expr { max([dict get $band_area north] / ([top_north_span $core_width] * $util), $least) }]]
+} else {
+  set north 0.0
+}
 set core_x [expr { ceil($margin / $x_grid) * $x_grid }]
 set core_y [top_rows $margin]
 if { $::top_layout == "line" } {

@@ -118,8 +118,29 @@ set north_ports [port_bits {
   mon_valid mon_data
   scan_en scan_in scan_out
 }]
-set north_span [expr { min(($die_right - $die_left) - 2 * $edge_gap, 1.0 * ([llength $north_ports] - 1)) }]
-place_edge $north_ports north [expr { $centre - $north_span / 2 }] [expr { $centre + $north_span / 2 }]
+if { $::env(TOP_NORTH_BAND) } {
+  set north_span [expr { min(($die_right - $die_left) - 2 * $edge_gap, 1.0 * ([llength $north_ports] - 1)) }]
+  place_edge $north_ports north [expr { $centre - $north_span / 2 }] [expr { $centre + $north_span / 2 }]
+} else {
+  # Split the north pins over the channels nearest the centre, one M5 track apart
+  # The global router gives the top no track over an engine, so each pin stands over a channel
+  # and its wire runs straight down it to the south band.
+  set gaps {}
+  foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
+    set middle [expr { ([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $dbu }]
+    lappend gaps [list [expr { abs($middle - $centre) }] $middle]
+  }
+  set count $::env(TOP_NORTH_CHANNELS)
+  set chosen [lsort -real [lmap gap [lrange [lsort -real -index 0 $gaps] 0 [expr { $count - 1 }]] { lindex $gap 1 }]]
+  set share [expr { int(ceil([llength $north_ports] / double($count))) }]
+  set first 0
+  foreach middle $chosen {
+    set group [lrange $north_ports $first [expr { $first + $share - 1 }]]
+    set half [expr { 0.048 * ([llength $group] - 1) / 2 + 0.001 }]
+    place_edge $group north [expr { $middle - $half }] [expr { $middle + $half }]
+    incr first $share
+  }
+}
 
 # Fail on a port left without a place
 foreach bterm [$block getBTerms] {
