@@ -9,7 +9,8 @@ design and kept only the faults that it could show with a failing case. Rows 1 t
 review, on the later changes to dealing, the coefficient table, parking, resets
 and the drive loop. Row 20 is a later finding on the drive loop. Rows 21 to 30
 are the findings of a third review, on the floorplan of one line of engines and
-the AXI slave on the core clock. The
+the AXI slave on the core clock. Row 31 is a later finding from the global routes
+of that floorplan. The
 specification carries every fix. A cover marked planned has not been run yet.
 The model tests named here pass.
 
@@ -219,13 +220,16 @@ The bench runs (``test=...``) are bit-exact against the reference model.
        half the M4 and M6 tracks, against a band of 27 um.
      - high
      - Open. The first global routes of T14b and T15 (27 um band) and of T16
-       (38.9 um band) all went into the router's overflow iterations, with the
-       overflow in the band and over the engines, on the engines' own beat and
-       output buses (2,592 wires for six engines) and the table's entries. The fix
-       planned is in the RTL: deal the beats and collect the outputs along the
-       band, a register stage beside each engine, so that one lane-wide bus runs
-       its length.
-     - Runs T14b and T15 at global routing, and T16 (``runs/top_line.rst``).
+       (38.9 um band) all went into the router's overflow iterations. The
+       distributor's fan-out registers already sat under their engines; the
+       collector's groups paired engines 255 um apart, and the rail maps followed
+       DAC pins spread over half the edge. The collector now groups neighbouring
+       engines, the sample pins are packed about the centre, and the band is
+       42.39 um: T17's band overflow fell to a third of T16's, and T18's first
+       global route came down to an overflow of 620 after 15 extra iterations,
+       all in the band's middle (``runs/top_congestion.rst``).
+     - Runs T14b and T15 at global routing, T16 (``runs/top_line.rst``), T17
+       and T18 (``runs/top_congestion.rst``).
    * - 22
      - The plan said that the top reaches an engine's M6 pins only through vias
        under the M8 straps, so only some pins would be fed and the engine's drop
@@ -298,3 +302,15 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - 36 mW for the 18 SRAMs.
      - The sign-off drop analysis of each engine takes 2 mW per SRAM from the
        specification's limits (``macro_mw``).
+   * - 31
+     - The plan crosses the engine line on M7 between the north band and the
+       south band, but the global router gives the top no track over an engine,
+       M7 included, so the 130 wires between the bands must jog along a north
+       band 2.7 um deep to the channels.
+     - high
+     - No north band: the AXI slave sits in the south band, and the north pins
+       stand over the three channels nearest the centre, so that their wires run
+       straight down.
+     - T17 against T18 at global routing (9,898 overflowing cells over the
+       engines against none), and the floorplan check's rule that every north
+       pin stands over a channel (``scripts/check_top_floorplan.py``).

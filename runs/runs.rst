@@ -300,3 +300,33 @@ detailed router's count of violations.
      - not run
      - die 527.8 x 292.7 um, 154,496 um\ :sup:`2`; registers at 731 ps after the tree; setup +0.1 ps and hold +10.0 ps with 2,775 hold buffers after the tree's repair
      - ``top_line.rst``
+   * - T17
+     - top
+     - the collector's groups of neighbouring engines, a reset copy for each engine and the sample pins packed at 0.24 um (commit 91d93fb), on T16's outline, six threads
+     - -0.03 after the tree's repair
+     - not read
+     - -0.0 with 7,100 hold buffers after the tree's repair
+     - 15,512 after 5 extra iterations (T16: 19,078 cells); stopped after 12
+     - not run
+     - die 527.9 x 292.7 um; registers at 744 to 754 ps after the tree, the north band at 788 ps
+     - ``top_congestion.rst``
+   * - T18
+     - top
+     - no north band, the north pins over the three central channels, channels of 3.456 um and a south band of 42.39 um (commit 3a4c17d), six threads
+     - -13.5 after the tree's repair
+     - not read
+     - -29.9 (one path) with 9 hold buffers after the tree's repair
+     - 620 after 15 extra iterations, 1,162 after 30 (GRT-0116)
+     - not run
+     - die 532.2 x 293.5 um, 156,191 um\ :sup:`2`, 53.3% flat; registers at 667 to 675 ps after the tree
+     - ``top_congestion.rst``
+   * - T18b to T18d
+     - top
+     - T18's tree with 15 extra iterations allowed to end with overflow; the flow's later steps stopped (GRT-0116, then EST-0005 twice)
+     - not read
+     - not read
+     - not read
+     - 608 after 15 extra iterations
+     - not run
+     - as T18
+     - ``top_congestion.rst``

@@ -146,6 +146,18 @@ export HOLD_SLACK_MARGIN = 10
 export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export TOP_GRT_REPAIR_ROUNDS ?= 1
+# The first global route of T18 came down to an overflow of 620 after 15 extra iterations and
+# rose again to 1,162 after 30, all of it in the middle of the south band, so the route stops
+# after 15 and goes on with what is left (pre_grt.tcl).
+export TOP_GRT_ALLOW_CONGESTION ?= 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose \
+  $(if $(filter 1,$(TOP_GRT_ALLOW_CONGESTION)),-allow_congestion)
+# With overflow left, the antenna repair after global routing (which found no violation on T18d)
+# left no routes for the parasitics that follow (EST-0005), so it is skipped then. The checks
+# after detailed routing still count antennas.
+ifeq ($(TOP_GRT_ALLOW_CONGESTION),1)
+  export SKIP_ANTENNA_REPAIR = 1
+endif
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 

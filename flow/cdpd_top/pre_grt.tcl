@@ -13,3 +13,24 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Non-default rules taken off $count nets"
+
+# Let every global route finish with its overflow when TOP_GRT_ALLOW_CONGESTION is 1
+# The flow's own incremental route around power recovery takes no arguments from the
+# configuration and stopped on the overflow left (GRT-0116, run T18b); allowed to finish, it
+# left no routes for the parasitics (EST-0005, run T18c). Power recovery is not used here, so
+# that incremental route is skipped, and every other global route keeps its overflow. The
+# detailed router then clears what is left, and the run record gives the overflow that
+# entered it.
+if { $::env(TOP_GRT_ALLOW_CONGESTION) && [info commands ::top_global_route] == "" } {
+  rename ::global_route ::top_global_route
+  proc ::global_route { args } {
+    if { "-start_incremental" in $args || "-end_incremental" in $args } {
+      puts "Global route: incremental route skipped ($args)"
+      return
+    }
+    if { "-allow_congestion" ni $args } {
+      lappend args -allow_congestion
+    }
+    ::top_global_route {*}$args
+  }
+}

@@ -1,0 +1,118 @@
+=============================================
+Congestion of the line of engines (T17, T18)
+=============================================
+
+The first global routes of the line of engines (T15 and T16, ``top_line.rst``) went into
+the router's extra iterations and did not come out of them. These runs find the causes in
+the congestion reports, fix them in the RTL and the floorplan, and route again. Both ran
+on the routed engine E7 with its threshold ECO (``build/flow/views``), six threads, from
+commit 91d93fb's flow (T17) and commit 3a4c17d's (T18).
+
+Where T16 overflowed
+====================
+
+T16's report after five extra iterations lists 19,078 overflowing grid cells. By net name
+(buffered nets excluded), the main ones are the engines' ``out_data`` buses (4,843), the DAC
+codes (2,051), the rail maps' table entries (2,691), the collector's group inputs (948) and
+the distributor's spine (752). Two layout causes lie behind them:
+
+* The collector paired engines k and k + 3, which faced each other across the spine in two
+  rows but stand 255 um apart in the line. All three group registers sat at x of 172 to
+  355 um, so engine 0's and engine 5's buses ran 300 um along the band, and 576 wires
+  crossed the band's middle.
+* The shaper and DAC pins were spread over each half of the south edge (260 um each). The
+  24 rail maps followed their DAC pins over 310 um of the band, and the arcsine table that
+  every rail map reads (576 bits) and the collected beat ran with them.
+
+Fix: the collector groups engines 2k and 2k + 1, with the same stages and latency; the
+sample pins keep their order at 0.24 um about the centre; each engine gets its own copy of
+the core reset's last stage (commit 91d93fb). The bench passes at 201 cycles of latency.
+
+T17: the band, and the north band
+=================================
+
+T17 (die 527.9 x 292.7 um, the band of 38.88 um as in T16) placed and built its tree as
+before: setup -0.03 ps and 7,100 hold buffers after the tree's repair, the top's
+registers at 744 to 754 ps mean arrival at SS, the north band at 788 ps. Its first global
+route went into the extra iterations again. After five of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflowing grid cells
+     - T16
+     - T17
+   * - horizontal, in the south band
+     - 4,927
+     - 2,669
+   * - horizontal, over the engines
+     - 4,957
+     - 551
+   * - vertical, over the engines, at zero capacity
+     - 9,129
+     - 9,898
+
+In the band the overflow fell to about a third (4,360 against 14,357, summed), and what is
+left lies at x of 200 to 325 um, where the rail maps and the pin field meet. The vertical
+overflow over the engines did not move. Every one of those cells has a capacity of zero,
+and the nets on them are buffered wires between the north band (y of 288 to 290 um) and
+the south band (y of 37 to 40 um), such as::
+
+    net9844: wire1627/A@(217.512,290.25) wire9845/Y@(212.76,39.69)
+
+The global router gives the top no track over an engine, M7 included, although the
+engine's abstract obstructs only M1 to M6. On T17's tree database, global routing alone
+reports 805,746 M7 resources with the engines in place and 3,775,866 with them taken out;
+taking the implant layers out of the abstract's obstructions changed nothing. The 130 nets
+between the north band and the south band can therefore cross only in the channels, and
+they must reach them along a north band 2.7 um deep. T17 was stopped after 12 extra
+iterations.
+
+Fix: no north band (``TOP_NORTH_BAND = 0``). The AXI slave joins the south band, and the
+150 north pins stand 50 to a channel, one M5 track apart, over the three channels nearest
+the centre, so that their wires run straight down to the band. The height saved goes to
+the south band (42.39 um) and the channels (3.456 um), within the outline goal: the die is
+532.2 x 293.5 um (156,191 um\ :sup:`2`, aspect 1.81), 53.3% counted flat. The floorplan
+check passes on T18's placement and fails on T17's, whose north pins stand over no
+channel.
+
+T18: no north band
+==================
+
+T18 placed on the new floorplan (commit 3a4c17d) and built its tree with the top's
+registers at 667 to 675 ps mean arrival at SS (T17: 744 to 754 ps), setup -13.5 ps
+(the AXI slave's monitor gate enable) and one hold path at -29.9 ps left after the tree's
+repair (the drive loop's copy of the AXI reset), with 9 hold buffers where T17 took 7,100.
+Its first global route went into the extra iterations once more, but the cells over the
+engines came out of the overflow altogether:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow (summed over the report's cells)
+     - T17
+     - T18
+   * - after 5 extra iterations
+     - 15,512
+     - 3,503
+   * - after 10
+     - not read
+     - 888
+   * - after 15
+     - not read
+     - 620
+   * - final (after 30 in T18), by layer
+     - stopped at 12
+     - 1,162: M2 470, M4 417, M6 163, M3 58, M5 31, M7 23
+
+What is left lies in two columns of the band, x of 220 to 250 um and 290 to 300 um,
+where engine 2's and engine 3's pins, the shaper and DAC pin fields, the distributor's
+input registers and the rail maps meet. The nets named there are the engines'
+``out_data`` (1,017), the distributor's spine (911), the rail maps' table entries and
+sums, and the collector's group inputs. The router ended with GRT-0116.
+
+T18b ran the same global route with at most 15 extra iterations and ``-allow_congestion``
+(overflow 608: M4 319, M2 150, M6 86). The flow's own incremental route for power
+recovery that follows takes no arguments from the configuration, and stopped on that
+overflow with GRT-0116, so ``pre_grt.tcl`` now adds ``-allow_congestion`` to every global
+route when ``TOP_GRT_ALLOW_CONGESTION`` is 1. T18c is T18b with that change.

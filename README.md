@@ -18,58 +18,48 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
 67d44d9, with the changes listed under "RTL freeze" below.
 
-Both levels have a new outline. The engine has been routed in it (E7),
-and the top not yet. The engines now stand in one line on a south band that holds all of the top but the AXI
-slave, each engine 85.0 x 242.5 um at 62% of its own core, and the top's die is 553.8 x
-280.8 um (155,504 um2, within the specification's outline goal of 156,400 um2), 53.6%
-counted flat (`runs/top_line.rst`). Two rows of three engines at the same density gave a die
-of 175,667 um2 (T14a), over the goal. The AXI slave now runs on the core clock and loads only
-in the cycles that a new input, `axi_phase`, marks, so that one clock tree serves every
-register of the top: a buffer chain at a second clock port had balanced axi_clk to core_clk
-at the slow corner only, which left axi_clk about 250 ps early at the fast corner (T11 to
-T13). The change went through a design review of the new plan; its findings and their fixes
-are rows 21 to 30 of `doc/design_review.rst`.
+Both levels have a new outline. The engines stand in one line on a south band that holds
+all of the top, each engine 85.0 x 242.5 um at 62% of its own core. The top's die is 532.2 x
+293.5 um (156,191 um2, within the specification's outline goal of 156,400 um2, aspect 1.81),
+53.3% counted flat (run T18's floorplan, `scripts/flat_utilization.py`). The AXI slave runs
+on the core clock and loads only in the cycles that the input `axi_phase` marks, so one
+clock tree serves every register of the top (`doc/design_review.rst`, rows 21 to 31).
 
-The engine in the new outline is run E7 (`make engine-final`, eight threads): its tree on SLVT
-buffers and SLVT clock gates clocks the registers at a mean of 357 ps at the slow corner after
-E6's 434 ps, and its global routes have no overflow.
-E7 is routed with no violation (405,020 um of wire, 2 h 58 min at eight threads), and its
-ECO took setup from -30.3 to +5.5 ps with 38 threshold swaps, with hold at -3.9 ps at the
-fast corner, in the flow's own timing on the extracted routes. A sign-off run of its slack and
-electrical checks on the ECO's database (`signoff run --only slack,clocks,electrical`) passes
-every electrical item, so E6's slew miss is gone, and every setup item; hold misses at the
-fast corner by 4.5 ps on 5 of 27,789 endpoints, the `blk_data` inputs into the ingest port
-registers, which needs a routed ECO (`signoff/pending`, `cdpd_engine:slack`). Its clocks
-check fails on port skew, 52.0 ps against 44.4 ps at the slow corner (52 of 490 port
-registers over, `cdpd_engine:clocks`), with setup slack +4.8 ps. No complete sign-off run
-has been made on E7.
+The engine in this outline is E7 (`make engine-final`, eight threads), routed with no
+violation (405,020 um of wire). Its threshold ECO (now the variant `eco_swap`) took setup
+from -30.3 to +5.5 ps. A partial sign-off of that ECO left two misses: hold at the fast
+corner by 4.5 ps on five `blk_data` inputs, and core_clk's port registers 52.0 ps from the
+mean arrival at the slow corner against 44.4 ps. A routed ECO (variant `eco`,
+`flow/cdpd_engine/eco_route.tcl`, `runs/engine_eco_route.rst`) takes two clock balance
+buffers out of the control and coefficient port registers' branches and puts a buffer ahead
+of the 73 ingest registers whose input hold was under 12 ps.
 
-The top on E7's provisional views (its tree stage) is run T15: its tree clocks the top's
-registers at a mean of 798 ps at the slow corner after T13's 1,235 ps, with the thirds of the
-south band within 3 ps of each other.
-Its first global route went into the router's overflow iterations for over an hour, and so
-did that of T16 with a band 12 um taller: each engine has its own 240-bit beat bus and
-192-bit output bus, 2,592 wires for six, and all of them run along the band to one
-distributor and one collector, more than the band's horizontal tracks hold
-(`runs/top_line.rst`). The next change is in the RTL: deal the beats and collect the outputs
-along the band, with a register stage beside each engine. The repair on the global routes
-without the incremental router (`post_grt.tcl`: repair, legalize, route every net again) is
-in the flow, but no run has completed it yet.
+The top has not been routed in this outline. Its first global routes overflowed in every
+run so far, for two causes found in the congestion reports (`runs/top_congestion.rst`):
+the collector's groups and the spread sample pins ran 2,592 bus wires along the band, fixed
+in the RTL and the pin plan (T17), and the global router gives the top no track over an
+engine, M7 included, so the wires between a north band and the south band jogged along a
+north band 2.7 um deep, fixed by taking the north band away and standing the north pins
+over the central channels (T18). T18's first global route came down to an overflow of 608
+after 15 extra iterations, all of it in two columns of the band's middle, where engine 2's
+and engine 3's pins meet the sample pin fields. The flow's own steps after global routing
+do not tolerate that overflow (GRT-0116 in T18b, EST-0005 in T18c and T18d); runs T18e (the
+same placement) and T19 (sample pins at twice the pitch) continue it.
 
 The last complete sign-off runs are E6's (SIGNOFF FAIL: 25 checks pass, slack among them at
 +13.7 ps setup and +0.6 ps hold; one pin 7.5 ps over the slew limit) and T9's on the old
-outline and the RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). T9's
-database went with a replaced machine, and the top has not been routed to GDS since T9. What
-stays open is in `signoff/pending`: the top's slack, electrical rules, port clock skew,
-mutants and outline, flat timing, the half-load power ratio, and E7's hold miss at the
-ports.
+outline and the RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). The
+top has not been routed to GDS since T9. What stays open is in `signoff/pending`: the top's
+slack, electrical rules, port clock skew, mutants and outline (routed), flat timing, the
+half-load power ratio, and the engine's hold at the ports and port skew.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
 and T9 for the own checks; of them only the engine's scan shift and MBIST have run on E6).
 `.ci/run` passed on a clean clone of commit f39d24c in 1,447 s, with coverage in its function
 checks and the formal runs on the top's mutants, while the machine also ran a top's global
-routing; the commits after it change only the README, records and pending rows.
+routing. The later commits change the RTL, the flow and the checks; CI's verdict on them is
+given with the commit that lands them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -78,7 +68,7 @@ routing; the commits after it change only the README, records and pending rows.
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
 | Coverage, lines and branches | >= 90% each | top 99.83% and 99.81%, engine 100% and 100% | `signoff run --only coverage`, CI on d65e69a | met |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, engine | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20; four of the five survivors proven to change no port (`formal/run_proofs.py`, 18 of 18 verdicts as expected), one (14) differs only from power-on states that the check never starts in | `signoff run --only mutants`, top, CI on d65e69a | open |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20; four of the five survivors proven to change no port (`formal/run_proofs.py`, 18 of 18 verdicts as expected), one (14) differs only from power-on states that the check never starts in | `signoff run --only mutants`, top, CI on d65e69a, and on 91d93fb (signoff 1.6d, same survivors) | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies; 51,685 with the AXI slave on the core clock) | T1, T2, T15 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
@@ -96,7 +86,8 @@ routing; the commits after it change only the README, records and pending rows.
 | Idle / full-load standard-cell power | <= 15% | 2.59% (10.36 of 400.32 mW) | `scripts/power_ratios.py` on the engine's ECO netlist and T9's final netlist, TT | met |
 | Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
-| Flat utilization at the start | 53% | 53.6% (T8's old outline: 42.1%) | `scripts/flat_utilization.py` on the floorplans of E7 and T15 | met |
+| Flat utilization at the start | 53% | 53.3% (T15's line: 53.6%; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on the floorplans of E7 and T18 | met |
+| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 (not yet routed) | T18's floorplan | met at the floorplan; open until routed |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
 | Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 |
 | MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 and E6 with the ECO, `scripts/mbist_sim.py` | met |
@@ -125,7 +116,13 @@ edges that the new input `axi_phase` marks, because no buffer chain at a second 
 balanced axi_clk to core_clk at both corners (hold at the fast corner and RSZ-0064 in T11b
 to T13). Commit ad87219 holds the core's reset request to the slave for four core cycles,
 because a review of the new plan showed that the shortest legal core reset could pass
-between two AXI edges unseen (`doc/design_review.rst`, row 23). The areas below are
+between two AXI edges unseen (`doc/design_review.rst`, row 23). Commit 91d93fb groups the
+collector's engines as neighbours in the line (0 and 1, 2 and 3, 4 and 5) instead of k and
+k + 3, and gives each engine its own copy of the core reset's last stage, because T16's
+congestion report put the engines' output buses and the collector's group inputs among its
+worst nets, with the group registers 255 um from half their engines, and T14b's worst setup
+path after the tree was the single reset copy along the band; the stages and the latency
+are unchanged (bench: 201 cycles). The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
 | Level | Synthesized | At the floorplan, scan flops in | Placed |
