@@ -20,7 +20,7 @@ ENGINE_CHECK = $(ENGINE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/check_plac
 
 .PHONY: engine-synth engine-floorplan engine-place engine-check engine-clean
 .PHONY: engine-check-flow engine-check-func engine-check-shift engine-check-floorplan
-.PHONY: engine-cts engine-grt engine-route engine-final engine-eco engine-views engine-handoff
+.PHONY: engine-cts engine-grt engine-route engine-final engine-eco engine-eco-route engine-views engine-handoff
 
 # Engine stages
 engine-synth:
@@ -45,42 +45,46 @@ engine-route:
 engine-final:
 	$(ENGINE_FLOW) finish
 
-# Engine ECO on the routed database, in two variants
-# eco_swap swaps thresholds on the routed database and keeps every wire. eco takes two balance
-# buffers out of the port registers' clock branches and delays the input paths short of the hold
-# margin, then routes the changed nets (eco_route.tcl). The views and the hand-off read
-# ENGINE_VARIANT: eco, or base for the routed database as it is.
+# Engine ECO on the routed database, as the variant eco
+# The views and the hand-off read ENGINE_VARIANT: eco, or base for the routed database as it is.
 ENGINE_VARIANT ?= eco
-ENGINE_SWAP_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco_swap
-ENGINE_SWAP_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco_swap
 ENGINE_ECO_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco
 ENGINE_ECO_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco
-ENGINE_CLOCK_BYPASS = delaybuf_65_core_clk delaybuf_38_core_clk
-# The router found no access to a scan enable pin of the egress on this net until its wire
-# was routed again
-ENGINE_ECO_FREE_NETS = net923
 engine-eco: engine-final
 	$(MAKE) --no-print-directory -f $(FLOW_MK) $(ENGINE_ECO_RESULTS)/6_final.gds
 
-$(ENGINE_SWAP_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.spef $(CDPD_ROOT)/flow/cdpd_engine/eco.tcl \
+$(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.spef $(CDPD_ROOT)/flow/cdpd_engine/eco.tcl \
   $(CDPD_ROOT)/flow/cdpd_engine/eco_load.tcl
-	$(ENGINE_SWAP_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(ENGINE_ECO_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_BASE_RESULTS=$(ENGINE_RESULTS) ECO_HOLD_GUARD=15
-
-$(ENGINE_SWAP_RESULTS)/6_final.spef: $(ENGINE_SWAP_RESULTS)/6_1_fill.odb
-	cp $(ENGINE_SWAP_RESULTS)/6_1_fill.sdc $(ENGINE_SWAP_RESULTS)/6_final.sdc
-	$(ENGINE_SWAP_FLOW) do-6_report
-
-# The buffer names are those of E7's tree; the script stops if one is missing.
-$(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_SWAP_RESULTS)/6_final.spef $(CDPD_ROOT)/flow/cdpd_engine/eco_route.tcl \
-  $(CDPD_ROOT)/flow/cdpd_engine/eco_load.tcl
-	$(ENGINE_ECO_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	  ECO_BASE_RESULTS=$(ENGINE_SWAP_RESULTS) ECO_CLOCK_BYPASS="$(ENGINE_CLOCK_BYPASS)" ECO_HOLD_MARGIN=12 \
-	  ECO_FREE_NETS="$(ENGINE_ECO_FREE_NETS)"
 
 $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
 	cp $(ENGINE_ECO_RESULTS)/6_1_fill.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc
 	$(ENGINE_ECO_FLOW) do-6_report do-gds
+
+# Routed ECO on the threshold ECO, as the variant eco_route
+# It takes two balance buffers out of the port registers' clock branches and delays the input
+# paths short of the hold margin, then routes the changed nets (eco_route.tcl). Its detailed
+# route has not finished yet (runs/engine_eco_route.rst), so nothing reads the variant; give
+# ENGINE_VARIANT=eco_route to hand it off.
+ENGINE_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco_route
+ENGINE_ROUTE_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco_route
+ENGINE_CLOCK_BYPASS = delaybuf_65_core_clk delaybuf_38_core_clk
+# The router found no access to a scan enable pin of the egress on this net until its wire
+# was routed again
+ENGINE_ECO_FREE_NETS = net923
+engine-eco-route: engine-eco
+	$(MAKE) --no-print-directory -f $(FLOW_MK) $(ENGINE_ROUTE_RESULTS)/6_final.gds
+
+$(ENGINE_ROUTE_RESULTS)/6_1_fill.odb: $(ENGINE_ECO_RESULTS)/6_final.gds $(CDPD_ROOT)/flow/cdpd_engine/eco_route.tcl \
+  $(CDPD_ROOT)/flow/cdpd_engine/eco_load.tcl
+	$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	  ECO_BASE_RESULTS=$(ENGINE_ECO_RESULTS) ECO_CLOCK_BYPASS="$(ENGINE_CLOCK_BYPASS)" ECO_HOLD_MARGIN=12 \
+	  ECO_FREE_NETS="$(ENGINE_ECO_FREE_NETS)"
+
+$(ENGINE_ROUTE_RESULTS)/6_final.gds: $(ENGINE_ROUTE_RESULTS)/6_1_fill.odb
+	cp $(ENGINE_ROUTE_RESULTS)/6_1_fill.sdc $(ENGINE_ROUTE_RESULTS)/6_final.sdc
+	$(ENGINE_ROUTE_FLOW) do-6_report do-gds
 
 # Engine timing views and abstract, one corner a session
 # The views are files of their own, remade in a second make after the flow, when the routed
@@ -90,7 +94,7 @@ ENGINE_VIEWS_DIR = $(FLOW_WORK)/views
 ENGINE_VIEW_SDC = $(CDPD_ROOT)/constraints/cdpd_engine_flow.sdc
 ENGINE_VIEW = $(ENGINE_FLOW) FLOW_VARIANT=$(ENGINE_VARIANT) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
   VIEW_SDC=$(ENGINE_VIEW_SDC) VIEW_DIR=$(ENGINE_VIEWS_DIR)
-ENGINE_LAST = $(if $(filter eco,$(ENGINE_VARIANT)),engine-eco,engine-final)
+ENGINE_LAST = $(if $(filter eco,$(ENGINE_VARIANT)),engine-eco,$(if $(filter eco_route,$(ENGINE_VARIANT)),engine-eco-route,engine-final))
 ENGINE_FINAL_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/$(ENGINE_VARIANT)
 ENGINE_VIEW_FILES = $(ENGINE_VIEWS_DIR)/cdpd_engine.lef $(ENGINE_VIEWS_DIR)/cdpd_engine_slow.lib \
   $(ENGINE_VIEWS_DIR)/cdpd_engine_typical.lib $(ENGINE_VIEWS_DIR)/cdpd_engine_fast.lib

@@ -5,10 +5,10 @@ Engine: routed ECO on E7 (E7 route)
 E7's partial sign-off on its threshold ECO left two items open (``top_line.rst``): hold
 at FF missed by 4.5 ps on five ``blk_data`` inputs into the ingest port registers, and
 core_clk's port registers spread 52.0 ps from the mean arrival at SS against 44.4 ps.
-This ECO fixes both on the routed database, in the variant ``eco``, after the threshold
-swaps, which now form the variant ``eco_swap`` (``flow/cdpd_engine/eco_route.tcl``,
-``make engine-eco``). It ran at eight threads on commit 3a4c17d's flow with the script as
-committed after it.
+This ECO fixes both on the routed database, as the variant ``eco_route`` after the
+threshold swaps of the variant ``eco`` (``flow/cdpd_engine/eco_route.tcl``,
+``make engine-eco-route``; the attempts ran as scripts outside make, with E7's threshold
+ECO as their input, at eight threads).
 
 Cause
 =====
@@ -66,3 +66,43 @@ on a scan enable net (``net923``, 54 pins) that the ECO had not touched, once be
 once after the nets beside the new cells were freed. With that net's wire taken off too
 (``ENGINE_ECO_FREE_NETS``) the router went on. Its first pass ended with 4,638 violations,
 where E7's full route had 24,579 after the same pass.
+
+Outcome
+=======
+
+The route did not finish. Its passes went as follows, at eight threads and about 30 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0 (every net, the existing wires kept)
+     - 4,638
+     - about 30
+   * - 1
+     - 1,065
+     - about 33
+   * - 2
+     - stopped at 40%, with 933
+     - 8
+
+Within eight minutes of pass 2 the router reported two more pins without access
+(``u_fft.g_stage[5].u_stage.out_upper[15]`` at D, ``u_ifft.g_stage[0].u_stage.tag_index[6][3]``
+at SI), on nets that the ECO had not touched, and stopped. The script took
+that net's wire off for a new attempt, whose incremental global route then stopped with
+ODB-0269 (it could not write its markers into the reports folder). No database was written,
+so E7 with its threshold ECO stays the engine of record, and its two misses stay in
+``signoff/pending``.
+
+What failed and was not checked
+===============================
+
+* The routed ECO's result: not obtained, so its slack, port skew and sign-off were not read.
+* The flow's timing on the changed design was read only before routing, with estimated
+  parasitics on the new nets.
+* Each attempt of the detailed router on this database starts again from its first pass,
+  so an attempt costs about an hour and a half before the passes that found the new
+  blocked pins. A pin-access check on the whole design ahead of the router, or the ECO as
+  part of the engine's own routing stage, would avoid that; neither was tried.

@@ -26,13 +26,18 @@ on the core clock and loads only in the cycles that the input `axi_phase` marks,
 clock tree serves every register of the top (`doc/design_review.rst`, rows 21 to 31).
 
 The engine in this outline is E7 (`make engine-final`, eight threads), routed with no
-violation (405,020 um of wire). Its threshold ECO (now the variant `eco_swap`) took setup
+violation (405,020 um of wire). Its threshold ECO (the variant `eco`) took setup
 from -30.3 to +5.5 ps. A partial sign-off of that ECO left two misses: hold at the fast
 corner by 4.5 ps on five `blk_data` inputs, and core_clk's port registers 52.0 ps from the
-mean arrival at the slow corner against 44.4 ps. A routed ECO (variant `eco`,
+mean arrival at the slow corner against 44.4 ps. A routed ECO (variant `eco_route`, `make engine-eco-route`,
 `flow/cdpd_engine/eco_route.tcl`, `runs/engine_eco_route.rst`) takes two clock balance
 buffers out of the control and coefficient port registers' branches and puts a buffer ahead
-of the 73 ingest registers whose input hold was under 12 ps.
+of the 73 ingest registers whose input hold was under 12 ps; in the flow's timing before
+routing, the worst port register then sits 42.6 ps from the mean (51.2 ps before) and every
+input path has 12 ps of hold. Its detailed route did not finish: after three attempts that
+stopped on pins without access (DRT-1231) on nets that the ECO had not touched, the last
+one reached 933 violations in its third pass before stopping, so E7 with its threshold ECO
+stays the engine of record and both misses stay open.
 
 The top has not been routed in this outline. Its first global routes overflowed in every
 run so far, for two causes found in the congestion reports (`runs/top_congestion.rst`):
