@@ -330,3 +330,13 @@ detailed router's count of violations.
      - not run
      - as T18
      - ``top_congestion.rst``
+   * - E7 route
+     - engine
+     - routed ECO on E7's threshold ECO: two clock balance buffers out, 73 input hold buffers, changed nets routed again (``eco_route.tcl``), eight threads
+     - not read after routing
+     - not read
+     - every input path at 12 ps or more before routing
+     - none in its global route
+     - 4,638 after pass 0, 1,065 after pass 1, 933 at 40% of pass 2, then stopped (DRT-1231, then ODB-0269)
+     - 73 cells added
+     - ``engine_eco_route.rst``

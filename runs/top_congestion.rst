@@ -116,3 +116,17 @@ T18b ran the same global route with at most 15 extra iterations and ``-allow_con
 recovery that follows takes no arguments from the configuration, and stopped on that
 overflow with GRT-0116, so ``pre_grt.tcl`` now adds ``-allow_congestion`` to every global
 route when ``TOP_GRT_ALLOW_CONGESTION`` is 1. T18c is T18b with that change.
+
+.. figure:: top_line_t18.png
+   :width: 100%
+
+   T18 after the tree, placement density: the engines in one line, the north pins over the
+   three central channels, and the south band below them with its cells gathered in the
+   middle, under the two sample pin fields.
+
+The picture shows where the overflow comes from: the placer gathers the band's cells in
+its middle third, towards the pin fields and the rail maps, and leaves the band under
+engines 0, 1, 4 and 5 nearly empty. The overflowing columns are the densest part of that
+middle. Spreading the band's cells along its length (each engine's fan-out registers and
+its collector group held under its own pins, or a lower placement density in the band) is
+the next step; the sample pins at twice the pitch (T19) are a first, smaller one.
