@@ -340,3 +340,23 @@ detailed router's count of violations.
      - 4,638 after pass 0, 1,065 after pass 1, 933 at 40% of pass 2, then stopped (DRT-1231, then ODB-0269)
      - 73 cells added
      - ``engine_eco_route.rst``
+   * - T18e
+     - top
+     - T18's tree again with the committed flow (commit 6a4d145) and a repair round after global routing
+     - not read
+     - not read
+     - not read
+     - 888 after 10 extra iterations, as T18; stopped to free the cores for T19
+     - not run
+     - as T18
+     - ``top_congestion.rst``
+   * - T19
+     - top
+     - T18 with the sample pins at 0.48 um (commit 6a4d145's flow), six threads
+     - -435.6 on the first global routes, before repair (TNS -24,530 ps, 289 endpoints); -33.8 after the tree's repair
+     - -24,530
+     - -40.1 on the first global routes (22 endpoints), with 4,529 hold buffers from the tree's repair
+     - 230 after 15 extra iterations (M4 127, M2 60, M6 39)
+     - not run
+     - die 532.2 x 293.5 um; 708 pins over the slew limit on the first routes; the repair round was ended by the session's stop
+     - ``top_congestion.rst``

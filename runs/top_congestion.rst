@@ -130,3 +130,50 @@ engines 0, 1, 4 and 5 nearly empty. The overflowing columns are the densest part
 middle. Spreading the band's cells along its length (each engine's fan-out registers and
 its collector group held under its own pins, or a lower placement density in the band) is
 the next step; the sample pins at twice the pitch (T19) are a first, smaller one.
+
+T19: sample pins at twice the pitch
+===================================
+
+T19 is T18 with the sample pins at 0.48 um (shaper 115 um, DAC 92 um of the edge), from
+commit 6a4d145's flow with ``TOP_SOUTH_PIN_PITCH_UM = 0.48`` on the command line. After
+the tree it read setup -33.8 ps (the AXI slave's command gate enable, from ``axi_phase``)
+with 4,529 hold buffers. Its first global route ended the 15 extra iterations with far
+less overflow than T18's, and the stage went on past the steps that had stopped T18b to
+T18d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow
+     - T18
+     - T19
+   * - after 5 extra iterations
+     - 3,503
+     - 2,493
+   * - after 10
+     - 888
+     - 444
+   * - after 15, by layer
+     - 608: M4 319, M2 150, M6 86
+     - 230: M4 127, M2 60, M6 39
+
+On those routes, before any repair, setup reads -435.6 ps (TNS -24,530 ps, 289
+endpoints) and hold -40.1 ps (22 endpoints), and 708 pins break the slew limit. The worst
+setup endpoints are the coefficient write into engines 5, 4 and 3 (``coef_addr``,
+``coef_data``, ``coef_we``), which one register drives across the whole band, and the
+register file's ``arcsine_read`` registers. The slew misses are the north ports' wires,
+which run 250 um down a channel where no buffer can stand, to the first buffer in the
+band (up to 620 ps). The top's registers sit at 701 to 709 ps mean arrival at SS on the
+routes. The repair round on those routes was running when the session ended, so its
+result was not read.
+
+Next steps found here
+=====================
+
+* A row or two of cells at the north edge, over the channels only, for the north ports'
+  buffers, so that each channel wire is driven by a strong buffer at both ends.
+* ``axi_phase`` on the south edge beside ``clk``, since the divider that makes it sits with
+  the DAC, so that it reaches the AXI slave's clock gates without the channel wire.
+* A copy of the coefficient write port beside each pair of engines, as the distributor
+  already does for the sample beats.
+* The band's cells spread along its length, as above.

@@ -48,8 +48,13 @@ north band 2.7 um deep, fixed by taking the north band away and standing the nor
 over the central channels (T18). T18's first global route came down to an overflow of 608
 after 15 extra iterations, all of it in two columns of the band's middle, where engine 2's
 and engine 3's pins meet the sample pin fields. The flow's own steps after global routing
-do not tolerate that overflow (GRT-0116 in T18b, EST-0005 in T18c and T18d); runs T18e (the
-same placement) and T19 (sample pins at twice the pitch) continue it.
+did not tolerate that overflow (GRT-0116 in T18b, EST-0005 in T18c and T18d), and now go on
+with it. With the sample pins at twice the pitch (T19) the overflow fell to 230, and the
+first routes read setup -435.6 ps and hold -40.1 ps before repair, with 708 pins over the
+slew limit: the coefficient write crosses the whole band from one register, and the north
+ports' wires run 250 um down the channels with no buffer. T19's repair round was ended by
+the session's stop, and the top has not reached detailed routing. The next steps are in
+`runs/top_congestion.rst`.
 
 The last complete sign-off runs are E6's (SIGNOFF FAIL: 25 checks pass, slack among them at
 +13.7 ps setup and +0.6 ps hold; one pin 7.5 ps over the slew limit) and T9's on the old
