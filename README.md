@@ -66,9 +66,10 @@ half-load power ratio, and the engine's hold at the ports and port skew.
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
 and T9 for the own checks; of them only the engine's scan shift and MBIST have run on E6).
-`.ci/run` passed on a clean clone of commit 6a4d145 in 1,439 s, with coverage in its function
-checks and the formal runs on the top's mutants, while the machine also ran the engine's
-routed ECO and two global routes of the top.
+`.ci/run` passed on a clean clone of commit d39d619 in 1,519 s (and of 6a4d145 in 1,439 s),
+with coverage in its function checks and the formal runs on the top's mutants, while the
+machine also ran the top's global routes; the commits after d39d619 change only the README
+and the run records.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
