@@ -46,13 +46,14 @@ module cdpd_distributor #(
   output logic [NUM_ENGINES-1:0]        blk_abort,
   output logic [NUM_ENGINES-1:0]        park,
   output logic [NUM_ENGINES-1:0]        bist_start,
-  output logic                          coef_we,
-  output logic [5:0]                    coef_addr,
-  output logic                          coef_half,
-  output logic [31:0]                   coef_data
+  output logic [(NUM_ENGINES+1)/2-1:0]        coef_we,
+  output logic [(NUM_ENGINES+1)/2-1:0][5:0]   coef_addr,
+  output logic [(NUM_ENGINES+1)/2-1:0]        coef_half,
+  output logic [(NUM_ENGINES+1)/2-1:0][31:0]  coef_data
 );
 
   localparam int N           = NUM_ENGINES;
+  localparam int PAIRS       = (NUM_ENGINES + 1) / 2;
   localparam int LOCK_WIDTH  = $clog2(LOCK_DELAY + 1);
   localparam int BANK_HOLD   = 40;
   localparam int COMMIT_GAP  = 32;
@@ -145,7 +146,6 @@ module cdpd_distributor #(
   logic [N-1:0]          spine_bist;
   logic                  control_clk;
   logic                  control_active;
-  logic                  coef_clk;
 
   // Register the input beat at the port, with a clock gate for each sample
   // A gate's own tree stays short, so the gate is clocked late enough for shaper_valid to
@@ -569,23 +569,40 @@ module cdpd_distributor #(
     end
   end
 
-  // Register the coefficient write in the spine
-  cdpd_clock_gate u_coef_gate (
-    .clk       (clk),
-    .enable    (coef_we_in || coef_we || rst),
-    .scan_en   (scan_en),
-    .gated_clk (coef_clk)
-  );
+  // Register the coefficient write once for each pair of neighbouring engines
+  // Each copy stands beside its pair, so that the long wire from the register file ends in a
+  // register with the whole cycle, and the engines' coefficient ports see short wires within
+  // their input budget. keep stops synthesis from merging the equal copies.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_coef
+    logic coef_clk;
 
-  always_ff @(posedge coef_clk) begin
-    if (rst) begin
-      coef_we <= 1'b0;
-    end else begin
-      coef_we <= coef_we_in;
+    cdpd_clock_gate u_coef_gate (
+      .clk       (clk),
+      .enable    (coef_we_in || coef_we[p] || rst),
+      .scan_en   (scan_en),
+      .gated_clk (coef_clk)
+    );
+
+    (* keep *) logic        pair_we;
+    (* keep *) logic [5:0]  pair_addr;
+    (* keep *) logic        pair_half;
+    (* keep *) logic [31:0] pair_data;
+
+    always_ff @(posedge coef_clk) begin
+      if (rst) begin
+        pair_we <= 1'b0;
+      end else begin
+        pair_we <= coef_we_in;
+      end
+      pair_addr <= coef_addr_in;
+      pair_half <= coef_half_in;
+      pair_data <= coef_data_in;
     end
-    coef_addr <= coef_addr_in;
-    coef_half <= coef_half_in;
-    coef_data <= coef_data_in;
+
+    assign coef_we[p]   = pair_we;
+    assign coef_addr[p] = pair_addr;
+    assign coef_half[p] = pair_half;
+    assign coef_data[p] = pair_data;
   end
 
   // Fan out to every engine

@@ -117,10 +117,10 @@ module cdpd_top #(
   logic [N-1:0]          bist_fail;
   logic [N-1:0]          out_valid;
   logic [N-1:0][191:0]   out_data;
-  logic                  coef_we;
-  logic [5:0]            coef_addr;
-  logic                  coef_half;
-  logic [31:0]           coef_data;
+  logic [(N+1)/2-1:0]        coef_we;
+  logic [(N+1)/2-1:0][5:0]   coef_addr;
+  logic [(N+1)/2-1:0]        coef_half;
+  logic [(N+1)/2-1:0][31:0]  coef_data;
 
   // Output path
   logic [191:0]          collected;
@@ -339,10 +339,10 @@ module cdpd_top #(
       .blk_ready  (blk_ready[e]),
       .out_valid  (out_valid[e]),
       .out_data   (out_data[e]),
-      .coef_we    (coef_we),
-      .coef_addr  (coef_addr),
-      .coef_half  (coef_half),
-      .coef_data  (coef_data),
+      .coef_we    (coef_we[e / 2]),
+      .coef_addr  (coef_addr[e / 2]),
+      .coef_half  (coef_half[e / 2]),
+      .coef_data  (coef_data[e / 2]),
       .park       (park[e]),
       .parked     (parked[e]),
       .bist_start (bist_start[e]),

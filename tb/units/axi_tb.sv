@@ -143,10 +143,10 @@ module axi_tb #(
   logic [N-1:0] blk_abort;
   logic [N-1:0] park;
   logic [N-1:0] bist_start;
-  logic         coef_we;
-  logic [5:0]   coef_addr;
-  logic         coef_half;
-  logic [31:0]  coef_data;
+  logic [N/2-1:0]        coef_we;
+  logic [N/2-1:0][5:0]   coef_addr;
+  logic [N/2-1:0]        coef_half;
+  logic [N/2-1:0][31:0]  coef_data;
 
   // Design under test: the top's control path without the engines
   cdpd_reset_sync #(.EXTRA_STAGES(2)) u_core_reset (
@@ -252,12 +252,24 @@ module axi_tb #(
   logic        last_coef_half;
   logic [31:0] last_coef_data;
 
+  int          coef_copy_errors;
+
   always @(posedge clk) begin
-    if (coef_we === 1'b1) begin
+    if (coef_we[0] === 1'b1) begin
       coef_writes++;
-      last_coef_addr <= coef_addr;
-      last_coef_half <= coef_half;
-      last_coef_data <= coef_data;
+      last_coef_addr <= coef_addr[0];
+      last_coef_half <= coef_half[0];
+      last_coef_data <= coef_data[0];
+    end
+  end
+
+  // Check that every engine pair's copy of the write matches the first
+  always @(posedge clk) begin
+    for (int p = 1; p < N / 2; p++) begin
+      if (coef_we[p] !== coef_we[0] || (coef_we[0] === 1'b1 &&
+          (coef_addr[p] !== coef_addr[0] || coef_half[p] !== coef_half[0] || coef_data[p] !== coef_data[0]))) begin
+        coef_copy_errors++;
+      end
     end
   end
 
@@ -659,6 +671,7 @@ module axi_tb #(
     outstanding_writes = 0;
     outstanding_reads  = 0;
     coef_writes        = 0;
+    coef_copy_errors   = 0;
     performed          = 0;
     refused            = 0;
     axi_abort          = 0;
@@ -1195,6 +1208,12 @@ module axi_tb #(
       read_expect(A_MON_LAST, (k >= 3) ? 32'(fresh) : block_before, OKAY, $sformatf("reading at R%0d", k));
     end
     stream_on = 0;
+
+    // Every engine pair's copy of the coefficient write
+    if (coef_copy_errors != 0) begin
+      $display("ERROR: %0d cycles with a pair's coefficient write differing from the first", coef_copy_errors);
+      errors++;
+    end
 
     $display("%0d errors", errors);
     if (errors == 0) begin

@@ -30,10 +30,10 @@ module dist_tb;
   logic [N-1:0]          blk_abort;
   logic [N-1:0]          park;
   logic [N-1:0]          bist_start;
-  logic                  coef_we;
-  logic [5:0]            coef_addr;
-  logic                  coef_half;
-  logic [31:0]           coef_data;
+  logic [N/2-1:0]        coef_we;
+  logic [N/2-1:0][5:0]   coef_addr;
+  logic [N/2-1:0]        coef_half;
+  logic [N/2-1:0][31:0]  coef_data;
 
   always #5 clk = ~clk;
 

@@ -47,6 +47,7 @@ FAULTS = [
      "reading_event && !freeze"),
     ("loop", "cdpd_drive_loop.sv", "mean <= {reading[2], 4'd0};", "mean <= mean_next[15:0];"),
     ("loop", "cdpd_drive_loop.sv", "mean_valid <= !freeze;", "mean_valid <= 1'b1;"),
+    ("axi", "cdpd_distributor.sv", "      pair_data <= coef_data_in;", "      pair_data <= coef_data_in ^ 32'(p);"),
     ("axi", "cdpd_axi_slave.sv", "prefer_read   <= 1'b1;", "prefer_read   <= 1'b0;"),
     ("axi", "cdpd_axi_slave.sv", "assign blocked       = core_request || request_q || rst_request;",
      "assign blocked       = request_q || rst_request;"),
