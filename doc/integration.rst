@@ -8,7 +8,8 @@ each copy between the lane's pulse shaper and its DAC interface. The block's
 south edge abuts both, the pulse shaper under the west half and the DAC interface
 under the east half, and the sample buses cross that edge without wiring of their
 own. The pin order and pitch along the edge are given in the interface
-specification ("South-edge pin order"), and both neighbours must follow them. The AXI4-Lite port,
+specification ("South-edge pin order"), and both neighbours must follow them. ``clk``,
+``axi_phase`` and ``rst_n`` enter at the centre of the south edge. The AXI4-Lite port,
 the monitor reading and the scan ports enter from the north edge.
 
 

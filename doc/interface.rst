@@ -177,17 +177,21 @@ pins follow their order. From the west corner eastward:
 
 #. ``shaper_valid``, then ``shaper_data[0]`` to ``shaper_data[239]``, in the
    pulse shaper's order, ending 2 um west of the centre.
-#. ``clk`` and ``rst_n`` at the centre.
+#. ``clk``, ``axi_phase`` and ``rst_n`` at the centre.
 #. ``dac_valid``, then ``dac_code[0]`` to ``dac_code[191]``, in the DAC
    interface's order, starting 2 um east of the centre.
 
-The sample pins stand at a pitch of 0.24 um (five M5 tracks), so the shaper's pins
-take about 58 um and the DAC's about 46 um of the edge. The neighbours place
+The sample pins stand at a pitch of 0.48 um (ten M5 tracks), so the shaper's pins
+take about 115 um and the DAC's about 92 um of the edge. The neighbours place
 their own pins at the same positions. The pins are packed about the centre so
 that the input registers, the rail maps and the arcsine table that every rail map
 reads stay together in the band.
 
-The north edge carries, from west to east, ``axi_phase``, ``axi_aresetn``, the
+``axi_phase`` stands beside ``clk`` because the clock generator makes it with the
+divider beside the DAC, and because it drives the AXI slave's clock-gate enables in
+the south band without a register (see "AXI clock phase").
+
+The north edge carries, from west to east, ``axi_aresetn``, the
 ``s_axi_*`` ports grouped by channel (AW, W, B, AR, R), ``mon_valid``,
 ``mon_data``, ``scan_en``, ``scan_in`` and ``scan_out``.
 

@@ -347,7 +347,11 @@ Each engine's coefficient SRAM holds table 0 in words 0 to 31 and table 1 in
 words 32 to 63. The coefficient address is {table, k mod 32}, and k div 32 selects
 the half of the word. One of the two tables is active and the other is the shadow
 table. A coefficient write from AXI goes to the shadow table of every engine at
-once.
+once. The distributor registers the write once for each pair of neighbouring
+engines, in the same cycle, and each copy stands beside its pair. A single register
+for all six engines drove 250 um of band into the engines' coefficient ports, whose
+input budget is shorter than a cycle, and missed setup by 435.6 ps on the first
+global routes of run T19. Synthesis keeps the three equal copies (``keep``).
 
 The active table travels with every block as ``blk_table``, taken at the block's
 first beat. Every engine, parked or not, therefore changes tables on the same
@@ -796,9 +800,12 @@ south to north it holds a band of cells and the line of engines:
        centre, the distributor's fan-out registers and
        the collector's group registers under their engines, rail maps, arcsine
        tables and DAC registers just east of the centre, the register file and the
-       drive loop, the AXI slave and the port buffers of the north pins
+       drive loop and the AXI slave
    * - Engine line
      - engines 0 to 5 in R0 from west to east, pin edge facing south onto the band
+   * - North rows
+     - six rows from 0.54 um above the engines to the core's edge, holding only
+       the buffers of the north pins
 
 Every engine pin therefore faces the south band, and only the band runs the length
 of the block. Engines route on M1 to M6 and the top on M1 to M7, but the global
@@ -808,7 +815,11 @@ north pins therefore stand over the three channels nearest the centre, 50 to a
 channel one M5 track apart, and their wires run straight down the channels to the
 south band. A north band of 2.7 um under the AXI slave (runs T15 to T17) left the
 130 wires between it and the south band to jog along it to the channels, and the
-global routes overflowed there. Channels between neighbouring engines carry no
+global routes overflowed there. The engines' north edges carry no pins, so the rows
+come within 0.54 um of them there, and the six rows above the engines hold a buffer
+for each north pin at the top of its channel wire. Without them the north inputs
+drove 250 um of channel wire into the band unbuffered, 708 pins over the slew limit
+on the first global routes of run T19. Channels between neighbouring engines carry no
 logic. Inside an engine the pins
 sit on the south edge in the order of the band's buses, and the SRAMs stand in one
 row halfway up, where the data turns back south, with their pin edges facing the

@@ -16,9 +16,10 @@ except ImportError:
 ASPECT = (1.8, 2.2)
 CHANNEL_MAX_UM = 12.0
 HALO_UM = 2.0
+# Above the engines the flow's TOP_NORTH_ROWS_HALO_UM, when set, takes the halo's place
 CENTRE_UM = 5.0
-# The sample pins are packed about the centre at 0.24 um, within 4 um of it at their inner end
-SAMPLE_PITCH_UM = 0.24
+# The sample pins are packed about the centre at the flow's TOP_SOUTH_PIN_PITCH_UM, within 4 um
+# of it at their inner end
 SAMPLE_INNER_UM = 4.0
 # The outline starts at 53% counted flat; the engines are hard, so the figure lands within a
 # channel's width of it
@@ -27,9 +28,9 @@ BAND_UTIL_MAX_PCT = 70.0
 TOP_LAYER = "M7"
 ENGINE_TOP_LAYER = "M6"
 SOUTH_WEST = ["shaper_valid", "shaper_data"]
-SOUTH_CENTRE = ["clk", "rst_n"]
+SOUTH_CENTRE = ["clk", "axi_phase", "rst_n"]
 SOUTH_EAST = ["dac_valid", "dac_code"]
-NORTH = ["axi_phase", "axi_aresetn",
+NORTH = ["axi_aresetn",
          "s_axi_awaddr", "s_axi_awvalid", "s_axi_awready",
          "s_axi_wdata", "s_axi_wstrb", "s_axi_wvalid", "s_axi_wready",
          "s_axi_bresp", "s_axi_bvalid", "s_axi_bready",
@@ -178,15 +179,24 @@ def check(args):
     # Bands
     unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
     rules.judge("cells/placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:5]}")
-    near = [name for name, box in cell_boxes.items()
-            if any(overlaps(box, (e[0] - HALO_UM, e[1] - HALO_UM, e[2] + HALO_UM, e[3] + HALO_UM)) for e in boxes.values())]
-    rules.judge("cells/halo", not near, f"{len(near)} cells within {HALO_UM} um of an engine {near[:5]}")
     settings = Path(args.config).read_text() if args.config else ""
+    north_rows = re.search(r"^export TOP_NORTH_ROWS_HALO_UM \??= *(\S+)", settings, re.M)
+    halo_north = float(north_rows[1]) if north_rows else HALO_UM
+    near = [name for name, box in cell_boxes.items()
+            if any(overlaps(box, (e[0] - HALO_UM, e[1] - HALO_UM, e[2] + HALO_UM, e[3] + halo_north)) for e in boxes.values())]
+    rules.judge("cells/halo", not near, f"{len(near)} cells within {HALO_UM} um of an engine ({halo_north} um north) {near[:5]}")
+    pitch_setting = re.search(r"^export TOP_SOUTH_PIN_PITCH_UM \??= *(\S+)", settings, re.M)
+    sample_pitch = float(pitch_setting[1]) if pitch_setting else None
     north_setting = re.search(r"^export TOP_NORTH_BAND \??= *(\S+)", settings, re.M)
     north_band = north_setting is None or north_setting.group(1) != "0"
-    bands = {"south": (core[1], row_bottom), "north": (row_top, core[3])} if north_band else {"south": (core[1], row_bottom)}
+    # Without a north band, the rows above the engines hold the north ports' buffers only
+    strip = not north_band and halo_north < HALO_UM
+    bands = {"south": (core[1], row_bottom)}
+    if north_band or strip:
+        bands["north"] = (row_top, core[3])
     band_cells = BAND_CELLS if north_band else [("south", None, ["u_*"])]
-    print(f"     north band: {'yes' if north_band else 'none, the AXI slave in the south band'}", flush=True)
+    print(f"     north band: {'yes' if north_band else 'none, the AXI slave in the south band'}"
+          f"{', north port buffers in the rows above the engines' if strip else ''}", flush=True)
 
     def band_of(box):
         centre = (box[1] + box[3]) / 2
@@ -218,7 +228,7 @@ def check(args):
 
     # Port cells at their own edge
     strays = []
-    for edge, names in (("south", SOUTH_WEST + SOUTH_CENTRE + SOUTH_EAST), ("north" if north_band else "south", NORTH)):
+    for edge, names in (("south", SOUTH_WEST + SOUTH_CENTRE + SOUTH_EAST), ("north" if north_band or strip else "south", NORTH)):
         for name, bterms in port_bits(block, names):
             if name in SPREAD_PORTS:
                 continue
@@ -260,10 +270,13 @@ def check(args):
         if side in ("west", "east") and xs:
             inner = max(xs) if side == "west" else min(xs)
             span = max(xs) - min(xs)
-            packed = span <= (len(xs) - 1) * SAMPLE_PITCH_UM * 1.01 and abs(inner - centre) <= SAMPLE_INNER_UM
+            if sample_pitch is None:
+                rules.judge(f"pins/{group}_packed", False, "no TOP_SOUTH_PIN_PITCH_UM in the flow's settings")
+                continue
+            packed = span <= (len(xs) - 1) * sample_pitch * 1.01 and abs(inner - centre) <= SAMPLE_INNER_UM
             rules.judge(f"pins/{group}_packed", packed,
                         f"{len(xs)} pins over {span:.2f} um, inner pin {abs(inner - centre):.2f} um from the centre "
-                        f"(at most {(len(xs) - 1) * SAMPLE_PITCH_UM:.2f} um and {SAMPLE_INNER_UM} um)")
+                        f"(at most {(len(xs) - 1) * sample_pitch:.2f} um and {SAMPLE_INNER_UM} um)")
     # Check that the north pins stand over channels when there is no north band
     if not north_band:
         north_x = [pin_place(block, bterm)[0] for _, found in port_bits(block, NORTH) for bterm in found

@@ -168,6 +168,7 @@ proc top_band_boxes { } {
 proc top_channels { } {
   set block [ord::get_db_block]
   set halo [expr { round($::env(TOP_ROW_HALO_UM) * [$block getDbUnitsPerMicron]) }]
+  set halo_north [expr { round($::env(TOP_NORTH_ROWS_HALO_UM) * [$block getDbUnitsPerMicron]) }]
   set rows [dict create]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
@@ -179,7 +180,7 @@ proc top_channels { } {
   dict for { low engines } $rows {
     set engines [lsort -integer -index 0 $engines]
     foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
-      lappend channels [list [lindex $west 1] [expr { $low - $halo }] [lindex $east 0] [expr { [lindex $west 2] + $halo }]]
+      lappend channels [list [lindex $west 1] [expr { $low - $halo }] [lindex $east 0] [expr { [lindex $west 2] + $halo_north }]]
     }
   }
   return $channels
@@ -208,17 +209,59 @@ proc top_lift_channels { } {
   }
 }
 
+# Find the strip of rows above the engines, or none with a north band
+proc top_north_strip { } {
+  set block [ord::get_db_block]
+  if { $::top_layout != "line" || [dict exists $::top_band_patterns north] } {
+    return {}
+  }
+  set highs {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend highs [[$inst getBBox] yMax]
+    }
+  }
+  set core [$block getCoreArea]
+  set low [expr { [tcl::mathfunc::max {*}$highs] + round($::env(TOP_NORTH_ROWS_HALO_UM) * [$block getDbUnitsPerMicron]) }]
+  if { $low >= [$core yMax] } {
+    return {}
+  }
+  return [list [$core xMin] $low [$core xMax] [$core yMax]]
+}
+
 # Fence every standard cell into its band, the unlabeled ones into the last band
+# Without a north band, the cells on the north ports' nets (their buffers) go into the strip of
+# rows above the engines, so that each channel wire has a buffer at its north end.
 proc top_fence_bands { } {
   set block [ord::get_db_block]
   set groups [dict create]
-  dict for { band box } [top_band_boxes] {
+  set boxes [top_band_boxes]
+  set strip [top_north_strip]
+  if { $strip != {} } {
+    dict set boxes strip $strip
+  }
+  dict for { band box } $boxes {
     set region [odb::dbRegion_create $block band_$band]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}$box
     dict set groups $band [odb::dbGroup_create $region band_$band]
   }
   set labels [top_band_labels]
+  if { $strip != {} } {
+    set middle [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 }]
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      set pins [$bterm getBPins]
+      if { $net == "NULL" || $pins == {} || [$net getSigType] != "SIGNAL" || [[[lindex $pins 0] getBBox] yMin] < $middle } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { ![[[$iterm getInst] getMaster] isBlock] } {
+          dict set labels [$iterm getInst] strip
+        }
+      }
+    }
+  }
   set counts [dict create]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {

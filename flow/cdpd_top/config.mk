@@ -81,13 +81,20 @@ export TOP_DIE_MARGIN_UM ?= 2.16
 export SCAN_EXCLUDE = *u_core_reset.* *u_axi_reset.*
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/footprint.tcl
-# South pins at five M5 tracks, about 58 um of shaper pins and 46 um of DAC pins about the centre
-export TOP_SOUTH_PIN_PITCH_UM ?= 0.24
+# South pins at ten M5 tracks, 115 um of shaper pins and 92 um of DAC pins about the centre.
+# At five tracks (T18) the first global route left an overflow of 608 in the band's middle,
+# at ten (T19) 230.
+export TOP_SOUTH_PIN_PITCH_UM ?= 0.48
 
 # Rows keep 2.16 um from an engine's edge and never enter a channel
 export TOP_ROW_HALO_UM = 2.16
 export MACRO_ROWS_HALO_Y = $(TOP_ROW_HALO_UM)
 export MACRO_ROWS_HALO_X = $(shell awk "BEGIN { print $(TOP_CHANNEL_UM) / 2 + 0.5 }")
+# Above the engines, whose north edge has no pins, rows start two rows from the edge. The six
+# rows left up to the core's edge hold the north ports' buffers: in T19 those ports drove
+# their 250 um channel wires into the band unbuffered, 708 pins over the slew limit.
+export TOP_NORTH_ROWS_HALO_UM ?= 0.54
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -99,12 +106,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# Global placement fences each band's cells into its rows. The placer's density stays above
-# TOP_UTIL, so that a band's cells fit it. Ports are buffered ahead of the placer. The placement
+# Global placement fences each band's cells into its rows. Ports are buffered ahead of the
+# placer, and the north ports' buffers are fenced into the rows above the engines. The placement
 # is not timing-driven: buffers added inside the placer would join no fence, and with the south
 # band left unfenced for them the placer diverged (GPL-0307, run T15). Timing is repaired after
 # placement, after the tree and on the global routes.
-export PLACE_DENSITY = 0.65
+# The band's cells fill about a third of its rows. At a density of 0.65 the placer gathered
+# them in the band's middle, where the first global routes overflowed (T18, T19), so they
+# spread at 0.5.
+export PLACE_DENSITY ?= 0.5
 export GPL_TIMING_DRIVEN = 0
 # With the taller south band the routability mode diverged twice (GPL-0307, run T16); the
 # congestion is judged at global routing instead.

@@ -104,12 +104,15 @@ set pitch $::env(TOP_SOUTH_PIN_PITCH_UM)
 set shaper_start [expr { max($die_left + $edge_gap, $centre - 2 * $centre_gap - ([llength $shaper_bits] - 1) * $pitch) }]
 set dac_end [expr { min($die_right - $edge_gap, $centre + 2 * $centre_gap + ([llength $dac_bits] - 1) * $pitch) }]
 place_edge $shaper_bits south $shaper_start [expr { $centre - 2 * $centre_gap }]
-place_edge [port_bits {clk rst_n}] south [expr { $centre - $centre_gap / 2 }] [expr { $centre + $centre_gap / 2 }]
+# axi_phase comes from the divider beside the DAC with clk, and it enables the AXI slave's
+# clock gates in the band, so it stands with clk rather than with the AXI pins. From the north
+# edge its 250 um channel wire cost the gates' enables 33.8 ps of setup after the tree (T19).
+place_edge [port_bits {clk axi_phase rst_n}] south [expr { $centre - $centre_gap / 2 }] [expr { $centre + $centre_gap / 2 }]
 place_edge $dac_bits south [expr { $centre + 2 * $centre_gap }] $dac_end
 
 # Place the north edge by channel, centred over the north band
 set north_ports [port_bits {
-  axi_phase axi_aresetn
+  axi_aresetn
   s_axi_awaddr s_axi_awvalid s_axi_awready
   s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
   s_axi_bresp s_axi_bvalid s_axi_bready
