@@ -144,16 +144,19 @@ foreach inst $added {
   }
 }
 
-# Free the pins beside the new cells
-# A detailed route on the routed engine stopped with DRT-1231 on an untouched flop's pin, and
-# the router finds access again once that pin's wire is gone. The signal nets of every cell
-# within a micron of a new one are routed again, clock nets aside.
-set reach [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
-set areas [lmap inst $added {
-  set box [$inst getBBox]
-  list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]
-}]
-foreach neighbour [$block getInsts] {
+# Free the pins beside the new cells, within ECO_FREE_REACH_UM
+# The signal nets of every cell that close to a new one are routed again, clock nets aside.
+# Freeing them within a micron did not keep the router from the blocked pins (run E7 route),
+# and gave its first pass 4,638 violations, so the flow sets no reach.
+set reach [expr { round($::env(ECO_FREE_REACH_UM) * [$block getDbUnitsPerMicron]) }]
+set areas {}
+if { $reach > 0 } {
+  set areas [lmap inst $added {
+    set box [$inst getBBox]
+    list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]
+  }]
+}
+foreach neighbour [expr { $areas == {} ? {} : [$block getInsts] }] {
   set box [$neighbour getBBox]
   foreach area $areas {
     lassign $area x0 y0 x1 y1
@@ -172,7 +175,8 @@ foreach neighbour [$block getInsts] {
 
 # Free the nets named in ECO_FREE_NETS, whose pins the router found without access before
 if { [env_var_exists_and_non_empty ECO_FREE_NETS] } {
-  foreach name $::env(ECO_FREE_NETS) {
+  # Split on blanks only, since the names keep the database's escaped brackets
+  foreach name [regexp -all -inline {\S+} $::env(ECO_FREE_NETS)] {
     if { [$block findNet $name] == "NULL" } {
       utl::error FLW 976 "no net $name to route again"
     }
@@ -202,34 +206,37 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# Route, and free each pin that the router finds without access
-# DRT-1231 names the pin in the log only, so the log is read for it.
+# Route, and free every pin that the router found without access
+# DRT-1231 names the pin in the log only, so the log is read for it, from where the attempt
+# began. A failed attempt leaves the database as it was before it.
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for { set attempt 1 } { 1 } { incr attempt } {
+  set channel [open $log_file]
+  set log_start [string length [read $channel]]
+  close $channel
   if { ![catch { detailed_route {*}$route_args } message] } {
     break
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read [set channel [open $log_file]]]]
+  set channel [open $log_file]
+  set text [string range [read $channel] $log_start end]
   close $channel
+  set pins [lsort -unique [lmap { all pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
   if { $attempt >= 4 || $pins == {} } {
     utl::error FLW 974 "detailed routing failed on attempt $attempt: $message"
   }
-  set pin_name [lindex $pins end]
-  set iterm [$block findITerm $pin_name]
-  if { $iterm == "NULL" } {
-    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-  }
-  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-    utl::error FLW 975 "no net at $pin_name, which the router found without access"
-  }
-  set net [$iterm getNet]
-  puts "ECO: attempt $attempt stopped at $pin_name, routing [$net getName] again"
   global_route -start_incremental
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  foreach pin_name $pins {
+    set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 975 "no net at $pin_name, which the router found without access"
+    }
+    set net [$iterm getNet]
+    puts "ECO: attempt $attempt stopped at $pin_name, routing [$net getName] again"
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$attempt.rpt
+  global_route -end_incremental -allow_congestion
 }
 
 # Fill and connect the supplies
