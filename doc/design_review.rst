@@ -10,7 +10,9 @@ review, on the later changes to dealing, the coefficient table, parking, resets
 and the drive loop. Row 20 is a later finding on the drive loop. Rows 21 to 30
 are the findings of a third review, on the floorplan of one line of engines and
 the AXI slave on the core clock. Row 31 is a later finding from the global routes
-of that floorplan. The
+of that floorplan. Rows 32 and 33 are the findings of a fourth review, on the
+coefficient write's copies for each engine pair, ``axi_phase`` beside ``clk`` and
+the rows above the engines. The
 specification carries every fix. A cover marked planned has not been run yet.
 The model tests named here pass.
 
@@ -314,3 +316,24 @@ The bench runs (``test=...``) are bit-exact against the reference model.
      - T17 against T18 at global routing (9,898 overflowing cells over the
        engines against none), and the floorplan check's rule that every north
        pin stands over a channel (``scripts/check_top_floorplan.py``).
+   * - 32
+     - After ``axi_phase`` moved beside ``clk``, the interface's port table still
+       gave it the north edge, so the table and the south-edge pin order
+       disagreed, and the plan still gave 50 north pins to each channel where 149
+       are left.
+     - low
+     - The port table gives south, centre, and the plan splits the north pins 50,
+       50 and 49.
+     - The floorplan check's pin-side rules (``pins/south_centre``,
+       ``pins/north``, ``scripts/check_top_floorplan.py``) on run T20.
+   * - 33
+     - A coefficient write taken at AXI edge A + 1 and answered at A + 3, with the
+       core's reset request rising at A + 2, is loaded by the pair copies at A + 4
+       and never written, because every engine's coefficient port resets at A + 5.
+       The slave has seen the request at one AXI edge only, so it answers OKAY,
+       against the interface's rule for a core reset with an access in flight.
+     - low
+     - No change to the RTL, because the tables are reloaded after every core
+       reset. The interface states that such a write can be lost.
+     - Planned: the bench's ``core_reset`` run with the reset request one and two
+       cycles after a coefficient write is taken.

@@ -67,7 +67,7 @@ block, which has no port of its own (see "AXI clock phase" below).
      - in
      - 1
      - ``core_clk``
-     - north
+     - south, centre
      - high in every second core cycle, the one that ends on a rising edge of the AXI clock, not registered
    * - ``axi_aresetn``
      - in
@@ -747,7 +747,7 @@ named below tell you which block an action took effect at.
    * - A trim write and a monitor reading that the loop uses in the same cycle
      - The order is free. Freeze the loop (``LOOP_CONTROL[0]``) before you write a trim that must hold exactly.
    * - A core reset with an access in flight
-     - The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the core's reset request until one AXI cycle after the core logic has left reset, also for the shortest core reset, in which a single core edge samples ``rst_n`` low. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0) and is not performed, neither before the reset nor after it. A response already on the B or R channel stays as it was. Repeat a coefficient or arcsine write that was answered with SLVERR.
+     - The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the core's reset request until one AXI cycle after the core logic has left reset, also for the shortest core reset, in which a single core edge samples ``rst_n`` low. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0) and is not performed, neither before the reset nor after it. A response already on the B or R channel stays as it was. Repeat a coefficient or arcsine write that was answered with SLVERR. A coefficient write answered with OKAY up to two core cycles before the reset request can still be lost, because the engines' coefficient ports enter reset before it reaches them. The coefficient tables are reloaded after every core reset in any case.
    * - An access in the first cycle after a core reset
      - It waits with its READY low until the slave accepts it as above, and then completes normally.
    * - An AXI reset with an access in flight

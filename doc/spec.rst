@@ -351,7 +351,8 @@ once. The distributor registers the write once for each pair of neighbouring
 engines, in the same cycle, and each copy stands beside its pair. A single register
 for all six engines drove 250 um of band into the engines' coefficient ports, whose
 input budget is shorter than a cycle, and missed setup by 435.6 ps on the first
-global routes of run T19. Synthesis keeps the three equal copies (``keep``).
+global routes of run T19. Each copy has its own clock gate, so synthesis keeps the
+three equal copies apart.
 
 The active table travels with every block as ``blk_table``, taken at the block's
 first beat. Every engine, parked or not, therefore changes tables on the same
@@ -811,8 +812,8 @@ Every engine pin therefore faces the south band, and only the band runs the leng
 of the block. Engines route on M1 to M6 and the top on M1 to M7, but the global
 router gives the top no track at all over an engine, M7 included (its resources
 over the die rise from 805,746 to 3,775,866 when the engines are taken out). The
-north pins therefore stand over the three channels nearest the centre, 50 to a
-channel one M5 track apart, and their wires run straight down the channels to the
+north pins therefore stand over the three channels nearest the centre, 50, 50 and
+49 to a channel one M5 track apart, and their wires run straight down the channels to the
 south band. A north band of 2.7 um under the AXI slave (runs T15 to T17) left the
 130 wires between it and the south band to jog along it to the channels, and the
 global routes overflowed there. The engines' north edges carry no pins, so the rows

@@ -572,7 +572,8 @@ module cdpd_distributor #(
   // Register the coefficient write once for each pair of neighbouring engines
   // Each copy stands beside its pair, so that the long wire from the register file ends in a
   // register with the whole cycle, and the engines' coefficient ports see short wires within
-  // their input budget. keep stops synthesis from merging the equal copies.
+  // their input budget. Each copy's own clock gate also keeps synthesis from merging the
+  // equal copies, which keep alone does not.
   for (genvar p = 0; p < PAIRS; p++) begin : g_coef
     logic coef_clk;
 
