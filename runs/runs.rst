@@ -360,3 +360,13 @@ detailed router's count of violations.
      - not run
      - die 532.2 x 293.5 um; 708 pins over the slew limit on the first routes; the repair round was ended by the session's stop
      - ``top_congestion.rst``
+   * - T20
+     - top
+     - commit 1e492b3: coefficient write copies for each engine pair, ``axi_phase`` beside ``clk``, six rows above the engines for the north ports' buffers, placement density 0.5; first global route stopped after 9 extra iterations; four threads
+     - +0.1 after the tree's setup repair
+     - not read
+     - +10.0 after the tree's hold repair (5,829 buffers)
+     - 4,360 after 5 extra iterations: 360 in the band (T19: 2,466), the rest on nine nets that ran straight over engines 2 and 3 from buffers above their middles
+     - not run
+     - die 532.2 x 293.5 um, 53.4% flat (floorplan check passes)
+     - ``top_congestion.rst``

@@ -167,6 +167,33 @@ band (up to 620 ps). The top's registers sit at 701 to 709 ps mean arrival at SS
 routes. The repair round on those routes was running when the session ended, so its
 result was not read.
 
+T20: coefficient write copies, axi_phase south, rows above the engines
+======================================================================
+
+T20 (commit 1e492b3's flow, four threads) took the first three of the steps below
+and spread the band at a placement density of 0.5. The floorplan check passes on its
+placement (53.4% counted flat, 116 north port buffers in the rows above the engines).
+After the tree, setup repair ended at +0.1 ps and hold repair at +10.0 ps, with 5,829
+hold buffers over 3,257 endpoints (the collector's group registers took 871 and the
+input registers 518).
+
+Its first global route cleared the band: 360 overflowing cells after 5 extra
+iterations, against T19's 2,466. The rest of its 4,360 came from nine nets, 424
+overflowing cells each, that ran straight over engines 2 and 3:
+
+.. code-block:: text
+
+   net90    input91/Y (BUFx3, 230.2, 291.1)  ->  g_engine[2].u_engine/scan_in[0]
+   net92    input93/Y (BUFx3, 318.8, 291.1)  ->  g_engine[3].u_engine/scan_in[0]
+   net8957  wire8958/Y (BUFx16f, 229.1, 44.3) -> wire2979/A (228.7, 290.8)
+
+The placer had left these north port buffers in the rows above the middle of an
+engine, halfway between the pin over the channel and the cells in the band, and the
+repair buffers of the long wires followed the straight line between them. With no track over
+the engine, the router ran those wires over it anyway. The route was stopped after 9
+extra iterations. T21 stands each north port buffer at its pin's x, over the channel,
+before repair (``top_place_north_buffers`` in ``flow/cdpd_top/bands.tcl``).
+
 Next steps found here
 =====================
 

@@ -285,3 +285,42 @@ proc top_release_bands { } {
     }
   }
 }
+
+# Stand the north ports' buffers over their pins
+# The global router gives the top no track over an engine, so a buffer that the placer left
+# above an engine's middle took its wire to the band straight over the engine (T20: nine
+# nets with 424 overflowing cells each). Each buffer moves to its pin's x in the strip, and
+# the legalizer spreads each channel's buffers to the rows nearest it.
+proc top_place_north_buffers { } {
+  set strip [top_north_strip]
+  if { $strip == {} } {
+    return
+  }
+  set block [ord::get_db_block]
+  lassign $strip x0 y0 x1 y1
+  set y [expr { ($y0 + $y1) / 2 }]
+  set middle [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 }]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set pins [$bterm getBPins]
+    if { $net == "NULL" || $pins == {} || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    if { [$box yMin] < $middle } {
+      continue
+    }
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  utl::report "Bands: $count north port buffers stood over their pins"
+}

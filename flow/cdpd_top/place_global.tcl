@@ -9,3 +9,4 @@ top_block_channels
 # far wider, so every cell stays in its band. The detailed placer's improvement pass stops on
 # fenced cells (DPL-0400), so the fences can't stay.
 top_release_bands
+top_place_north_buffers
