@@ -70,9 +70,10 @@ $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
 ENGINE_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco_route
 ENGINE_ROUTE_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco_route
 ENGINE_CLOCK_BYPASS = delaybuf_65_core_clk delaybuf_38_core_clk
-# The router found no access to these nets' pins (a scan enable in the egress, a scan input
-# and a data input of two FFT stages) until their wires were routed again (run E7 route)
-ENGINE_ECO_FREE_NETS = net923 _007514_ u_fft.g_stage\[5\].u_stage.sum_path\[15\]
+# The router found no access to these nets' pins (scan enables in the egress and the ingest,
+# a scan input and a data input of two FFT stages) until their wires were routed again
+# (runs E7 route and E7 route 2)
+ENGINE_ECO_FREE_NETS = net923 net962 _007514_ u_fft.g_stage\[5\].u_stage.sum_path\[15\]
 engine-eco-route: engine-eco
 	$(MAKE) --no-print-directory -f $(FLOW_MK) $(ENGINE_ROUTE_RESULTS)/6_final.gds
 
@@ -80,7 +81,7 @@ $(ENGINE_ROUTE_RESULTS)/6_1_fill.odb: $(ENGINE_ECO_RESULTS)/6_final.gds $(CDPD_R
   $(CDPD_ROOT)/flow/cdpd_engine/eco_load.tcl
 	$(ENGINE_ROUTE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
 	  ECO_BASE_RESULTS=$(ENGINE_ECO_RESULTS) ECO_CLOCK_BYPASS="$(ENGINE_CLOCK_BYPASS)" ECO_HOLD_MARGIN=12 \
-	  ECO_FREE_NETS="$(ENGINE_ECO_FREE_NETS)" ECO_FREE_REACH_UM=0
+	  ECO_FREE_NETS="$(ENGINE_ECO_FREE_NETS)" ECO_FREE_REACH_UM=1
 
 $(ENGINE_ROUTE_RESULTS)/6_final.gds: $(ENGINE_ROUTE_RESULTS)/6_1_fill.odb
 	cp $(ENGINE_ROUTE_RESULTS)/6_1_fill.sdc $(ENGINE_ROUTE_RESULTS)/6_final.sdc

@@ -44,6 +44,9 @@ proc report_ports { stage } {
 report_ports before
 
 # Remove the fill and open the incremental global route
+# The router writes its congestion markers into the reports folder, which a run of its own
+# does not make (ODB-0269 in run E7 route).
+file mkdir $::env(REPORTS_DIR)
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
 set changed_nets {}
@@ -146,8 +149,8 @@ foreach inst $added {
 
 # Free the pins beside the new cells, within ECO_FREE_REACH_UM
 # The signal nets of every cell that close to a new one are routed again, clock nets aside.
-# Freeing them within a micron did not keep the router from the blocked pins (run E7 route),
-# and gave its first pass 4,638 violations, so the flow sets no reach.
+# Without this, the router found no access to the scan enable of an ingest register beside a
+# new buffer (run E7 route 2); within a micron it found access to every pin beside them.
 set reach [expr { round($::env(ECO_FREE_REACH_UM) * [$block getDbUnitsPerMicron]) }]
 set areas {}
 if { $reach > 0 } {
@@ -236,7 +239,8 @@ for { set attempt 1 } { 1 } { incr attempt } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$attempt.rpt
 }
 
 # Fill and connect the supplies
