@@ -370,3 +370,13 @@ detailed router's count of violations.
      - not run
      - die 532.2 x 293.5 um, 53.4% flat (floorplan check passes)
      - ``top_congestion.rst``
+   * - T21
+     - top
+     - T20 with the north port buffers stood over their pins (commit 3f234e4's flow); repair on the global routes stopped (SIGFPE in the resizer); four threads
+     - -366.9 on the first global routes, before repair (327 endpoints); +0.1 after the tree's setup repair
+     - -18,498
+     - -57.9 on the first global routes (501 endpoints), with 5,598 hold buffers from the tree's repair
+     - 442 after 5 extra iterations, 30 after 10, 4 at the end (M2 1, M4 3)
+     - not run
+     - 994 pins over the slew limit on the first routes, worst 828 ps at the far end of a north port's channel wire
+     - ``top_congestion.rst``

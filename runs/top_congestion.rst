@@ -194,6 +194,57 @@ the engine, the router ran those wires over it anyway. The route was stopped aft
 extra iterations. T21 stands each north port buffer at its pin's x, over the channel,
 before repair (``top_place_north_buffers`` in ``flow/cdpd_top/bands.tcl``).
 
+T21: the north port buffers over their pins
+============================================
+
+T21 is T20 with each north port buffer moved to its pin's x after global placement
+(``top_place_north_buffers``), from commit 3f234e4's flow at four threads. The floorplan
+check passes on its placement. Its first global route took 19 minutes and ended with an
+overflow of 4, the first route of this outline to come out nearly clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow
+     - T19
+     - T21
+   * - after 5 extra iterations
+     - 2,493
+     - 442
+   * - after 10
+     - 444
+     - 30
+   * - after 15
+     - 230
+     - 7
+   * - final, by layer
+     - 230: M4 127, M2 60, M6 39
+     - 4: M4 3, M2 1
+
+On those routes, before repair, setup read -366.9 ps (TNS -18,498 ps, 327 endpoints),
+hold -57.9 ps (501 endpoints), and 994 pins broke the slew limit. The repair round
+stopped at its first net with a floating-point exception inside the resizer
+(``Signal 8``, in ``rsz::RepairDesign::makeRepeater`` under ``rsz::repair_net_cmd``), so
+no repaired figures exist. The same call had repaired 91 nets on T19's tree with
+placement parasitics.
+
+The causes read from the reports:
+
+* The slew misses are the far ends of the north ports' channel wires, up to 828 ps.
+  The router put them on M3 (36 ohm/um), where 250 um gives about 170 ps of RC delay
+  (307 ps on ``s_axi_rdata[16]``). On M5 or M7 (19 and 13 ohm/um) the same wire stays
+  within the limit, and no buffer can stand in a channel.
+* The worst setup paths are the register file's arcsine read-back
+  (``u_regs.arcsine_select`` to ``u_regs.arcsine_read``, -366.9 ps), whose select fans
+  out through three buffers of 10 loads at 294 ps of slew over the tables spread along
+  the band, and whose launch register is clocked 96 ps after its capture register.
+  Rail pair 8's segment registers (-279.2 ps) and the collector's spine gate enable
+  (-247.6 ps) follow.
+
+T22a and T22b rerun the global route from T21's tree with M3 taken out of the channels
+(``TOP_CHANNEL_M3_ADJUSTMENT``), and repair the rule misses one net at a time on
+placement parasitics (T22a) or with the whole-design repair (T22b).
+
 Next steps found here
 =====================
 

@@ -169,6 +169,10 @@ ifeq ($(TOP_GRT_ALLOW_CONGESTION),1)
   export SKIP_ANTENNA_REPAIR = 1
 endif
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
+export TOP_CHANNEL_M3_ADJUSTMENT ?= 1.0
+# Nets over the slew or capacitance limit on the global routes are repaired one at a time
+# (nets) or by the whole-design repair (design), see post_grt.tcl
+export TOP_GRT_RULE_REPAIR ?= nets
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 
 # Final report

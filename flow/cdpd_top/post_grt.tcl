@@ -66,17 +66,25 @@ proc top_repair_rule_nets { } {
     utl::error FLW 150 "[llength $unknown] pins from the rule checks not found: [lrange $unknown 0 4]"
   }
   set nets [lsort -unique $nets]
+  # Repair on placement parasitics: on T21's global routes the resizer stopped with a
+  # floating-point exception in its repeater placement on the first net
+  estimate_parasitics -placement
   set max_length [rsz::find_max_wire_length]
   foreach net $nets {
     rsz::repair_net_cmd $net $max_length $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
   }
+  estimate_parasitics -global_routing
   utl::report "Repaired [llength $nets] nets that broke the slew or capacitance limit"
 }
 
 set rounds $::env(TOP_GRT_REPAIR_ROUNDS)
 for { set round 1 } { $round <= $rounds } { incr round } {
   utl::report "Repair on the global routes: round $round of $rounds"
-  top_repair_rule_nets
+  if { $::env(TOP_GRT_RULE_REPAIR) == "nets" } {
+    top_repair_rule_nets
+  } else {
+    repair_design_helper
+  }
   report_check_types -max_slew -max_capacitance -violators -format end > $::env(REPORTS_DIR)/5_1_grt_repair_${round}_rules.rpt
   repair_timing_helper
   detailed_placement

@@ -34,3 +34,23 @@ if { $::env(TOP_GRT_ALLOW_CONGESTION) && [info commands ::top_global_route] == "
     ::top_global_route {*}$args
   }
 }
+
+# Keep the channels' vertical wires on M5 and M7
+# The north ports' wires run 250 um down the channels, where no buffer can stand. On M3 (36
+# ohm/um) the first global routes of T21 gave them up to 828 ps of slew and 307 ps of delay,
+# while M5 and M7 (19 and 13 ohm/um) keep them within the limit, so M3 is taken out of the
+# channels between the engines' bottom and top edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set engine_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend engine_boxes [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] { expr { $value / double($dbu) } }]
+  }
+}
+set engine_boxes [lsort -real -index 0 $engine_boxes]
+foreach west [lrange $engine_boxes 0 end-1] east [lrange $engine_boxes 1 end] {
+  set channel [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
+  set_global_routing_region_adjustment $channel -layer M3 -adjustment $::env(TOP_CHANNEL_M3_ADJUSTMENT)
+}
+puts "Channels: M3 adjusted by $::env(TOP_CHANNEL_M3_ADJUSTMENT) in [expr { [llength $engine_boxes] - 1 }] channels"
