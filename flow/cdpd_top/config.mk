@@ -173,6 +173,7 @@ export TOP_CHANNEL_M3_ADJUSTMENT ?= 1.0
 # Nets over the slew or capacitance limit on the global routes are repaired one at a time
 # (nets) or by the whole-design repair (design), see post_grt.tcl
 export TOP_GRT_RULE_REPAIR ?= nets
+export TOP_GRT_INCREMENTAL ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 
 # Final report

@@ -66,20 +66,26 @@ proc top_repair_rule_nets { } {
     utl::error FLW 150 "[llength $unknown] pins from the rule checks not found: [lrange $unknown 0 4]"
   }
   set nets [lsort -unique $nets]
-  # Repair on placement parasitics: on T21's global routes the resizer stopped with a
-  # floating-point exception in its repeater placement on the first net
-  estimate_parasitics -placement
   set max_length [rsz::find_max_wire_length]
   foreach net $nets {
     rsz::repair_net_cmd $net $max_length $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
   }
-  estimate_parasitics -global_routing
   utl::report "Repaired [llength $nets] nets that broke the slew or capacitance limit"
 }
 
+# Repair with the incremental router open, so that every net that repair adds or changes is
+# routed and gets the routes' parasitics. With it closed, the resizer stopped on the global
+# routes with a floating-point exception in its repeater placement (T21) and with a
+# segmentation fault in setup repair after the rule repair had added buffers (T22a). The
+# incremental router itself stopped with GRT-0183 on T9's congested routes, so
+# TOP_GRT_INCREMENTAL = 0 keeps it closed and routes the whole design again after repair.
+set router [expr { [info commands ::top_global_route] != "" ? "::top_global_route" : "global_route" }]
 set rounds $::env(TOP_GRT_REPAIR_ROUNDS)
 for { set round 1 } { $round <= $rounds } { incr round } {
   utl::report "Repair on the global routes: round $round of $rounds"
+  if { $::env(TOP_GRT_INCREMENTAL) } {
+    $router -start_incremental
+  }
   if { $::env(TOP_GRT_RULE_REPAIR) == "nets" } {
     top_repair_rule_nets
   } else {
@@ -89,6 +95,15 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   repair_timing_helper
   detailed_placement
   check_placement -verbose
+  if { $::env(TOP_GRT_INCREMENTAL) } {
+    $router -end_incremental -resistance_aware -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    continue
+  }
 
   # Route every net again, as the first global route did
   set access_args {}
