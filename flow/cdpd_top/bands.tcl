@@ -324,3 +324,49 @@ proc top_place_north_buffers { } {
   }
   utl::report "Bands: $count north port buffers stood over their pins"
 }
+
+# Give each north port a second buffer at the foot of its channel
+# With the port's buffer over the channel and its cells in the band, repair put repeaters on
+# the straight line between them, above and below an engine, and the router's detour down the
+# channel made wires of 350 um with up to 857 ps of slew (T22a). A buffer at the band's top
+# row under the channel makes the net between the two a straight wire down the channel.
+proc top_buffer_channel_feet { } {
+  set strip [top_north_strip]
+  if { $strip == {} } {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set south [dict get [top_band_boxes] south]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set foot_y [expr { ([lindex $south 3] - 2 * $row_height) / double($dbu) }]
+  set middle [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 }]
+  estimate_parasitics -placement
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set pins [$bterm getBPins]
+    if { $net == "NULL" || $pins == {} || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    if { [$box yMin] < $middle } {
+      continue
+    }
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if { [[$buffer getMaster] isBlock] } {
+        continue
+      }
+      # The buffer's other side: its output for an input port, its input for an output port
+      set side [expr { [$iterm isInputSignal] ? "Y" : "A" }]
+      set inner [get_nets -of_objects [get_pins [$buffer getName]/$side]]
+      set loads [get_pins -of_objects $inner -filter "direction == input"]
+      insert_buffer -buffer_cell $::env(TOP_CHANNEL_FOOT_BUFFER) -net $inner -load_pins $loads \
+        -location [list $x $foot_y] -buffer_name channel_foot_$count -net_name channel_foot_net_$count
+      incr count
+    }
+  }
+  utl::report "Bands: $count north port nets buffered at the foot of their channels"
+}

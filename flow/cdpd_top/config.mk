@@ -94,6 +94,8 @@ export MACRO_ROWS_HALO_X = $(shell awk "BEGIN { print $(TOP_CHANNEL_UM) / 2 + 0.
 # rows left up to the core's edge hold the north ports' buffers: in T19 those ports drove
 # their 250 um channel wires into the band unbuffered, 708 pins over the slew limit.
 export TOP_NORTH_ROWS_HALO_UM ?= 0.54
+export TOP_CHANNEL_FOOT_BUFFER ?= BUFx4_ASAP7_75t_R
+export TOP_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 
 # Power grid

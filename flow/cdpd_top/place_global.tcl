@@ -10,3 +10,4 @@ top_block_channels
 # fenced cells (DPL-0400), so the fences can't stay.
 top_release_bands
 top_place_north_buffers
+top_buffer_channel_feet
