@@ -73,6 +73,19 @@ proc top_repair_rule_nets { } {
   utl::report "Repaired [llength $nets] nets that broke the slew or capacitance limit"
 }
 
+# Give the engines' abstract the core site
+# The resizer legalizes each buffer that it adds on the global routes, and the detailed placer
+# stopped with a floating-point exception in pointOffMacro on a macro without a site (T21,
+# T22c).
+set core_site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && [$master getSite] == "NULL" } {
+    $master setSite $core_site
+    utl::report "Engine abstract [$master getName] given the site [$core_site getName]"
+  }
+}
+
 # Repair with the incremental router open, so that every net that repair adds or changes is
 # routed and gets the routes' parasitics. With it closed, the resizer stopped on the global
 # routes with a floating-point exception in its repeater placement (T21) and with a
