@@ -164,10 +164,15 @@ module cdpd_axi_slave (
         end
       endcase
 
-      // Drop the core request from the AXI reset's request on. The reset that follows gives
-      // no response anyway, and the core's done is low again when the reset ends.
+      // Drop the core request and every READY from the AXI reset's request on. The reset that
+      // follows gives no response anyway, and the core's done is low again when the reset
+      // ends. From a power-on state outside the machine's states, the READYs would otherwise
+      // stay high until the reset itself, an edge later than the interface allows.
       if (rst_request) begin
-        access_req <= 1'b0;
+        access_req    <= 1'b0;
+        s_axi_awready <= 1'b0;
+        s_axi_wready  <= 1'b0;
+        s_axi_arready <= 1'b0;
       end
     end
   end
