@@ -46,8 +46,9 @@ engine-final:
 	$(ENGINE_FLOW) finish
 
 # Engine ECO on the routed database, as the variant eco
-# The views and the hand-off read ENGINE_VARIANT: eco, or base for the routed database as it is.
-ENGINE_VARIANT ?= eco
+# The views and the hand-off read ENGINE_VARIANT: eco_route (the routed ECO below), eco, or base
+# for the routed database as it is.
+ENGINE_VARIANT ?= eco_route
 ENGINE_ECO_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco
 ENGINE_ECO_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco
 engine-eco: engine-final
@@ -64,9 +65,8 @@ $(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
 
 # Routed ECO on the threshold ECO, as the variant eco_route
 # It takes two balance buffers out of the port registers' clock branches and delays the input
-# paths short of the hold margin, then routes the changed nets (eco_route.tcl). Its detailed
-# route has not finished yet (runs/engine_eco_route.rst), so nothing reads the variant; give
-# ENGINE_VARIANT=eco_route to hand it off.
+# paths short of the hold margin, then routes the changed nets (eco_route.tcl). It is the
+# engine of record (runs/engine_eco_route.rst).
 ENGINE_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco_route
 ENGINE_ROUTE_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco_route
 ENGINE_CLOCK_BYPASS = delaybuf_65_core_clk delaybuf_38_core_clk

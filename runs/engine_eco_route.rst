@@ -96,13 +96,81 @@ ODB-0269 (it could not write its markers into the reports folder). No database w
 so E7 with its threshold ECO stays the engine of record, and its two misses stay in
 ``signoff/pending``.
 
+Second and third attempts (E7 route 2 and 3)
+=============================================
+
+The pins that had stopped the router were freed ahead of it: the nets ``net923``,
+``_007514_`` and ``u_fft.g_stage[5].u_stage.sum_path[15]`` (``ENGINE_ECO_FREE_NETS``).
+
+E7 route 2 also left the nets beside the new cells in place (``ECO_FREE_REACH_UM = 0``).
+Its first pass reported another pin without access, beside a new hold buffer::
+
+    [ERROR DRT-1231] Pin u_ingest.beat_data\[112\]$_DFF_P_/SE does not have access point
+
+and its retry stopped on ODB-0269 again, because a run of its own does not make the
+reports folder, where the incremental global route writes its markers.
+
+E7 route 3 freed the nets within a micron of the new cells again, freed that scan enable
+(``net962``) ahead too, and made the reports folder. It routed clean in 1 hour 53 minutes
+at eight threads (30.2 GB at its peak), with 404,514 um of wire and no antenna violation
+in the flow's check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 4,639
+     - 30
+   * - 1
+     - 1,065
+     - 32
+   * - 2
+     - 828
+     - 18
+   * - 3
+     - 93
+     - 12
+   * - 4 and 5
+     - 8
+     - 8
+   * - 6
+     - 0
+     - 14
+
+E7 route 3 is the engine of record (``ENGINE_VARIANT = eco_route``).
+
+Sign-off of E7 route 3
+======================
+
+A complete ``signoff run`` of the engine on commit 8ad0f82's files (the command's folder
+``build/signoff/s9_engine``) gave:
+
+* clocks: the port registers' spread passes. The item failed only on its pending row,
+  which named E7's 52.0 ps and is now removed.
+* slack: hold passes at every mode and corner, including the fast corner that E7 missed
+  by 4.5 ps. Setup fails in func at SS by 119.1 ps on 8 of 27,789 endpoints, all inputs
+  into ``u_ingest.beat_data``. On the worst (``blk_data[44]``), the ECO's hold buffer
+  stands 4.6 um from its register and 4.1 um from its driver, but the detailed router
+  gave its two nets 96.6 and 97.6 um of wire (19.2 fF each, 227 ps together), detouring
+  around the crowded pin edge. 17 of the ECO's 140 nets have over 40 um of wire, and no
+  buffer stands more than 12.8 um from its register. The ECO inserted a buffer only where
+  the flow read over 40 ps of setup, on estimated parasitics that assumed short wires.
+* gatesim: 0 of 24, every run stopping 5.5 ns in with the AXI READYs high in the all-ones
+  start. This is the top's AXI slave (RTL in the engine's gate-level runs), not the
+  engine. From a power-on state outside the slave's states, the READYs stayed high until
+  the reset itself, one AXI edge later than the interface allows. The slave now drops
+  every READY from the reset request on (commit after 8ad0f82).
+* every other check passes: drc, lvs, routing, electrical, ir, power, crossings, equiv,
+  structure, rtl, bench and coverage among them.
+
 What failed and was not checked
 ===============================
 
-* The routed ECO's result: not obtained, so its slack, port skew and sign-off were not read.
-* The flow's timing on the changed design was read only before routing, with estimated
-  parasitics on the new nets.
-* Each attempt of the detailed router on this database starts again from its first pass,
-  so an attempt costs about an hour and a half before the passes that found the new
-  blocked pins. A pin-access check on the whole design ahead of the router, or the ECO as
-  part of the engine's own routing stage, would avoid that; neither was tried.
+* Setup on the 8 input paths above. The next ECO routes the new nets with the router
+  held to short detours, or gives the hold margin by threshold swaps on these paths, and
+  reads setup on the routed result.
+* The engine's timing views were written again from E7 route 3, but no top has been
+  timed on them yet.

@@ -380,3 +380,73 @@ detailed router's count of violations.
      - not run
      - 994 pins over the slew limit on the first routes, worst 828 ps at the far end of a north port's channel wire
      - ``top_congestion.rst``
+   * - T22a
+     - top
+     - T21's tree, M3 out of the channels at global routing, rule misses repaired net by net on placement parasitics (commit 96cc027's flow), four threads; setup repair on the routes stopped (SIGSEGV in the resizer)
+     - not read after repair
+     - not read
+     - not read
+     - 468 after 5 extra iterations, 37 after 10, 2 after 15, 4 at the end (M4 2, M2 1, M6 1)
+     - not run
+     - 906 pins over the slew limit on the first routes; 373 nets repaired before the stop
+     - ``top_congestion.rst``
+   * - T22b
+     - top
+     - as T22a with the whole-design rule repair, three threads; stopped by hand in its first global route, since its setup repair would have met T22a's fault
+     - not read
+     - not read
+     - not read
+     - 468 after 5 extra iterations, 37 after 10
+     - not run
+     - as T21
+     - ``top_congestion.rst``
+   * - T23, T23b
+     - top
+     - T21's placement, clock tree only: with ``-balance_levels`` (T23), and with the gates and engines clustered 8 at a time within 40 um (T23b)
+     - +0.1 and +0.2 after the tree's setup repair
+     - not read
+     - +10.0 with 5,598 and 5,948 hold buffers
+     - not run
+     - not run
+     - registers' late arrivals 628 to 791 ps at SS (T21: 644 to 789); ``-balance_levels`` is obsolete in this OpenROAD (CTS-0132) and left the tree as T21's
+     - ``top_congestion.rst``
+   * - T22c, T22d
+     - top
+     - T21's tree with the incremental router open around repair (commit b757190's flow), rule repair net by net (T22c) or whole-design (T22d); T22c stopped at its first repair (SIGFPE in the detailed placer's ``pointOffMacro``, on the engine abstract without a site), T22d stopped by hand for the same cause
+     - -419.4 on the first global routes, before repair
+     - not read
+     - -21.9 on the first global routes
+     - 4 at the end, as T22a
+     - not run
+     - as T22a
+     - ``top_congestion.rst``
+   * - E7 route 2
+     - engine
+     - routed ECO as E7 route, three blocked pins' nets freed ahead, the nets beside the new cells left in place; eight threads
+     - not read
+     - not read
+     - not read
+     - none in its global route
+     - stopped after pass 0 (DRT-1231 on an ingest register's scan enable beside a new buffer), then ODB-0269 in the retry
+     - 73 cells added
+     - ``engine_eco_route.rst``
+   * - E7 route 3
+     - engine
+     - routed ECO with the nets within a micron of the new cells freed and four blocked pins' nets freed ahead (commit f1a030f); complete sign-off on commit 8ad0f82's files; eight threads, 1 h 53 min of detailed routing, 30.2 GB
+     - -119.1 at sign-off (func, SS), 8 of 27,789 endpoints, all ECO input paths
+     - -377.2 at sign-off
+     - met at every mode and corner at sign-off
+     - none in its global route
+     - 4,639 after pass 0, 0 after pass 6; sign-off drc, lvs and routing pass
+     - 404,514 um of wire; port skew and every electrical item pass
+     - ``engine_eco_route.rst``
+   * - T24
+     - top
+     - T21 with a second buffer at the foot of each north port's channel and BUFx2 port buffers (commit 867554c's flow), M3 out of the channels; repair on the global routes stopped (SIGFPE in ``pointOffMacro``, the engine abstract given a site); four threads
+     - -460.1 on the first global routes, before repair (312 endpoints); +0.1 after the tree's setup repair
+     - -18,804
+     - -47.2 on the first global routes (434 endpoints), with 6,185 hold buffers from the tree's repair
+     - 673 after 5 extra iterations, 84 after 10, 36 after 15, 30 at the end (M4 17, M2 9, M6 3, M5 1)
+     - not run
+     - 919 pins over the slew limit on the first routes, 617 of them on synthesized gates in the band, 85 on placement repair buffers; floorplan check passes (53.4% flat)
+     - ``top_congestion.rst``

@@ -223,10 +223,10 @@ overflow of 4, the first route of this outline to come out nearly clean:
 
 On those routes, before repair, setup read -366.9 ps (TNS -18,498 ps, 327 endpoints),
 hold -57.9 ps (501 endpoints), and 994 pins broke the slew limit. The repair round
-stopped at its first net with a floating-point exception inside the resizer
-(``Signal 8``, in ``rsz::RepairDesign::makeRepeater`` under ``rsz::repair_net_cmd``), so
-no repaired figures exist. The same call had repaired 91 nets on T19's tree with
-placement parasitics.
+stopped at its first net with a floating-point exception (``Signal 8``) in the detailed
+placer's ``dpl::Opendp::pointOffMacro``, which the resizer calls to legalize each buffer
+that it adds on the global routes. The engine abstract has no site, which the detailed
+placer divides by (T22c met the same stop). No repaired figures exist.
 
 The causes read from the reports:
 
@@ -241,9 +241,44 @@ The causes read from the reports:
   Rail pair 8's segment registers (-279.2 ps) and the collector's spine gate enable
   (-247.6 ps) follow.
 
-T22a and T22b rerun the global route from T21's tree with M3 taken out of the channels
-(``TOP_CHANNEL_M3_ADJUSTMENT``), and repair the rule misses one net at a time on
-placement parasitics (T22a) or with the whole-design repair (T22b).
+T22a to T22e: repair on the global routes
+==========================================
+
+These runs start from T21's tree with M3 taken out of the channels at global routing
+(``TOP_CHANNEL_M3_ADJUSTMENT``). Their first routes end with an overflow of 4, as T21's,
+and read setup -419.4 ps and hold -21.9 ps before repair, with 906 pins over the slew
+limit. Each stop below named the next fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Repair
+     - Stop
+   * - T22a
+     - rule misses net by net on placement parasitics (373 nets), then setup repair on
+       the routes, incremental router closed
+     - ``Signal 11`` in ``grt::GlobalRouter::addDirtyNet`` under setup repair: the
+       resizer routes its changed nets through the incremental router
+   * - T22b
+     - whole-design rule repair, incremental router closed
+     - stopped by hand, since its setup repair would meet T22a's stop
+   * - T22c
+     - rule misses net by net, incremental router open
+     - ``Signal 8`` in ``pointOffMacro``, as T21
+   * - T22d
+     - whole-design rule repair, incremental router open
+     - stopped by hand for T22c's cause
+   * - T22e
+     - as T22c, with the engine abstract given the core site
+     - see below
+
+The slew misses did not move with M3 out of the channels: the worst (857 ps) were on
+nets from repair buffers that the placement's repair had put in the rows above and
+below an engine, on the straight line between a north port buffer over its channel and
+its cells in the band, so that the route's detour down the channel made them about 350
+um long. T24 gives each north port a second buffer at the foot of its channel, so that
+the net between the two runs straight down it.
 
 Next steps found here
 =====================

@@ -86,6 +86,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Legalize once, so that the detailed placer builds its grid before the resizer asks it to
+# place single cells (T24 stopped in pointOffMacro with the site given)
+detailed_placement
+
 # Repair with the incremental router open, so that every net that repair adds or changes is
 # routed and gets the routes' parasitics. With it closed, the resizer stopped on the global
 # routes with a floating-point exception in its repeater placement (T21) and with a

@@ -21,47 +21,43 @@ at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is fr
 Both levels have a new outline. The engines stand in one line on a south band that holds
 all of the top, each engine 85.0 x 242.5 um at 62% of its own core. The top's die is 532.2 x
 293.5 um (156,191 um2, within the specification's outline goal of 156,400 um2, aspect 1.81),
-53.3% counted flat (run T18's floorplan, `scripts/flat_utilization.py`). The AXI slave runs
-on the core clock and loads only in the cycles that the input `axi_phase` marks, so one
-clock tree serves every register of the top (`doc/design_review.rst`, rows 21 to 31).
+53.3% counted flat (run T18's floorplan, `scripts/flat_utilization.py`; 53.4% on T24's). The
+AXI slave runs on the core clock and loads only in the cycles that the input `axi_phase`
+marks, so one clock tree serves every register of the top; `axi_phase` enters beside `clk` at
+the centre of the south edge (`doc/design_review.rst`, rows 21 to 33).
 
 The engine in this outline is E7 (`make engine-final`, eight threads), routed with no
-violation (405,020 um of wire). Its threshold ECO (the variant `eco`) took setup
-from -30.3 to +5.5 ps. A partial sign-off of that ECO left two misses: hold at the fast
-corner by 4.5 ps on five `blk_data` inputs, and core_clk's port registers 52.0 ps from the
-mean arrival at the slow corner against 44.4 ps. A routed ECO (variant `eco_route`, `make engine-eco-route`,
-`flow/cdpd_engine/eco_route.tcl`, `runs/engine_eco_route.rst`) takes two clock balance
-buffers out of the control and coefficient port registers' branches and puts a buffer ahead
-of the 73 ingest registers whose input hold was under 12 ps; in the flow's timing before
-routing, the worst port register then sits 42.6 ps from the mean (51.2 ps before) and every
-input path has 12 ps of hold. Its detailed route did not finish: after three attempts that
-stopped on pins without access (DRT-1231) on nets that the ECO had not touched, the last
-one reached 933 violations in its third pass before stopping, so E7 with its threshold ECO
-stays the engine of record and both misses stay open.
+violation. Its routed ECO, E7 route 3 (variant `eco_route`, `make engine-eco-route`,
+`flow/cdpd_engine/eco_route.tcl`, `runs/engine_eco_route.rst`), is now the engine of record.
+It takes two clock balance buffers out of the control and coefficient port registers'
+branches and puts a hold buffer ahead of 73 ingest registers, and it routed clean after the
+nets whose pins the router had found without access (DRT-1231) were freed ahead. Its
+complete sign-off run (SIGNOFF FAIL, on commit 8ad0f82's files) passes drc, lvs, routing,
+electrical, ir, power, port skew (clocks) and hold at every corner. It misses setup at SS by
+119.1 ps on 8 input paths into the ingest registers, whose new nets the router detoured to
+97 um of wire, and gatesim, where the top's AXI slave kept its READYs high from an all-ones
+power-on state one AXI edge longer than the interface allows. The slave now drops them from
+the reset request on (RTL, see below).
 
-The top has not been routed in this outline. Its first global routes overflowed in every
-run so far, for two causes found in the congestion reports (`runs/top_congestion.rst`):
-the collector's groups and the spread sample pins ran 2,592 bus wires along the band, fixed
-in the RTL and the pin plan (T17), and the global router gives the top no track over an
-engine, M7 included, so the wires between a north band and the south band jogged along a
-north band 2.7 um deep, fixed by taking the north band away and standing the north pins
-over the central channels (T18). T18's first global route came down to an overflow of 608
-after 15 extra iterations, all of it in two columns of the band's middle, where engine 2's
-and engine 3's pins meet the sample pin fields. The flow's own steps after global routing
-did not tolerate that overflow (GRT-0116 in T18b, EST-0005 in T18c and T18d), and now go on
-with it. With the sample pins at twice the pitch (T19) the overflow fell to 230, and the
-first routes read setup -435.6 ps and hold -40.1 ps before repair, with 708 pins over the
-slew limit: the coefficient write crosses the whole band from one register, and the north
-ports' wires run 250 um down the channels with no buffer. T19's repair round was ended by
-the session's stop, and the top has not reached detailed routing. The next steps are in
-`runs/top_congestion.rst`.
+The top has not been detail-routed in this outline, but its global routes no longer
+overflow (`runs/top_congestion.rst`). The coefficient write now has a copy beside each engine
+pair, `axi_phase` stands beside `clk`, the north ports' buffers stand in six rows above the
+engines over their channels with a second buffer at each channel's foot, and the band is
+placed at a density of 0.5. T21's first global route ended with an overflow of 4 (T19: 230),
+T24's with 30. On those routes, before repair, setup reads -460.1 ps and hold -47.2 ps
+(T24), with about 900 pins over the slew limit: the register file's arcsine read-back and
+the rail maps' table reads fan out over the band, and the tree clocks some ungated registers
+up to 110 ps after the mean. Repair on the global routes stopped in the resizer in every
+form tried (T21 to T24): with the incremental router closed it needs routes for the nets it
+changes (SIGSEGV), and with it open the detailed placer's `pointOffMacro` divided by zero on
+the engine abstract (SIGFPE), also with the abstract given a site. T24b legalizes once before
+repair; its result was not read when this record was written.
 
-The last complete sign-off runs are E6's (SIGNOFF FAIL: 25 checks pass, slack among them at
-+13.7 ps setup and +0.6 ps hold; one pin 7.5 ps over the slew limit) and T9's on the old
-outline and the RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). The
-top has not been routed to GDS since T9. What stays open is in `signoff/pending`: the top's
-slack, electrical rules, port clock skew, mutants and outline (routed), flat timing, the
-half-load power ratio, and the engine's hold at the ports and port skew.
+The last complete sign-off runs are E7 route 3's (above) and T9's on the old outline and the
+RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). The top has not been
+routed to GDS since T9. What stays open is in `signoff/pending`: the top's slack, electrical
+rules, port clock skew, mutants and outline (routed), flat timing, the half-load power ratio,
+and the engine's setup on 8 input paths.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
@@ -84,9 +80,9 @@ and the run records.
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
 | Placed top setup WNS at SS | >= -44 ps | -8.8 ps (T7), -2.0 ps (T8), on the routed engine's views | T7, T8, `runs/top_placement.rst` | met |
 | Engine routing | no violation | 0 routing and 0 antenna violations (E5 and E6) | E6 | met |
-| Engine sign-off, every check but the drop | pass | SIGNOFF FAIL: 25 checks pass, DRC, LVS, routing and slack among them; electrical fails on one pin (now listed), IR open (E5: SIGNOFF OPEN, IR alone) | E6 with the ECO, `runs/engine_route.rst`, `runs/signoff.csv` | open |
-| Engine setup and hold at SS with OCV, hold at FF | closed | E7: setup passes in every mode and corner, hold -4.5 ps at FF on 5 of 27,789 endpoints (E6: 36 of 36, setup +13.7 ps, hold +0.6 ps) | E7 with the ECO, `signoff run --only slack,clocks,electrical` | open on E7 |
-| Engine slew, port skew | Liberty and 44.4 ps | E7: every electrical item passes (E6 had one pin 7.5 ps over the slew limit); port registers spread 52.0 ps at SS, 52 of 490 over (E6: passes) | E7 with the ECO, `signoff run --only slack,clocks,electrical` | slew met; port skew open on E7 |
+| Engine sign-off | pass | SIGNOFF FAIL: every check passes but slack (setup at SS, 8 input paths), gatesim (the top's AXI slave from an all-ones start, since fixed in the RTL) and clocks (its stale pending row alone) | E7 route 3, complete run on 8ad0f82's files, `runs/engine_eco_route.rst` | open |
+| Engine setup and hold at SS with OCV, hold at FF | closed | E7 route 3: hold passes in every mode and corner; setup -119.1 ps at SS in func on 8 of 27,789 endpoints (E7: setup met, hold -4.5 ps at FF) | E7 route 3, complete run | open |
+| Engine slew, port skew | Liberty and 44.4 ps | E7 route 3: every electrical item passes, and the port registers' spread passes (E7: 52.0 ps) | E7 route 3, complete run | met |
 | Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing, LVS and DRC pass (DRC: the deck's 3 items over the 402 windows that the command chose, 7,041 s) | T9, complete run on 82a50bf, `runs/top_route.rst` | met |
 | Top sign-off | pass | complete run: SIGNOFF FAIL, 21 pass, 4 not applicable; drc and constrained failed on stale pending rows alone (removed), levels on a stale engine report; slack, electrical, clocks, mutants and gatesim open (gatesim since passed 24 of 24, `--only gatesim` on c71b564) | T9, complete run on 82a50bf, `runs/top_route.rst` | open |
 | Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
@@ -97,7 +93,7 @@ and the run records.
 | Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 53.3% (T15's line: 53.6%; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on the floorplans of E7 and T18 | met |
-| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 (not yet routed) | T18's floorplan | met at the floorplan; open until routed |
+| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; global routes end with an overflow of 4 (T21) to 30 (T24), not yet detail-routed | T18 to T24 | met at the floorplan; open until routed |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
 | Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 |
 | MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 and E6 with the ECO, `scripts/mbist_sim.py` | met |
@@ -132,7 +128,10 @@ k + 3, and gives each engine its own copy of the core reset's last stage, becaus
 congestion report put the engines' output buses and the collector's group inputs among its
 worst nets, with the group registers 255 um from half their engines, and T14b's worst setup
 path after the tree was the single reset copy along the band; the stages and the latency
-are unchanged (bench: 201 cycles). The areas below are
+are unchanged (bench: 201 cycles). Commit 2447d62 registers the coefficient write once for
+each pair of neighbouring engines, in the same cycle, because T19's first global routes
+missed setup into engines 5, 4 and 3 by up to 435.6 ps from the single register; the latency
+is unchanged (bench: 201 cycles). The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
 | Level | Synthesized | At the floorplan, scan flops in | Placed |
