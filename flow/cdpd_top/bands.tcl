@@ -229,6 +229,32 @@ proc top_north_strip { } {
   return [list [$core xMin] $low [$core xMax] [$core yMax]]
 }
 
+# List the standard-cell pins on the north ports' nets, each with its port's x in microns
+proc top_north_port_iterms { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 }]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set pins [$bterm getBPins]
+    if { $net == "NULL" || $pins == {} || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    if { [$box yMin] < $middle } {
+      continue
+    }
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    foreach iterm [$net getITerms] {
+      if { ![[[$iterm getInst] getMaster] isBlock] } {
+        lappend found [list $iterm $x]
+      }
+    }
+  }
+  return $found
+}
+
 # Fence every standard cell into its band, the unlabeled ones into the last band
 # Without a north band, the cells on the north ports' nets (their buffers) go into the strip of
 # rows above the engines, so that each channel wire has a buffer at its north end.
@@ -248,18 +274,8 @@ proc top_fence_bands { } {
   }
   set labels [top_band_labels]
   if { $strip != {} } {
-    set middle [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 }]
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      set pins [$bterm getBPins]
-      if { $net == "NULL" || $pins == {} || [$net getSigType] != "SIGNAL" || [[[lindex $pins 0] getBBox] yMin] < $middle } {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if { ![[[$iterm getInst] getMaster] isBlock] } {
-          dict set labels [$iterm getInst] strip
-        }
-      }
+    foreach entry [top_north_port_iterms] {
+      dict set labels [[lindex $entry 0] getInst] strip
     }
   }
   set counts [dict create]
@@ -297,30 +313,16 @@ proc top_place_north_buffers { } {
     return
   }
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   lassign $strip x0 y0 x1 y1
   set y [expr { ($y0 + $y1) / 2 }]
-  set middle [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 }]
   set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set pins [$bterm getBPins]
-    if { $net == "NULL" || $pins == {} || [$net getSigType] != "SIGNAL" } {
-      continue
-    }
-    set box [[lindex $pins 0] getBBox]
-    if { [$box yMin] < $middle } {
-      continue
-    }
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] } {
-        continue
-      }
-      $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
-      $inst setPlacementStatus PLACED
-      incr count
-    }
+  foreach entry [top_north_port_iterms] {
+    lassign $entry iterm x
+    set inst [$iterm getInst]
+    $inst setLocation [expr { round($x * $dbu - [[$inst getMaster] getWidth] / 2.0) }] $y
+    $inst setPlacementStatus PLACED
+    incr count
   }
   utl::report "Bands: $count north port buffers stood over their pins"
 }
@@ -340,33 +342,18 @@ proc top_buffer_channel_feet { } {
   set south [dict get [top_band_boxes] south]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set foot_y [expr { ([lindex $south 3] - 2 * $row_height) / double($dbu) }]
-  set middle [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 }]
   estimate_parasitics -placement
   set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set pins [$bterm getBPins]
-    if { $net == "NULL" || $pins == {} || [$net getSigType] != "SIGNAL" } {
-      continue
-    }
-    set box [[lindex $pins 0] getBBox]
-    if { [$box yMin] < $middle } {
-      continue
-    }
-    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    foreach iterm [$net getITerms] {
-      set buffer [$iterm getInst]
-      if { [[$buffer getMaster] isBlock] } {
-        continue
-      }
-      # The buffer's other side: its output for an input port, its input for an output port
-      set side [expr { [$iterm isInputSignal] ? "Y" : "A" }]
-      set inner [get_nets -of_objects [get_pins [$buffer getName]/$side]]
-      set loads [get_pins -of_objects $inner -filter "direction == input"]
-      insert_buffer -buffer_cell $::env(TOP_CHANNEL_FOOT_BUFFER) -net $inner -load_pins $loads \
-        -location [list $x $foot_y] -buffer_name channel_foot_$count -net_name channel_foot_net_$count
-      incr count
-    }
+  foreach entry [top_north_port_iterms] {
+    lassign $entry iterm x
+    set buffer [$iterm getInst]
+    # The buffer's other side: its output for an input port, its input for an output port
+    set side [expr { [$iterm isInputSignal] ? "Y" : "A" }]
+    set inner [get_nets -of_objects [get_pins [$buffer getName]/$side]]
+    set loads [get_pins -of_objects $inner -filter "direction == input"]
+    insert_buffer -buffer_cell $::env(TOP_CHANNEL_FOOT_BUFFER) -net $inner -load_pins $loads \
+      -location [list $x $foot_y] -buffer_name channel_foot_$count -net_name channel_foot_net_$count
+    incr count
   }
   utl::report "Bands: $count north port nets buffered at the foot of their channels"
 }

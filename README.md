@@ -131,7 +131,10 @@ path after the tree was the single reset copy along the band; the stages and the
 are unchanged (bench: 201 cycles). Commit 2447d62 registers the coefficient write once for
 each pair of neighbouring engines, in the same cycle, because T19's first global routes
 missed setup into engines 5, 4 and 3 by up to 435.6 ps from the single register; the latency
-is unchanged (bench: 201 cycles). The areas below are
+is unchanged (bench: 201 cycles). Commit 673b041 drops the AXI READYs from the AXI reset
+request on, because the engine's gate-level runs from an all-ones start found them high one
+AXI edge later than the interface allows, from a power-on state outside the slave's machine.
+The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
 | Level | Synthesized | At the floorplan, scan flops in | Placed |
