@@ -450,3 +450,13 @@ detailed router's count of violations.
      - not run
      - 919 pins over the slew limit on the first routes, 617 of them on synthesized gates in the band, 85 on placement repair buffers; floorplan check passes (53.4% flat)
      - ``top_congestion.rst``
+   * - T24b
+     - top
+     - T24's tree, one whole legalization ahead of repair on the global routes (commit 73a6fc2's flow at the repair), four threads
+     - -460.1 on the first global routes, as T24
+     - not read
+     - not read
+     - as T24
+     - not run
+     - repair running without output for over half an hour when this row was written; result not read
+     - ``top_congestion.rst``

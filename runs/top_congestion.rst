@@ -271,7 +271,7 @@ limit. Each stop below named the next fix:
      - stopped by hand for T22c's cause
    * - T22e
      - as T22c, with the engine abstract given the core site
-     - see below
+     - stopped by hand, to run T24 in its place
 
 The slew misses did not move with M3 out of the channels: the worst (857 ps) were on
 nets from repair buffers that the placement's repair had put in the rows above and
@@ -280,13 +280,45 @@ its cells in the band, so that the route's detour down the channel made them abo
 um long. T24 gives each north port a second buffer at the foot of its channel, so that
 the net between the two runs straight down it.
 
+T24: a buffer at each channel's foot
+=====================================
+
+T24 (commit 867554c's flow) gives each north port a second buffer in the band's top rows
+under its channel, so that the net between the two runs straight down the channel, and
+names BUFx2 for the port buffers (``buffer_ports`` had taken the barred HB3xp67). Its
+floorplan check passes (53.4% flat). After the tree setup repair ended at +0.1 ps, with
+6,185 hold buffers. Its first global route ended with an overflow of 30 (M4 17, M2 9),
+and read setup -460.1 ps, hold -47.2 ps and 919 pins over the slew limit. The long
+channel nets are gone from the slew misses: 617 of them are now synthesized gates in the
+band, the arcsine read-back's select fan-out and the rail maps' table reads among them,
+which repair on the routes would size.
+
+Its repair stopped with SIGFPE in ``pointOffMacro`` again, with the engine abstract given
+the core site, from ``Resizer::replaceCell`` under ``repairDriverSlew``. T24b runs the
+same routes with one whole legalization ahead of repair, so that the detailed placer
+builds its grid before the resizer asks it to place single cells. Its repair had run for
+over half an hour without a line of output when this record was written, and its result
+was not read.
+
+The tree behind these runs spreads the registers' late arrivals at SS from 644 to 789 ps
+(T21, mean 678 ps). The latest are small leaf clusters of ungated registers spread over up
+to 130 um of the band (``clknet_leaf_27_clk_regs``: pair 2's stage valids, a trim load and
+the core reset's first stages), and the register file's and drive loop's registers at
+757 ps. Two clock tree trials did not move it: ``-balance_levels`` is obsolete in this
+OpenROAD (CTS-0132, T23), and clustering the gates and engines 8 at a time within 40 um
+left the same spread with 5,948 hold buffers (T23b).
+
 Next steps found here
 =====================
 
-* A row or two of cells at the north edge, over the channels only, for the north ports'
-  buffers, so that each channel wire is driven by a strong buffer at both ends.
-* ``axi_phase`` on the south edge beside ``clk``, since the divider that makes it sits with
-  the DAC, so that it reaches the AXI slave's clock gates without the channel wire.
-* A copy of the coefficient write port beside each pair of engines, as the distributor
-  already does for the sample beats.
-* The band's cells spread along its length, as above.
+* Repair on the global routes: read T24b. If the resizer still stops, repair with the
+  incremental router open but with the new cells placed by the flow's own legalization
+  after each step rather than one at a time, or repair on the tree's placement with wire
+  parasitics drawn from T24's routes (the worst nets are named in its rule report).
+* The arcsine read-back (``u_regs.arcsine_select`` to ``u_regs.arcsine_read``): keep the
+  select copy and its mux beside the tables, or give the read a pipeline stage, since the
+  answer comes in the access's second cycle.
+* The tree: cluster the ungated registers by band segment, so that no leaf spans more
+  than about 30 um, and balance the gated branches against them.
+* Detailed routing starts only once the repaired routes show no overflow and setup within
+  a few tens of picoseconds.
