@@ -228,7 +228,8 @@ Results
 -------
 
 Each check ran on the netlist of the routed engine E7 after its ECO
-(``eco/6_final.v``, the RTL of commit c71b564). The MBIST check runs the engine
+(``eco/6_final.v``, the RTL of commit c71b564). The engine of record is now E7
+route 3 (``eco_route/6_final.v``), on which these checks have not been run. The MBIST check runs the engine
 with its three SRAMs in Icarus and compares ``bist_done`` and ``bist_fail`` with
 the expected values, and its ``--fault`` option plants a stuck cell (address 42,
 bit 17) in one SRAM's model, which the check must then fail.
