@@ -61,11 +61,11 @@ and the engine's setup on 8 input paths.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
-and T9 for the own checks; of them only the engine's scan shift and MBIST have run on E6).
-`.ci/run` passed on a clean clone of commit d39d619 in 1,519 s (and of 6a4d145 in 1,439 s),
-with coverage in its function checks and the formal runs on the top's mutants, while the
-machine also ran the top's global routes; the commits after d39d619 change only the README
-and the run records.
+and T9 for the own checks; the engine's scan shift and MBIST also on E7 route 3). `.ci/run`
+passed on a clean clone of commit 73a6fc2 in 1,244 s, with coverage in its function checks and
+the formal runs on the top's mutants, while the machine also ran a top global route and the
+engine's checks; the commits after 73a6fc2 change only the README, the run records and the
+integration notes.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -95,8 +95,8 @@ and the run records.
 | Flat utilization at the start | 53% | 53.3% (T15's line: 53.6%; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on the floorplans of E7 and T18 | met |
 | Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; global routes end with an overflow of 4 (T21) to 30 (T24), not yet detail-routed | T18 to T24 | met at the floorplan; open until routed |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
-| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 |
-| MBIST in netlist simulation | pass | pass on the engine's ECO netlist | E5 and E6 with the ECO, `scripts/mbist_sim.py` | met |
+| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 route 3 (engine), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 route 3 |
+| MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 route 3 (and E5, E6, E7 with their ECOs), `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,968 cycles, 0 errors) | T9 with the engine's ECO, `scripts/four_state_reset.py` | met |
 
 ## RTL freeze
