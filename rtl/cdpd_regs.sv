@@ -101,9 +101,17 @@ module cdpd_regs #(
   logic              access;
   register_t         access_reg;
   logic [17:0]       arcsine_read;
-  // The read mux takes its select from a copy of the index that sits beside the tables, not
-  // from the command register in the north band. keep stops synthesis from merging the two.
-  (* keep *) logic [4:0] arcsine_select;
+  // Each table (I and Q) reads its own 16 entries into a partial read beside it, with its own
+  // copy of the index, and the answer picks the table. One 32:1 read from a single index
+  // register into the register file missed setup by 460 ps on the global routes of run T24,
+  // with the two tables 120 um apart. keep stops synthesis from merging the copies with each
+  // other and with the command register.
+  (* keep *) logic [3:0] arcsine_select_i;
+  (* keep *) logic [3:0] arcsine_select_q;
+  logic              arcsine_select_table;
+  logic [17:0]       arcsine_read_i;
+  logic [17:0]       arcsine_read_q;
+  logic              arcsine_read_table;
   logic              decode_clk;
   register_t         decoded;
   logic              locked;
@@ -168,7 +176,9 @@ module cdpd_regs #(
   always_ff @(posedge cmd_clk) begin
     cmd_write       <= access_write;
     cmd_addr        <= access_addr;
-    arcsine_select  <= access_addr[6:2];
+    arcsine_select_i     <= access_addr[5:2];
+    arcsine_select_q     <= access_addr[5:2];
+    arcsine_select_table <= access_addr[6];
     cmd_wdata       <= access_wdata;
     cmd_strobe_full <= access_strobe_full;
   end
@@ -234,8 +244,12 @@ module cdpd_regs #(
 
   always_ff @(posedge decode_clk) begin
     access_reg   <= decoded;
-    arcsine_read <= arcsine_select[4] ? arcsine_q[arcsine_select[3:0]] : arcsine_i[arcsine_select[3:0]];
+    arcsine_read_i     <= arcsine_i[arcsine_select_i];
+    arcsine_read_q     <= arcsine_q[arcsine_select_q];
+    arcsine_read_table <= arcsine_select_table;
   end
+
+  assign arcsine_read = arcsine_read_table ? arcsine_read_q : arcsine_read_i;
 
   // Check the access against the register state in the second cycle
   assign locked       = swap_pending || old_table_busy;
