@@ -134,7 +134,7 @@ missed setup into engines 5, 4 and 3 by up to 435.6 ps from the single register;
 is unchanged (bench: 201 cycles). Commit 673b041 drops the AXI READYs from the AXI reset
 request on, because the engine's gate-level runs from an all-ones start found them high one
 AXI edge later than the interface allows, from a power-on state outside the slave's machine.
-The commit after 5e01a40 that names the arcsine read splits the register file's arcsine
+Commit 28c17d5 splits the register file's arcsine
 read-back into a read beside each table (I and Q, 16 entries each, with its own copy of the
 index) and picks the table in the answer, because T24's first global routes missed setup by
 460.1 ps on the single 32:1 read from one index register across the 120 um between the
