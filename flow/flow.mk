@@ -20,7 +20,7 @@ ENGINE_CHECK = $(ENGINE_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/check_plac
 
 .PHONY: engine-synth engine-floorplan engine-place engine-check engine-clean
 .PHONY: engine-check-flow engine-check-func engine-check-shift engine-check-floorplan
-.PHONY: engine-cts engine-grt engine-route engine-final engine-eco engine-eco-route engine-views engine-handoff
+.PHONY: engine-cts engine-grt engine-route engine-final engine-eco engine-eco-route engine-eco-vt engine-views engine-handoff
 
 # Engine stages
 engine-synth:
@@ -46,9 +46,9 @@ engine-final:
 	$(ENGINE_FLOW) finish
 
 # Engine ECO on the routed database, as the variant eco
-# The views and the hand-off read ENGINE_VARIANT: eco_route (the routed ECO below), eco, or base
-# for the routed database as it is.
-ENGINE_VARIANT ?= eco_route
+# The views and the hand-off read ENGINE_VARIANT: eco_vt (the threshold ECO on the routed ECO,
+# below), eco_route, eco, or base for the routed database as it is.
+ENGINE_VARIANT ?= eco_vt
 ENGINE_ECO_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco
 ENGINE_ECO_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco
 engine-eco: engine-final
@@ -87,6 +87,27 @@ $(ENGINE_ROUTE_RESULTS)/6_final.gds: $(ENGINE_ROUTE_RESULTS)/6_1_fill.odb
 	cp $(ENGINE_ROUTE_RESULTS)/6_1_fill.sdc $(ENGINE_ROUTE_RESULTS)/6_final.sdc
 	$(ENGINE_ROUTE_FLOW) do-6_report do-gds
 
+# Threshold ECO on the routed ECO, as the variant eco_vt
+# E7 route 3 missed setup at SS by up to 119.1 ps on 8 ingest input paths, whose hold buffers'
+# nets the router had detoured, with 50 to 107 ps of hold slack at FF. eco.tcl swaps the cells
+# of the input paths within 40 ps of failing to SLVT, the hold buffers included, keeping each
+# cell's hold slack at FF above 20 ps; outlines and wires stay as they are
+# (runs/engine_eco_route.rst).
+ENGINE_VT_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/eco_vt
+ENGINE_VT_FLOW = $(ENGINE_FLOW) FLOW_VARIANT=eco_vt
+engine-eco-vt: engine-eco-route
+	$(MAKE) --no-print-directory -f $(FLOW_MK) $(ENGINE_VT_RESULTS)/6_final.gds
+
+$(ENGINE_VT_RESULTS)/6_1_fill.odb: $(ENGINE_ROUTE_RESULTS)/6_final.gds $(CDPD_ROOT)/flow/cdpd_engine/eco.tcl \
+  $(CDPD_ROOT)/flow/cdpd_engine/eco_load.tcl
+	$(ENGINE_VT_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_engine/eco.tcl RUN_LOG_NAME_STEM=6_eco_vt \
+	  ECO_BASE_RESULTS=$(ENGINE_ROUTE_RESULTS) ECO_HOLD_GUARD=20 ECO_SETUP_MARGIN=40 ECO_SETUP_FROM_INPUTS=1 \
+	  ECO_SWAP_HOLD_BUFFERS=1
+
+$(ENGINE_VT_RESULTS)/6_final.gds: $(ENGINE_VT_RESULTS)/6_1_fill.odb
+	cp $(ENGINE_VT_RESULTS)/6_1_fill.sdc $(ENGINE_VT_RESULTS)/6_final.sdc
+	$(ENGINE_VT_FLOW) do-6_report do-gds
+
 # Engine timing views and abstract, one corner a session
 # The views are files of their own, remade in a second make after the flow, when the routed
 # database, the SDC, the script or the variant is newer. The top's flow depends on the abstract,
@@ -95,7 +116,7 @@ ENGINE_VIEWS_DIR = $(FLOW_WORK)/views
 ENGINE_VIEW_SDC = $(CDPD_ROOT)/constraints/cdpd_engine_flow.sdc
 ENGINE_VIEW = $(ENGINE_FLOW) FLOW_VARIANT=$(ENGINE_VARIANT) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
   VIEW_SDC=$(ENGINE_VIEW_SDC) VIEW_DIR=$(ENGINE_VIEWS_DIR)
-ENGINE_LAST = $(if $(filter eco,$(ENGINE_VARIANT)),engine-eco,$(if $(filter eco_route,$(ENGINE_VARIANT)),engine-eco-route,engine-final))
+ENGINE_LAST = $(if $(filter eco,$(ENGINE_VARIANT)),engine-eco,$(if $(filter eco_route,$(ENGINE_VARIANT)),engine-eco-route,$(if $(filter eco_vt,$(ENGINE_VARIANT)),engine-eco-vt,engine-final)))
 ENGINE_FINAL_RESULTS = $(FLOW_WORK)/results/asap7/cdpd_engine/$(ENGINE_VARIANT)
 ENGINE_VIEW_FILES = $(ENGINE_VIEWS_DIR)/cdpd_engine.lef $(ENGINE_VIEWS_DIR)/cdpd_engine_slow.lib \
   $(ENGINE_VIEWS_DIR)/cdpd_engine_typical.lib $(ENGINE_VIEWS_DIR)/cdpd_engine_fast.lib

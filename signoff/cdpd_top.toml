@@ -24,7 +24,7 @@ model = ["tb/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "cdpd_engine"
 lef = "build/flow/views/cdpd_engine.lef"
-gds = "build/flow/results/asap7/cdpd_engine/eco_route/6_final.gds"
+gds = "build/flow/results/asap7/cdpd_engine/eco_vt/6_final.gds"
 lib = { slow = "build/flow/views/cdpd_engine_slow.lib", typical = "build/flow/views/cdpd_engine_typical.lib", fast = "build/flow/views/cdpd_engine_fast.lib" }
 
 [[inserted]]

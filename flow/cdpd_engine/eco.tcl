@@ -68,20 +68,25 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 
-# Repair setup by swapping the logic of each path within 10 ps of failing
+# Repair setup by swapping the logic of each path within ECO_SETUP_MARGIN ps of failing
+# (10 unless set), from the inputs only when ECO_SETUP_FROM_INPUTS is 1.
 # repair_timing is not used: its swaps report to the global router, which then drops the
-# detailed wires of every net on a swapped cell (191 nets in a trial). The hold buffers
-# (hold*) on the input paths stay as they are, since speeding them up broke hold by 9 ps,
-# and a cell whose output has less than ECO_HOLD_GUARD ps of hold slack is not swapped, so
-# that hold keeps the flow's 10 ps margin.
+# detailed wires of every net on a swapped cell (191 nets in a trial). The flow's hold buffers
+# (hold*) on the input paths stay as they are unless ECO_SWAP_HOLD_BUFFERS is 1, since on E7
+# speeding them up broke hold by 9 ps, and a cell whose output has less than ECO_HOLD_GUARD ps
+# of hold slack is not swapped, so that hold keeps the flow's 10 ps margin.
 set hold_guard $::env(ECO_HOLD_GUARD)
+set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10 }]
+set from_inputs [expr { [env_var_exists_and_non_empty ECO_SETUP_FROM_INPUTS] && $::env(ECO_SETUP_FROM_INPUTS) }]
+set swap_hold [expr { [env_var_exists_and_non_empty ECO_SWAP_HOLD_BUFFERS] && $::env(ECO_SWAP_HOLD_BUFFERS) }]
 set registers {}
 foreach inst [all_registers -cells] {
   dict set registers [get_full_name $inst] 1
 }
 for { set round 1 } { $round <= 4 } { incr round } {
   # Collect the paths' cell outputs first: a hold query releases the setup paths' storage
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 10]
+  set from_args [expr { $from_inputs ? [list -from [all_inputs -no_clocks]] : {} }]
+  set ends [find_timing_paths {*}$from_args -path_delay max -group_path_count 1000 -slack_max $setup_margin]
   set outputs {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
@@ -95,7 +100,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   set guarded 0
   dict for { pin_name inst } $outputs {
     set name [get_full_name $inst]
-    if { [dict exists $registers $name] || [string match hold* $name] } {
+    if { [dict exists $registers $name] || (!$swap_hold && [string match hold* $name]) } {
       continue
     }
     set hold [get_property [sta::find_pin $pin_name] slack_min]
@@ -105,7 +110,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
     }
     incr swapped [swap_to_slvt [sta::sta_to_db_inst $inst]]
   }
-  puts "ECO: setup round $round, [llength $ends] endpoints within 10 ps, $swapped cells swapped to SLVT, $guarded kept for hold"
+  puts "ECO: setup round $round, [llength $ends] endpoints within $setup_margin ps, $swapped cells swapped to SLVT, $guarded kept for hold"
   if { $swapped == 0 } {
     break
   }

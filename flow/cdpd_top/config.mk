@@ -35,7 +35,7 @@ ifeq ($(findstring yosys,$(MAKECMDGOALS))$(filter clean%,$(MAKECMDGOALS)),)
 endif
 
 # Stream the engine's layout into the top's GDS. Its SRAM has no layout of its own.
-export ENGINE_GDS ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/eco_route/6_final.gds
+export ENGINE_GDS ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/eco_vt/6_final.gds
 export ADDITIONAL_GDS = $(ENGINE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
