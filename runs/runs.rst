@@ -458,5 +458,15 @@ detailed router's count of violations.
      - not read
      - as T24
      - not run
-     - repair running without output for over half an hour when this row was written; result not read
+     - stopped by the session's end after over an hour in repair without a line of output; its log ends at "Repair on the global routes: round 1 of 1"
+     - ``top_congestion.rst``
+   * - T25
+     - top
+     - T24's tree, repair on the first routes' parasitics read back as SPEF with the resizer on placement estimates, then a whole new global route (``TOP_GRT_REPAIR_PARASITICS = spef``); six threads
+     - -338.5 on the first routes; +0.2 in the repair's own view; -317.0 on the new routes (220 endpoints)
+     - -17,811 on the first routes, -9,662 on the new
+     - -36.4 on the first routes, -21.2 on the new (78 endpoints), with 600 more hold buffers
+     - 27 on the first routes, 25 on the new
+     - not run
+     - 905 pins over the slew or capacitance limit before repair, 10 in its view, 377 on the new routes
      - ``top_congestion.rst``

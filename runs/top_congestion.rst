@@ -296,9 +296,9 @@ which repair on the routes would size.
 Its repair stopped with SIGFPE in ``pointOffMacro`` again, with the engine abstract given
 the core site, from ``Resizer::replaceCell`` under ``repairDriverSlew``. T24b runs the
 same routes with one whole legalization ahead of repair, so that the detailed placer
-builds its grid before the resizer asks it to place single cells. Its repair had run for
-over half an hour without a line of output when this record was written, and its result
-was not read.
+builds its grid before the resizer asks it to place single cells. The legalization moved
+nothing, and repair then ran for over an hour without a line of output until the session
+ended, which stopped it; its log ends at "Repair on the global routes: round 1 of 1".
 
 The tree behind these runs spreads the registers' late arrivals at SS from 644 to 789 ps
 (T21, mean 678 ps). The latest are small leaf clusters of ungated registers spread over up
@@ -307,6 +307,84 @@ the core reset's first stages), and the register file's and drive loop's registe
 757 ps. Two clock tree trials did not move it: ``-balance_levels`` is obsolete in this
 OpenROAD (CTS-0132, T23), and clustering the gates and engines 8 at a time within 40 um
 left the same spread with 5,948 hold buffers (T23b).
+
+T25: repair on the routes' parasitics read back as SPEF
+=======================================================
+
+T25 takes T24's tree (its files up to the tree, copied) and repairs on the first global
+routes in a new way (``TOP_GRT_REPAIR_PARASITICS = spef``, ``post_grt.tcl``). Every repair so
+far had stopped inside the resizer on the routes' own parasitics: the resizer legalizes each
+cell that it changes through the detailed placer (SIGFPE in ``pointOffMacro``, T21 to T24) and
+marks its nets for the incremental router (SIGSEGV in ``addDirtyNet``, T22a). T25 writes the
+first routes' parasitics out as SPEF (``estimate_parasitics -global_routing -spef_file``, one
+file a corner; ``write_spef`` writes only extracted parasitics and stopped the first attempt,
+T25's log ``top-t25-try1``), puts the resizer on placement estimates and reads the SPEF over
+them. Nets that repair leaves alone keep the routes' values; the nets that it adds or
+changes are estimated from placement; the cells are legalized together, and the whole
+design is routed again.
+
+The resizer did not stop. Read back, the SPEF gave setup -330.5 ps and hold -35.5 ps, against
+-338.5 and -36.4 ps on the routes themselves. Repair mended 348 of the nets over the slew or
+capacitance limit (905 pins before, 10 after), resized 261 cells, inserted 3 buffers and 600
+hold buffers, and read setup +0.2 ps and hold +10.0 ps in its own view. Routed again (overflow
+25, as 27 before), the same top read setup -317.0 ps (220 endpoints), hold -21.2 ps (78) and
+377 pins over the limits, TNS -9,662 ps from -17,810. The repair had mended nothing on the
+worst paths: each cell that it resizes takes its nets back to the placement estimate, which
+is optimistic on these routes, so a path reads as met once touched. On the arcsine read-back
+the two BUFx3 that drive the select's fan-out kept 260 and 170 ps of delay.
+
+``scripts/spef_compare.py`` compared, net by net, the placement estimate of T25's netlist
+with its first routes' SPEF. The routes carry more than the estimate on every class but the
+longest nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets (estimated capacitance)
+     - Nets
+     - Routes' capacitance / estimate, median
+     - Routes' resistance / estimate, median
+   * - signal, under 5 fF
+     - 56,976
+     - 1.53
+     - 2.40
+   * - signal, 5 to 10 fF
+     - 2,375
+     - 1.30
+     - 1.60
+   * - signal, 10 to 20 fF
+     - 3,414
+     - 1.38
+     - 1.15
+   * - signal, 20 to 40 fF
+     - 171
+     - 1.31
+     - 1.19
+   * - signal, 40 fF and over
+     - 204
+     - 0.99
+     - 1.12
+   * - clock, under 5 fF
+     - 1,256
+     - 1.31
+     - 1.85
+   * - clock, 5 to 10 fF
+     - 170
+     - 1.22
+     - 1.25
+   * - clock, 10 to 20 fF
+     - 49
+     - 1.41
+     - 1.09
+   * - clock, 20 to 40 fF
+     - 13
+     - 1.25
+     - 0.97
+
+The top's estimates per micron are therefore raised from placement on
+(``WIRE_RC_SIGNAL``, ``WIRE_RC_CLOCK``): signals 1.2 times the platform's resistance and 1.35
+times its capacitance, the clock 1.1 and 1.3 times M5's. Short nets carry more again, from
+pin access and vias, which a per-micron value does not model. T27 runs with them.
 
 Next steps found here
 =====================

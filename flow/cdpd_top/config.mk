@@ -47,6 +47,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_FAST_LIB)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/cdpd_engine_typical.lib
 export LAYER_PARASITICS_FILE = $(CDPD_FLOW)/common/set_rc.tcl
+# Wire estimates calibrated against the global routes. On T25's first global routes, against
+# the placement estimates of the same netlist, nets estimated at 10 to 40 fF had a median of
+# 1.31 to 1.38 times the capacitance and 1.15 to 1.17 times the resistance, and the clock nets
+# of 5 to 40 fF 1.22 to 1.41 and 0.97 to 1.25 times (the routes detour around the engines and
+# through the band). Repair and the tree estimated the platform's signal values (0.0323 kohm
+# and 0.173 fF a micron) and M5 for the clock (0.0193 and 0.172), and the repaired top read
+# setup 300 ps worse on its routes (T25, T26). These are those values times 1.2 and 1.35 for
+# signals, and 1.1 and 1.3 for the clock (scripts/spef_compare.py, runs/top_congestion.rst, T25).
+export WIRE_RC_SIGNAL ?= 0.0388 0.234
+export WIRE_RC_CLOCK ?= 0.0212 0.223
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -176,6 +186,9 @@ export TOP_CHANNEL_M3_ADJUSTMENT ?= 1.0
 # (nets) or by the whole-design repair (design), see post_grt.tcl
 export TOP_GRT_RULE_REPAIR ?= nets
 export TOP_GRT_INCREMENTAL ?= 1
+# Repair reads the first routes' parasitics back as SPEF, with the resizer on placement
+# estimates (spef), or the routes' own parasitics (routes), see post_grt.tcl
+export TOP_GRT_REPAIR_PARASITICS ?= spef
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 
 # Final report

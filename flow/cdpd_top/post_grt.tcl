@@ -73,6 +73,44 @@ proc top_repair_rule_nets { } {
   utl::report "Repaired [llength $nets] nets that broke the slew or capacitance limit"
 }
 
+# Repair on the routes' parasitics written out and read back (TOP_GRT_REPAIR_PARASITICS = spef)
+# With the routes' own parasitics the resizer legalizes each cell that it changes through the
+# detailed placer and marks its nets for the incremental router, and both stopped on this design
+# (pointOffMacro, T21 to T24; addDirtyNet, T22a). Here the first routes' parasitics are written
+# as SPEF, the resizer is put on placement estimates, and the SPEF is read over them: nets that
+# repair leaves alone keep the routes' parasitics, the nets that it adds or changes get placement
+# estimates, and the cells are legalized together afterwards, ahead of a whole new global route.
+set spef_repair [expr { [env_var_exists_and_non_empty TOP_GRT_REPAIR_PARASITICS] \
+                        && $::env(TOP_GRT_REPAIR_PARASITICS) == "spef" }]
+proc top_read_route_spef { round } {
+  # write_spef writes only extracted parasitics, so the estimate writes its own SPEF, one file
+  # for each corner when several are loaded
+  set spef $::env(RESULTS_DIR)/5_1_grt_round_$round.spef
+  foreach old [glob -nocomplain [file rootname $spef]*.spef] {
+    file delete $old
+  }
+  estimate_parasitics -global_routing -spef_file $spef
+  set files [lsort [glob -nocomplain [file rootname $spef]*.spef]]
+  if { $files == {} } {
+    utl::error FLW 152 "the global routes' parasitics were not written to [file tail $spef]"
+  }
+  estimate_parasitics -placement
+  if { [file exists $spef] } {
+    read_spef $spef
+  } else {
+    foreach name $::env(CORNERS) {
+      set file [lsearch -inline -glob $files *$name*]
+      if { $file == "" } {
+        utl::error FLW 153 "no SPEF of the global routes for corner $name among [lmap f $files { file tail $f }]"
+      }
+      read_spef -corner $name $file
+    }
+  }
+  utl::report "Parasitics of the global routes read back from [lmap f $files { file tail $f }]"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # Give the engines' abstract the core site
 # The resizer legalizes each buffer that it adds on the global routes, and the detailed placer
 # stopped with a floating-point exception in pointOffMacro on a macro without a site (T21,
@@ -87,8 +125,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Legalize once, so that the detailed placer builds its grid before the resizer asks it to
-# place single cells (T24 stopped in pointOffMacro with the site given)
-detailed_placement
+# place single cells (T24 stopped in pointOffMacro with the site given; T24b then ran repair for
+# over an hour without output and was stopped at the session's end)
+if { !$spef_repair } {
+  detailed_placement
+}
 
 # Repair with the incremental router open, so that every net that repair adds or changes is
 # routed and gets the routes' parasitics. With it closed, the resizer stopped on the global
@@ -100,7 +141,9 @@ set router [expr { [info commands ::top_global_route] != "" ? "::top_global_rout
 set rounds $::env(TOP_GRT_REPAIR_ROUNDS)
 for { set round 1 } { $round <= $rounds } { incr round } {
   utl::report "Repair on the global routes: round $round of $rounds"
-  if { $::env(TOP_GRT_INCREMENTAL) } {
+  if { $spef_repair } {
+    top_read_route_spef $round
+  } elseif { $::env(TOP_GRT_INCREMENTAL) } {
     $router -start_incremental
   }
   if { $::env(TOP_GRT_RULE_REPAIR) == "nets" } {
@@ -110,9 +153,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   report_check_types -max_slew -max_capacitance -violators -format end > $::env(REPORTS_DIR)/5_1_grt_repair_${round}_rules.rpt
   repair_timing_helper
+  if { $spef_repair } {
+    utl::report "After repair, on the routes' parasitics and the estimates of the changed nets:"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
   detailed_placement
   check_placement -verbose
-  if { $::env(TOP_GRT_INCREMENTAL) } {
+  if { !$spef_repair && $::env(TOP_GRT_INCREMENTAL) } {
     $router -end_incremental -resistance_aware -allow_congestion \
       -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
     estimate_parasitics -global_routing

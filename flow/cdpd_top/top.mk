@@ -103,7 +103,7 @@ $(TOP_VIEWS_DIR)/cdpd_top_fast.lib: $(TOP_VIEW_INPUTS)
 # The check compares the engine cell in the top's GDS with the engine layout that the top's
 # flow streams in (ENGINE_GDS, as in the top's configuration).
 TOP_HANDOFF = $(CDPD_ROOT)/build/handoff/cdpd_top
-ENGINE_GDS ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/eco_route/6_final.gds
+ENGINE_GDS ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/eco_vt/6_final.gds
 HANDOFF_CHECK ?= $(or $(PYTHON_EXE),python3) $(CDPD_ROOT)/scripts/check_handoff.py
 
 top-handoff: top-views
