@@ -189,11 +189,18 @@ term, so that the loop's registers drive 12 local copies beside the pairs rather
 than 24 rail maps along the band. A new trim therefore reaches the rail maps two
 cycles after the loop's register changes. A pair's copy loads in the cycle after the
 loop's own copy may have changed, from a flag that the loop registers with its trim
-enable and that each pair registers again, and throughout a core reset. Likewise the arcsine index and data of a
-table write are registered beside the tables, and the table is written in the same
-cycle as the register file's write pulse. An arcsine read takes its table select
-from a copy of the command's index registered beside the tables, in the same cycle
-as the command register.
+enable and that each pair registers again, and throughout a core reset.
+
+The arcsine tables are kept in three copies of all 32 entries along the band, each
+beside the rail maps of four neighbouring pairs (pairs 0 to 3, 4 to 7 and 8 to 11),
+since one copy read by all 24 rail maps drew their segment reads into one spot of the
+band (run T26's global routes overflowed there). Every copy takes every write: the
+arcsine index and data of a table write are registered beside each copy, and each
+copy is written in the same cycle as the register file's write pulse. An arcsine read
+reads the middle copy: each table (I and Q) reads its 16 entries into a register
+beside it, from its own copy of the command's index registered in the same cycle as
+the command register, and the answer picks the table, in the access's second cycle
+as before.
 
 The valid that loads each rail map stage is copied in the same way: each pair
 registers the collector's beat valid into a pipeline of its own, in step with the

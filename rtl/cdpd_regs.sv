@@ -1,7 +1,9 @@
 // Register file
 
 module cdpd_regs #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 8,
+  // copies of the arcsine tables, each beside the rail maps that read it
+  parameter int TABLE_COPIES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -57,9 +59,9 @@ module cdpd_regs #(
   input  logic [9:0]             gain,
   input  logic [9:0]             bias,
 
-  // arcsine segment tables, {slope, base} per segment
-  output logic [15:0][17:0]      arcsine_i,
-  output logic [15:0][17:0]      arcsine_q
+  // arcsine segment tables, {slope, base} per segment, one set for each copy
+  output logic [TABLE_COPIES-1:0][15:0][17:0] arcsine_i,
+  output logic [TABLE_COPIES-1:0][15:0][17:0] arcsine_q
 );
 
   localparam int N = NUM_ENGINES;
@@ -135,9 +137,6 @@ module cdpd_regs #(
   logic              arcsine_clk;
   logic [4:0]        arcsine_index;
   logic [17:0]       arcsine_data;
-  logic              table_write;
-  logic [4:0]        table_index;
-  logic [17:0]       table_data;
 
   // Registers
   logic [N-1:0]      mask;
@@ -244,8 +243,8 @@ module cdpd_regs #(
 
   always_ff @(posedge decode_clk) begin
     access_reg   <= decoded;
-    arcsine_read_i     <= arcsine_i[arcsine_select_i];
-    arcsine_read_q     <= arcsine_q[arcsine_select_q];
+    arcsine_read_i     <= arcsine_i[READ_COPY][arcsine_select_i];
+    arcsine_read_q     <= arcsine_q[READ_COPY][arcsine_select_q];
     arcsine_read_table <= arcsine_select_table;
   end
 
@@ -535,41 +534,56 @@ module cdpd_regs #(
     end
   end
 
-  // Register the arcsine write again beside the tables. The entry gates' clocks arrive early,
-  // and their enables from the north band's write registers missed setup (run T11a).
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      table_write <= 1'b0;
-    end else begin
-      table_write <= write_arcsine;
-    end
-  end
+  // The arcsine tables, in TABLE_COPIES copies of all 32 entries along the band
+  // One copy of each table fed all 24 rail maps, whose 16:1 segment reads then gathered around
+  // it: T26's first global routes overflowed by 5,768 there, in the band's middle, where T24's
+  // tables had stood 120 um apart and overflowed by 30. Each copy serves the rail maps of
+  // 12 / TABLE_COPIES neighbouring pairs, and the read-back reads the middle copy. Every copy
+  // takes every write, in the same cycle.
+  localparam int READ_COPY = TABLE_COPIES / 2;
 
-  always_ff @(posedge clk) begin
-    table_index <= arcsine_index;
-    table_data  <= arcsine_data;
-  end
+  for (genvar c = 0; c < TABLE_COPIES; c++) begin : g_table
+    // Register the arcsine write again beside each copy. The entry gates' clocks arrive early,
+    // and their enables from the write registers missed setup (run T11a). keep stops synthesis
+    // from merging the copies.
+    (* keep *) logic        table_write;
+    (* keep *) logic [4:0]  table_index;
+    (* keep *) logic [17:0] table_data;
 
-  // Arcsine tables are flops without reset; firmware writes them before use
-  for (genvar s = 0; s < 32; s++) begin : g_arcsine
-    logic        entry_clk;
-    logic [17:0] entry;
-
-    cdpd_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (table_write && table_index == 5'(s)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= table_data;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        table_write <= 1'b0;
+      end else begin
+        table_write <= write_arcsine;
+      end
     end
 
-    if (s < 16) begin : g_i
-      assign arcsine_i[s] = entry;
-    end else begin : g_q
-      assign arcsine_q[s - 16] = entry;
+    always_ff @(posedge clk) begin
+      table_index <= arcsine_index;
+      table_data  <= arcsine_data;
+    end
+
+    // Arcsine tables are flops without reset; firmware writes them before use
+    for (genvar s = 0; s < 32; s++) begin : g_arcsine
+      logic        entry_clk;
+      logic [17:0] entry;
+
+      cdpd_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (table_write && table_index == 5'(s)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= table_data;
+      end
+
+      if (s < 16) begin : g_i
+        assign arcsine_i[c][s] = entry;
+      end else begin : g_q
+        assign arcsine_q[c][s - 16] = entry;
+      end
     end
   end
 

@@ -89,8 +89,9 @@ module cdpd_top #(
   logic                  gain_write;
   logic                  bias_write;
   logic [9:0]            trim_value;
-  logic [15:0][17:0]     arcsine_i;
-  logic [15:0][17:0]     arcsine_q;
+  localparam int TABLE_COPIES = 3;
+  logic [TABLE_COPIES-1:0][15:0][17:0] arcsine_i;
+  logic [TABLE_COPIES-1:0][15:0][17:0] arcsine_q;
 
   // Distributor outputs
   logic                  swap_pending;
@@ -209,7 +210,8 @@ module cdpd_top #(
 
   // Registers
   cdpd_regs #(
-    .NUM_ENGINES (N)
+    .NUM_ENGINES  (N),
+    .TABLE_COPIES (TABLE_COPIES)
   ) u_regs (
     .clk                (clk),
     .rst                (north_rst),
@@ -422,7 +424,7 @@ module cdpd_top #(
       .load          (pair_valid[5:0]),
       .out_valid     (pair_valid[6]),
       .value         (collected[16 * s +: 8]),
-      .segment_table (arcsine_i),
+      .segment_table (arcsine_i[s * TABLE_COPIES / 12]),
       .gain          (pair_gain),
       .bias_term     (pair_bias_term),
       .code          (dac_code[16 * s +: 8])
@@ -435,7 +437,7 @@ module cdpd_top #(
       .load          (pair_valid[5:0]),
       .out_valid     (pair_valid[6]),
       .value         (collected[16 * s + 8 +: 8]),
-      .segment_table (arcsine_q),
+      .segment_table (arcsine_q[s * TABLE_COPIES / 12]),
       .gain          (pair_gain),
       .bias_term     (pair_bias_term),
       .code          (dac_code[16 * s + 8 +: 8])

@@ -131,8 +131,20 @@ module axi_tb #(
   logic [11:0]  mon_last;
   logic [9:0]   gain;
   logic [9:0]   bias;
-  logic [15:0][17:0] arcsine_i;
-  logic [15:0][17:0] arcsine_q;
+  localparam int TABLE_COPIES = 3;
+  logic [TABLE_COPIES-1:0][15:0][17:0] arcsine_i;
+  logic [TABLE_COPIES-1:0][15:0][17:0] arcsine_q;
+
+  // Count the table copies whose entry s differs from value at the rail maps' port
+  function automatic int table_copies_differing(int s, logic [17:0] value);
+    int count = 0;
+    for (int c = 0; c < TABLE_COPIES; c++) begin
+      if (((s < 16) ? arcsine_i[c][s[3:0]] : arcsine_q[c][s[3:0]]) !== value) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   logic         shaper_valid;
   logic [N-1:0][239:0] blk_data;
@@ -175,7 +187,7 @@ module axi_tb #(
     .access_done (access_done), .access_error (access_error), .access_rdata (access_rdata)
   );
 
-  cdpd_regs #(.NUM_ENGINES(N)) u_regs (
+  cdpd_regs #(.NUM_ENGINES(N), .TABLE_COPIES(TABLE_COPIES)) u_regs (
     .clk (clk), .rst (core_rst), .scan_en (1'b0), .reset_request (core_request),
     .access_req (access_req), .access_write (access_write), .access_addr (access_addr),
     .access_wdata (access_wdata), .access_strobe_full (access_strobe_full),
@@ -711,8 +723,9 @@ module axi_tb #(
     for (int s = 0; s < 32; s++) begin
       read_expect((s < 16) ? A_ARCSINE_I + 12'(4 * s) : A_ARCSINE_Q + 12'(4 * (s - 16)),
                   table_word(table_model[s]), OKAY, "arcsine");
-      if (((s < 16) ? arcsine_i[s] : arcsine_q[s - 16]) !== table_model[s]) begin
-        $display("ERROR: arcsine entry %0d at the rail map port differs", s);
+      if (table_copies_differing(s, table_model[s]) != 0) begin
+        $display("ERROR: arcsine entry %0d at the rail map port differs in %0d of %0d table copies",
+                 s, table_copies_differing(s, table_model[s]), TABLE_COPIES);
         errors++;
       end
     end

@@ -66,6 +66,8 @@ FAULTS = [
      "assign start = req_q && !request_stale && !access && !reset_request;"),
     ("axi", "cdpd_drive_loop.sv", "assign reading_event = (toggle_q ^ toggle_seen) && !axi_rst_q;",
      "assign reading_event = (mon_toggle ^ toggle_seen) && !axi_rst_q;"),
+    ("axi", "cdpd_regs.sv", "entry <= table_data;",
+     "entry <= (c == TABLE_COPIES - 1) ? table_data ^ 18'd1 : table_data;"),
     ("top", "cdpd_top.sv", ".value         (collected[16 * s +: 8]),", ".value         (collected[16 * s + 8 +: 8]),"),
 ]
 
