@@ -139,7 +139,7 @@ read-back into a read beside each table (I and Q, 16 entries each, with its own 
 index) and picks the table in the answer, because T24's first global routes missed setup by
 460.1 ps on the single 32:1 read from one index register across the 120 um between the
 tables; the answer's cycle is unchanged (bench: 201 cycles, every entry read back).
-The commit that follows f25080f and names the table copies keeps the arcsine tables in
+Commit 546d49a keeps the arcsine tables in
 three copies along the band, each beside the rail maps of four pairs, every copy written
 in the same cycle, because with one copy the 24 rail maps' segment reads gathered around
 it and T26's first global routes overflowed by 5,768 there (T24, with the two tables 120 um
