@@ -166,11 +166,59 @@ A complete ``signoff run`` of the engine on commit 8ad0f82's files (the command'
 * every other check passes: drc, lvs, routing, electrical, ir, power, crossings, equiv,
   structure, rtl, bench and coverage among them.
 
-What failed and was not checked
-===============================
+Threshold ECO on E7 route 3 (E7 vt)
+===================================
 
-* Setup on the 8 input paths above. The next ECO routes the new nets with the router
-  held to short detours, or gives the hold margin by threshold swaps on these paths, and
-  reads setup on the routed result.
-* The engine's timing views were written again from E7 route 3, but no top has been
-  timed on them yet.
+Two fixes for the 8 setup misses were weighed on E7 route 3's sign-off layout and
+parasitics, one corner a session in OpenSTA:
+
+* Taking the detoured hold buffers out. At FF the paths held 49.6 to 107.0 ps of hold
+  slack, but the buffer and its two detoured nets made 47.9 to 100.0 ps of their delay
+  there (``blk_data[44]``: 107.0 ps of slack, 97.2 ps through the buffer), so without them
+  hold would have been near 0 ps, under the ECO's 12 ps margin. Not done.
+* Swapping the buffers of the failing paths to SLVT, the hold buffers among them. On the
+  ten slowest paths this gave +30.7 to +167.3 ps of setup at SS and 13.0 to 121.9 ps of
+  hold at FF, except on the two paths that already met setup with little hold to spare
+  (``beat_data[59]`` and ``[112]``, -1.6 and -7.6 ps), which the ECO must leave alone.
+
+The threshold ECO (``flow/cdpd_engine/eco.tcl``, variant ``eco_vt``, ``make
+engine-eco-vt``) was run on E7 route 3 with ``ECO_SETUP_MARGIN = 40`` (the paths from the
+inputs within 40 ps of failing, since the flow read these paths about 15 ps better than
+sign-off), ``ECO_SWAP_HOLD_BUFFERS = 1`` and ``ECO_HOLD_GUARD = 20`` (no cell swapped whose
+output has under 20 ps of hold slack). In one round it swapped 311 cells on 59 paths and
+kept 28 for hold; the second round found one path within 40 ps and nothing left to swap.
+The flow read setup -120.2 ps before and +14.8 ps after, and hold +4.3 ps before and after
+(the flow's own view of a path that sign-off passes). No cell moved and no wire changed:
+the script stops if any cell's place or outline, or any net's pins or wire, differ.
+
+E7 vt is the engine of record (``ENGINE_VARIANT = eco_vt``). Its views were written from
+it, one corner a session.
+
+Sign-off of E7 vt
+=================
+
+A complete ``signoff run --record`` of the engine on E7 vt (commit f289d26's engine files,
+which no later commit changes; the command's folder ``build/signoff/s10_engine_rec``, three
+jobs, about 75 minutes) ended **SIGNOFF PASS**: 27 checks passed, and frozen, antenna,
+rebuilt, levels, goals, faults and record had nothing to judge (record wrote its 18 figures
+to ``runs/signoff.csv``). Its figures: setup slack +15.9 ps and hold slack +4.3 ps over every
+mode and corner, 55,970 timed endpoints, die 20,616 um2, cells 12,422 um2, 404,510 um of wire,
+51.561 mW. Mutants 28 of 30, gatesim 24 of 24, drc (45 of 225 windows, the command's draw),
+lvs, routing, ir, power, electrical and clocks pass.
+
+A first complete run on the same files without ``--record`` (``build/signoff/s10_engine``)
+failed only on record: the figures then in ``runs/signoff.csv`` were E6's, in the old
+outline (core 23,259 um2 against 19,905, power 50.511 mW against 51.561).
+
+The project's own checks on E7 vt's netlist: MBIST passes in netlist simulation and fails
+with a stuck-at-1 planted at address 42, bit 17 of the coefficient SRAM
+(``scripts/mbist_sim.py``); scan shift passes through both chains of 6,864 flops
+(``scripts/scan_shift.py``).
+
+What was not checked
+====================
+
+* No top has been detail-routed on these views yet.
+* Hold inside the engine is +4.3 ps at its worst. Flat timing over both levels has read
+  hold inside a block a few picoseconds worse than the block alone, so the engine's hold
+  margin is thin for the flat check, which has not been run on E7 vt.

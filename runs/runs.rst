@@ -440,6 +440,16 @@ detailed router's count of violations.
      - 4,639 after pass 0, 0 after pass 6; sign-off drc, lvs and routing pass
      - 404,514 um of wire; port skew and every electrical item pass
      - ``engine_eco_route.rst``
+   * - E7 vt
+     - engine
+     - threshold ECO on E7 route 3: the cells of the input paths within 40 ps of failing swapped to SLVT, hold buffers included, none under 20 ps of hold (variant ``eco_vt``, commit f289d26); complete sign-off with ``--record``
+     - +15.9 at sign-off (every mode and corner)
+     - 0
+     - +4.3 at sign-off
+     - none (no wire changed)
+     - 0; sign-off drc, lvs and routing pass
+     - 311 cells swapped, none moved; SIGNOFF PASS
+     - ``engine_eco_route.rst``
    * - T24
      - top
      - T21 with a second buffer at the foot of each north port's channel and BUFx2 port buffers (commit 867554c's flow), M3 out of the channels; repair on the global routes stopped (SIGFPE in ``pointOffMacro``, the engine abstract given a site); four threads

@@ -27,17 +27,16 @@ marks, so one clock tree serves every register of the top; `axi_phase` enters be
 the centre of the south edge (`doc/design_review.rst`, rows 21 to 33).
 
 The engine in this outline is E7 (`make engine-final`, eight threads), routed with no
-violation. Its routed ECO, E7 route 3 (variant `eco_route`, `make engine-eco-route`,
-`flow/cdpd_engine/eco_route.tcl`, `runs/engine_eco_route.rst`), is now the engine of record.
-It takes two clock balance buffers out of the control and coefficient port registers'
-branches and puts a hold buffer ahead of 73 ingest registers, and it routed clean after the
-nets whose pins the router had found without access (DRT-1231) were freed ahead. Its
-complete sign-off run (SIGNOFF FAIL, on commit 8ad0f82's files) passes drc, lvs, routing,
-electrical, ir, power, port skew (clocks) and hold at every corner. It misses setup at SS by
-119.1 ps on 8 input paths into the ingest registers, whose new nets the router detoured to
-97 um of wire, and gatesim, where the top's AXI slave kept its READYs high from an all-ones
-power-on state one AXI edge longer than the interface allows. The slave now drops them from
-the reset request on (RTL, see below).
+violation, followed by a routed ECO (E7 route 3, variant `eco_route`) and a threshold ECO on it
+(E7 vt, variant `eco_vt`, `make engine-eco-vt`, `runs/engine_eco_route.rst`), which is the
+engine of record. E7 route 3 put a hold buffer ahead of 73 ingest registers, but the router
+detoured some of those buffers' nets to about 97 um, and 8 input paths missed setup at SS by
+up to 119.1 ps. E7 vt swaps the cells of the input paths within 40 ps of failing to SLVT, the
+hold buffers included, keeping 20 ps of hold on each (311 cells, no cell moved, no wire
+changed). **The engine is signed off:** its complete `signoff run --record` on E7 vt (commit
+f289d26's engine files) says SIGNOFF PASS, with setup +15.9 ps and hold +4.3 ps over every
+mode and corner, mutants 28 of 30 and gatesim 24 of 24. MBIST and scan shift pass on its
+netlist.
 
 The top has not been detail-routed in this outline, but its global routes no longer
 overflow (`runs/top_congestion.rst`). The coefficient write now has a copy beside each engine
@@ -53,11 +52,11 @@ changes (SIGSEGV), and with it open the detailed placer's `pointOffMacro` divide
 the engine abstract (SIGFPE), also with the abstract given a site. T24b legalizes once before
 repair; its result was not read when this record was written.
 
-The last complete sign-off runs are E7 route 3's (above) and T9's on the old outline and the
-RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). The top has not been
-routed to GDS since T9. What stays open is in `signoff/pending`: the top's slack, electrical
-rules, port clock skew, mutants and outline (routed), flat timing, the half-load power ratio,
-and the engine's setup on 8 input paths.
+The last complete sign-off runs are E7 vt's (SIGNOFF PASS, above) and T9's on the old outline
+and the RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). The top has not
+been routed to GDS since T9. What stays open is in `signoff/pending`: the top's slack,
+electrical rules, port clock skew, mutants and outline (routed), flat timing and the
+half-load power ratio.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
@@ -73,16 +72,16 @@ integration notes.
 | Lane throughput | >= 9 samples/clock, >= 1.5 an engine | 9.0 with 6 engines | `test=workload` | met |
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
 | Coverage, lines and branches | >= 90% each | top 99.83% and 99.81%, engine 100% and 100% | `signoff run --only coverage`, CI on d65e69a | met |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, engine | met |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | E7 vt, complete run | met |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20; four of the five survivors proven to change no port (`formal/run_proofs.py`, 18 of 18 verdicts as expected), one (14) differs only from power-on states that the check never starts in | `signoff run --only mutants`, top, CI on d65e69a, and on 91d93fb (signoff 1.6d, same survivors) | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies; 51,685 with the AXI slave on the core clock) | T1, T2, T15 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
 | Placed top setup WNS at SS | >= -44 ps | -8.8 ps (T7), -2.0 ps (T8), on the routed engine's views | T7, T8, `runs/top_placement.rst` | met |
 | Engine routing | no violation | 0 routing and 0 antenna violations (E5 and E6) | E6 | met |
-| Engine sign-off | pass | SIGNOFF FAIL: every check passes but slack (setup at SS, 8 input paths), gatesim (the top's AXI slave from an all-ones start, since fixed in the RTL) and clocks (its stale pending row alone) | E7 route 3, complete run on 8ad0f82's files, `runs/engine_eco_route.rst` | open |
-| Engine setup and hold at SS with OCV, hold at FF | closed | E7 route 3: hold passes in every mode and corner; setup -119.1 ps at SS in func on 8 of 27,789 endpoints (E7: setup met, hold -4.5 ps at FF) | E7 route 3, complete run | open |
-| Engine slew, port skew | Liberty and 44.4 ps | E7 route 3: every electrical item passes, and the port registers' spread passes (E7: 52.0 ps) | E7 route 3, complete run | met |
+| Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures) | E7 vt, complete run with `--record` on f289d26's engine files, `runs/engine_eco_route.rst` | met |
+| Engine setup and hold at SS with OCV, hold at FF | closed | setup +15.9 ps, hold +4.3 ps over every mode and corner (E7 route 3: setup -119.1 ps on 8 input paths) | E7 vt, complete run | met |
+| Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes | E7 vt, complete run | met |
 | Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing, LVS and DRC pass (DRC: the deck's 3 items over the 402 windows that the command chose, 7,041 s) | T9, complete run on 82a50bf, `runs/top_route.rst` | met |
 | Top sign-off | pass | complete run: SIGNOFF FAIL, 21 pass, 4 not applicable; drc and constrained failed on stale pending rows alone (removed), levels on a stale engine report; slack, electrical, clocks, mutants and gatesim open (gatesim since passed 24 of 24, `--only gatesim` on c71b564) | T9, complete run on 82a50bf, `runs/top_route.rst` | open |
 | Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
@@ -95,8 +94,8 @@ integration notes.
 | Flat utilization at the start | 53% | 53.3% (T15's line: 53.6%; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on the floorplans of E7 and T18 | met |
 | Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; global routes end with an overflow of 4 (T21) to 30 (T24), not yet detail-routed | T18 to T24 | met at the floorplan; open until routed |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
-| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 route 3 (engine), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 route 3 |
-| MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 route 3 (and E5, E6, E7 with their ECOs), `scripts/mbist_sim.py` | met |
+| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 vt (engine; also E7 route 3), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 vt |
+| MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 vt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,968 cycles, 0 errors) | T9 with the engine's ECO, `scripts/four_state_reset.py` | met |
 
 ## RTL freeze
