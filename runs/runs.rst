@@ -480,3 +480,33 @@ detailed router's count of violations.
      - not run
      - 905 pins over the slew or capacitance limit before repair, 10 in its view, 377 on the new routes
      - ``top_congestion.rst``
+   * - T26
+     - top
+     - whole top from synthesis on commit 28c17d5's RTL (arcsine read beside each table), E7 vt's views, one round of repair on the routes read back as SPEF; six threads at global routing; detailed route stopped within minutes
+     - -517.2 on the first routes, -237.8 on the new routes
+     - -15,063 on the first routes, -5,081 on the new
+     - -82.9 on the first routes, -30.0 on the new, with 2,364 hold buffers from the tree's repair
+     - 5,768 on the first routes, 6,338 on the new, in the band's middle around both arcsine tables
+     - not run
+     - 1,029 pins over the slew or capacitance limit on the first routes, 464 on the new
+     - ``top_congestion.rst``
+   * - T27
+     - top
+     - T26's global placement with the calibrated wire estimates; stopped in the tree's setup repair
+     - -197.9 in the tree's repair when stopped
+     - not read
+     - not read
+     - not run
+     - not run
+     - stopped, since it carried T26's placement
+     - ``top_congestion.rst``
+   * - T28
+     - top
+     - whole top from synthesis on commit 546d49a's RTL (three arcsine table copies), calibrated wire estimates, two rounds of repair on the routes read back as SPEF; six threads; not yet detail-routed
+     - -26.6 on the first routes, -8.9 after round 1, -8.4 after round 2 (23 endpoints); -102.6 after the tree's repair
+     - -109.2, -82.2, -78.6
+     - -15.3, -5.6, -6.7 (1 endpoint), with 4,825 hold buffers from the tree's repair and 681 from the two rounds
+     - 0 on every global route
+     - not run
+     - 260 pins over the limits on the first routes, 103 at the end; floorplan check passes (53.7% flat)
+     - ``top_congestion.rst``

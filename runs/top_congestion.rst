@@ -386,17 +386,86 @@ The top's estimates per micron are therefore raised from placement on
 times its capacitance, the clock 1.1 and 1.3 times M5's. Short nets carry more again, from
 pin access and vias, which a per-micron value does not model. T27 runs with them.
 
+T26: the split arcsine read, and one spot where every table read met
+=====================================================================
+
+T26 is the whole top again from synthesis on commit 28c17d5's RTL, whose register file reads
+each arcsine table beside it (the read-back that T24 missed by 460.1 ps), on the views of
+E7 vt and with repair on the routes read back as SPEF. The arcsine read-back left the worst
+paths. The placer then put both tables together in the band's middle (x 208 to 283 um, where
+T24 had them 120 um apart), and all 24 rail maps' 16:1 segment reads gathered around them:
+the region from x 250 to 300 um held 7,027 synthesized cells against T24's 4,499. The first
+global route overflowed by 5,768 (M4 2,525, M2 1,849, M6 1,182), almost all of it there, 705
+of it in gcells with no capacity left, and read setup -517.2 ps and hold -82.9 ps. Repair
+read back -511.0 ps, and the new routes -237.8 ps and -30.0 ps with an overflow of 6,338.
+The worst path was the collector's spine gate enable from ``group_valid[1]``, whose leaf of
+the ungated tree is driven through a branch buffer 140 um east of it and back (the tree's
+branch at x 339 um feeds a repair buffer at x 261 um and the leaf at x 198 um), and which
+arrived 925 ps into the tree against a mean of 774 ps.
+
+Its detailed route was started and stopped within minutes, since it would have entered
+with an overflow of 6,338. The tables are now kept in three copies along the band, each
+beside the rail maps of four pairs (commit 546d49a).
+
+T27 (T26's global placement with the calibrated wire estimates below) was stopped in its
+tree's setup repair, then at -197.9 ps on the raised estimates, once T26's overflow was
+understood, since it carried the same placement.
+
+T28: three table copies and calibrated wire estimates
+=====================================================
+
+T28 is the whole top from synthesis on commit 546d49a's RTL (three table copies; top area
+7,120 um2 synthesized), with the wire estimates calibrated on T25's routes from placement on
+(``WIRE_RC_SIGNAL = 0.0388 0.234``, ``WIRE_RC_CLOCK = 0.0212 0.223``) and two rounds of repair
+on the routes read back as SPEF (``TOP_GRT_REPAIR_ROUNDS = 2``), six threads. Its floorplan
+check passes at 53.7% counted flat.
+
+On the raised estimates the placement's repair did more, and the tree's setup repair ended at
+-102.6 ps (18 endpoints) with 4,825 hold buffers. Every global route of T28 ended with **no
+overflow**, the first of the line of engines to do so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Pins over slew or capacitance
+     - Overflow
+   * - first
+     - -26.6 (25 endpoints)
+     - -109.2
+     - -15.3 (131 endpoints)
+     - 260
+     - 0
+   * - after round 1 (155 nets mended, 562 hold buffers; the repair's view +0.1 and +10.0)
+     - -8.9
+     - -82.2
+     - -5.6
+     - not read
+     - 0
+   * - after round 2 (90 nets mended, 119 hold buffers; the repair's view +3.0 and +10.0)
+     - -8.4 (23 endpoints, rail map product registers)
+     - -78.6
+     - -6.7 (1 endpoint, a collector group register)
+     - 103
+     - 0
+
+The routes now agree with the estimates: the tree's late arrivals read 630 to 752 ps on the
+first routes against 655 to 775 ps on placement, where T26's grew by 70 ps on average and up
+to 160 ps. The registers' late arrivals still spread by about 118 ps in each third of the band.
+
+T28's routes are the first to meet the rule for detailed routing (no overflow, timing nearly
+met). Its detailed route was not started in this session: at about 100 minutes it would have
+run past the session's six hours.
+
 Next steps found here
 =====================
 
-* Repair on the global routes: read T24b. If the resizer still stops, repair with the
-  incremental router open but with the new cells placed by the flow's own legalization
-  after each step rather than one at a time, or repair on the tree's placement with wire
-  parasitics drawn from T24's routes (the worst nets are named in its rule report).
-* The arcsine read-back (``u_regs.arcsine_select`` to ``u_regs.arcsine_read``): keep the
-  select copy and its mux beside the tables, or give the read a pipeline stage, since the
-  answer comes in the access's second cycle.
-* The tree: cluster the ungated registers by band segment, so that no leaf spans more
-  than about 30 um, and balance the gated branches against them.
-* Detailed routing starts only once the repaired routes show no overflow and setup within
-  a few tens of picoseconds.
+* Route T28 (``build/cdpd_top/results/asap7/cdpd_top/t28/5_1_grt.odb``) at a fixed thread
+  count, then its complete sign-off; mend the last few picoseconds by an ECO on the routed
+  database.
+* The tree: the ungated registers' branches still detour (T26's leaf at x 198 um driven from
+  x 339 um), and the spread within each third of the band is about 118 ps, with 4,825 hold
+  buffers. An own trunk along the band with taps per segment is the structural fix.

@@ -21,7 +21,7 @@ at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is fr
 Both levels have a new outline. The engines stand in one line on a south band that holds
 all of the top, each engine 85.0 x 242.5 um at 62% of its own core. The top's die is 532.2 x
 293.5 um (156,191 um2, within the specification's outline goal of 156,400 um2, aspect 1.81),
-53.3% counted flat (run T18's floorplan, `scripts/flat_utilization.py`; 53.4% on T24's). The
+53.3% counted flat (run T18's floorplan, `scripts/flat_utilization.py`; 53.4% on T24's, 53.7% on T28's with the three table copies). The
 AXI slave runs on the core clock and loads only in the cycles that the input `axi_phase`
 marks, so one clock tree serves every register of the top; `axi_phase` enters beside `clk` at
 the centre of the south edge (`doc/design_review.rst`, rows 21 to 33).
@@ -38,19 +38,20 @@ f289d26's engine files) says SIGNOFF PASS, with setup +15.9 ps and hold +4.3 ps 
 mode and corner, mutants 28 of 30 and gatesim 24 of 24. MBIST and scan shift pass on its
 netlist.
 
-The top has not been detail-routed in this outline, but its global routes no longer
-overflow (`runs/top_congestion.rst`). The coefficient write now has a copy beside each engine
-pair, `axi_phase` stands beside `clk`, the north ports' buffers stand in six rows above the
-engines over their channels with a second buffer at each channel's foot, and the band is
-placed at a density of 0.5. T21's first global route ended with an overflow of 4 (T19: 230),
-T24's with 30. On those routes, before repair, setup reads -460.1 ps and hold -47.2 ps
-(T24), with about 900 pins over the slew limit: the register file's arcsine read-back and
-the rail maps' table reads fan out over the band, and the tree clocks some ungated registers
-up to 110 ps after the mean. Repair on the global routes stopped in the resizer in every
-form tried (T21 to T24): with the incremental router closed it needs routes for the nets it
-changes (SIGSEGV), and with it open the detailed placer's `pointOffMacro` divided by zero on
-the engine abstract (SIGFPE), also with the abstract given a site. T24b legalizes once before
-repair; its result was not read when this record was written.
+The top has not been detail-routed in this outline, but its latest global routes (T28) have
+no overflow and nearly meet timing: setup -8.4 ps (23 endpoints, TNS -78.6 ps) and hold
+-6.7 ps (one endpoint) after two rounds of repair, from -26.6 ps and -15.3 ps on its first
+routes (`runs/top_congestion.rst`). Three changes got it there. Repair on the routes had
+stopped inside the resizer in every form (T21 to T24b); it now reads the routes' parasitics
+back as SPEF with the resizer on placement estimates, and routes the whole design again after
+each round (T25). The wire estimates from placement on are raised to what the routes carry
+(1.2 and 1.35 times the platform's signal resistance and capacitance, 1.1 and 1.3 times M5's
+for the clock), measured net by net on T25 (`scripts/spef_compare.py`). And the RTL reads each
+arcsine table beside it (T24's worst path, -460.1 ps) and keeps the tables in three copies
+along the band, since with one copy all 24 rail maps' table reads gathered around it and T26
+overflowed by 5,768 there. T28's detailed route, about 100 minutes, was not started in this
+session. The tree still spreads the registers' late arrivals by about 118 ps in each third of
+the band and needs 4,825 hold buffers.
 
 The last complete sign-off runs are E7 vt's (SIGNOFF PASS, above) and T9's on the old outline
 and the RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). The top has not
@@ -92,7 +93,7 @@ integration notes.
 | Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 53.3% (T15's line: 53.6%; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on the floorplans of E7 and T18 | met |
-| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; global routes end with an overflow of 4 (T21) to 30 (T24), not yet detail-routed | T18 to T24 | met at the floorplan; open until routed |
+| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; T28's global routes end with no overflow, not yet detail-routed | T18 to T28, floorplan check on T28 (53.7% flat) | met at the floorplan; open until routed |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
 | Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 vt (engine; also E7 route 3), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 vt |
 | MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 vt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
