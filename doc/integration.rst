@@ -132,7 +132,7 @@ engine, so the block has 2 + 2 x ``NUM_ENGINES`` chains, 14 with six engines.
        ``scan_in[c]`` and ``scan_out[c]`` of engine e
      - ``clk``
      - 6,864 each
-     - E7 with its ECO, traced and shifted (below)
+     - E7 vt, traced and shifted (below)
 
 The longest chain is an engine's, so one load of every chain takes 6,864 shift
 cycles, 68.6 us at 100 MHz. Every stage inverts, because the scan flop has only an
@@ -229,7 +229,8 @@ Results
 
 Each check ran on the netlist of the routed engine E7 after its ECO
 (``eco/6_final.v``, the RTL of commit c71b564), and the pass cases and the
-``coef`` fault again on the engine of record, E7 route 3 (``eco_route/6_final.v``).
+``coef`` fault again on E7 route 3 (``eco_route/6_final.v``) and on the engine of record,
+E7 vt (``eco_vt/6_final.v``, the threshold ECO on E7 route 3).
 The MBIST check runs the engine
 with its three SRAMs in Icarus and compares ``bist_done`` and ``bist_fail`` with
 the expected values, and its ``--fault`` option plants a stuck cell (address 42,
@@ -267,6 +268,14 @@ bit 17) in one SRAM's model, which the check must then fail.
      - done after 392 cycles, fail 1
      - fail
      - FAIL, as expected, 36 s
+   * - ``scripts/mbist_sim.py`` on E7 vt
+     - done after 392 cycles, fail 0
+     - pass
+     - PASS, 63 s
+   * - ``scripts/mbist_sim.py --fault coef`` on E7 vt
+     - done after 392 cycles, fail 1
+     - fail
+     - FAIL, as expected, 62 s
 
 The scan shift check traces every chain from ``scan_in`` to ``scan_out`` through
 the netlist, then shifts for the longest chain plus 128 cycles at 10 ns with
@@ -292,6 +301,11 @@ that no other delay or polarity matches, and the rest is 0.
      - 6,992
      - PASS: 2 chains of 6,864 flops, all 13,728 scan flops on them, each
        ``scan_out`` matches its pattern after 6,864 cycles (368 s)
+   * - ``cdpd_engine``
+     - E7 vt
+     - 6,992
+     - PASS: 2 chains of 6,864 flops, all 13,728 scan flops on them, each
+       ``scan_out`` matches its pattern after 6,864 cycles (537 s)
    * - ``cdpd_top`` with six engines
      - none
      - not run

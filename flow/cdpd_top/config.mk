@@ -164,10 +164,11 @@ export HOLD_SLACK_MARGIN = 10
 # routes; assigned by resistance, the same tree read -228 ps and -49 ps. The flow's own repair
 # after global routing uses the incremental router, which stopped with GRT-0183 on this design;
 # post_grt.tcl repairs on the routes and routes the whole design again instead, for
-# TOP_GRT_REPAIR_ROUNDS rounds.
+# TOP_GRT_REPAIR_ROUNDS rounds. T28's two rounds took setup from -26.6 ps on the first routes
+# to -8.9 and -8.4 ps, with no overflow on any route (runs/top_congestion.rst).
 export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
-export TOP_GRT_REPAIR_ROUNDS ?= 1
+export TOP_GRT_REPAIR_ROUNDS ?= 2
 # The first global route of T18 came down to an overflow of 620 after 15 extra iterations and
 # rose again to 1,162 after 30, all of it in the middle of the south band, so the route stops
 # after 15 and goes on with what is left (pre_grt.tcl).

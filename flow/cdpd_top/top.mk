@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 CDPD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK ?= $(CDPD_ROOT)/build/cdpd_top
-TOP_NUM_CORES ?= 4
+TOP_NUM_CORES ?= 6
 TOP_ROUTE_CORES ?= 13
 TOP_CONFIG = $(CDPD_ROOT)/flow/cdpd_top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/base
@@ -42,7 +42,7 @@ top-grt:
 	$(TOP_FLOW) grt
 
 # Detailed routing runs at TOP_ROUTE_CORES threads (13 in run T9), the other stages at
-# TOP_NUM_CORES; the router's result depends on its thread count, so both stay fixed.
+# TOP_NUM_CORES (6, as in run T28); the router's result depends on its thread count, so both stay fixed.
 top-route:
 	$(TOP_FLOW) grt
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) route
