@@ -130,6 +130,7 @@ module cdpd_distributor #(
   logic                  table_new;
   logic [31:0]           swap_distance;
   logic [31:0]           swap_index_q;
+  logic                  swap_arm_q;
   logic [LOCK_WIDTH-1:0] commit_timer;
   logic [LOCK_WIDTH-1:0] lock_timer;
   logic                  lock_wait;
@@ -445,8 +446,9 @@ module cdpd_distributor #(
   // Arm the swap and take it at the first block at or after the index
   assign swap_distance = next_block - swap_index_q;
 
-  // Take a copy of the swap index beside the block counter. A write of the index is refused
-  // while a swap is pending, so the copy's cycle of delay never meets a pending swap.
+  // Take a copy of the swap index beside the block counter. The register file writes the index
+  // a cycle after its arm pulse, so the arm waits a cycle here too, and a new pending swap is
+  // first compared with its own index, not the one before.
   always_ff @(posedge clk) begin
     swap_index_q <= swap_index;
   end
@@ -456,11 +458,13 @@ module cdpd_distributor #(
   // early clock (runs T9 and T11a).
   always_ff @(posedge clk) begin
     if (rst) begin
+      swap_arm_q   <= 1'b0;
       swap_pending <= 1'b0;
       swap_due     <= 1'b0;
       active_table <= 1'b0;
     end else begin
-      if (swap_arm) begin
+      swap_arm_q <= swap_arm;
+      if (swap_arm_q) begin
         swap_pending <= 1'b1;
       end else if (swap_now) begin
         swap_pending <= 1'b0;

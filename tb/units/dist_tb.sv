@@ -222,7 +222,9 @@ module dist_tb;
         int chosen;
         logic [31:0] distance;
         distance = g_next_block - g_swap_index;
-        swap = g_pending && (g_arm_cycle <= m - 2) && !distance[31];
+        // An arm waits a cycle for the distributor's copy of the index, so it
+        // first meets a first beat three cycles after its pulse
+        swap = g_pending && (g_arm_cycle <= m - 3) && !distance[31];
         if (swap) begin
           g_pending = 0;
           g_active  = !g_active;
@@ -390,6 +392,66 @@ module dist_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Swap watch at the outputs and at the engine pins
+
+  localparam int BLOCK_CYCLES = 4;
+
+  bit  watch_on;
+  int  watch_target;
+  bit  watch_old_table;
+  bit  watch_taken;
+  int  watch_errors;
+  int  watch_blocks;
+  int  pin_blocks;
+
+  function automatic void watch_error(string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    errors++;
+    watch_errors++;
+    watch_on = 0;
+  endfunction
+
+  function automatic void watch_step();
+    bit table_expected;
+    if (rst) begin
+      pin_blocks = 0;
+      return;
+    end
+
+    // Number the blocks at the pins and check the table of each
+    for (int e = 0; e < N; e++) begin
+      if (blk_load[e] === 1'b1 && (blk_first[e] || blk_beat[e] == 3'd0)) begin
+        table_expected = (pin_blocks >= watch_target) ? !watch_old_table : watch_old_table;
+        if (watch_on) begin
+          watch_blocks++;
+          if (blk_table[e] !== table_expected) begin
+            watch_error($sformatf("block %0d reached engine %0d with table %b, expected %b for a swap at block %0d",
+                                  pin_blocks, e, blk_table[e], table_expected, watch_target));
+          end
+        end
+        pin_blocks++;
+      end
+    end
+    if (!watch_on) return;
+
+    // Check the swap record and the active table
+    if (swap_taken === 1'b1) begin
+      if (watch_taken) begin
+        watch_error("a second swap was taken for one arm");
+      end else if (swap_block !== 32'(watch_target) || block_index !== 32'(watch_target + 1)
+                   || active_table !== !watch_old_table) begin
+        watch_error($sformatf("swap taken at block %0d (block index %0d, table %b), armed for block %0d",
+                              swap_block, block_index, active_table, watch_target));
+      end
+      watch_taken = 1;
+    end else if (active_table !== (watch_taken ? !watch_old_table : watch_old_table)) begin
+      watch_error($sformatf("active table %b without a swap taken, armed for block %0d", active_table, watch_target));
+    end else if (!watch_taken && block_index > 32'(watch_target)) begin
+      watch_error($sformatf("block %0d started without the swap armed for it", watch_target));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Stimulus
 
   int driven_beats;
@@ -437,6 +499,7 @@ module dist_tb;
       check_pins(cycle - 2);
       engines_capture(cycle + 1);
     end
+    watch_step();
     for (int e = 0; e < N; e++) begin
       engine_ready[e] = engine_busy(e, cycle + 1) < 2;
     end
@@ -470,13 +533,16 @@ module dist_tb;
     settle();
   endtask
 
+  // Arm as the register file does: the pulse first, the new index one cycle later
   task automatic arm_swap(logic [31:0] index);
     tick();
     swap_arm     = 1'b1;
-    swap_index   = index;
     g_pending    = 1;
     g_swap_index = index;
     g_arm_cycle  = cycle;
+    settle();
+    tick();
+    swap_index = index;
     settle();
   endtask
 
@@ -539,6 +605,76 @@ module dist_tb;
       run(1);
     end while (!(shaper_valid && (driven_beats + 1) % 4 == phase));
     stream_on = 0;
+  endtask
+
+  // Run until block_index moves, and give the cycle of the first beat that moved it
+  task automatic wait_block_start(output int start);
+    logic [31:0] last_index;
+    last_index = block_index;
+    do begin
+      run(1);
+    end while (block_index === last_index);
+    start = cycle - 1;
+  endtask
+
+  // Arm a swap some blocks ahead in a given cycle after a first beat, and watch it taken
+  task automatic swap_at_offset(int offset, int ahead);
+    int          start;
+    int          next_start;
+    logic [31:0] previous;
+    logic [31:0] armed_at;
+    string       verdict;
+
+    // Find the block framing
+    wait_block_start(start);
+    wait_block_start(next_start);
+    if (next_start - start != BLOCK_CYCLES) begin
+      $display("ERROR cycle %0d: first beats %0d cycles apart at full rate, expected %0d",
+               cycle, next_start - start, BLOCK_CYCLES);
+      errors++;
+    end
+
+    // Arm in the chosen cycle
+    while ((cycle + 1 - next_start) % BLOCK_CYCLES != offset) begin
+      run(1);
+    end
+    previous        = swap_index;
+    armed_at        = block_index;
+    watch_target    = int'(block_index) + ahead;
+    watch_old_table = active_table;
+    watch_taken     = 0;
+    watch_errors    = 0;
+    watch_blocks    = 0;
+    watch_on        = 1;
+    if (armed_at - previous >= 32'h8000_0000) begin
+      $display("ERROR cycle %0d: previous index %0d is not in the past of block %0d", cycle, previous, armed_at);
+      errors++;
+    end
+    arm_swap(32'(watch_target));
+
+    // Check the pending flag after the arm
+    run(2);
+    if (swap_pending !== 1'b1 && watch_errors == 0) begin
+      watch_error($sformatf("no swap pending after the arm for block %0d", watch_target));
+    end
+
+    // Run past the armed block
+    run((ahead + 3) * BLOCK_CYCLES);
+    if (watch_on && !watch_taken) begin
+      watch_error($sformatf("no swap taken for block %0d", watch_target));
+    end
+    watch_on = 0;
+    if (swap_pending !== 1'b0) begin
+      $display("ERROR cycle %0d: swap still pending after block %0d", cycle, watch_target);
+      errors++;
+    end
+    verdict = "correct";
+    if (watch_errors != 0) begin
+      verdict = "WRONG";
+    end
+    $display("  armed %0d cycles after a first beat, previous index %0d, next block %0d: for block %0d, taken at block %0d, table %b to %b, %0d blocks checked at the pins, %s",
+             offset, previous, armed_at, watch_target, swap_block, watch_old_table, active_table, watch_blocks,
+             verdict);
   endtask
 
   initial begin
@@ -652,6 +788,16 @@ module dist_tb;
     arm_swap(32'(block_index + 3));
     run(600);
     finish_scenario("swapgaps", -1);
+
+    // Arm a swap 20 blocks ahead in every cycle of the block period, first with the
+    // index still 0 from reset and then with the index of the swap just taken
+    for (int offset = 0; offset < BLOCK_CYCLES; offset++) begin
+      start_scenario($sformatf("swap armed %0d cycles after a first beat", offset), 8'hFF, 0, 100);
+      run(100);
+      swap_at_offset(offset, 20);
+      swap_at_offset(offset, 20);
+      finish_scenario($sformatf("swapoffset%0d", offset), 0);
+    end
 
     $display("%0d pin checks, %0d errors", checks, errors);
     if (errors == 0) begin
