@@ -4,106 +4,121 @@ Camborne-CDPD interface
 
 This document gives what you see at the ports of ``cdpd_top`` and
 ``cdpd_engine``, and at the registers. The function behind them is described in
-the design specification (``doc/spec.rst``).
+the design specification.
 
 
 Top-level ports
 ===============
 
-``cdpd_top`` has the parameter ``NUM_ENGINES`` (6 to 8, default from
-``cdpd_pkg``). Every data and control port is registered at the boundary, except
-``axi_phase``, which drives clock-gate enables (see "AXI clock phase"). The
-resets enter their synchronizers, and ``scan_en`` and the scan chains serve the
-shift mode. Each port group is timed on the clock given in the table. ``axi_clk`` is the AXI clock outside the
-block, which has no port of its own (see "AXI clock phase" below).
+``cdpd_top`` has the parameter ``NUM_ENGINES`` (6 to 8), which is 6 in this
+design (``cdpd_pkg``). Every data and control port is registered at the
+boundary, except ``axi_phase``, which drives clock-gate enables (see "AXI clock
+phase"). The resets enter their synchronizers, and ``scan_en`` and the scan
+chains serve the shift mode. Each port group is timed on the clock given in the
+table. ``axi_clk`` is the AXI clock outside the block, which has no port of its
+own (see "AXI clock phase" below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 6 12 12 16 34
+   :widths: 19 6 11 11 14 11 28
 
    * - Port
      - Dir
      - Width
      - Clock
      - Edge
+     - Reset
      - Meaning
    * - ``clk``
      - in
      - 1
      - clock
      - south, centre
+     -
      - core clock
    * - ``rst_n``
      - in
      - 1
      - none
      - south, centre
+     -
      - core reset, active low, asynchronous
    * - ``shaper_valid``
      - in
      - 1
      - ``core_clk``
      - south, west half
+     -
      - the beat on ``shaper_data`` is valid
    * - ``shaper_data``
      - in
      - 240
      - ``core_clk``
      - south, west half
+     -
      - 12 samples, sample s in bits [20s+19:20s] as {Q[9:0], I[9:0]}, two's complement
    * - ``dac_valid``
      - out
      - 1
      - ``core_clk``
      - south, east half
+     - 0
      - the beat on ``dac_code`` is valid
    * - ``dac_code``
      - out
      - 192
      - ``core_clk``
      - south, east half
+     - 0x80 per rail
      - 12 pairs, pair s in bits [16s+15:16s] as {Q[7:0], I[7:0]}, offset binary, 0x80 on every rail while ``dac_valid`` is low
    * - ``axi_phase``
      - in
      - 1
      - ``core_clk``
      - south, centre
+     -
      - high in every second core cycle, the one that ends on a rising edge of the AXI clock, not registered
    * - ``axi_aresetn``
      - in
      - 1
      - none
      - north
+     -
      - AXI reset, active low, asynchronous
    * - ``s_axi_awaddr``, ``s_axi_awvalid``
      - in
      - 12, 1
      - ``axi_clk``
      - north
+     -
      - write address channel
    * - ``s_axi_awready``
      - out
      - 1
      - ``axi_clk``
      - north
+     - 0
      -
    * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``
      - in
      - 32, 4, 1
      - ``axi_clk``
      - north
+     -
      - write data channel
    * - ``s_axi_wready``
      - out
      - 1
      - ``axi_clk``
      - north
+     - 0
      -
    * - ``s_axi_bresp``, ``s_axi_bvalid``
      - out
      - 2, 1
      - ``axi_clk``
      - north
+     - 0, 0
      - write response channel
    * - ``s_axi_bready``
      - in
@@ -111,23 +126,27 @@ block, which has no port of its own (see "AXI clock phase" below).
      - ``axi_clk``
      - north
      -
+     -
    * - ``s_axi_araddr``, ``s_axi_arvalid``
      - in
      - 12, 1
      - ``axi_clk``
      - north
+     -
      - read address channel
    * - ``s_axi_arready``
      - out
      - 1
      - ``axi_clk``
      - north
+     - 0
      -
    * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``
      - out
      - 32, 2, 1
      - ``axi_clk``
      - north
+     - 0, 0, 0
      - read data channel
    * - ``s_axi_rready``
      - in
@@ -135,39 +154,79 @@ block, which has no port of its own (see "AXI clock phase" below).
      - ``axi_clk``
      - north
      -
+     -
    * - ``mon_valid``
      - in
      - 1
      - ``axi_clk``
      - north
+     -
      - one monitor reading in this AXI cycle
    * - ``mon_data``
      - in
      - 12
      - ``axi_clk``
      - north
+     -
      - monitor-photodiode reading, unsigned
    * - ``scan_en``
      - in
      - 1
      - none
      - north
+     -
      - 1 in ``shift``
    * - ``scan_in``
      - in
      - 2 + 2 x ``NUM_ENGINES``
      - shift clocks
      - north
+     -
      - chains 0 and 1 top, chain 2 + 2e + c engine e chain c, every chain on ``clk``
    * - ``scan_out``
      - out
      - 2 + 2 x ``NUM_ENGINES``
      - shift clocks
      - north
+     - 0 in the RTL
      - as ``scan_in``
 
 Sample s = 0 of a beat is the earliest in time. The AXI port has no AWPROT or
 ARPROT, because the slave would not read them.
+
+The reset column gives the value of an output while its own reset is applied,
+which is ``rst_n`` for ``dac_valid`` and ``dac_code`` and ``axi_aresetn`` for the
+``s_axi_*`` outputs. A core reset alone also holds the three READY outputs low
+(see "Requests that meet"). The scan chains are stitched after synthesis, so in
+the RTL every ``scan_out`` bit is tied to 0.
+
+Sample stream
+-------------
+
+A beat is taken from ``shaper_data`` at every rising edge of ``clk`` at which
+``shaper_valid`` is high, and the input has no backpressure. Count the valid
+beats after the end of a core reset as c = 0, 1, 2 and so on. Block j takes the
+new beats 4j to 4j + 3 and, as history, the last 16 samples of beats 4j - 2 and
+4j - 1 (design specification, section "Framing"). Block 0 has 16 samples of zero
+as history.
+
+Every block that is not dropped leaves as four beats in consecutive cycles with
+``dac_valid`` high. Output beat b holds samples 12b to 12b + 11 of the filtered
+input, which the coefficient table delays by 8 samples (design specification,
+section "Coefficient"). The output therefore keeps the input order, and a
+dropped block is missing as four beats. The first output beat of block j is on
+``dac_code`` exactly 196 cycles after the cycle in which input beat 4j + 3 was
+on ``shaper_data``. When the six beats of a block arrive in consecutive cycles,
+this is 201 cycles after its first beat (4j - 2), within the specification's
+limit of 240. A block leaves only after beat 4j + 3 has arrived, so the last
+beats of a stream wait in the lane until the block is complete.
+
+An engine takes a block at most every 32 cycles, so the lane carries at most
+1.5 x ``NUM_ENGINES`` samples per clock on average (9 with six engines). Input at
+that rate is carried without loss when every engine is enabled and
+``shaper_valid`` is high in ``NUM_ENGINES`` of every 8 cycles, for example in the
+first six of every eight. Input that the enabled engines cannot take loses
+whole blocks (see "Overrun" under "Requests that meet").
 
 South-edge pin order
 --------------------
@@ -184,8 +243,8 @@ pins follow their order. From the west corner eastward:
 The sample pins stand at a pitch of 0.48 um (ten M5 tracks), so the shaper's pins
 take about 115 um and the DAC's about 92 um of the edge. The neighbours place
 their own pins at the same positions. The pins are packed about the centre so
-that the input registers, the rail maps and the arcsine table that every rail map
-reads stay together in the band.
+that the input registers, the rail maps and the three copies of the arcsine
+tables stay together in the band.
 
 ``axi_phase`` stands beside ``clk`` because the clock generator makes it with the
 divider beside the DAC, and because it drives the AXI slave's clock-gate enables in
@@ -193,7 +252,9 @@ the south band without a register (see "AXI clock phase").
 
 The north edge carries, from west to east, ``axi_aresetn``, the
 ``s_axi_*`` ports grouped by channel (AW, W, B, AR, R), ``mon_valid``,
-``mon_data``, ``scan_en``, ``scan_in`` and ``scan_out``.
+``mon_data``, ``scan_en``, ``scan_in`` and ``scan_out``, every bus in ascending
+bit order. These 149 pins stand one M5 track apart over the three channels
+between engines nearest the centre, 50, 50 and 49 to a channel.
 
 AXI clock phase
 ---------------
@@ -262,13 +323,13 @@ spans two core periods.
      - 355 ps
      -
      - 533.9 ps
-     - BUFx2, 5 fF
+     - BUFx2
    * - ``dac_valid``, ``dac_code``
      - ``func``
      -
      - 400 ps
      - 488.9 ps
-     - BUFx2, 5 fF
+     - 5 fF
    * - ``s_axi_*``
      - ``func``
      - 890 ps
@@ -280,7 +341,7 @@ spans two core periods.
      - 890 ps
      -
      - 887.8 ps
-     - BUFx2, 10 fF
+     - BUFx2
    * - every other port but the resets
      - ``func``
      - 355 ps
@@ -294,8 +355,11 @@ spans two core periods.
      - 7.5 ns
      - BUFx2, 10 fF
 
-The reset inputs are asynchronous and feed only the first flop of their
-synchronizer, which resolves any arrival time, so they have no hold requirement.
+In ``func`` the setup check is dropped from ``scan_in`` and to ``scan_out``,
+because ``scan_en`` is held at 0 and no register uses them. The reset inputs are
+asynchronous and feed only the first flop of their synchronizer, which resolves
+any arrival time, so they have no hold requirement. In both modes the delay from
+each reset pin to that flop is bounded to one core period (888.9 ps).
 
 AXI clock alignment
 -------------------
@@ -341,8 +405,12 @@ Engine ports
 
 Every signal pin of ``cdpd_engine`` is on its south edge in R0. Every input is
 captured by a port register inside the engine, and every output is driven from a
-flop. The pin order along the edge is set by the floorplan script, grouped by the
-ports below.
+flop. The pins are spread evenly over the core's width on M5 tracks, every bus in
+ascending bit order, and from west to east they are ``blk_load``, ``blk_first``,
+``blk_abort``, ``blk_table``, ``blk_beat``, ``blk_data``, ``blk_ready``,
+``clk``, ``rst_n``, ``coef_we``, ``coef_half``, ``coef_addr``, ``coef_data``,
+``park``, ``parked``, ``bist_start``, ``bist_done``, ``bist_fail``, ``scan_en``,
+``scan_in``, ``scan_out``, ``out_valid`` and ``out_data``.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +459,7 @@ ports below.
    * - ``out_valid``
      - out
      - 1
-     - burst of four beats, exactly ``ENGINE_OUT_DELAY`` cycles after beat 5
+     - burst of four beats, rising exactly 182 cycles (``ENGINE_OUT_DELAY``) after the edge that captures beat 5
    * - ``out_data``
      - out
      - 192
@@ -443,7 +511,7 @@ ports below.
    * - ``scan_out``
      - out
      - 2
-     - two scan chains
+     - two scan chains, tied to 0 in the RTL
 
 A committed bank is free again, and ``blk_ready`` can rise, no later than 36
 cycles after the edge that captures beat 5.
@@ -457,7 +525,16 @@ SLVERR (10). Read data is 0 with every SLVERR. Address bits [1:0] are ignored. I
 handles one access at a time, and it accepts no new address of either kind until
 the response of the current access has been taken (``s_axi_bready`` or
 ``s_axi_rready``). The write address and the write data can arrive in either
-order or together, and the slave waits for both.
+order or together. The slave waits until both ``s_axi_awvalid`` and
+``s_axi_wvalid`` are high and then raises ``s_axi_awready`` and ``s_axi_wready``
+together.
+
+A READY rises at an AXI edge at which the slave is idle and sees the VALID high,
+and it falls at the next AXI edge, which takes the transfer. The response is on
+the B or R channel three AXI cycles after the transfer. The next READY rises no
+earlier than one AXI cycle after the response has been taken and six AXI cycles
+after the transfer, so accesses follow each other at most once every seven AXI
+cycles.
 
 A write takes effect only if all four strobes are set. Any other strobe pattern
 leaves every register and table as it was and gets SLVERR.
@@ -498,8 +575,9 @@ not reach the core, and one sampled at E1 or before, or at R3 or after, does.
 Register map
 ------------
 
-Bits not listed read 0, and writes to them are ignored. A write to a read-only
-address and a read of a write-only address get SLVERR and have no effect.
+Bits not listed read 0, and writes to them are ignored, except in
+``BIST_START``. A write to a read-only address and a read of a write-only address
+get SLVERR and have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +623,7 @@ address and a read of a write-only address get SLVERR and have no effect.
      - ``ENGINE_PARKED``
      - RO
      - [7:0]
-     - 1 per engine, a cycle after reset
+     - 1 for every engine
      - engine e is parked (``parked``). Bits at and above ``NUM_ENGINES`` read 0.
    * - 0x018
      - ``STATUS``
@@ -600,7 +678,7 @@ address and a read of a write-only address get SLVERR and have no effect.
      - WO
      - [7:0]
      -
-     - writing 1 << e starts BIST on engine e
+     - writing 1 << e starts BIST on engine e. Any other value is refused with SLVERR.
    * - 0x034
      - ``BIST_STATUS``
      - RO
@@ -636,7 +714,7 @@ address and a read of a write-only address get SLVERR and have no effect.
      -
      - [25:16]
      - 256
-     - mon_delay, in core cycles
+     - mon_delay, the number of consecutive core cycles of lane activity before a monitor reading is used
    * - 0x044
      - ``LOOP_TARGET``
      - RW
@@ -703,6 +781,13 @@ reset and keep their contents through a core reset, and a read before the first
 write returns an undefined value (X in simulation). The coefficient tables are in
 SRAM and keep their contents through a core reset.
 
+The arcsine tables are held in three copies, each beside the rail maps of four
+neighbouring pairs (pairs 0 to 3, 4 to 7 and 8 to 11). Every write updates the
+entry in all three copies in the same cycle, and a read returns the copy of pairs
+4 to 7. Once an entry has been written, every pair therefore uses the value that
+a read returns. Until then the three copies of the entry can hold different
+values.
+
 
 Requests that meet
 ==================
@@ -747,7 +832,7 @@ named below tell you which block an action took effect at.
    * - A trim write and a monitor reading that the loop uses in the same cycle
      - The order is free. Freeze the loop (``LOOP_CONTROL[0]``) before you write a trim that must hold exactly.
    * - A core reset with an access in flight
-     - The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the core's reset request until one AXI cycle after the core logic has left reset, also for the shortest core reset, in which a single core edge samples ``rst_n`` low. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0) and is not performed, neither before the reset nor after it. A response already on the B or R channel stays as it was. Repeat a coefficient or arcsine write that was answered with SLVERR. A coefficient write answered with OKAY up to two core cycles before the reset request can still be lost, because the engines' coefficient ports enter reset before it reaches them. The coefficient tables are reloaded after every core reset in any case.
+     - The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the core's reset request until one AXI cycle after the core logic has left reset, also for the shortest core reset, in which a single core edge samples ``rst_n`` low. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0) and is not performed, neither before the reset nor after it. A response already on the B or R channel stays as it was. Repeat a coefficient or arcsine write that was answered with SLVERR. A coefficient write whose transfer is taken at the AXI edge just before the first core edge that samples ``rst_n`` low is answered with OKAY but is lost, because the engines' coefficient ports enter reset before it reaches them. The coefficient tables are reloaded after every core reset in any case.
    * - An access in the first cycle after a core reset
      - It waits with its READY low until the slave accepts it as above, and then completes normally.
    * - An AXI reset with an access in flight

@@ -20,9 +20,8 @@ and bias from a monitor-photodiode reading. Firmware reaches the tables and the
 loop through AXI4-Lite.
 
 The ports, their pin order and timing, the register map and the outcome of every
-access that can meet another are given in the interface specification
-(``doc/interface.rst``). You will find the chip-level view in the integration
-notes (``doc/integration.rst``).
+access that can meet another are given in the interface specification. You will
+find the chip-level view in the integration notes.
 
 
 Data flow
@@ -152,10 +151,11 @@ so one SRAM word holds one pair of samples or one pair of coefficients.
 
 Every unit advances every cycle without a stall, and a block's control travels
 with its data as a valid and index tag. The units' latencies are constants in
-``rtl/cdpd_pkg.sv`` (``FFT64_LATENCY``, ``REORDER_LATENCY``, ``COEF_MULT_LATENCY``),
-as are the engine's ``ENGINE_OUT_DELAY`` (beat 5 at the engine pins to the first
-``out_valid``) and ``ENGINE_COEF_DONE`` (beat 5 to the cycle after the block's last
-coefficient read). A committed bank is free again no later than 36 cycles after
+``cdpd_datapath_pkg`` (``FFT64_LATENCY``, ``REORDER_LATENCY``, ``COEF_MULT_LATENCY``),
+and the engine's ``ENGINE_OUT_DELAY`` (182 cycles from beat 5 at the engine pins to
+the first ``out_valid``) and ``ENGINE_COEF_DONE`` (106 cycles from beat 5 to the
+cycle after the block's last coefficient read) are derived from them in
+``cdpd_pkg``. A committed bank is free again no later than 36 cycles after
 its beat 5.
 
 Collector, rail map and drive loop
@@ -371,8 +371,10 @@ is no longer pending. An index already passed thus takes effect at the next bloc
 
 Coefficient writes are locked while a swap is pending and until the last block
 that uses the old table has read its coefficients. That is the block before the
-swap block, ``ENGINE_COEF_DONE`` cycles after its commit. The lock clears at once
-if that block was cancelled or dropped, or if there is none.
+swap block, ``ENGINE_COEF_DONE`` cycles after its commit. If that block was
+cancelled, aborted or dropped, or if there is none, the lock clears when the last
+block committed before it has read its coefficients, or at once if none is in
+flight.
 
 Coefficient table and occupied band
 -----------------------------------
