@@ -975,6 +975,9 @@ in the top, and compares every output beat with the model. It has these runs:
    * - ``test=registers``
      - reset values, access rules and error responses of the register map
 
+Every run checks the idle code on every rail with ``dac_valid`` low from the
+eighth core edge of each core reset until normal checking starts.
+
 The model's own tests are in ``tests/test_model.py``. A four-state simulation
 (``scripts/four_state_reset``) checks that no control output is unknown after
 reset and that ``dac_code`` carries no unknown while ``dac_valid`` is high.

@@ -919,7 +919,13 @@ module cdpd_tb;
     axi_reset_fall = axi_cycle;
     axi_reset_active = 1'b1;
     core_reset_active = 1'b1;
-    wait_cycles(16);
+
+    // Check the quiet lane from the eighth edge of the reset on. The synchronizer's four
+    // stages and the code registers behind them take five edges, and before that the
+    // outputs may still hold their power-on values.
+    wait_cycles(8);
+    out_mode = OUT_QUIET;
+    wait_cycles(8);
     axi_point();
     rst_n <= 1'b1;
     axi_aresetn <= 1'b1;
