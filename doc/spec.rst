@@ -688,7 +688,10 @@ test enable tied to ``scan_en``, so every gate is open in ``shift``. Each engine
 a root gate at its clock pin. It is open while the engine loads a beat, while a
 block is in the pipeline, and during a coefficient write, BIST, reset or scan
 shift. Every pipeline stage has its own gate below the root. The top gates every
-register group by its valid or write enable. The synchronized reset of each
+register group by its valid or write enable, except the shaper input registers,
+which take the pins every cycle on the free clock so that no gate stands on the
+input ports' paths (a gate there is clocked about 100 ps ahead of the port
+registers). The synchronized reset of each
 reset domain is ORed into every gate enable of that domain, so every gated
 control register sees its reset. In the AXI slave every gate enable also
 requires ``axi_phase``, so the reset acts at the AXI clock's edges too. The read

@@ -148,22 +148,12 @@ module cdpd_distributor #(
   logic                  control_clk;
   logic                  control_active;
 
-  // Register the input beat at the port, with a clock gate for each sample
-  // A gate's own tree stays short, so the gate is clocked late enough for shaper_valid to
-  // reach its enable from the pin within the input budget.
-  for (genvar s = 0; s < 12; s++) begin : g_in
-    logic sample_clk;
-
-    cdpd_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (shaper_valid),
-      .scan_en   (scan_en),
-      .gated_clk (sample_clk)
-    );
-
-    always_ff @(posedge sample_clk) begin
-      in_data[20 * s +: 20] <= shaper_data[20 * s +: 20];
-    end
+  // Register the input beat at the port
+  // These registers run on the free clock and take the pins every cycle, since beat_data
+  // takes only a valid beat from them. Clock gates here, enabled from shaper_valid, sat on
+  // the port paths about 100 ps ahead of the registers' mean arrival.
+  always_ff @(posedge clk) begin
+    in_data <= shaper_data;
   end
 
   always_ff @(posedge clk) begin

@@ -17,7 +17,7 @@ if { $::top_layout == "line" && $::env(TOP_NORTH_BAND) } {
   }
 } elseif { $::top_layout == "rows" } {
   set ::top_band_patterns {
-    south_west {*u_distributor.in_data* *u_distributor.in_valid* *u_distributor.g_in*}
+    south_west {*u_distributor.in_data* *u_distributor.in_valid*}
     south_east {*u_rail_* *g_pair* *u_regs.g_arcsine* *u_regs.table_* *u_regs.arcsine_read_*
       *u_regs.arcsine_select_* *u_drive_loop.gain_out* *u_drive_loop.bias_term* *u_collector.dac_valid*
       *u_core_reset.g_copy\[2\]*}

@@ -1,11 +1,41 @@
 # Clock arrival by band
 
+# Find the cells on the functional ports' paths, by database name
+proc port_path_cells { } {
+  set cells [dict create]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if { [string match scan_* $name] || $name == "rst_n" || $name == "axi_aresetn" } {
+      continue
+    }
+    if { [get_property $port direction] == "input" } {
+      set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
+    }
+    foreach pin $pins {
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { ![[$inst getMaster] isBlock] } {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return $cells
+}
+
 # Report each clock's arrival at its register and engine clock pins, grouped by where they
 # stand: the south band in thirds from west to east, the north band, and the engines' pins.
-# Late arrivals are the slow corner's, early ones the fast corner's. CLOCK_REPORT names the
-# file.
+# The group port_registers repeats the registers on the functional ports' paths, whose
+# spread from their mean the sign-off bounds. Late arrivals are the slow corner's, early ones
+# the fast corner's. CLOCK_REPORT names the file.
 proc clock_arrival_report { file_name } {
   set block [ord::get_db_block]
+
+  set port_cells [port_path_cells]
+
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set third [expr { [$die dx] / 3.0 }]
@@ -19,7 +49,7 @@ proc clock_arrival_report { file_name } {
     set pins [get_pins -of_objects [all_registers -clock $clock_name -edge_triggered] -filter "is_clock==1"]
     foreach inst [$block getInsts] {
       if { [[$inst getMaster] isBlock] && $clock_name == "core_clk" } {
-        lappend pins [get_pins [$inst getName]/clk]
+        lappend pins {*}[get_pins -quiet [$inst getName]/clk]
       }
     }
     set seen [dict create]
@@ -45,6 +75,9 @@ proc clock_arrival_report { file_name } {
         set group south_[lindex {west centre east} [expr { min(2, int(($x - [$die xMin]) / $third)) }]]
       }
       dict lappend groups $group [list $late $early]
+      if { [dict exists $port_cells [$inst getName]] } {
+        dict lappend groups port_registers [list $late $early]
+      }
     }
     foreach group [lsort [dict keys $groups]] {
       set values [dict get $groups $group]

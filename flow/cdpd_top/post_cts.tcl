@@ -1,5 +1,11 @@
 # Top after the clock tree
 
+# Align the port registers' clocks on the tree's arrivals
+set ::clock_tree_built 1
+read_sdc $::env(CDPD_FLOW_SDC)
+estimate_parasitics -placement
+source $::env(CDPD_FLOW)/cdpd_top/port_clock.tcl
+
 # Read the constraints again and repair
 source $::env(CDPD_FLOW)/common/post_cts.tcl
 
