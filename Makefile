@@ -96,7 +96,7 @@ signoff: signoff-engine signoff-top own-checks
 
 # The project's own checks on the final netlists of both levels
 ENGINE_FINAL = build/flow/results/asap7/cdpd_engine/eco_vt/6_final
-TOP_FINAL = build/cdpd_top/results/asap7/cdpd_top/base/6_final
+TOP_FINAL = build/cdpd_top/results/asap7/cdpd_top/eco_vt/6_final
 OWN_CHECKS = own-scan-shift own-mbist own-four-state own-flat-timing own-cell-shares own-flat-utilization \
   own-power own-ir
 .PHONY: $(OWN_CHECKS)

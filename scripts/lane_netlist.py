@@ -8,8 +8,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 ENGINE_CONFIG = ROOT / "flow" / "cdpd_engine" / "config.mk"
-ENGINE_RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "cdpd_engine" / "eco"
-TOP_RESULTS = ROOT / "build" / "cdpd_top" / "results" / "asap7" / "cdpd_top" / "base"
+ENGINE_RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "cdpd_engine" / "eco_vt"
+TOP_RESULTS = ROOT / "build" / "cdpd_top" / "results" / "asap7" / "cdpd_top" / "eco_vt"
 ENGINE_MODULE = "cdpd_engine"
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")

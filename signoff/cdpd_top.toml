@@ -6,8 +6,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/cdpd_top/results/asap7/cdpd_top/base/1_2_yosys.v"
-odb = "build/cdpd_top/results/asap7/cdpd_top/base/6_final.odb"
-gds = "build/cdpd_top/results/asap7/cdpd_top/base/6_final.gds"
+odb = "build/cdpd_top/results/asap7/cdpd_top/eco_vt/6_final.odb"
+gds = "build/cdpd_top/results/asap7/cdpd_top/eco_vt/6_final.gds"
 
 [[mode]]
 name = "func"

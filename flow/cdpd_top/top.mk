@@ -19,7 +19,7 @@ TOP_FLOW = env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW
 ENGINE_ODB ?= $(CDPD_ROOT)/build/flow/results/asap7/cdpd_engine/base/2_floorplan.odb
 
 .PHONY: top-synth top-floorplan top-place top-check top-floorplan-check top-ir-early top-clean
-.PHONY: top-netlist top-views top-cts top-grt top-route top-final top-handoff
+.PHONY: top-netlist top-views top-cts top-grt top-route top-final top-eco-vt top-handoff
 
 # Top stages
 # The synthesized netlist alone needs no engine abstract.
@@ -54,6 +54,7 @@ top-final: top-route
 # The stage's output is the variant's 4_cts.odb, and the variant's own steps route and finish
 # it; they are called by name, since the variant has no earlier stages to depend on.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco
+TOP_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 TOP_ECO_REPAIR_HOLD ?= 0
 
@@ -69,25 +70,48 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/4_cts.odb
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RESULTS)/6_final.gds
 
+# Threshold ECO on the routed top, as the variant eco_vt
+# Paths within ECO_SETUP_MARGIN ps of failing setup get faster cells, and paths within
+# ECO_HOLD_MARGIN ps of failing hold get slower ones, each swap guarded by the other check's
+# slack; no cell moves and no wire changes (eco_vt.tcl). The views, the hand-off and the
+# sign-off read TOP_VARIANT: eco_vt, or base for the routed top as it is.
+TOP_VARIANT ?= eco_vt
+TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_vt
+TOP_VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_vt
+
+$(TOP_VT_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl
+	$(TOP_VT_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
+	  ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_GUARD=10 \
+	  ECO_SETUP_GUARD=20
+
+$(TOP_VT_RESULTS)/6_final.gds: $(TOP_VT_RESULTS)/6_1_fill.odb
+	cp $(TOP_VT_RESULTS)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_final.sdc
+	$(TOP_VT_FLOW) do-6_report do-gds
+
+top-eco-vt: top-final
+	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_VT_RESULTS)/6_final.gds
+
 # Top timing views and abstract, one corner a session
 # As for the engine, the views are files of their own, remade in a second make after the flow
 # when the routed database, the constraints or the script is newer.
-TOP_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 TOP_VIEWS_DIR = $(TOP_WORK)/views
 TOP_VIEW_SDC = $(CDPD_ROOT)/flow/common/top_views.sdc
-TOP_VIEW = $(TOP_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
+TOP_VIEW = $(TOP_FLOW) FLOW_VARIANT=$(TOP_VARIANT) run RUN_SCRIPT=$(CDPD_ROOT)/flow/common/write_views.tcl \
   VIEW_SDC=$(TOP_VIEW_SDC) VIEW_DIR=$(TOP_VIEWS_DIR)
 TOP_VIEW_FILES = $(TOP_VIEWS_DIR)/cdpd_top.lef $(TOP_VIEWS_DIR)/cdpd_top_slow.lib \
   $(TOP_VIEWS_DIR)/cdpd_top_typical.lib $(TOP_VIEWS_DIR)/cdpd_top_fast.lib
-TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) \
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/$(TOP_VARIANT)
+TOP_LAST = $(if $(filter eco_vt,$(TOP_VARIANT)),top-eco-vt,top-final)
+TOP_VIEW_INPUTS = $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEW_SDC) \
   $(CDPD_ROOT)/constraints/cdpd_top_flow.sdc $(CDPD_ROOT)/constraints/cdpd_top_func.sdc \
   $(CDPD_ROOT)/flow/common/write_views.tcl
 
-top-views: top-final
+top-views: $(TOP_LAST)
 	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_VIEW_FILES)
 
 # Inputs that only the flow writes, so that a dry run can go on without them
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef: ;
+$(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef: ;
 
 # The slow session writes the abstract too
 $(TOP_VIEWS_DIR)/cdpd_top_slow.lib $(TOP_VIEWS_DIR)/cdpd_top.lef &: $(TOP_VIEW_INPUTS)
@@ -109,9 +133,9 @@ HANDOFF_CHECK ?= $(or $(PYTHON_EXE),python3) $(CDPD_ROOT)/scripts/check_handoff.
 top-handoff: top-views
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/cdpd_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/cdpd_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/cdpd_top.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_HANDOFF)/cdpd_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_HANDOFF)/cdpd_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_HANDOFF)/cdpd_top.spef
 	cp $(TOP_VIEW_FILES) $(TOP_HANDOFF)/
 	cp $(CDPD_ROOT)/constraints/cdpd_top_func.sdc $(CDPD_ROOT)/constraints/cdpd_top_shift.sdc $(TOP_HANDOFF)/
 	$(HANDOFF_CHECK) --level cdpd_top --dir $(TOP_HANDOFF) --engine-gds $(ENGINE_GDS)
