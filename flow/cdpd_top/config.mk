@@ -160,10 +160,16 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # percentile of their arrivals after the tree, a buffer a round (port_clock.tcl). On T29's tree
 # the registers on the ports spread from -40.3 to +44.0 ps around their mean at SS, against
 # 44.4 ps, and from -8.0 to +9.5 ps after this step.
+# Leaves with more than TOP_CLOCK_LEAF_SLEW ps of slew at a clock pin after the tree are cut
+# into runs of TOP_CLOCK_LEAF_SPAN um, each with a buffer (port_clock.tcl). On T29's tree this
+# took the clock pins over 60 ps of slew at TT from 106 to none.
+export TOP_CLOCK_LEAF_SLEW ?= 45
+export TOP_CLOCK_LEAF_SPAN ?= 40
+export TOP_CLOCK_LEAF_BUFFER ?= BUFx8_ASAP7_75t_SL
 export TOP_PORT_CLOCK_TOLERANCE ?= 15
 export TOP_PORT_CLOCK_ROUNDS ?= 6
 # Delay buffers for groups of up to eight registers and for larger ones
-export TOP_PORT_CLOCK_BUFFERS ?= BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export TOP_PORT_CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing

@@ -1,4 +1,4 @@
-# Port register clocks after the tree
+# Clock leaves and port register clocks after the tree
 
 # The sign-off bounds each port register's clock arrival to 5% of the period (44.4 ps) from
 # their mean, at every corner. The tree builder balances gated branches coarsely: on the
@@ -81,6 +81,71 @@ proc port_clock_pin { iterm } {
 proc port_clock_arrival { inst } {
   get_property [port_clock_pin [port_clock_input_of $inst]] arrival_max_rise
 }
+
+# Split the tree's long leaves
+# The tree builder left leaves whose registers lie up to a few hundred microns apart along
+# the band, with 128 ps of slew at TT at their clock pins (T30), where the sign-off allows 60.
+# Each such leaf's loads are cut into runs of at most TOP_CLOCK_LEAF_SPAN um along x, each
+# with its own buffer, so that the long wires end at buffer inputs.
+set leaf_span [expr { $::env(TOP_CLOCK_LEAF_SPAN) * $dbu }]
+set leaf_slew $::env(TOP_CLOCK_LEAF_SLEW)
+set split 0
+set leaf_count 0
+foreach inst [$port_clock_block getInsts] {
+  if { !([port_clock_is_buffer $inst] || [port_clock_is_gate $inst]) } {
+    continue
+  }
+  set net [[port_clock_output $inst] getNet]
+  if { $net == "NULL" || ![sta::is_clock [port_clock_pin [port_clock_output $inst]]] } {
+    continue
+  }
+  set sinks {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [port_clock_is_dummy [$iterm getInst]] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [[$load getMaster] isBlock] } {
+      set sinks {}
+      break
+    }
+    lassign [$load getLocation] x y
+    lappend sinks [list $x $y $iterm]
+    set worst [expr { max($worst, [get_property [port_clock_pin $iterm] slew_max]) }]
+  }
+  if { [llength $sinks] < 2 || $worst <= $leaf_slew } {
+    continue
+  }
+  incr leaf_count
+  set runs {}
+  set run {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if { [llength $run] > 0 && [lindex $sink 0] - [lindex $run 0 0] > $leaf_span } {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $sink
+  }
+  lappend runs $run
+  foreach run $runs {
+    set x 0
+    set y 0
+    foreach sink $run {
+      set x [expr { $x + [lindex $sink 0] }]
+      set y [expr { $y + [lindex $sink 1] }]
+    }
+    set count [llength $run]
+    set name clock_leaf_$split
+    insert_buffer -buffer_cell $::env(TOP_CLOCK_LEAF_BUFFER) \
+      -load_pins [lmap sink $run { port_clock_pin [lindex $sink 2] }] \
+      -location [list [expr { double($x) / $count / $dbu }] [expr { double($y) / $count / $dbu }]] \
+      -buffer_name $name -net_name ${name}_net
+    incr split
+  }
+}
+estimate_parasitics -placement
+puts "Clock leaves: $leaf_count over $leaf_slew ps of slew, $split buffers added"
 
 set cells [port_path_cells]
 set gates [dict filter $cells script { name inst } { port_clock_is_gate $inst }]
