@@ -156,10 +156,9 @@ export PRE_CTS_TCL = $(CDPD_FLOW)/common/clock_gate_swap.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-# The port registers' groups are delayed to within TOP_PORT_CLOCK_TOLERANCE ps of the 90th
-# percentile of their arrivals after the tree, a buffer a round (port_clock.tcl). On T29's tree
-# the registers on the ports spread from -40.3 to +44.0 ps around their mean at SS, against
-# 44.4 ps, and from -8.0 to +9.5 ps after this step.
+# The port registers' groups are delayed to within TOP_PORT_CLOCK_TOLERANCE ps of the latest
+# group after the tree, a buffer a round (port_clock.tcl). On T29's tree the registers on the
+# ports spread from -40.3 to +44.0 ps around their mean at SS, against 44.4 ps.
 # Leaves with more than TOP_CLOCK_LEAF_SLEW ps of slew at a clock pin after the tree are cut
 # into runs of TOP_CLOCK_LEAF_SPAN um, each with a buffer (port_clock.tcl). On T29's tree this
 # took the clock pins over 60 ps of slew at TT from 106 to none.
@@ -169,7 +168,7 @@ export TOP_CLOCK_LEAF_BUFFER ?= BUFx8_ASAP7_75t_SL
 export TOP_PORT_CLOCK_TOLERANCE ?= 15
 export TOP_PORT_CLOCK_ROUNDS ?= 6
 # Delay buffers for groups of up to eight registers and for larger ones
-export TOP_PORT_CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export TOP_PORT_CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing

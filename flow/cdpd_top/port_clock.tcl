@@ -257,7 +257,7 @@ proc port_clock_alone { inst registers gates } {
 }
 
 # Find the highest tree pin that serves port cells alone, or "" if it is the register's own
-# A register below a gate on a port path moves with its gate.
+# A register below a gate on a port path, or below its one tree buffer, moves with its gate.
 proc port_clock_point { inst registers gates } {
   set point ""
   set clock_iterm [port_clock_input_of $inst]
@@ -270,7 +270,8 @@ proc port_clock_point { inst registers gates } {
     if { !([port_clock_is_buffer $parent] || [port_clock_is_gate $parent]) } {
       break
     }
-    if { ![dict exists $gates [$parent getName]] && ![port_clock_alone $parent $registers $gates] } {
+    if { ![dict exists $gates [$parent getName]] && ![string match port_tree_* [$parent getName]]
+         && ![port_clock_alone $parent $registers $gates] } {
       break
     }
     set clock_iterm [port_clock_input $parent]
@@ -304,11 +305,10 @@ for { set round 1 } { $round <= $port_clock_rounds } { incr round } {
     dict set means $key [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   }
 
-  # Fix the target at the first round's 90th percentile of the registers' arrivals, so that a
-  # lone late register on a long leaf does not set it
+  # Fix the target at the latest group of the first round
+  # A 90th percentile left a lone register behind a split leaf 47 ps over the mean (T31).
   if { $round == 1 } {
-    set sorted [lsort -real [concat {*}[dict values $groups]]]
-    set target [lindex $sorted [expr { int(0.9 * ([llength $sorted] - 1)) }]]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
     foreach { key mean } [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
       puts [format "Port clocks: group %s at %.1f ps, %d registers" $key $mean [llength [dict get $groups $key]]]
     }
