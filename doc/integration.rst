@@ -410,9 +410,10 @@ Hand-off views
 ==============
 
 You build the hand-off views of both levels with ``make handoff``, from a clean
-checkout and the installed tools. It takes the engine through its ECO and the top
-through its final report, writes the timing views and the abstracts, and copies
-every file below into ``build/handoff/``. No view is kept in the repository.
+checkout and the installed tools. It takes each level through its routed flow and
+its threshold ECO (the variant ``eco_vt`` at both levels), writes the timing views
+and the abstracts, and copies every file below into ``build/handoff/``. No view is
+kept in the repository.
 
 .. list-table::
    :header-rows: 1

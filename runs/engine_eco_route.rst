@@ -215,6 +215,45 @@ with a stuck-at-1 planted at address 42, bit 17 of the coefficient SRAM
 (``scripts/mbist_sim.py``); scan shift passes through both chains of 6,864 flops
 (``scripts/scan_shift.py``).
 
+E7 vt rebuilt on a new machine
+==============================
+
+The build folder did not survive a change of machine, so ``make engine-handoff`` rebuilt the
+engine from the committed files, eight threads throughout, in 2 h 38 min. The stages on the
+way differ a little from the first build but end at the same engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First build
+     - Rebuild
+   * - hold buffers after the tree
+     - 2,122
+     - 2,122
+   * - detailed route of the flow
+     - 2 h 58 min on a shared machine, 0 violations
+     - 1 h 04 min, 0 violations, 402,126 um
+   * - threshold ECO (``eco``), setup and hold at SS and FF
+     - -30.3 to +5.5 ps, -3.9 ps
+     - -30.3 to +5.5 ps, -3.9 ps
+   * - routed ECO (``eco_route``), violations after pass 0
+     - 4,639
+     - 4,106, then 1,020, 770, 92, 8 and 0, in 44 min
+   * - routed ECO, wire
+     - 404,514 um
+     - 404,514 um
+   * - ``eco_vt``, cells swapped, setup in the flow's view
+     - 311, +14.8 ps
+     - 311, +14.8 ps
+
+A complete ``signoff run --record`` of the rebuilt engine (six jobs, 21 minutes, commit
+7d9e372, whose engine files are f289d26's) ended **SIGNOFF PASS** with 27 checks passed and
+the first build's timing, wire and power: setup +15.9 ps, hold +4.3 ps, port skew 43.1 ps
+(44.4 ps allowed), clock slew 38.1 ps, 404,514.8 um of wire, 51.561 mW. Its mutation check
+caught 29 of 30 (the first build's run, 28). The figures it wrote to ``runs/signoff.csv`` are
+unchanged.
+
 What was not checked
 ====================
 

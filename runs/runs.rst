@@ -510,3 +510,33 @@ detailed router's count of violations.
      - not run
      - 260 pins over the limits on the first routes, 103 at the end; floorplan check passes (53.7% flat)
      - ``top_congestion.rst``
+   * - T29
+     - top
+     - probe: commit 0c84105's flow and RTL on provisional engine views (the rebuilt engine's global route), five threads; first global route, stopped in the first round of repair
+     - -14.2 on the first routes, +0.8 in the repair's own view after round 1
+     - not read
+     - -14.8 on the first routes, with 4,661 hold buffers from the tree's repair
+     - 0 after 15 extra iterations
+     - not run
+     - port registers -40.3 to +44.0 ps around their mean at SS after the tree
+     - ``top_port_clock.rst``
+   * - T30
+     - top
+     - probe: T29 on commit ff276f4's RTL (shaper inputs on the free clock) with the port clock step's first version; first global route, stopped in the first round of repair
+     - -10.0 on the first routes, +2.6 in the repair's own view after round 1
+     - -62.8
+     - -18.1 on the first routes, with 5,970 hold buffers from the tree's repair
+     - 0 after 15 extra iterations
+     - not run
+     - port registers -10.4 to +20.6 ps at SS and -7.8 to +18.7 ps at FF after the tree's repair
+     - ``top_port_clock.rst``
+   * - E7 vt rebuilt
+     - engine
+     - ``make engine-handoff`` from the committed files on a new machine (commit 7d9e372, engine files of f289d26), eight threads, 2 h 38 min; complete sign-off with ``--record``, six jobs
+     - +15.9 at sign-off (every mode and corner)
+     - 0
+     - +4.3 at sign-off
+     - none
+     - 0 (detailed route 1 h 04 min; routed ECO 4,106 after pass 0, 0 after pass 5); sign-off drc, lvs and routing pass
+     - 404,514.8 um of wire, 51.561 mW, as the first build; SIGNOFF PASS
+     - ``engine_eco_route.rst``
