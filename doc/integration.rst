@@ -230,7 +230,8 @@ Results
 Each check ran on the netlist of the routed engine E7 after its ECO
 (``eco/6_final.v``, the RTL of commit c71b564), and the pass cases and the
 ``coef`` fault again on E7 route 3 (``eco_route/6_final.v``) and on the engine of record,
-E7 vt (``eco_vt/6_final.v``, the threshold ECO on E7 route 3).
+E7 vt (``eco_vt/6_final.v``, the threshold ECO on E7 route 3), and again on E7 vt as
+``make`` rebuilt it from the committed files on a new machine.
 The MBIST check runs the engine
 with its three SRAMs in Icarus and compares ``bist_done`` and ``bist_fail`` with
 the expected values, and its ``--fault`` option plants a stuck cell (address 42,
@@ -276,6 +277,14 @@ bit 17) in one SRAM's model, which the check must then fail.
      - done after 392 cycles, fail 1
      - fail
      - FAIL, as expected, 62 s
+   * - ``scripts/mbist_sim.py`` on E7 vt rebuilt
+     - done after 392 cycles, fail 0
+     - pass
+     - PASS, 26 s
+   * - ``scripts/mbist_sim.py --fault coef`` on E7 vt rebuilt
+     - done after 392 cycles, fail 1
+     - fail
+     - FAIL, as expected, 21 s
 
 The scan shift check traces every chain from ``scan_in`` to ``scan_out`` through
 the netlist, then shifts for the longest chain plus 128 cycles at 10 ns with
@@ -306,6 +315,11 @@ that no other delay or polarity matches, and the rest is 0.
      - 6,992
      - PASS: 2 chains of 6,864 flops, all 13,728 scan flops on them, each
        ``scan_out`` matches its pattern after 6,864 cycles (537 s)
+   * - ``cdpd_engine``
+     - E7 vt rebuilt
+     - 6,992
+     - PASS: 2 chains of 6,864 flops, 13,728 flops, each ``scan_out`` matches
+       its pattern after 6,864 cycles (300 s)
    * - ``cdpd_top`` with six engines
      - none
      - not run
