@@ -178,10 +178,12 @@ export HOLD_SLACK_MARGIN = 10
 # after global routing uses the incremental router, which stopped with GRT-0183 on this design;
 # post_grt.tcl repairs on the routes and routes the whole design again instead, for
 # TOP_GRT_REPAIR_ROUNDS rounds. T28's two rounds took setup from -26.6 ps on the first routes
-# to -8.9 and -8.4 ps, with no overflow on any route (runs/top_congestion.rst).
+# to -8.9 and -8.4 ps. In T31 the first round took it from -40.7 to -11.6 ps, but the routes
+# after the second ended with an overflow of 2 and 5% more wire, at -127.8 ps, so one round
+# is the default (runs/top_port_clock.rst).
 export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
-export TOP_GRT_REPAIR_ROUNDS ?= 2
+export TOP_GRT_REPAIR_ROUNDS ?= 1
 # The first global route of T18 came down to an overflow of 620 after 15 extra iterations and
 # rose again to 1,162 after 30, all of it in the middle of the south band, so the route stops
 # after 15 and goes on with what is left (pre_grt.tcl).
