@@ -540,3 +540,13 @@ detailed router's count of violations.
      - 0 (detailed route 1 h 04 min; routed ECO 4,106 after pass 0, 0 after pass 5); sign-off drc, lvs and routing pass
      - 404,514.8 um of wire, 51.561 mW, as the first build; SIGNOFF PASS
      - ``engine_eco_route.rst``
+   * - T31
+     - top
+     - run of record: ``make top-handoff`` from synthesis on the rebuilt engine's views, shaper inputs on the free clock, long clock leaves split and port registers aligned after the tree, one round of repair on the routes (commits 7d9e372, c1664cc and fbeed36, see the record), six threads, 13 for detailed routing
+     - -40.7 on the first routes, -11.4 after round 1 (a second round, in the first try, -127.8)
+     - -936.6, -71.7
+     - -20.3, -11.6, with 6,728 hold buffers from the tree's repair and 283 from the round
+     - 0 on both routes (the first try's second round: 2)
+     - running at the stop
+     - port registers -13.9 to +13.4 ps at SS and -7.9 to +10.7 ps at FF on the routes; 977,532 um of global route
+     - ``top_port_clock.rst``

@@ -114,9 +114,85 @@ the drivers of the collector's gated subtrees stand away from all their runs.
 Run of record
 =============
 
-T31 is the whole top from synthesis on commit 7d9e372 with the rebuilt engine's routed views
-(``make top-handoff``), six threads and 13 for detailed routing. Its results are in
-``runs.rst`` and the README.
+T31 is the whole top from synthesis with the rebuilt engine's routed views
+(``make top-handoff``), six threads and 13 for detailed routing. Its synthesis, floorplan and
+placement ran on commit 7d9e372. Its first tree left a single shaper input register behind a
+split leaf 47.2 ps over the port registers' mean, because the target was then the 90th
+percentile, and gave the AXI command registers a delay buffer of their own at 68.4 ps of slew
+at TT, so the tree was run again from placement on commit c1664cc, whose step targets the
+latest group and moves a register below a gate's tree buffer with its gate (the stages before
+the tree have the same inputs in both commits). After that tree's repair, with 6,728 hold
+buffers:
+
+.. code-block:: text
+
+   Clock leaves: 50 over 45 ps of slew, 96 buffers added
+   Port clocks: round 1, 59 groups, target 803.8 ps, earliest group 687.5 ps, 58 delayed
+   Port clocks: round 6, 59 groups, target 803.8 ps, earliest group 789.1 ps, 0 delayed
+   Port clocks: 530 registers, mean 801.0 ps, from -12.3 to +10.6 ps
+
+   core_clk   port_registers    530   801.9   788.9   812.6   459.0   450.2   469.5
+
+Its global routes (first try):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Wire (um)
+   * - first
+     - -40.7
+     - -936.6
+     - -20.3
+     - 0
+     - not read
+   * - after round 1
+     - -11.6
+     - -82.3
+     - -6.2
+     - 0
+     - 977,032
+   * - after round 2
+     - -127.8
+     - -4,784.5
+     - -31.0
+     - 2 (M4, after all 15 extra iterations)
+     - 1,024,016
+
+The second round's route detoured: 5% more wire, overflow left, and the port registers
+spread from -26.8 to +37.4 ps on those routes. Detailed routing had started on them against
+the rule and was stopped. The default is now one round (commit fbeed36), and T31 goes on from
+its tree on that commit. Its global routes then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Wire (um)
+   * - first
+     - -40.7
+     - -936.6
+     - -20.3
+     - 0
+     - not read
+   * - after round 1 (283 hold buffers)
+     - -11.4
+     - -71.7
+     - -11.6
+     - 0
+     - 977,532
+
+On these routes the port registers arrive from -13.9 to +13.4 ps around their mean at SS
+(762.7 to 790.0 ps) and from -7.9 to +10.7 ps at FF, within the 44.4 ps allowed. Detailed
+routing started on them at 13 threads.
 
 Left open
 =========

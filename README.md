@@ -33,39 +33,46 @@ engine of record. E7 route 3 put a hold buffer ahead of 73 ingest registers, but
 detoured some of those buffers' nets to about 97 um, and 8 input paths missed setup at SS by
 up to 119.1 ps. E7 vt swaps the cells of the input paths within 40 ps of failing to SLVT, the
 hold buffers included, keeping 20 ps of hold on each (311 cells, no cell moved, no wire
-changed). **The engine is signed off:** its complete `signoff run --record` on E7 vt (commit
-f289d26's engine files) says SIGNOFF PASS, with setup +15.9 ps and hold +4.3 ps over every
-mode and corner, mutants 28 of 30 and gatesim 24 of 24. MBIST and scan shift pass on its
+changed). **The engine is signed off:** its complete `signoff run --record` says SIGNOFF PASS,
+with setup +15.9 ps and hold +4.3 ps over every mode and corner. The build folder did not
+survive a change of machine, and `make engine-handoff` rebuilt E7 vt from the committed files
+in 2 h 38 min to the same wire, timing and power; the rebuilt engine's complete run (commit
+7d9e372, whose engine files are f289d26's) again says SIGNOFF PASS, with 27 checks passed,
+mutants 29 of 30 and port skew 43.1 ps of the 44.4 allowed. MBIST and scan shift pass on its
 netlist.
 
-The top has not been detail-routed in this outline, but its latest global routes (T28) have
-no overflow and nearly meet timing: setup -8.4 ps (23 endpoints, TNS -78.6 ps) and hold
--6.7 ps (one endpoint) after two rounds of repair, from -26.6 ps and -15.3 ps on its first
-routes (`runs/top_congestion.rst`). Three changes got it there. Repair on the routes had
-stopped inside the resizer in every form (T21 to T24b); it now reads the routes' parasitics
-back as SPEF with the resizer on placement estimates, and routes the whole design again after
-each round (T25). The wire estimates from placement on are raised to what the routes carry
-(1.2 and 1.35 times the platform's signal resistance and capacitance, 1.1 and 1.3 times M5's
-for the clock), measured net by net on T25 (`scripts/spef_compare.py`). And the RTL reads each
-arcsine table beside it (T24's worst path, -460.1 ps) and keeps the tables in three copies
-along the band, since with one copy all 24 rail maps' table reads gathered around it and T26
-overflowed by 5,768 there. T28's detailed route, about 100 minutes, was not started in this
-session. The tree still spreads the registers' late arrivals by about 118 ps in each third of
-the band and needs 4,825 hold buffers.
-
-The last complete sign-off runs are E7 vt's (SIGNOFF PASS, above) and T9's on the old outline
-and the RTL of commit 82a50bf (SIGNOFF FAIL, 21 passed; `runs/top_route.rst`). The top has not
-been routed to GDS since T9. What stays open is in `signoff/pending`: the top's slack,
+The top's global routes have had no overflow since T28, and T28 nearly met timing after two
+rounds of repair on the routes (setup -8.4 ps, hold -6.7 ps; `runs/top_congestion.rst`). Two
+probes on this machine (T29, T30, `runs/top_port_clock.rst`) read the sign-off's two clock
+rules on that flow's tree: the registers on the ports spread from -40.3 to +44.0 ps around
+their mean at SS against 44.4 ps allowed, with the shaper inputs' clock gates 70 to 101 ps
+early, and 106 clock pins had more than the 60 ps of slew allowed at TT (128 ps at worst),
+on leaves whose loads lie far apart along the band. The shaper input registers now run on the
+free clock (commit ff276f4), and a step after the tree (`port_clock.tcl`) cuts long leaves into
+40 um runs with a buffer each, lets the AXI slave's gates drive their registers directly or
+through one buffer, and delays early groups of port registers to the latest group. On the
+placed top of T31, the run of record from synthesis (its stages up to placement on commit
+7d9e372, its tree on c1664cc and its global routes on fbeed36, each stage on the same inputs
+as at fbeed36), the port
+registers then read -13.0 to +10.7 ps at SS and -8.8 to +10.5 ps at FF around their mean
+after the tree's repair, which took 6,728 hold buffers. Its global
+routes, after one round of repair, have no overflow and read setup -11.4 ps (TNS -71.7 ps) and
+hold -11.6 ps, with the port registers -13.9 to +13.4 ps around their mean at SS
+(`runs/top_port_clock.rst`); a second round, the default until then, had detoured the routes
+(-127.8 ps), so one round is now the default. T31's detailed route was still running when
+this session stopped, so the top has not been routed to GDS in this outline, and no sign-off
+of the top has run since T9's on the old outline (SIGNOFF FAIL, 21 passed;
+`runs/top_route.rst`). A threshold ECO on the routed top (variant `eco_vt`, `flow/cdpd_top/eco_vt.tcl`)
+follows the route in `make top-handoff` and is meant to close the last picoseconds without
+moving a cell or a wire. What stays open is in `signoff/pending`: the top's slack,
 electrical rules, port clock skew, mutants and outline (routed), flat timing and the
 half-load power ratio.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
-and T9 for the own checks; the engine's scan shift and MBIST also on E7 route 3). `.ci/run`
-passed on a clean clone of commit 73a6fc2 in 1,244 s, with coverage in its function checks and
-the formal runs on the top's mutants, while the machine also ran a top global route and the
-engine's checks; the commits after 73a6fc2 change only the README, the run records and the
-integration notes.
+and T9 for the top's own checks; the engine's scan shift and MBIST on E7 vt rebuilt). `.ci/run`
+passed on a clean clone of commit 0f21a62 in 644 s, with coverage in its function checks and
+the formal runs on the top's mutants, while the machine also ran the top's flow; the commits after it change the top's number of repair rounds on the routes, which CI does not reach, the README and the run records.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -73,19 +80,20 @@ integration notes.
 | Lane throughput | >= 9 samples/clock, >= 1.5 an engine | 9.0 with 6 engines | `test=workload` | met |
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
 | Coverage, lines and branches | >= 90% each | top 99.83% and 99.81%, engine 100% and 100% | `signoff run --only coverage`, CI on d65e69a | met |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | E7 vt, complete run | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20; four of the five survivors proven to change no port (`formal/run_proofs.py`, 18 of 18 verdicts as expected), one (14) differs only from power-on states that the check never starts in | `signoff run --only mutants`, top, CI on d65e69a, and on 91d93fb (signoff 1.6d, same survivors) | open |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control | 29 of 30 (E7 vt's first run: 28 of 30) | E7 vt rebuilt, complete run | met |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20; four of the six survivors proven to change no port (`formal/run_proofs.py`), two (14 and 23) differ only from power-on states that the check's all-ones start never has, so no test can catch them there | `signoff run --only mutants`, top, CI on bf4fecd | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies; 51,685 with the AXI slave on the core clock) | T1, T2, T15 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
 | Placed top setup WNS at SS | >= -44 ps | -8.8 ps (T7), -2.0 ps (T8), on the routed engine's views | T7, T8, `runs/top_placement.rst` | met |
 | Engine routing | no violation | 0 routing and 0 antenna violations (E5 and E6) | E6 | met |
-| Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures) | E7 vt, complete run with `--record` on f289d26's engine files, `runs/engine_eco_route.rst` | met |
-| Engine setup and hold at SS with OCV, hold at FF | closed | setup +15.9 ps, hold +4.3 ps over every mode and corner (E7 route 3: setup -119.1 ps on 8 input paths) | E7 vt, complete run | met |
-| Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes | E7 vt, complete run | met |
+| Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures, unchanged) | E7 vt rebuilt by `make` on commit 7d9e372 (engine files of f289d26), complete run with `--record`, `runs/engine_eco_route.rst` | met |
+| Engine setup and hold at SS with OCV, hold at FF | closed | setup +15.9 ps, hold +4.3 ps over every mode and corner (E7 route 3: setup -119.1 ps on 8 input paths) | E7 vt and E7 vt rebuilt, complete runs | met |
+| Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes (port skew 43.1 ps) | E7 vt rebuilt, complete run | met |
 | Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing, LVS and DRC pass (DRC: the deck's 3 items over the 402 windows that the command chose, 7,041 s) | T9, complete run on 82a50bf, `runs/top_route.rst` | met |
 | Top sign-off | pass | complete run: SIGNOFF FAIL, 21 pass, 4 not applicable; drc and constrained failed on stale pending rows alone (removed), levels on a stale engine report; slack, electrical, clocks, mutants and gatesim open (gatesim since passed 24 of 24, `--only gatesim` on c71b564) | T9, complete run on 82a50bf, `runs/top_route.rst` | open |
 | Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
+| Top port register clocks | within 44.4 ps of their mean, every corner | -13.9 to +13.4 ps at SS and -7.9 to +10.7 ps at FF on T31's global routes (T9's sign-off: 92.1 ps) | T31, clock report on the routes, `runs/top_port_clock.rst` | open until signed off |
 | Flat timing over both levels | closed, every mode and corner | func setup -427.6 ps at SS, hold -98.0 ps at SS and -191.5 ps at FF; shift setup met, same hold misses | T9, `scripts/flat_timing.py` | open |
 | SLVT share of cells | <= 25% | 14.37% of the lane (engine 15.19%, top 8.32%) | `scripts/cell_shares.py` on the engine's ECO netlist and T9's final netlist | met |
 | Flops behind clock gates | >= 90% | 99.64% of the lane (89,966 of 90,288) | `scripts/cell_shares.py`, as above | met |
@@ -93,10 +101,10 @@ integration notes.
 | Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 53.3% (T15's line: 53.6%; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on the floorplans of E7 and T18 | met |
-| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; T28's global routes end with no overflow, not yet detail-routed | T18 to T28, floorplan check on T28 (53.7% flat) | met at the floorplan; open until routed |
+| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; T28's and T31's global routes end with no overflow; T31's detailed route unfinished at the stop | T18 to T31, floorplan check on T28 (53.7% flat) | met at the floorplan; open until routed |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
-| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 vt (engine; also E7 route 3), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 vt |
-| MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 vt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
+| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 vt and E7 vt rebuilt (engine; also E7 route 3), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 vt |
+| MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 vt rebuilt and E7 vt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,968 cycles, 0 errors) | T9 with the engine's ECO, `scripts/four_state_reset.py` | met |
 
 ## RTL freeze
@@ -145,6 +153,14 @@ in the same cycle, because with one copy the 24 rail maps' segment reads gathere
 it and T26's first global routes overflowed by 5,768 there (T24, with the two tables 120 um
 apart, by 30); the top's synthesized area grows from 6,714 to 7,120 um2 and the latency is
 unchanged.
+Commit 905e6fc makes the distributor take a new swap's arm a cycle later, beside its copy of
+the swap index, because reading the RTL against the interface specification showed that a
+swap armed for a later block was compared once with the previous index and taken at once at
+one arming phase in four; the distributor's unit bench now sweeps the arming phase and fails
+on the previous RTL. Commit ff276f4 clocks the shaper input registers freely instead of behind
+twelve gates enabled from `shaper_valid`, because those gates sat on the input ports' paths
+70 to 101 ps ahead of the port registers' mean arrival after T29's tree
+(`runs/top_port_clock.rst`); function and latency are unchanged.
 The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
