@@ -547,6 +547,6 @@ detailed router's count of violations.
      - -936.6, -71.7
      - -20.3, -11.6, with 6,728 hold buffers from the tree's repair and 283 from the round
      - 0 on both routes (the first try's second round: 2)
-     - running at the stop
-     - port registers -13.9 to +13.4 ps at SS and -7.9 to +10.7 ps at FF on the routes; 977,532 um of global route
+     - 0 (46 minutes at 13 threads, 856,235 um); routed as read -148.5 ps setup (TNS -2,073) and -9.8 ps hold, after the threshold ECO -31.4 ps (one endpoint) and +0.6 ps, 431 pins over the slew limit
+     - port registers -13.9 to +13.4 ps at SS and -7.9 to +10.7 ps at FF on the global routes; not signed off
      - ``top_port_clock.rst``

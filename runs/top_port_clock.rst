@@ -192,10 +192,38 @@ its tree on that commit. Its global routes then read:
 
 On these routes the port registers arrive from -13.9 to +13.4 ps around their mean at SS
 (762.7 to 790.0 ps) and from -7.9 to +10.7 ps at FF, within the 44.4 ps allowed. Detailed
-routing started on them at 13 threads.
+routing on them at 13 threads ended with **no violation** after 46 minutes (32,672, 11,659
+and 9,443 violations after passes 0 to 2, then 72, 14 and 0), with 856,235 um of wire.
+
+The routed top, timed by its threshold ECO stage on the final report's extraction (the flow
+SDC, SS and FF), and what the stage did:
+
+.. code-block:: text
+
+   ECO: routed top as read
+   worst slack max -148.5
+   worst slack min -9.8
+   tns max -2073.0
+   ECO: setup round 1, 79 endpoints within 10 ps, 498 cells faster
+   ECO: setup round 2, 7 endpoints within 10 ps, 61 cells faster
+   ECO: hold round 1, 20 endpoints within 5 ps, 19 cells slower
+   ECO: hold round 2, 12 endpoints within 5 ps, 11 cells slower
+   ECO: after the hold swaps
+   worst slack max -31.4
+   worst slack min 0.6
+   tns max -31.4
+
+So the detailed routes cost about 137 ps of setup against the global routes' -11.4 ps, and
+the swaps brought all but one endpoint back (-31.4 ps) and hold to +0.6 ps, with no cell
+moved and no wire changed. The same report lists 431 pins over the 320 ps slew limit at SS,
+the worst at the inputs of the resizer's wire buffers (``wire11418/A``, 1,026 ps): long nets
+that the detailed router lengthened beyond what the global routes held. Neither the worst
+setup path nor these nets were read before the session stopped, and no sign-off of T31 ran.
 
 Left open
 =========
 
 * Both steps run on placement estimates. Whether the spread and the slew hold on the routed
-  top is read at sign-off.
+  top is read at sign-off, which has not run on T31.
+* The routed top misses setup by 31.4 ps after its threshold ECO and has 431 pins over the
+  slew limit; the cause (the wire buffers' nets after detailed routing) is not yet read.

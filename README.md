@@ -7,7 +7,7 @@ hardened engine partitions (`cdpd_engine`), maps every rail through an arcsine s
 with a drive gain and bias trimmed from a monitor photodiode, and returns 12 pairs of 8-bit DAC
 codes per clock. The target is ASAP7 at 1.125 GHz. The top level is `cdpd_top`.
 
-![The routed top with its six engines, placement density (run T9, the outline of two rows before the line of engines)](runs/top_route.png)
+![The routed top in its present outline, the six engines in one line over the south band, placement density (run T31)](runs/top_t31_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst` and the chip-level notes are `doc/integration.rst`.
@@ -59,12 +59,14 @@ after the tree's repair, which took 6,728 hold buffers. Its global
 routes, after one round of repair, have no overflow and read setup -11.4 ps (TNS -71.7 ps) and
 hold -11.6 ps, with the port registers -13.9 to +13.4 ps around their mean at SS
 (`runs/top_port_clock.rst`); a second round, the default until then, had detoured the routes
-(-127.8 ps), so one round is now the default. T31's detailed route was still running when
-this session stopped, so the top has not been routed to GDS in this outline, and no sign-off
-of the top has run since T9's on the old outline (SIGNOFF FAIL, 21 passed;
-`runs/top_route.rst`). A threshold ECO on the routed top (variant `eco_vt`, `flow/cdpd_top/eco_vt.tcl`)
-follows the route in `make top-handoff` and is meant to close the last picoseconds without
-moving a cell or a wire. What stays open is in `signoff/pending`: the top's slack,
+(-127.8 ps), so one round is now the default. T31's detailed route ended with no violation
+(856,235 um of wire), but the routed top read -148.5 ps of setup (TNS -2,073 ps) and -9.8 ps
+of hold, and its threshold ECO (variant `eco_vt`, `flow/cdpd_top/eco_vt.tcl`, 559 cells
+faster and 30 slower, no cell moved and no wire changed) left -31.4 ps on one endpoint and
++0.6 ps of hold, with 431 pins over the slew limit, the worst at the inputs of the
+resizer's wire buffers on nets that the detailed router lengthened. The cause was not read
+before the stop, and no sign-off of the top has run since T9's on the old outline (SIGNOFF
+FAIL, 21 passed; `runs/top_route.rst`). What stays open is in `signoff/pending`: the top's slack,
 electrical rules, port clock skew, mutants and outline (routed), flat timing and the
 half-load power ratio.
 
@@ -72,7 +74,7 @@ Figures come from the runs that the Run column names (`runs/runs.rst`), on the c
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
 and T9 for the top's own checks; the engine's scan shift and MBIST on E7 vt rebuilt). `.ci/run`
 passed on a clean clone of commit 0f21a62 in 644 s, with coverage in its function checks and
-the formal runs on the top's mutants, while the machine also ran the top's flow; the commits after it change the top's number of repair rounds on the routes, which CI does not reach, the README and the run records.
+the formal runs on the top's mutants, while the machine also ran the top's flow; the commits after it change the top's number of repair rounds on the routes, which CI does not reach, the README and the run records. The figures of T31 come from commit fbeed36's flow.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -92,7 +94,7 @@ the formal runs on the top's mutants, while the machine also ran the top's flow;
 | Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes (port skew 43.1 ps) | E7 vt rebuilt, complete run | met |
 | Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing, LVS and DRC pass (DRC: the deck's 3 items over the 402 windows that the command chose, 7,041 s) | T9, complete run on 82a50bf, `runs/top_route.rst` | met |
 | Top sign-off | pass | complete run: SIGNOFF FAIL, 21 pass, 4 not applicable; drc and constrained failed on stale pending rows alone (removed), levels on a stale engine report; slack, electrical, clocks, mutants and gatesim open (gatesim since passed 24 of 24, `--only gatesim` on c71b564) | T9, complete run on 82a50bf, `runs/top_route.rst` | open |
-| Top setup and hold | closed | setup -427.6 ps at SS, hold -97.1 ps at SS and -191.5 ps at FF, routed without repair after global routing | T9, sign-off | open |
+| Top setup and hold | closed | T31 routed with its threshold ECO, the flow's view: setup -31.4 ps (one endpoint), hold +0.6 ps; last sign-off T9: setup -427.6 ps, hold -191.5 ps at FF | T31 `eco_vt` stage, `runs/top_port_clock.rst`; T9 | open |
 | Top port register clocks | within 44.4 ps of their mean, every corner | -13.9 to +13.4 ps at SS and -7.9 to +10.7 ps at FF on T31's global routes (T9's sign-off: 92.1 ps) | T31, clock report on the routes, `runs/top_port_clock.rst` | open until signed off |
 | Flat timing over both levels | closed, every mode and corner | func setup -427.6 ps at SS, hold -98.0 ps at SS and -191.5 ps at FF; shift setup met, same hold misses | T9, `scripts/flat_timing.py` | open |
 | SLVT share of cells | <= 25% | 14.37% of the lane (engine 15.19%, top 8.32%) | `scripts/cell_shares.py` on the engine's ECO netlist and T9's final netlist | met |
@@ -101,7 +103,7 @@ the formal runs on the top's mutants, while the machine also ran the top's flow;
 | Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 53.3% (T15's line: 53.6%; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on the floorplans of E7 and T18 | met |
-| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; T28's and T31's global routes end with no overflow; T31's detailed route unfinished at the stop | T18 to T31, floorplan check on T28 (53.7% flat) | met at the floorplan; open until routed |
+| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; T31 routed in it with no router violation | T18 to T31, floorplan check on T28 (53.7% flat) | met at the floorplan and routed; open until signed off |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
 | Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 vt and E7 vt rebuilt (engine; also E7 route 3), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 vt |
 | MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 vt rebuilt and E7 vt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
