@@ -73,8 +73,9 @@ half-load power ratio.
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (E5
 and T9 for the top's own checks; the engine's scan shift and MBIST on E7 vt rebuilt). `.ci/run`
-passed on a clean clone of commit 0f21a62 in 644 s, with coverage in its function checks and
-the formal runs on the top's mutants, while the machine also ran the top's flow; the commits after it change the top's number of repair rounds on the routes, which CI does not reach, the README and the run records. The figures of T31 come from commit fbeed36's flow.
+passed on a clean clone of commit 39afa53 in 590 s, with coverage in its function checks and
+the formal runs on the top's mutants; the commit after it changes only this paragraph. The
+figures of T31 come from commit fbeed36's flow.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
