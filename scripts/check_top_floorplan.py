@@ -47,6 +47,8 @@ BAND_CELLS = [
     ("south", None, ["u_*"]),
 ]
 BAND_SHARE_PCT = 90.0
+# The channels hold only the flow's repeater rows (TOP_CHANNEL_REPEATER_ROWS)
+CHANNEL_ROW_PREFIX = "CHANNEL_ROW_"
 
 
 class Rules:
@@ -166,15 +168,37 @@ def check(args):
     gaps = [channel[2][2] - channel[2][0] for channel in channels]
     rules.judge("channels/width", all(0 < gap <= CHANNEL_MAX_UM for gap in gaps),
                 f"{min(gaps):.2f} to {max(gaps):.2f} um, limit {CHANNEL_MAX_UM} um")
+    # A channel is blocked over its whole height but for its repeater rows
     hard = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
-    unblocked = [f"{west}|{east}" for west, east, area in channels
-                 if not any(b[0] <= area[0] + 1e-3 and b[2] >= area[2] - 1e-3 and b[1] <= area[1] + 1e-3 and b[3] >= area[3] - 1e-3
-                            for b in hard)]
-    rules.judge("channels/blocked", not unblocked, ", ".join(unblocked) or f"{len(channels)} channels under placement blockages")
+    repeater_rows = [box_um(block, row.getBBox()) for row in block.getRows() if row.getName().startswith(CHANNEL_ROW_PREFIX)]
+    unblocked = []
+    for west, east, area in channels:
+        spans = sorted([(b[1], b[3]) for b in hard if b[0] <= area[0] + 1e-3 and b[2] >= area[2] - 1e-3]
+                       + [(r[1], r[3]) for r in repeater_rows if area[0] <= r[0] and r[2] <= area[2]])
+        reach = area[1]
+        for low, high in spans:
+            if low <= reach + 1e-3:
+                reach = max(reach, high)
+        if reach < area[3] - 1e-3:
+            unblocked.append(f"{west}|{east} from {reach:.2f} um")
+    rules.judge("channels/blocked", not unblocked,
+                ", ".join(unblocked) or f"{len(channels)} channels under placement blockages but for {len(repeater_rows)} repeater rows")
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
     cell_boxes = {inst.getName(): box_um(block, inst.getBBox()) for inst in cells}
+
+    def in_repeater_rows(box):
+        return any(r[0] - 1e-3 <= box[0] and box[2] <= r[2] + 1e-3 and r[1] - 1e-3 <= box[1] and box[3] <= r[3] + 1e-3
+                   for r in repeater_rows)
+
     in_channels = [name for name, box in cell_boxes.items() if any(overlaps(box, area) for _, _, area in channels)]
-    rules.judge("channels/empty", not in_channels, f"{len(in_channels)} cells in channels {in_channels[:5]}")
+    stray = [name for name in in_channels if not in_repeater_rows(cell_boxes[name])]
+    repeaters = [name for name in in_channels if name.startswith("channel_repeater_")]
+    misplaced = [name for name, box in cell_boxes.items() if name.startswith("channel_repeater_") and not in_repeater_rows(box)]
+    rules.judge("channels/repeaters", not misplaced,
+                f"{len(misplaced)} channel repeaters outside the repeater rows {misplaced[:5]}")
+    rules.judge("channels/empty", not stray,
+                f"{len(stray)} cells in channels outside the repeater rows {stray[:5]}; "
+                f"{len(in_channels)} cells in the rows, {len(repeaters)} of them channel repeaters")
 
     # Bands
     unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
@@ -182,9 +206,10 @@ def check(args):
     settings = Path(args.config).read_text() if args.config else ""
     north_rows = re.search(r"^export TOP_NORTH_ROWS_HALO_UM \??= *(\S+)", settings, re.M)
     halo_north = float(north_rows[1]) if north_rows else HALO_UM
-    near = [name for name, box in cell_boxes.items()
-            if any(overlaps(box, (e[0] - HALO_UM, e[1] - HALO_UM, e[2] + HALO_UM, e[3] + halo_north)) for e in boxes.values())]
-    rules.judge("cells/halo", not near, f"{len(near)} cells within {HALO_UM} um of an engine ({halo_north} um north) {near[:5]}")
+    near = [name for name, box in cell_boxes.items() if not in_repeater_rows(box)
+            and any(overlaps(box, (e[0] - HALO_UM, e[1] - HALO_UM, e[2] + HALO_UM, e[3] + halo_north)) for e in boxes.values())]
+    rules.judge("cells/halo", not near,
+                f"{len(near)} cells outside the repeater rows within {HALO_UM} um of an engine ({halo_north} um north) {near[:5]}")
     pitch_setting = re.search(r"^export TOP_SOUTH_PIN_PITCH_UM \??= *(\S+)", settings, re.M)
     sample_pitch = float(pitch_setting[1]) if pitch_setting else None
     north_setting = re.search(r"^export TOP_NORTH_BAND \??= *(\S+)", settings, re.M)

@@ -164,11 +164,9 @@ proc top_band_boxes { } {
     north $north]
 }
 
-# Find the channels between neighbouring engines of a row, halo included
-proc top_channels { } {
+# Find the spaces between neighbouring engines of a row, as {west east low high}
+proc top_channel_spans { } {
   set block [ord::get_db_block]
-  set halo [expr { round($::env(TOP_ROW_HALO_UM) * [$block getDbUnitsPerMicron]) }]
-  set halo_north [expr { round($::env(TOP_NORTH_ROWS_HALO_UM) * [$block getDbUnitsPerMicron]) }]
   set rows [dict create]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
@@ -176,12 +174,69 @@ proc top_channels { } {
       dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
     }
   }
-  set channels {}
+  set spans {}
   dict for { low engines } $rows {
     set engines [lsort -integer -index 0 $engines]
     foreach west [lrange $engines 0 end-1] east [lrange $engines 1 end] {
-      lappend channels [list [lindex $west 1] [expr { $low - $halo }] [lindex $east 0] [expr { [lindex $west 2] + $halo_north }]]
+      lappend spans [list [lindex $west 1] [lindex $east 0] $low [lindex $west 2]]
     }
+  }
+  return $spans
+}
+
+# Find the repeater rows' boxes in the channels
+# The north ports' wires run 250 um down the channels. Unbuffered, T31's came to 1.03 ns of
+# slew at sign-off on M3, and 0.5 to 0.7 ns on M5 and M7, so each channel holds
+# TOP_CHANNEL_REPEATER_ROWS rows at each height in TOP_CHANNEL_REPEATER_AT (fractions of the
+# engine's height), for one repeater a wire at each. The rows keep TOP_CHANNEL_ROW_INSET_UM from
+# the engines, inside the core grid's halo around them, and align to the core's sites and rows.
+proc top_channel_windows { } {
+  if { $::top_layout != "line" || [dict exists $::top_band_patterns north]
+       || ![env_var_exists_and_non_empty TOP_CHANNEL_REPEATER_ROWS]
+       || $::env(TOP_CHANNEL_REPEATER_ROWS) == 0 } {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set core [$block getCoreArea]
+  set inset [expr { round($::env(TOP_CHANNEL_ROW_INSET_UM) * $dbu) }]
+  set rows $::env(TOP_CHANNEL_REPEATER_ROWS)
+  set windows {}
+  foreach span [top_channel_spans] {
+    lassign $span west east low high
+    set x0 [expr { [$core xMin] + int(ceil(double($west + $inset - [$core xMin]) / $site_width)) * $site_width }]
+    set x1 [expr { [$core xMin] + int(floor(double($east - $inset - [$core xMin]) / $site_width)) * $site_width }]
+    foreach fraction $::env(TOP_CHANNEL_REPEATER_AT) {
+      set middle [expr { $low + $fraction * ($high - $low) }]
+      set first [expr { int(round(($middle - [$core yMin]) / double($row_height) - $rows / 2.0)) }]
+      set y0 [expr { [$core yMin] + $first * $row_height }]
+      lappend windows [list $x0 $y0 $x1 [expr { $y0 + $rows * $row_height }]]
+    }
+  }
+  return $windows
+}
+
+# Find the channels between neighbouring engines of a row, halo included, less the repeater rows
+proc top_channels { } {
+  set block [ord::get_db_block]
+  set halo [expr { round($::env(TOP_ROW_HALO_UM) * [$block getDbUnitsPerMicron]) }]
+  set halo_north [expr { round($::env(TOP_NORTH_ROWS_HALO_UM) * [$block getDbUnitsPerMicron]) }]
+  set windows [top_channel_windows]
+  set channels {}
+  foreach span [top_channel_spans] {
+    lassign $span west east low high
+    set bottom [expr { $low - $halo }]
+    foreach window [lsort -integer -index 1 $windows] {
+      lassign $window x0 y0 x1 y1
+      if { $x0 >= $west && $x1 <= $east } {
+        lappend channels [list $west $bottom $east $y0]
+        set bottom $y1
+      }
+    }
+    lappend channels [list $west $bottom $east [expr { $high + $halo_north }]]
   }
   return $channels
 }
@@ -325,6 +380,94 @@ proc top_place_north_buffers { } {
     incr count
   }
   utl::report "Bands: $count north port buffers stood over their pins"
+}
+
+# Give each north port's channel wire a repeater in each of its channel's repeater windows
+# The wire from the port's buffer to the foot buffer is cut at each window, starting from its
+# load's end, and the repeaters legalize into the window's rows. They are not kept from the
+# resizer, whose repair stops at a buffer that is (RSZ-3006).
+proc top_buffer_channel_wires { } {
+  set windows [top_channel_windows]
+  if { $windows == {} } {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach entry [top_north_port_iterms] {
+    lassign $entry iterm x
+    set buffer [$iterm getInst]
+    set side [expr { [$iterm isInputSignal] ? "Y" : "A" }]
+    set net [get_nets -of_objects [get_pins [$buffer getName]/$side]]
+    set heights {}
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if { $x * $dbu >= $x0 - 3 * $dbu && $x * $dbu <= $x1 + 3 * $dbu } {
+        lappend heights [expr { ($y0 + $y1) / 2.0 / $dbu }]
+      }
+    }
+    if { $heights == {} } {
+      utl::error FLW 132 "no repeater window under the north port [[$iterm getNet] getName] at x $x um"
+    }
+    # An input's wire runs down to its load, an output's up to the port's buffer
+    set heights [lsort -real [expr { $side == "Y" ? "-increasing" : "-decreasing" }] $heights]
+    # An output's foot buffer also drives the band's own loads of the port's signal
+    if { $side == "A" } {
+      set load [get_pins [$buffer getName]/A]
+    } else {
+      set load [get_pins -of_objects $net -filter "direction == input"]
+      if { [llength $load] != 1 } {
+        utl::error FLW 133 "channel wire [get_full_name $net] has [llength $load] loads, expected 1"
+      }
+    }
+    # insert_buffer appends a number to the names that it is given, so the new repeater is
+    # found as the driver of the load's net
+    foreach y $heights {
+      set name channel_repeater_$count
+      insert_buffer -buffer_cell $::env(TOP_CHANNEL_REPEATER_BUFFER) -net $net -load_pins $load \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
+      if { ![string match ${name}* [get_full_name $repeater]] } {
+        utl::error FLW 134 "no repeater $name drives [get_full_name $load]"
+      }
+      set load [get_pins -of_objects $repeater -filter "direction == input"]
+      incr count
+    }
+  }
+  utl::report "Bands: $count repeaters on the north ports' channel wires"
+}
+
+# Build the repeater rows in the channels, each with a tap cell at both ends
+proc top_channel_rows { } {
+  set block [ord::get_db_block]
+  set windows [top_channel_windows]
+  if { $windows == {} } {
+    return
+  }
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core [$block getCoreArea]
+  set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+  set count 0
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    for { set y $y0 } { $y < $y1 } { incr y $row_height } {
+      set index [expr { ($y - [$core yMin]) / $row_height }]
+      set orient [expr { $index % 2 == 0 ? "R0" : "MX" }]
+      odb::dbRow_create $block CHANNEL_ROW_$count $site $x0 $y $orient HORIZONTAL \
+        [expr { ($x1 - $x0) / $site_width }] $site_width
+      foreach x [list $x0 [expr { $x1 - [$tap getWidth] }]] {
+        set inst [odb::dbInst_create $block $tap TAP_CHANNEL_ROW_${count}_[expr { $x == $x0 ? "west" : "east" }]]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+      }
+      incr count
+    }
+  }
+  utl::report "Rows: $count repeater rows in [llength $windows] channel windows"
 }
 
 # Give each north port a second buffer at the foot of its channel

@@ -105,6 +105,14 @@ export MACRO_ROWS_HALO_X = $(shell awk "BEGIN { print $(TOP_CHANNEL_UM) / 2 + 0.
 # their 250 um channel wires into the band unbuffered, 708 pins over the slew limit.
 export TOP_NORTH_ROWS_HALO_UM ?= 0.54
 export TOP_CHANNEL_FOOT_BUFFER ?= BUFx4_ASAP7_75t_R
+# Repeater rows in the channels, at a third and two thirds of the engines' height, for the north
+# ports' wires (bands.tcl): T31's unbuffered channel wires broke the slew limit at 431 pins,
+# up to 1.03 ns at sign-off. Each window takes one repeater for each of its channel's 48 wires
+# in 18 rows of about 42 sites, five repeaters a row.
+export TOP_CHANNEL_REPEATER_ROWS ?= 18
+export TOP_CHANNEL_REPEATER_AT ?= 0.33 0.67
+export TOP_CHANNEL_ROW_INSET_UM ?= 0.6
+export TOP_CHANNEL_REPEATER_BUFFER ?= BUFx4_ASAP7_75t_R
 export TOP_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 
@@ -156,15 +164,17 @@ export PRE_CTS_TCL = $(CDPD_FLOW)/common/clock_gate_swap.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-# The port registers' groups are delayed to within TOP_PORT_CLOCK_TOLERANCE ps of the latest
-# group after the tree, a buffer a round (port_clock.tcl). On T29's tree the registers on the
-# ports spread from -40.3 to +44.0 ps around their mean at SS, against 44.4 ps.
+# The port registers' groups are brought to within TOP_PORT_CLOCK_TOLERANCE ps of the mean
+# arrival at all of TOP_PORT_CLOCK's registers after the tree (port_clock.tcl): early groups
+# get a delay buffer a round, and late ones lose the tree buffers under their tree pin. On
+# T32's tree the port registers came to -21.6 to +34.8 ps of that mean at SS, against 44.4 ps.
 # Leaves with more than TOP_CLOCK_LEAF_SLEW ps of slew at a clock pin after the tree are cut
 # into runs of TOP_CLOCK_LEAF_SPAN um, each with a buffer (port_clock.tcl). On T29's tree this
 # took the clock pins over 60 ps of slew at TT from 106 to none.
 export TOP_CLOCK_LEAF_SLEW ?= 45
 export TOP_CLOCK_LEAF_SPAN ?= 40
 export TOP_CLOCK_LEAF_BUFFER ?= BUFx8_ASAP7_75t_SL
+export TOP_PORT_CLOCK ?= core_clk
 export TOP_PORT_CLOCK_TOLERANCE ?= 15
 export TOP_PORT_CLOCK_ROUNDS ?= 6
 # Delay buffers for groups of up to eight registers and for larger ones
@@ -201,6 +211,10 @@ export TOP_CHANNEL_M3_ADJUSTMENT ?= 1.0
 # Nets over the slew or capacitance limit on the global routes are repaired one at a time
 # (nets) or by the whole-design repair (design), see post_grt.tcl
 export TOP_GRT_RULE_REPAIR ?= nets
+# The nets' repair holds them to TOP_GRT_SLEW_LIMIT_PS, and restores the cells' own limit of
+# TOP_SLEW_LIMIT_PS after it (post_grt.tcl)
+export TOP_GRT_SLEW_LIMIT_PS ?= 230
+export TOP_SLEW_LIMIT_PS ?= 320
 export TOP_GRT_INCREMENTAL ?= 1
 # Repair reads the first routes' parasitics back as SPEF, with the resizer on placement
 # estimates (spef), or the routes' own parasitics (routes), see post_grt.tcl

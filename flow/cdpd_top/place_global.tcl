@@ -11,3 +11,4 @@ top_block_channels
 top_release_bands
 top_place_north_buffers
 top_buffer_channel_feet
+top_buffer_channel_wires

@@ -1,13 +1,13 @@
 # Clock leaves and port register clocks after the tree
 
 # The sign-off bounds each port register's clock arrival to 5% of the period (44.4 ps) from
-# their mean, at every corner. The tree builder balances gated branches coarsely: on the
-# placed top, the AXI registers sat behind two levels of buffers under their gates, 60 to
-# 87 ps after the gates, and the rail maps' code registers spread over 58 ps between gates.
-# This step takes the buffers out from under the clock gates that sit on port paths, so that
-# each gate drives its registers itself or through one buffer, then delays every early group of
-# port registers towards the latest ones, at the highest point of the tree that serves port
-# registers alone.
+# the mean arrival at all of the clock's registers, at every corner. The tree builder balances
+# gated branches coarsely: on the placed top, the AXI registers sat behind two levels of buffers
+# under their gates, 60 to 87 ps after the gates, and the rail maps' code registers spread over
+# 58 ps between gates. This step takes the buffers out from under the clock gates that sit on
+# port paths, so that each gate drives its registers itself or through one buffer, then delays
+# every early group of port registers towards the registers' mean, at the highest point of the
+# tree that serves port registers alone.
 
 source $::env(CDPD_FLOW)/cdpd_top/clock_report.tcl
 set port_clock_tolerance $::env(TOP_PORT_CLOCK_TOLERANCE)
@@ -82,11 +82,28 @@ proc port_clock_arrival { inst } {
   get_property [port_clock_pin [port_clock_input_of $inst]] arrival_max_rise
 }
 
+# Mean slow-corner arrival at the clock pins of all the port clock's registers
+proc port_clock_register_mean { } {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $::env(TOP_PORT_CLOCK) -edge_triggered] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" && $arrival != "INF" } {
+      lappend arrivals $arrival
+    }
+  }
+  if { $arrivals == {} } {
+    utl::error FLW 982 "no register of $::env(TOP_PORT_CLOCK) has a clock arrival"
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
 # Split the tree's long leaves
 # The tree builder left leaves whose registers lie up to a few hundred microns apart along
 # the band, with 128 ps of slew at TT at their clock pins (T30), where the sign-off allows 60.
-# Each such leaf's loads are cut into runs of at most TOP_CLOCK_LEAF_SPAN um along x, each
-# with its own buffer, so that the long wires end at buffer inputs.
+# Each such leaf's loads are cut into runs of at most TOP_CLOCK_LEAF_SPAN um along x. A leaf
+# buffer is copied for each further run, beside it on the same input net, so that its registers
+# keep their level of the tree: a buffer below the leaf for each run (T31) clocked those
+# registers up to 80 ps after the others. A clock gate's leaf gets a buffer for each run.
 set leaf_span [expr { $::env(TOP_CLOCK_LEAF_SPAN) * $dbu }]
 set leaf_slew $::env(TOP_CLOCK_LEAF_SLEW)
 set split 0
@@ -128,6 +145,8 @@ foreach inst [$port_clock_block getInsts] {
     lappend run $sink
   }
   lappend runs $run
+  set copy [port_clock_is_buffer $inst]
+  set first 1
   foreach run $runs {
     set x 0
     set y 0
@@ -136,14 +155,38 @@ foreach inst [$port_clock_block getInsts] {
       set y [expr { $y + [lindex $sink 1] }]
     }
     set count [llength $run]
+    set x [expr { round(double($x) / $count) }]
+    set y [expr { round(double($y) / $count) }]
+    if { $copy && $first } {
+      # The first run stays on the leaf buffer, moved to its middle
+      $inst setLocation $x $y
+      set first 0
+      continue
+    }
     set name clock_leaf_$split
-    insert_buffer -buffer_cell $::env(TOP_CLOCK_LEAF_BUFFER) \
-      -load_pins [lmap sink $run { port_clock_pin [lindex $sink 2] }] \
-      -location [list [expr { double($x) / $count / $dbu }] [expr { double($y) / $count / $dbu }]] \
-      -buffer_name $name -net_name ${name}_net
     incr split
+    if { !$copy } {
+      insert_buffer -buffer_cell $::env(TOP_CLOCK_LEAF_BUFFER) \
+        -load_pins [lmap sink $run { port_clock_pin [lindex $sink 2] }] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name $name -net_name ${name}_net
+      continue
+    }
+    set twin [odb::dbInst_create $port_clock_block [$inst getMaster] $name]
+    set twin_net [odb::dbNet_create $port_clock_block ${name}_net]
+    $twin_net setSigType CLOCK
+    [port_clock_input $twin] connect [[port_clock_input $inst] getNet]
+    [port_clock_output $twin] connect $twin_net
+    foreach sink $run {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
   }
 }
+global_connect
 estimate_parasitics -placement
 puts "Clock leaves: $leaf_count over $leaf_slew ps of slew, $split buffers added"
 
@@ -237,6 +280,88 @@ dict for { name sinks } $large {
 }
 estimate_parasitics -placement
 
+# Put a delay buffer ahead of a group's pins, at their middle
+proc port_clock_delay { iterms name } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr { $x + $ix }]
+    set y [expr { $y + $iy }]
+  }
+  set count [llength $iterms]
+  set cell [lindex $::env(TOP_PORT_CLOCK_BUFFERS) [expr { $count <= 8 ? 0 : 1 }]]
+  insert_buffer -buffer_cell $cell \
+    -load_pins [lmap iterm $iterms { port_clock_pin $iterm }] \
+    -location [list [expr { double($x) / $count / $dbu }] [expr { double($y) / $count / $dbu }]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# Hang every load below a tree cell's buffers on the cell itself, and likewise below its gates
+# A gate is sized for the registers that it then drives. Returns the buffers taken out.
+proc port_clock_collapse { inst } {
+  set net [[port_clock_output $inst] getNet]
+  set removed 0
+  set gates {}
+  set queue {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [port_clock_is_buffer $load] } {
+      lappend queue $load
+    } elseif { [port_clock_is_gate $load] && [[$iterm getMTerm] getName] == "CLK" } {
+      lappend gates $load
+    }
+  }
+  while { $queue != {} } {
+    set queue [lassign $queue buffer]
+    set buffer_net [[port_clock_output $buffer] getNet]
+    if { $buffer_net != "NULL" } {
+      foreach iterm [$buffer_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [port_clock_is_dummy $load] } {
+          odb::dbInst_destroy $load
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $net
+        if { [port_clock_is_buffer $load] } {
+          lappend queue $load
+        } elseif { [port_clock_is_gate $load] && [[$iterm getMTerm] getName] == "CLK" } {
+          lappend gates $load
+        }
+      }
+    }
+    [port_clock_input $buffer] disconnect
+    odb::dbInst_destroy $buffer
+    if { $buffer_net != "NULL" } {
+      odb::dbNet_destroy $buffer_net
+    }
+    incr removed
+  }
+  foreach gate $gates {
+    incr removed [port_clock_collapse $gate]
+  }
+  if { [port_clock_is_gate $inst] } {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] && ![port_clock_is_dummy [$iterm getInst]] } {
+        incr count
+      }
+    }
+    if { $count <= 16 } {
+      $inst swapMaster [[ord::get_db] findMaster ICG[expr { $count <= 8 ? "x2" : "x3" }]_ASAP7_75t_SL]
+    }
+  }
+  return $removed
+}
+
 # Tell whether a tree cell clocks port cells alone; a gate on a port path counts as one with
 # all below it
 proc port_clock_alone { inst registers gates } {
@@ -280,9 +405,11 @@ proc port_clock_point { inst registers gates } {
   return $point
 }
 
-# Delay the early groups towards the latest ones, a buffer a round
+# Bring the groups towards the registers' mean, a step a round
 # A group is the port registers below one tree pin that serves them alone, or those on one
-# leaf net that also clocks other registers.
+# leaf net that also clocks other registers. An early group gets a delay buffer; a late one is
+# hung on the input net of the tree buffer above it. On T32's first tree the port registers
+# came to -17.9 to +58.9 ps of the mean with delays alone.
 for { set round 1 } { $round <= $port_clock_rounds } { incr round } {
   set groups [dict create]
   set loads [dict create]
@@ -305,51 +432,59 @@ for { set round 1 } { $round <= $port_clock_rounds } { incr round } {
     dict set means $key [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   }
 
-  # Fix the target at the latest group of the first round
-  # A 90th percentile left a lone register behind a split leaf 47 ps over the mean (T31).
+  # Fix the target at the mean arrival of all the clock's registers in the first round
+  # The sign-off measures the port registers from that mean. T31 aimed at the latest group, a
+  # lone register behind a split leaf, and its port registers came out 74 ps after the mean.
   if { $round == 1 } {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set target [port_clock_register_mean]
     foreach { key mean } [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
       puts [format "Port clocks: group %s at %.1f ps, %d registers" $key $mean [llength [dict get $groups $key]]]
     }
+    set late [dict filter $means script { key mean } { expr { $mean > $target + $port_clock_tolerance } }]
+    puts [format "Port clocks: target %.1f ps, the registers' mean; %d groups later than %.0f ps over it" \
+      $target [dict size $late] $port_clock_tolerance]
   }
+  # Take the tree buffers out from under each late group's tree pin
+  # The registers below a tree pin that serves port registers alone join that pin's cell
+  # directly, and gates below it drive their registers directly too. Hung one level higher
+  # through a delay buffer instead, the late groups of T32's first tree kept their arrivals,
+  # since the delay came from their load.
+  set collapsed 0
+  dict for { key mean } $means {
+    if { $mean <= $target + $port_clock_tolerance || ![string match pin:* $key] } {
+      continue
+    }
+    set inst [[lindex [dict get $loads $key] 0] getInst]
+    if { [port_clock_is_buffer $inst] || [port_clock_is_gate $inst] } {
+      incr collapsed [port_clock_collapse $inst]
+    }
+  }
+  estimate_parasitics -placement
+
   set inserted 0
   dict for { key mean } $means {
     if { $mean >= $target - $port_clock_tolerance } {
       continue
     }
-    set iterms [dict get $loads $key]
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] ix iy
-      set x [expr { $x + $ix }]
-      set y [expr { $y + $iy }]
-    }
-    set count [llength $iterms]
-    set name port_delay_${round}_$inserted
-    set cell [lindex $::env(TOP_PORT_CLOCK_BUFFERS) [expr { $count <= 8 ? 0 : 1 }]]
-    insert_buffer -buffer_cell $cell \
-      -load_pins [lmap iterm $iterms { port_clock_pin $iterm }] \
-      -location [list [expr { double($x) / $count / $dbu }] [expr { double($y) / $count / $dbu }]] \
-      -buffer_name $name -net_name ${name}_net
+    port_clock_delay [dict get $loads $key] port_delay_${round}_$inserted
     incr inserted
   }
+
   estimate_parasitics -placement
-  puts [format "Port clocks: round %d, %d groups, target %.1f ps, earliest group %.1f ps, %d delayed" \
-    $round [dict size $means] $target [tcl::mathfunc::min {*}[dict values $means]] $inserted]
-  if { $inserted == 0 } {
+  puts [format "Port clocks: round %d, %d groups, target %.1f ps, groups from %.1f to %.1f ps, %d delayed, %d tree buffers taken out" \
+    $round [dict size $means] $target [tcl::mathfunc::min {*}[dict values $means]] \
+    [tcl::mathfunc::max {*}[dict values $means]] $inserted $collapsed]
+  if { $inserted == 0 && $collapsed == 0 } {
     break
   }
 }
 
-# Report the spread from the mean, of the registers and of registers and gates together
-foreach { kind cells } [list registers $registers "registers and gates" [dict merge $registers $gates]] {
-  set arrivals [lmap inst [dict values $cells] { port_clock_arrival $inst }]
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  puts [format "Port clocks: %d %s, mean %.1f ps, from %+.1f to %+.1f ps" [llength $arrivals] $kind \
-    $mean [expr { [tcl::mathfunc::min {*}$arrivals] - $mean }] [expr { [tcl::mathfunc::max {*}$arrivals] - $mean }]]
-}
+# Report the port registers' spread from the mean of all registers
+set mean [port_clock_register_mean]
+set arrivals [lmap inst [dict values $registers] { port_clock_arrival $inst }]
+puts [format "Port clocks: %d port registers from %+.1f to %+.1f ps of the registers' mean, %.1f ps" \
+  [llength $arrivals] [expr { [tcl::mathfunc::min {*}$arrivals] - $mean }] \
+  [expr { [tcl::mathfunc::max {*}$arrivals] - $mean }] $mean]
 
 # Report the slowest edge at a port register's clock pin
 set slews [lmap inst [dict values $registers] {

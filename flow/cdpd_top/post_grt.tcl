@@ -147,7 +147,13 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     $router -start_incremental
   }
   if { $::env(TOP_GRT_RULE_REPAIR) == "nets" } {
+    # Hold the global routes to a lower slew limit while repairing
+    # The extracted routes of T31 gave the band's nets a median of 1.1 and a 90th percentile
+    # of 1.4 times the global routes' capacitance, and the pins over the limit rose from 187 on
+    # its last global routes to 431 at sign-off.
+    set_max_transition $::env(TOP_GRT_SLEW_LIMIT_PS) [current_design]
     top_repair_rule_nets
+    set_max_transition $::env(TOP_SLEW_LIMIT_PS) [current_design]
   } else {
     repair_design_helper
   }

@@ -35,3 +35,7 @@ utl::report "Rows: $removed taken out within the engines' halo, [llength [$block
 # Insert the tap cells
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $halo_x -halo_width_y $halo_north
+
+# Build the channels' repeater rows, with their own tap cells
+source $::env(CDPD_FLOW)/cdpd_top/bands.tcl
+top_channel_rows
