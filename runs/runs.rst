@@ -550,3 +550,13 @@ detailed router's count of violations.
      - 0 (46 minutes at 13 threads, 856,235 um); routed as read -148.5 ps setup (TNS -2,073) and -9.8 ps hold, after the threshold ECO -31.4 ps (one endpoint) and +0.6 ps, 431 pins over the slew limit
      - port registers -13.9 to +13.4 ps at SS and -7.9 to +10.7 ps at FF on the global routes; not signed off
      - ``top_port_clock.rst``
+   * - T31 read
+     - top
+     - T31's threshold ECO database read one corner a session (sign-off run stopped after its lvs group at a session's end; drc alone, ``--only drc``, four jobs, 4,356 s)
+     - +0.9 at SS in func
+     - 0
+     - +0.6 at FF
+     - not run
+     - sign-off drc passes (3 items, 324 of 1,620 windows); lvs passes
+     - 431 pins over the slew limit at SS (128 at TT, 117 at FF), 145 north port wires unbuffered in the channels; port registers 89.9 ps from the registers' mean at SS (530 of 530 over), aligned to the wrong mean
+     - ``top_channel_repeaters.rst``

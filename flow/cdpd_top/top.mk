@@ -79,14 +79,36 @@ TOP_VARIANT ?= eco_vt
 TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_vt
 TOP_VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_vt
 
-$(TOP_VT_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl
+# Slew repair on the routed top, as the variant eco_route, ahead of the threshold ECO
+# The nets still over the limit on the extracted wires are repaired to TOP_ECO_SLEW_LIMIT_PS,
+# the new and resized cells placed and their nets routed again (eco_route.tcl).
+# TOP_ROUTE_ECO = 0 gives the threshold ECO the routed top itself.
+TOP_ROUTE_ECO ?= 1
+TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_route
+TOP_ROUTE_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_route
+TOP_ECO_SLEW_LIMIT_PS ?= 280
+TOP_VT_BASE = $(if $(filter 1,$(TOP_ROUTE_ECO)),$(TOP_ROUTE_RESULTS),$(TOP_RESULTS))
+
+$(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+  $(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl $(CDPD_ROOT)/flow/cdpd_top/rule_repair.tcl
+	$(TOP_ROUTE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_route ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_FREE_REACH_UM=1 \
+	  TOP_ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS)
+
+$(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_1_fill.odb
+	cp $(TOP_ROUTE_RESULTS)/6_1_fill.sdc $(TOP_ROUTE_RESULTS)/6_final.sdc
+	$(TOP_ROUTE_FLOW) do-6_report do-gds
+
+$(TOP_VT_RESULTS)/6_1_fill.odb: $(TOP_VT_BASE)/6_final.gds $(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl
 	$(TOP_VT_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
-	  ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_GUARD=10 \
+	  ECO_BASE_RESULTS=$(TOP_VT_BASE) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_GUARD=10 \
 	  ECO_SETUP_GUARD=20
 
 $(TOP_VT_RESULTS)/6_final.gds: $(TOP_VT_RESULTS)/6_1_fill.odb
 	cp $(TOP_VT_RESULTS)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_final.sdc
 	$(TOP_VT_FLOW) do-6_report do-gds
+
+$(TOP_RESULTS)/6_final.gds: ;
 
 top-eco-vt: top-final
 	$(MAKE) --no-print-directory -f $(TOP_MK) $(TOP_VT_RESULTS)/6_final.gds
