@@ -560,3 +560,13 @@ detailed router's count of violations.
      - sign-off drc passes (3 items, 324 of 1,620 windows); lvs passes
      - 431 pins over the slew limit at SS (128 at TT, 117 at FF), 145 north port wires unbuffered in the channels; port registers 89.9 ps from the registers' mean at SS (530 of 530 over), aligned to the wrong mean
      - ``top_channel_repeaters.rst``
+   * - T32
+     - top
+     - run of record: ``make`` from the floorplan on T31's synthesized netlist (commit 121b56c's flow; its threshold ECO on 9c65c04's, unchanged for it), repeater rows in the channels, port registers aligned to the registers' mean, repair on the routes held to 230 ps; six threads, 13 for detailed routing; threshold ECO ``eco_vt``
+     - -14.3 on the first routes, -5.6 after round 1 (flow, two corners); routed -50.1, after the threshold ECO -2.1 (one corner a session)
+     - -98.6, -50.2; routed -178.2, after the ECO -2.1
+     - -52.4 and -14.5 on the routes (AXI outputs); routed +0.1, after the ECO +0.6 at FF; 4,739 hold buffers from the tree's repair
+     - 0 on both routes
+     - 0 (46 minutes at 13 threads)
+     - 91 pins over the slew limit at SS (4 at FF); port registers within 33.3 ps (SS) and 31.1 ps (FF) of the registers' mean; a slew repair on the routed top (``eco_route``) made it worse and is off; sign-off SIGNOFF FAIL, 23 pass: clock-pin slew at TT 62.8 ps and one M3 corner spacing (drc, routing) fail, setup -2.076 ps, slew and mutants open
+     - ``top_channel_repeaters.rst``

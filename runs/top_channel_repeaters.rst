@@ -146,3 +146,83 @@ rows: 290 repeaters and 360 tap cells), and the flow read:
        registers' mean at SS
 
 These global-route figures have both corners loaded in one session, as the flow runs.
+
+Detailed routing took 46 minutes at 13 threads to 0 violations. The routed top, read one
+corner a session with the sign-off's functional SDC (T32 base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - T31 routed (as read)
+     - T32 routed (as read)
+   * - pins over 320 ps of slew at SS
+     - 431
+     - 91 (worst 441 ps, band nets from weak drivers)
+   * - setup at SS
+     - not read one corner at a time
+     - -50.1 ps (TNS -178.2), ``s_axi_rresp[1]`` through two hold buffers and its channel wire
+   * - hold at FF
+     - -9.8 ps (two corners loaded)
+     - +0.1 ps
+
+A slew repair on the routed database (``eco_route.tcl``, variant ``eco_route``) was tried
+on it: 124 nets over 280 ps repaired on the final extraction, 589 cells added, resized or
+moved by the legalizer, 6,562 nets routed again through the incremental router (which did
+not stop with GRT-0183 on these routes) and the detailed router (0 violations after its
+iterations). Its first try stopped after ten minutes of detailed routing on a scan enable
+without access beside a moved cell (DRT-1231), and its retry on ODB-0269; the second try freed
+the nets of every cell within 1 um of a changed one. It made the top worse: 197 pins over the
+limit at SS (worst 870 ps, at the resizer's wire buffers), setup -109.8 ps (TNS -2,454 ps) and
+hold -10.1 ps at FF. The new routes were not read further; the stage is off by default
+(``TOP_ROUTE_ECO = 0``), and the threshold ECO reads the routed top as before.
+
+Sign-off of T32
+===============
+
+The threshold ECO on the routed top (208 cells faster, 9 slower, no cell moved, no wire
+changed) read setup -2.1 ps and hold +0.6 ps in the flow. The complete ``signoff run
+--record`` (twelve jobs, 34 minutes, on commit 9c65c04 with the pending list and the
+``TOP_ROUTE_ECO`` default of the next commit) said **SIGNOFF FAIL**, 23 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What failed
+   * - clocks
+     - FAIL
+     - clock-pin slew 62.8 ps at TT against 60 at 2 of 9,287 pins (worst
+       ``u_distributor.in_data[231]``); the port register items pass at every corner
+   * - drc, routing
+     - FAIL
+     - one M3 corner spacing at (339.72, 7.39) um between a clock net and ``net1414``
+       (M3.S.6 in the deck); the detailed router had counted 0
+   * - slack
+     - open
+     - setup -2.076 ps at SS in func, ``u_distributor.g_fanout[0].data_q[28]`` into engine 0's
+       ``blk_data[28]``, 1 of 20,607 endpoints; hold met
+   * - electrical
+     - open
+     - 91 pins over the slew limit at SS, 5 at TT, 4 at FF (worst 441 ps)
+   * - mutants
+     - open
+     - 24 of 30, the same six survivors; the command again did not try them
+   * - the other 23
+     - PASS
+     - among them LVS, IR, gate-level simulation, levels and goals (die area 156,191 um2)
+
+The clock-pin slew most likely comes from the port clock step taking tree buffers out under
+late port groups after the long leaves were split (not traced pin by pin); the corner spacing
+is one spot. Both are pending rows now, with the slack and slew rows carrying T32's figures.
+
+The project's own checks on T32's and E7 vt rebuilt's final netlists: cell shares pass (SLVT
+18.03% of the lane, 99.26% of flops behind gates), flat utilization 53.6% passes, four-state
+passes (1,974 cycles, 0 errors), flat timing fails (func setup -22.8 ps at SS on 3 endpoints,
+hold -18.2 ps at FF on 103 endpoints in both modes). The top's scan shift simulation through
+every chain was started and had not finished when this record was written; power ratios,
+MBIST and lane IR were not run on these netlists.
+
+.. image:: top_t32_route.png
+   :alt: T32 routed, placement density

@@ -81,9 +81,11 @@ TOP_VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_vt
 
 # Slew repair on the routed top, as the variant eco_route, ahead of the threshold ECO
 # The nets still over the limit on the extracted wires are repaired to TOP_ECO_SLEW_LIMIT_PS,
-# the new and resized cells placed and their nets routed again (eco_route.tcl).
-# TOP_ROUTE_ECO = 0 gives the threshold ECO the routed top itself.
-TOP_ROUTE_ECO ?= 1
+# the new and resized cells placed and their nets routed again (eco_route.tcl). On T32 it
+# made things worse (197 pins over the limit at SS against 91, setup -109.8 against -50.1 ps,
+# runs/top_channel_repeaters.rst), so it is off: TOP_ROUTE_ECO = 0 gives the threshold ECO the
+# routed top itself.
+TOP_ROUTE_ECO ?= 0
 TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_route
 TOP_ROUTE_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_route
 TOP_ECO_SLEW_LIMIT_PS ?= 280

@@ -7,7 +7,7 @@ hardened engine partitions (`cdpd_engine`), maps every rail through an arcsine s
 with a drive gain and bias trimmed from a monitor photodiode, and returns 12 pairs of 8-bit DAC
 codes per clock. The target is ASAP7 at 1.125 GHz. The top level is `cdpd_top`.
 
-![The routed top in its present outline, the six engines in one line over the south band, placement density (run T31)](runs/top_t31_route.png)
+![The routed top in its present outline, the six engines in one line over the south band, placement density (run T32)](runs/top_t32_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst` and the chip-level notes are `doc/integration.rst`.
@@ -41,41 +41,51 @@ in 2 h 38 min to the same wire, timing and power; the rebuilt engine's complete 
 mutants 29 of 30 and port skew 43.1 ps of the 44.4 allowed. MBIST and scan shift pass on its
 netlist.
 
-The top's global routes have had no overflow since T28, and T28 nearly met timing after two
-rounds of repair on the routes (setup -8.4 ps, hold -6.7 ps; `runs/top_congestion.rst`). Two
-probes on this machine (T29, T30, `runs/top_port_clock.rst`) read the sign-off's two clock
-rules on that flow's tree: the registers on the ports spread from -40.3 to +44.0 ps around
-their mean at SS against 44.4 ps allowed, with the shaper inputs' clock gates 70 to 101 ps
-early, and 106 clock pins had more than the 60 ps of slew allowed at TT (128 ps at worst),
-on leaves whose loads lie far apart along the band. The shaper input registers now run on the
-free clock (commit ff276f4), and a step after the tree (`port_clock.tcl`) cuts long leaves into
-40 um runs with a buffer each, lets the AXI slave's gates drive their registers directly or
-through one buffer, and delays early groups of port registers to the latest group. On the
-placed top of T31, the run of record from synthesis (its stages up to placement on commit
-7d9e372, its tree on c1664cc and its global routes on fbeed36, each stage on the same inputs
-as at fbeed36), the port
-registers then read -13.0 to +10.7 ps at SS and -8.8 to +10.5 ps at FF around their mean
-after the tree's repair, which took 6,728 hold buffers. Its global
-routes, after one round of repair, have no overflow and read setup -11.4 ps (TNS -71.7 ps) and
-hold -11.6 ps, with the port registers -13.9 to +13.4 ps around their mean at SS
-(`runs/top_port_clock.rst`); a second round, the default until then, had detoured the routes
-(-127.8 ps), so one round is now the default. T31's detailed route ended with no violation
-(856,235 um of wire), but the routed top read -148.5 ps of setup (TNS -2,073 ps) and -9.8 ps
-of hold, and its threshold ECO (variant `eco_vt`, `flow/cdpd_top/eco_vt.tcl`, 559 cells
-faster and 30 slower, no cell moved and no wire changed) left -31.4 ps on one endpoint and
-+0.6 ps of hold, with 431 pins over the slew limit, the worst at the inputs of the
-resizer's wire buffers on nets that the detailed router lengthened. The cause was not read
-before the stop, and no sign-off of the top has run since T9's on the old outline (SIGNOFF
-FAIL, 21 passed; `runs/top_route.rst`). What stays open is in `signoff/pending`: the top's slack,
-electrical rules, port clock skew, mutants and outline (routed), flat timing and the
-half-load power ratio.
+The top's run of record is T32 (`runs/top_channel_repeaters.rst`), rebuilt from the
+floorplan on T31's synthesized netlist. T31, the previous run of record, was read by the
+sign-off for the first time in this work: setup and hold met at every mode and corner (one
+corner a session; the flow's own view with two corners loaded had read -31.4 ps), its DRC and
+LVS passed, but 431 pins broke the slew limit at SS and its port registers sat 89.9 ps from
+the mean clock arrival of all registers, against 44.4 ps. Both had one cause each. The
+AXI, monitor and scan ports stand on the north edge and their logic in the south band, and
+their 145 wires ran 246 um down the channels between the engines with no buffer between the
+two ends, because the channels had no rows (up to 1.03 ns of slew on M3). And the flow had
+aligned the port registers to the latest group of port registers, where the sign-off
+measures them from the mean of all the clock's registers.
+
+T32 gives each channel two windows of 18 repeater rows, at a third and two thirds of the
+engines' height, with a BUFx4 repeater on every north port's wire in each window (290, all
+in the rows, `make top-floorplan-check`); the tree step now splits long leaves by copies of
+their buffer on the same net and aligns the port registers to the registers' mean, and the
+repair on the global routes holds the nets it repairs to 230 ps, for the extraction's higher
+capacitance. Its global routes have no overflow (963,082 um; setup -5.6 ps, hold -14.5 ps in
+the flow's view), its detailed route 0 violations in 46 minutes. Read one corner a session,
+the routed T32 has 91 pins over the slew limit at SS (T31: 431), its port registers within
+33.3 ps of the registers' mean at SS and 31.1 ps at FF, hold +0.1 ps at FF and setup -50.1 ps
+at SS on an AXI output; its threshold ECO (208 cells faster, 9 slower, no cell moved) leaves
+setup -2.1 ps on one endpoint and hold +0.6 ps. A slew repair on the routed database
+(`eco_route.tcl`) was tried and made the top worse (197 pins over, -109.8 ps), so it is off.
+
+T32's complete `signoff run --record` (twelve jobs, started on commit 9c65c04 with the changes
+to `signoff/pending` and `flow/cdpd_top/top.mk` that the next commit holds) says **SIGNOFF
+FAIL** (23 checks pass): three fail outside the pending list, the clock-pin slew at TT (62.8 ps
+against 60 at 2 of 9,287 pins, shaper input registers), and DRC and routing on one M3 corner
+spacing that the detailed router did not count; slack (setup -2.076 ps at SS on one engine input, hold met), electrical (91 pins
+over the slew limit at SS, 5 at TT, 4 at FF) and mutants are open under their rows; the port
+registers' clock check, LVS, IR, gate-level simulation, the levels and the goals (die area
+within the outline goal) pass. The failures are now pending rows with their cause, so the next complete run can at best be OPEN. The
+engine's sign-off is still that of its rebuild (SIGNOFF PASS), whose inputs have not changed.
+What stays open is in `signoff/pending`: the top's slack, slew, clock-pin slew, one routing
+spacing (DRC and routing) and mutants, flat timing over both levels, and the half-load power ratio.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
-the table of runs gives; the project's scripts ran on the netlists that the table names (E5
-and T9 for the top's own checks; the engine's scan shift and MBIST on E7 vt rebuilt). `.ci/run`
-passed on a clean clone of commit 39afa53 in 590 s, with coverage in its function checks and
-the formal runs on the top's mutants; the commit after it changes only this paragraph. The
-figures of T31 come from commit fbeed36's flow.
+the table of runs gives; the project's scripts ran on the netlists that the table names (T32
+with E7 vt rebuilt for cell shares, flat utilization and four-state; E5 and T9 where a row
+still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32's flow is commit
+121b56c's (its threshold ECO ran on 9c65c04's files, unchanged for it), and its sign-off ran on
+9c65c04 as above. `.ci/run` passed on a clean clone of commit 9c65c04 in 1,202 s (beside the
+top's detailed route), with coverage in its function checks and the formal runs on the top's
+mutants.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -93,22 +103,22 @@ figures of T31 come from commit fbeed36's flow.
 | Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures, unchanged) | E7 vt rebuilt by `make` on commit 7d9e372 (engine files of f289d26), complete run with `--record`, `runs/engine_eco_route.rst` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | setup +15.9 ps, hold +4.3 ps over every mode and corner (E7 route 3: setup -119.1 ps on 8 input paths) | E7 vt and E7 vt rebuilt, complete runs | met |
 | Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes (port skew 43.1 ps) | E7 vt rebuilt, complete run | met |
-| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing, LVS and DRC pass (DRC: the deck's 3 items over the 402 windows that the command chose, 7,041 s) | T9, complete run on 82a50bf, `runs/top_route.rst` | met |
-| Top sign-off | pass | complete run: SIGNOFF FAIL, 21 pass, 4 not applicable; drc and constrained failed on stale pending rows alone (removed), levels on a stale engine report; slack, electrical, clocks, mutants and gatesim open (gatesim since passed 24 of 24, `--only gatesim` on c71b564) | T9, complete run on 82a50bf, `runs/top_route.rst` | open |
-| Top setup and hold | closed | T31 routed with its threshold ECO, the flow's view: setup -31.4 ps (one endpoint), hold +0.6 ps; last sign-off T9: setup -427.6 ps, hold -191.5 ps at FF | T31 `eco_vt` stage, `runs/top_port_clock.rst`; T9 | open |
-| Top port register clocks | within 44.4 ps of their mean, every corner | -13.9 to +13.4 ps at SS and -7.9 to +10.7 ps at FF on T31's global routes (T9's sign-off: 92.1 ps) | T31, clock report on the routes, `runs/top_port_clock.rst` | open until signed off |
-| Flat timing over both levels | closed, every mode and corner | func setup -427.6 ps at SS, hold -98.0 ps at SS and -191.5 ps at FF; shift setup met, same hold misses | T9, `scripts/flat_timing.py` | open |
-| SLVT share of cells | <= 25% | 14.37% of the lane (engine 15.19%, top 8.32%) | `scripts/cell_shares.py` on the engine's ECO netlist and T9's final netlist | met |
-| Flops behind clock gates | >= 90% | 99.64% of the lane (89,966 of 90,288) | `scripts/cell_shares.py`, as above | met |
+| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off LVS passes; DRC (M3.S.6) and routing both find one M3 corner spacing, at (339.72, 7.39) um between a clock net and net1414 | T32, complete run | open |
+| Top sign-off | pass | complete run: SIGNOFF FAIL, 23 pass; clocks (clock-pin slew 62.8 ps at TT at 2 pins, against 60), drc and routing (one M3 corner spacing) fail, slack, electrical and mutants open (T9: SIGNOFF FAIL, 21 pass) | T32, complete run with `--record` on 9c65c04, `runs/top_channel_repeaters.rst` | open |
+| Top setup and hold | closed | setup -2.076 ps at SS on one engine input (1 of 20,607 endpoints), hold met at every mode and corner (T31 at sign-off: met) | T32, complete run | open |
+| Top port register clocks | within 44.4 ps of the registers' mean, every corner | pass at every corner in the sign-off (the flow's reading: within 33.3 ps at SS and 31.1 ps at FF); T31: 89.9 ps | T32, complete run | met |
+| Flat timing over both levels | closed, every mode and corner | func setup -22.8 ps at SS (3 endpoints), hold -18.2 ps at FF in both modes (103 endpoints); shift setup and SS hold met (T9: -427.6 and -191.5 ps) | T32 with E7 vt rebuilt, `scripts/flat_timing.py` | open |
+| SLVT share of cells | <= 25% | 18.03% of the lane (engine 18.88%, top 11.80%) | `scripts/cell_shares.py` on E7 vt rebuilt's and T32's final netlists | met |
+| Flops behind clock gates | >= 90% | 99.26% of the lane (90,979 of 91,655) | `scripts/cell_shares.py`, as above | met |
 | Idle / full-load standard-cell power | <= 15% | 2.59% (10.36 of 400.32 mW) | `scripts/power_ratios.py` on the engine's ECO netlist and T9's final netlist, TT | met |
 | Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
-| Flat utilization at the start | 53% | 53.3% (T15's line: 53.6%; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on the floorplans of E7 and T18 | met |
-| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81; T31 routed in it with no router violation | T18 to T31, floorplan check on T28 (53.7% flat) | met at the floorplan and routed; open until signed off |
+| Flat utilization at the start | 53% | 53.6% (T32's floorplan; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on T32 | met |
+| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 | T32, complete run (goals pass) | met |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
 | Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 vt and E7 vt rebuilt (engine; also E7 route 3), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 vt |
 | MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 vt rebuilt and E7 vt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
-| No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,968 cycles, 0 errors) | T9 with the engine's ECO, `scripts/four_state_reset.py` | met |
+| No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T32 with E7 vt rebuilt, `scripts/four_state_reset.py` | met |
 
 ## RTL freeze
 
@@ -223,3 +233,5 @@ with `-k` to see every failure. `make handoff` builds the hand-off views (GDS, L
 for each corner, netlist, SPEF and SDC) under `build/handoff/`. `make top-eco` is the
 experiment of `runs/top_eco.rst`: repair on the routed top and a new route, as the flow's
 variant `eco`; it was judged at global routing only, and the hand-off does not read it.
+`make -f flow/cdpd_top/top.mk top-eco-vt TOP_ROUTE_ECO=1` puts the slew repair on the routed top
+(variant `eco_route`) ahead of the threshold ECO; it made T32 worse and is off by default.
