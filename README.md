@@ -80,7 +80,8 @@ spacing (DRC and routing) and mutants, flat timing over both levels, and the hal
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (T32
-with E7 vt rebuilt for cell shares, flat utilization and four-state; E5 and T9 where a row
+with E7 vt rebuilt for cell shares, flat utilization, four-state, flat timing and the lane's scan
+shift; E5 and T9 where a row
 still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32's flow is commit
 121b56c's (its threshold ECO ran on 9c65c04's files, unchanged for it), and its sign-off ran on
 9c65c04 as above. `.ci/run` passed on a clean clone of commit 9c65c04 in 1,202 s (beside the
@@ -116,7 +117,7 @@ mutants.
 | Flat utilization at the start | 53% | 53.6% (T32's floorplan; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on T32 | met |
 | Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 | T32, complete run (goals pass) | met |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
-| Scan shift through every chain | pass | engine: 2 chains of 6,864 flops; lane: 14 chains, 90,280 flops (the top's core_clk chain of 7,807, its axi_clk chain of 105, and the engines' 12); both top chains are now on the core clock, not yet run on a netlist | E7 vt and E7 vt rebuilt (engine; also E7 route 3), E5 and E6 with the ECO, and T9, `scripts/scan_shift.py` | met on T9 and E7 vt |
+| Scan shift through every chain | pass | lane: 14 chains, 91,639 flops, each matches its pattern after its length in cycles (2,178 s); engine: 2 chains of 6,864 flops | T32 with E7 vt rebuilt (lane), E7 vt rebuilt (engine), `scripts/scan_shift.py` | met |
 | MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 vt rebuilt and E7 vt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T32 with E7 vt rebuilt, `scripts/four_state_reset.py` | met |
 
