@@ -84,9 +84,9 @@ with E7 vt rebuilt for cell shares, flat utilization, four-state, flat timing an
 shift; E5 and T9 where a row
 still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32's flow is commit
 121b56c's (its threshold ECO ran on 9c65c04's files, unchanged for it), and its sign-off ran on
-9c65c04 as above. `.ci/run` passed on a clean clone of commit 9c65c04 in 1,202 s (beside the
-top's detailed route), with coverage in its function checks and the formal runs on the top's
-mutants.
+9c65c04 as above. `.ci/run` passed on a clean clone of commit f0e52dd in 657 s (and of 9c65c04 in 1,202 s,
+beside the top's detailed route), with coverage in its function checks and the formal runs on
+the top's mutants; the commits after f0e52dd change only records and this text.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
