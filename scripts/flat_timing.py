@@ -10,7 +10,9 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import lane_netlist
+import spef_stitch
 from lane_netlist import ROOT, NetlistError
+from spef_stitch import StitchError
 
 HELD_GATE = re.compile(r'(timing_type\s*:\s*combinational_fall;\s*)when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";')
 FIGURES = re.compile(r"^FLAT_FIGURES (\S+) (\S+) setup (\S+) (\S+) (\d+) hold (\S+) (\S+) (\d+)$", re.M)
@@ -33,13 +35,32 @@ def mend(libraries, folder):
     return mended
 
 
-def session(args, mode, corner, libraries):
+def corner_spef(args, corner):
+    return str(args.top_spef).replace("{corner}", corner), str(args.engine_spef).replace("{corner}", corner)
+
+
+def stitch(args):
+    """The stitched SPEF and its list of engine pins, for each corner."""
+    stitched = {}
+    made = {}
+    for corner in args.corners:
+        pair = corner_spef(args, corner)
+        if pair not in made:
+            output = args.log_dir / f"stitched_{corner}.spef"
+            pins = output.with_suffix(".pins")
+            spef_stitch.stitch(*pair, lane_netlist.ENGINE_MODULE, args.engines, output, pins)
+            made[pair] = (output, pins)
+        stitched[corner] = made[pair]
+    return stitched
+
+
+def session(args, mode, corner, libraries, stitched):
     log = args.log_dir / f"{mode}_{corner}.log"
-    spef = {level: str(path).replace("{corner}", corner) for level, path in
-            (("top", args.top_spef), ("engine", args.engine_spef))}
+    top_spef, engine_spef = corner_spef(args, corner)
     environment = dict(os.environ,
                        FLAT_TOP_NETLIST=str(args.top_netlist), FLAT_ENGINE_NETLIST=str(args.engine_netlist),
-                       FLAT_TOP_SPEF=spef["top"], FLAT_ENGINE_SPEF=spef["engine"],
+                       FLAT_TOP_SPEF=top_spef, FLAT_ENGINE_SPEF=engine_spef,
+                       FLAT_STITCHED_SPEF=str(stitched[0]), FLAT_STITCHED_PINS=str(stitched[1]),
                        FLAT_SDC=str(args.sdc).replace("{mode}", mode), FLAT_LIBERTY=" ".join(libraries),
                        FLAT_ENGINES=str(args.engines), FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_ROOT=str(ROOT))
     command = ["sta", "-no_splash", "-exit", str(ROOT / "scripts" / "flat_timing.tcl")]
@@ -79,7 +100,8 @@ def main():
     parser.add_argument("--engines", type=int, help="engine instances (default: NUM_ENGINES of cdpd_pkg)")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
     parser.add_argument("--timeout", type=float, default=3 * 3600, help="seconds a session")
-    parser.add_argument("--log-dir", type=Path, default=ROOT / "build" / "flat_timing")
+    parser.add_argument("--log-dir", type=Path, default=ROOT / "build" / "flat_timing",
+                        help="folder of the logs, the mended Liberty and the stitched SPEF")
     args = parser.parse_args()
 
     try:
@@ -93,7 +115,10 @@ def main():
         (args.log_dir / "liberty").mkdir(exist_ok=True)
         libraries = {corner: mend(lane_netlist.corner_libraries(corner), args.log_dir / "liberty")
                      for corner in args.corners}
-    except (NetlistError, OSError, subprocess.SubprocessError) as error:
+
+        # Join the two halves of each net through an engine pin
+        stitched = stitch(args)
+    except (NetlistError, StitchError, OSError, subprocess.SubprocessError) as error:
         print(f"flat_timing: FAIL, cannot run: {error}")
         return 1
     print(f"flat_timing: {args.top_netlist} with {args.engines} x {args.engine_netlist}")
@@ -101,7 +126,7 @@ def main():
     # Time each mode at each corner
     runs = [(mode, corner) for mode in args.modes for corner in args.corners]
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        outcomes = list(pool.map(lambda run: session(args, *run, libraries[run[1]]), runs))
+        outcomes = list(pool.map(lambda run: session(args, *run, libraries[run[1]], stitched[run[1]]), runs))
 
     # Tabulate
     print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'setup n':>8} "

@@ -22,14 +22,15 @@ proc flat_time {seconds} {
 # Check the inputs
 set flat_mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "?"}]
 set flat_corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "?"}]
-foreach name {FLAT_TOP_NETLIST FLAT_ENGINE_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_SPEF FLAT_SDC FLAT_LIBERTY
-              FLAT_ENGINES FLAT_MODE FLAT_CORNER FLAT_ROOT} {
+foreach name {FLAT_TOP_NETLIST FLAT_ENGINE_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_SPEF FLAT_STITCHED_SPEF
+              FLAT_STITCHED_PINS FLAT_SDC FLAT_LIBERTY FLAT_ENGINES FLAT_MODE FLAT_CORNER FLAT_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     flat_fail "$name is not set"
   }
 }
 foreach path [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_ENGINE_NETLIST) $::env(FLAT_TOP_SPEF) \
-                $::env(FLAT_ENGINE_SPEF) {*}$::env(FLAT_SDC) {*}$::env(FLAT_LIBERTY)] {
+                $::env(FLAT_ENGINE_SPEF) $::env(FLAT_STITCHED_SPEF) $::env(FLAT_STITCHED_PINS) \
+                {*}$::env(FLAT_SDC) {*}$::env(FLAT_LIBERTY)] {
   if {![file readable $path]} {
     flat_fail "$path cannot be read"
   }
@@ -84,15 +85,71 @@ if {[llength $unbound]} {
 }
 puts "flat_timing: $leaves leaf instances, each with a Liberty view"
 
+# Check that every boundary net is stitched
+# Each level's SPEF holds one half of a net that meets cells on both sides of an engine pin.
+# Read in turn, the halves join, but the engine half's coupling capacitance on its port node is
+# lost, because read_spef grounds it only on nodes of the net that the D_NET names.
+set stream [open $::env(FLAT_STITCHED_PINS)]
+set stitched {}
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line instance port
+  dict set stitched "$instance/$port" 1
+}
+close $stream
+set boundaries 0
+set unstitched {}
+foreach engine $engines {
+  set pins [[sta::find_instance $engine] pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    set inside 0
+    set outside 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_hierarchical]} {
+        continue
+      }
+      if {[string first "$engine/" [get_full_name $other]] == 0} {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+    $connected finish
+    if {!$inside || !$outside} {
+      continue
+    }
+    incr boundaries
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {[dict exists $stitched $name]} {
+      dict unset stitched $name
+    } else {
+      lappend unstitched $name
+    }
+  }
+  $pins finish
+}
+if {[llength $unstitched]} {
+  flat_fail "[llength $unstitched] of $boundaries engine pins join nets that are not stitched: [lrange $unstitched 0 4]"
+}
+puts "flat_timing: $boundaries engine pins join cells of both levels, each on a stitched net"
+if {[dict size $stitched]} {
+  puts "flat_timing: [dict size $stitched] stitched engine pins meet cells on one side only: [lrange [dict keys $stitched] 0 4]"
+}
+
 # Read the parasitics of both levels
+# The stitched nets come last and replace the halves of every boundary net.
 proc flat_parasitics {engines} {
   flat_read_spef $::env(FLAT_TOP_SPEF)
   foreach path $engines {
     flat_read_spef $::env(FLAT_ENGINE_SPEF) -path $path
   }
+  flat_read_spef $::env(FLAT_STITCHED_SPEF)
 }
 flat_parasitics $engines
-puts "flat_timing: read $::env(FLAT_TOP_SPEF), and $::env(FLAT_ENGINE_SPEF) once for each engine"
+puts "flat_timing: read $::env(FLAT_TOP_SPEF), $::env(FLAT_ENGINE_SPEF) once for each engine,\
+  and the stitched nets $::env(FLAT_STITCHED_SPEF)"
 
 # Keep the port budgets on the top's own registers
 # The sign-off of the top sees each engine as a block, whose registers take no part in the mean

@@ -108,7 +108,7 @@ the top's mutants; the commits after f0e52dd change only records and this text.
 | Top sign-off | pass | complete run: SIGNOFF FAIL, 23 pass; clocks (clock-pin slew 62.8 ps at TT at 2 pins, against 60), drc and routing (one M3 corner spacing) fail, slack, electrical and mutants open (T9: SIGNOFF FAIL, 21 pass) | T32, complete run with `--record` on 9c65c04, `runs/top_channel_repeaters.rst` | open |
 | Top setup and hold | closed | setup -2.076 ps at SS on one engine input (1 of 20,607 endpoints), hold met at every mode and corner (T31 at sign-off: met) | T32, complete run | open |
 | Top port register clocks | within 44.4 ps of the registers' mean, every corner | pass at every corner in the sign-off (the flow's reading: within 33.3 ps at SS and 31.1 ps at FF); T31: 89.9 ps | T32, complete run | met |
-| Flat timing over both levels | closed, every mode and corner | func setup -22.8 ps at SS (3 endpoints), hold -18.2 ps at FF in both modes (103 endpoints); shift setup and SS hold met (T9: -427.6 and -191.5 ps) | T32 with E7 vt rebuilt, `scripts/flat_timing.py` | open |
+| Flat timing over both levels | closed, every mode and corner | with the boundary nets stitched: func setup -22.8 ps at SS (3 endpoints, engine 0's ingest), func hold -7.3 ps at FF (97 endpoints, the collector's registers on the engines' outputs); shift not read again (before the stitch: hold -18.2 ps at FF in both modes, shift setup met); the engine's timing views read its boundary paths 15 to 21 ps better than flat timing (see `signoff/pending`) | T32 with E7 vt rebuilt, `scripts/flat_timing.py` | open |
 | SLVT share of cells | <= 25% | 18.03% of the lane (engine 18.88%, top 11.80%) | `scripts/cell_shares.py` on E7 vt rebuilt's and T32's final netlists | met |
 | Flops behind clock gates | >= 90% | 99.26% of the lane (90,979 of 91,655) | `scripts/cell_shares.py`, as above | met |
 | Idle / full-load standard-cell power | <= 15% | 2.59% (10.36 of 400.32 mW) | `scripts/power_ratios.py` on the engine's ECO netlist and T9's final netlist, TT | met |
