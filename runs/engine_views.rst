@@ -136,3 +136,45 @@ the present fast view, ``set_timing_derate -early -cell_delay 0.89`` brought ``b
 every pin read (not read at the whole top). Both change what the top's tree and repair work
 against, so they wait for the top's next run from the tree; until then the top's boundary
 paths read better at the top than they are, and flat timing is the reading that sees them.
+
+Corrected views read at the top
+===============================
+
+Views written as ``flow/common/write_views.tcl`` writes them but with ``set_load 0`` on the
+outputs set before the first timing update (fast and slow) put each arc within 0.1 to 2 ps of
+the engine's own nominal late arrival at the loads that T32 gives it. How OpenSTA applies
+derates to a view, read on small wrappers: a derate on an instance or library cell replaces
+the global factor only for the side that it names; ``-early`` and ``-late -cell_delay`` scale
+the clock-to-output arcs; ``-early -cell_check`` scales the hold constraints, and ``-late
+-cell_check`` scales the setup constraints with their sign (the engine's are negative, so a
+factor over 1 reads better, not worse); a clock uncertainty on the engine's clock pin replaces
+the clock's own there and acts on the view's checks alone. Against the engine alone with its
+5% on-chip variation, each pin read needs an early delay derate of at most 0.916 (FF) and 0.908
+(SS) and a late one of at least 1.092 and 1.068; on the inputs the gap is nearly constant (15
+to 20 ps at FF, up to 30 ps at SS), so a check derate overshoots by up to 31 ps on hold and 50
+ps on setup, and a fixed uncertainty on the engine's clock pin by at most 16 ps.
+
+T32's threshold ECO database, read with the flow's SDC one corner a session (the SPEF read
+before the SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Setup at SS, WNS / TNS / endpoints
+     - Hold at FF, WNS / TNS / endpoints
+   * - present
+     - -2.1 / -2.1 ps / 1
+     - +0.6 ps / 0 / 0
+   * - without the output load
+     - -2.1 / -2.1 ps / 1
+     - -0.9 / -3.1 ps / 5
+   * - without the output load, with derates on the engines (early and late delay 0.90 and
+       1.07, uncertainty 58 ps for setup and 39 ps for hold on the engines' clock pins)
+     - -33.1 / -33.1 ps / 1
+     - -14.8 / -1,800.5 ps / 313
+
+Every violator in the last row is on an engine boundary path: the engines' inputs for setup,
+the collector's ``held`` registers for hold. The last row is a bound on the safe side of flat
+timing's -22.8 and -7.3 ps. It is the repair that the top's next run from the tree has to do;
+neither the views nor the top's constraints were changed in this work.

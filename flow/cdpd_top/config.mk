@@ -171,6 +171,13 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # Leaves with more than TOP_CLOCK_LEAF_SLEW ps of slew at a clock pin after the tree are cut
 # into runs of TOP_CLOCK_LEAF_SPAN um, each with a buffer (port_clock.tcl). On T29's tree this
 # took the clock pins over 60 ps of slew at TT from 106 to none.
+# TOP_CLOCK_LEAF_MODE = x cuts the leaves along x alone, once, after the tree (T32); box cuts
+# them into boxes of TOP_CLOCK_LEAF_SPAN um a side, takes the tree builder's dummy loads off
+# them, and splits again after the port step, whose late groups lose their tree buffers and
+# hang on one leaf (T33: the port registers' clock pins at most 43.7 ps of slew at SS in the
+# flow's estimate, against 107.9 ps in its first start, whose second split cut along x alone and
+# kept the dummy loads).
+export TOP_CLOCK_LEAF_MODE ?= x
 export TOP_CLOCK_LEAF_SLEW ?= 45
 export TOP_CLOCK_LEAF_SPAN ?= 40
 export TOP_CLOCK_LEAF_BUFFER ?= BUFx8_ASAP7_75t_SL

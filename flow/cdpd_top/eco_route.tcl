@@ -1,4 +1,4 @@
-# Top slew repair on the routed database
+# Top slew repair on the routed database, by sizing drivers and splitting clock leaves
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -36,18 +36,236 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair the nets over the limit on the extracted wires, held to TOP_ECO_SLEW_LIMIT_PS
-# The incremental router stopped with GRT-0183 on T9's congested routes; T32's routes had no
-# overflow.
+# Larger cells of a cell's family, at its threshold voltage, smallest first
+# A family shares the name up to the drive (INVx1, INVx2, ... BUFx12f) and has the same pins.
+# Cells that the flow does not use are left out.
+proc eco_larger_masters { master } {
+  if { ![regexp {^(.+?)x(\d+)(f?)(_ASAP7_75t_\w+)$} [$master getName] -> stem drive fast suffix] } {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if { ![regexp {^(.+?)x(\d+)(f?)(_ASAP7_75t_\w+)$} $name -> other_stem other_drive other_fast other_suffix]
+           || $other_stem != $stem || $other_suffix != $suffix } {
+        continue
+      }
+      if { $other_drive <= $drive } {
+        continue
+      }
+      set skip 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $name] } {
+          set skip 1
+        }
+      }
+      if { $skip || [lsort [lmap mterm [$other getMTerms] { $mterm getName }]] != $pins } {
+        continue
+      }
+      lappend found [list $other_drive $other]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+}
+
+# The worst slew on a net's pins, in ps at the slow corner
+proc eco_net_slew { net } {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if { $slew != "" && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Size a net's driver up until its pins are within LIMIT ps, on the extracted wires
+# The wires stay as they are, so the extraction holds for the sized net but for its driver's
+# pins. A driver that no size brings within the limit keeps the size with the least slew.
+# Returns the driver if it was sized.
+proc eco_size_driver { net limit } {
+  set block [ord::get_db_block]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if { [llength $driver] != 1 } {
+    puts "ECO: [get_full_name $net] has no cell driver to size"
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if { $inst == "NULL" || [[$inst getMaster] isBlock] || [sta::is_clock $driver] } {
+    puts "ECO: [get_full_name $net] is driven by [get_full_name $driver], which is not sized here"
+    return ""
+  }
+  set original [$inst getMaster]
+  set start [eco_net_slew $net]
+  set best $original
+  set best_slew $start
+  foreach master [eco_larger_masters $original] {
+    $inst swapMaster $master
+    set slew [eco_net_slew $net]
+    if { $slew < $best_slew } {
+      set best $master
+      set best_slew $slew
+    }
+    if { $slew <= $limit } {
+      break
+    }
+  }
+  if { [$inst getMaster] != $best } {
+    $inst swapMaster $best
+  }
+  puts [format "ECO: %s driven by %s: %s to %s, %.1f to %.1f ps" [get_full_name $net] \
+    [$inst getName] [$original getName] [$best getName] $start $best_slew]
+  return [expr { $best != $original ? $inst : "" }]
+}
+
+# Size the drivers of the nets over TOP_ECO_SLEW_LIMIT_PS on the extracted wires
+# The resizer's repair on T32's routed top buffered the long nets, and their new wires, routed
+# again, broke the limit at 197 pins (up to 870 ps) where 91 had before. A larger driver keeps
+# its net's wire. Sizing a driver loads the net ahead of it, so rounds follow until no net is
+# left or a round sizes nothing.
 file mkdir $::env(REPORTS_DIR)
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
 set_max_transition $::env(TOP_ECO_SLEW_LIMIT_PS) [current_design]
-top_repair_rule_nets
+set sized [dict create]
+for { set round 1 } { $round <= 4 } { incr round } {
+  set nets [top_rule_nets]
+  set count 0
+  foreach net $nets {
+    set inst [eco_size_driver $net $::env(TOP_ECO_SLEW_LIMIT_PS)]
+    if { $inst != "" } {
+      dict set sized [$inst getName] $inst
+      incr count
+    }
+  }
+  puts "ECO: sizing round $round, [llength $nets] nets over $::env(TOP_ECO_SLEW_LIMIT_PS) ps, $count drivers sized"
+  if { $count == 0 } {
+    break
+  }
+}
 set_max_transition $::env(TOP_SLEW_LIMIT_PS) [current_design]
+eco_report "after sizing [dict size $sized] drivers, on the extracted wires"
+report_check_types -max_slew -max_capacitance -violators -format end > $::env(REPORTS_DIR)/6_eco_sized_rules.rpt
 
-# Legalize, and find the new, resized and moved cells
+# Split the nets that sizing leaves over TOP_ECO_SPLIT_SLEW_PS
+# Their slew comes from the wire: on T32, a BUFx3 driving ten loads over 90 um of the band read
+# 424 ps at its farthest load, and 321 ps driven by a BUFx24. The loads beyond the median
+# distance from the driver move to a new buffer halfway between the driver and their middle;
+# a net with one load, such as an engine output's wire to the collector, gets a repeater
+# halfway to it.
+# The nets are chosen on the extracted wires; the buffers are inserted on placement estimates,
+# since the resizer adds no cell on read parasitics (EST-0104), and no timing is read after.
+set split_nets {}
+foreach net [top_rule_nets] {
+  if { [eco_net_slew $net] > $::env(TOP_ECO_SPLIT_SLEW_PS) } {
+    lappend split_nets [sta::sta_to_db_net $net]
+  }
+}
+# Middle of a pin's shapes (an engine's pin lies at its edge, far from the engine's middle)
+proc eco_center { iterm } {
+  set box [$iterm getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+proc eco_split_net { net } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$net getName]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    puts "ECO: $name has no cell driver; not split"
+    return 0
+  }
+  lassign [eco_center $driver] dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [eco_center $iterm] x y
+    lappend loads [list [expr { abs($x - $dx) + abs($y - $dy) }] $x $y $iterm]
+  }
+  if { $loads == {} } {
+    puts "ECO: $name has no load; not split"
+    return 0
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set far [lrange $loads [expr { [llength $loads] / 2 }] end]
+  set x 0
+  set y 0
+  foreach load $far {
+    set x [expr { $x + [lindex $load 1] }]
+    set y [expr { $y + [lindex $load 2] }]
+  }
+  set x [expr { ($dx + double($x) / [llength $far]) / 2.0 / $dbu }]
+  set y [expr { ($dy + double($y) / [llength $far]) / 2.0 / $dbu }]
+  set pins [lmap load $far { sta::find_pin [[[lindex $load 3] getInst] getName]/[[[lindex $load 3] getMTerm] getName] }]
+  insert_buffer -buffer_cell $::env(TOP_ECO_SPLIT_BUFFER) -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_split -net_name eco_split_net
+  puts [format "ECO: %s split, %d of %d loads to a %s at (%.1f, %.1f)" $name [llength $far] \
+    [llength $loads] $::env(TOP_ECO_SPLIT_BUFFER) $x $y]
+  return 1
+}
+if { $split_nets != {} } {
+  estimate_parasitics -placement
+  foreach net $split_nets {
+    eco_split_net $net
+  }
+}
+puts "ECO: [llength $split_nets] nets over $::env(TOP_ECO_SPLIT_SLEW_PS) ps after sizing, split"
+
+# Split the clock leaves over TOP_ECO_CLOCK_SLEW_PS at a clock pin, by copies of their buffer
+# T32's port step hung 22 port registers spread over 82 um on one leaf, and two of them read
+# 62.8 ps of clock slew at TT at sign-off, where 60 is allowed.
+source $::env(CDPD_FLOW)/cdpd_top/clock_leaves.tcl
+port_clock_split_leaves "routed ECO" $::env(TOP_ECO_CLOCK_SLEW_PS) box 0
+# ECO_DRY = 1 stops here, for reading the changes in the log without routing them
+if { [env_var_equals ECO_DRY 1] } {
+  puts "ECO: dry run, stopped before legalization"
+  exit
+}
+
+# Legalize
 log_cmd detailed_placement
+
+# Find the pins without access before routing
+# T32's sizing ECO stopped ten minutes into detailed routing on DRT-1231 at a scan enable among
+# moved cells, and a second detailed route in the same session did not recover (36,736
+# violations, unchanged over fifteen iterations). So the router's pin access step runs alone
+# first; each cell with a pin without access gets a site of padding on both sides and is
+# legalized again with its neighbours, until every pin has access. On the same changes, the
+# step alone found every pin accessible, and the detailed route that followed passed its first
+# iteration without DRT-1231 (T32's third sizing ECO); why the first one stopped was not traced.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set access_args {}
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+for { set round 1 } { 1 } { incr round } {
+  set channel [open $log_file]
+  set log_start [string length [read $channel]]
+  close $channel
+  if { ![catch { pin_access {*}$access_args } message] } {
+    puts "ECO: every pin has access, round $round"
+    break
+  }
+  set channel [open $log_file]
+  set text [string range [read $channel] $log_start end]
+  close $channel
+  set pins [lsort -unique [lmap { all pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
+  if { $round >= 4 || $pins == {} } {
+    utl::error FLW 995 "pin access failed in round $round: $message"
+  }
+  foreach pin_name $pins {
+    set inst [[$block findITerm $pin_name] getInst]
+    puts "ECO: no access to $pin_name, [$inst getName] padded by a site"
+    dpl::set_padding_inst $inst 1 1
+  }
+  log_cmd detailed_placement
+}
+
+# Find the new, resized and moved cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -104,6 +322,16 @@ foreach inst $changed {
     }
   }
 }
+# And the nets named in ECO_FREE_NETS, whose wires the sign-off's rule deck marked
+if { [env_var_exists_and_non_empty ECO_FREE_NETS] } {
+  foreach name $::env(ECO_FREE_NETS) {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      utl::error FLW 993 "ECO_FREE_NETS names $name, which is not a net of this top"
+    }
+    dict set changed_nets $name $net
+  }
+}
 dict for { name net } $changed_nets {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -123,35 +351,10 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# Route, and free every pin that the router found without access
-# DRT-1231 names the pin in the log only, so the log is read for it, from where the attempt
-# began. An ECO's detailed route on a routed block can stop so on nets that were not touched.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for { set attempt 1 } { 1 } { incr attempt } {
-  set channel [open $log_file]
-  set log_start [string length [read $channel]]
-  close $channel
-  if { ![catch { detailed_route {*}$route_args } message] } {
-    break
-  }
-  set channel [open $log_file]
-  set text [string range [read $channel] $log_start end]
-  close $channel
-  set pins [lsort -unique [lmap { all pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
-  if { $attempt >= 4 || $pins == {} } {
-    utl::error FLW 992 "detailed routing failed on attempt $attempt: $message"
-  }
-  global_route -start_incremental
-  foreach pin_name $pins {
-    set net [[$block findITerm $pin_name] getNet]
-    puts "ECO: attempt $attempt stopped at $pin_name, routing [$net getName] again"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # Without a report file: with one, this call stopped at ODB-0269 in T32's first ECO
-  global_route -end_incremental -allow_congestion
-}
+# Route
+# A detailed route that stops here is not tried again in the same session: after T32's stop on
+# DRT-1231, a second call went on from the first one's state and did not converge.
+log_cmd detailed_route {*}$route_args
 
 # Fill and connect the supplies
 log_cmd filler_placement $::env(FILL_CELLS)

@@ -10,33 +10,12 @@
 # tree that serves port registers alone.
 
 source $::env(CDPD_FLOW)/cdpd_top/clock_report.tcl
+source $::env(CDPD_FLOW)/cdpd_top/clock_leaves.tcl
 set port_clock_tolerance $::env(TOP_PORT_CLOCK_TOLERANCE)
 set port_clock_rounds $::env(TOP_PORT_CLOCK_ROUNDS)
 set port_clock_block [ord::get_db_block]
 set port_clock_direct 16
 set dbu [$port_clock_block getDbUnitsPerMicron]
-
-proc port_clock_is_gate { inst } {
-  string match ICG* [[$inst getMaster] getName]
-}
-
-# The tree builder's dummy loads, which balance a branch
-proc port_clock_is_dummy { inst } {
-  string match clkload* [$inst getName]
-}
-
-proc port_clock_is_buffer { inst } {
-  string match BUF* [[$inst getMaster] getName]
-}
-
-# Clock input and output of a tree cell
-proc port_clock_input { inst } {
-  $inst findITerm [expr { [port_clock_is_gate $inst] ? "CLK" : "A" }]
-}
-
-proc port_clock_output { inst } {
-  $inst findITerm [expr { [port_clock_is_gate $inst] ? "GCLK" : "Y" }]
-}
 
 # Collect the sinks below a tree cell, following buffers and gates
 proc port_clock_sinks { inst } {
@@ -74,10 +53,6 @@ proc port_clock_input_of { inst } {
   utl::error FLW 981 "no clock pin on [$inst getName]"
 }
 
-proc port_clock_pin { iterm } {
-  sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
 proc port_clock_arrival { inst } {
   get_property [port_clock_pin [port_clock_input_of $inst]] arrival_max_rise
 }
@@ -97,98 +72,7 @@ proc port_clock_register_mean { } {
   return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
-# Split the tree's long leaves
-# The tree builder left leaves whose registers lie up to a few hundred microns apart along
-# the band, with 128 ps of slew at TT at their clock pins (T30), where the sign-off allows 60.
-# Each such leaf's loads are cut into runs of at most TOP_CLOCK_LEAF_SPAN um along x. A leaf
-# buffer is copied for each further run, beside it on the same input net, so that its registers
-# keep their level of the tree: a buffer below the leaf for each run (T31) clocked those
-# registers up to 80 ps after the others. A clock gate's leaf gets a buffer for each run.
-set leaf_span [expr { $::env(TOP_CLOCK_LEAF_SPAN) * $dbu }]
-set leaf_slew $::env(TOP_CLOCK_LEAF_SLEW)
-set split 0
-set leaf_count 0
-foreach inst [$port_clock_block getInsts] {
-  if { !([port_clock_is_buffer $inst] || [port_clock_is_gate $inst]) } {
-    continue
-  }
-  set net [[port_clock_output $inst] getNet]
-  if { $net == "NULL" || ![sta::is_clock [port_clock_pin [port_clock_output $inst]]] } {
-    continue
-  }
-  set sinks {}
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] || [port_clock_is_dummy [$iterm getInst]] } {
-      continue
-    }
-    set load [$iterm getInst]
-    if { [[$load getMaster] isBlock] } {
-      set sinks {}
-      break
-    }
-    lassign [$load getLocation] x y
-    lappend sinks [list $x $y $iterm]
-    set worst [expr { max($worst, [get_property [port_clock_pin $iterm] slew_max]) }]
-  }
-  if { [llength $sinks] < 2 || $worst <= $leaf_slew } {
-    continue
-  }
-  incr leaf_count
-  set runs {}
-  set run {}
-  foreach sink [lsort -integer -index 0 $sinks] {
-    if { [llength $run] > 0 && [lindex $sink 0] - [lindex $run 0 0] > $leaf_span } {
-      lappend runs $run
-      set run {}
-    }
-    lappend run $sink
-  }
-  lappend runs $run
-  set copy [port_clock_is_buffer $inst]
-  set first 1
-  foreach run $runs {
-    set x 0
-    set y 0
-    foreach sink $run {
-      set x [expr { $x + [lindex $sink 0] }]
-      set y [expr { $y + [lindex $sink 1] }]
-    }
-    set count [llength $run]
-    set x [expr { round(double($x) / $count) }]
-    set y [expr { round(double($y) / $count) }]
-    if { $copy && $first } {
-      # The first run stays on the leaf buffer, moved to its middle
-      $inst setLocation $x $y
-      set first 0
-      continue
-    }
-    set name clock_leaf_$split
-    incr split
-    if { !$copy } {
-      insert_buffer -buffer_cell $::env(TOP_CLOCK_LEAF_BUFFER) \
-        -load_pins [lmap sink $run { port_clock_pin [lindex $sink 2] }] \
-        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-        -buffer_name $name -net_name ${name}_net
-      continue
-    }
-    set twin [odb::dbInst_create $port_clock_block [$inst getMaster] $name]
-    set twin_net [odb::dbNet_create $port_clock_block ${name}_net]
-    $twin_net setSigType CLOCK
-    [port_clock_input $twin] connect [[port_clock_input $inst] getNet]
-    [port_clock_output $twin] connect $twin_net
-    foreach sink $run {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-  }
-}
-global_connect
-estimate_parasitics -placement
-puts "Clock leaves: $leaf_count over $leaf_slew ps of slew, $split buffers added"
+port_clock_split_leaves "after the tree" $::env(TOP_CLOCK_LEAF_SLEW) $::env(TOP_CLOCK_LEAF_MODE)
 
 set cells [port_path_cells]
 set gates [dict filter $cells script { name inst } { port_clock_is_gate $inst }]
@@ -477,6 +361,15 @@ for { set round 1 } { $round <= $port_clock_rounds } { incr round } {
   if { $inserted == 0 && $collapsed == 0 } {
     break
   }
+}
+
+# Split the leaves that the port step made long again (TOP_CLOCK_LEAF_MODE = box)
+# Taking the tree buffers out from under a late group hangs its registers on one leaf: on T32's
+# tree, clkbuf_3_7_0_clk_regs then drove 22 port registers spread over 82 x 34 um, and two of
+# them read 62.8 ps of clock slew at TT at sign-off, over the limit of 60. Copies of the leaf's
+# buffer on its own input net keep those registers at their level of the tree.
+if { $::env(TOP_CLOCK_LEAF_MODE) == "box" } {
+  port_clock_split_leaves "after the port step" $::env(TOP_CLOCK_LEAF_SLEW) box
 }
 
 # Report the port registers' spread from the mean of all registers

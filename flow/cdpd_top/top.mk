@@ -80,22 +80,36 @@ TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_vt
 TOP_VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_vt
 
 # Slew repair on the routed top, as the variant eco_route, ahead of the threshold ECO
-# The nets still over the limit on the extracted wires are repaired to TOP_ECO_SLEW_LIMIT_PS,
-# the new and resized cells placed and their nets routed again (eco_route.tcl). On T32 it
-# made things worse (197 pins over the limit at SS against 91, setup -109.8 against -50.1 ps,
-# runs/top_channel_repeaters.rst), so it is off: TOP_ROUTE_ECO = 0 gives the threshold ECO the
-# routed top itself.
-TOP_ROUTE_ECO ?= 0
+# On the extracted wires of the routed top, the drivers of the nets over TOP_ECO_SLEW_LIMIT_PS
+# at SS are sized up within their family, the nets that sizing leaves over
+# TOP_ECO_SPLIT_SLEW_PS get a buffer for their far loads, and the clock leaves with more than
+# TOP_ECO_CLOCK_SLEW_PS at a clock pin at SS are split by copies of their buffer; the changed
+# cells are legalized and their nets, with those of their neighbours and the nets named in
+# TOP_ECO_FREE_NETS, routed again (eco_route.tcl). Its first form, the resizer's repair of
+# each net, buffered the long nets and made T32 worse (197 pins over the limit at SS against
+# 91, runs/top_channel_repeaters.rst). TOP_ROUTE_ECO = 0 gives the threshold ECO the routed top
+# itself. The clock limit: T32's worst clock pin read 73.3 ps at SS and 62.8 at TT, where the
+# sign-off allows 60 at TT.
+TOP_ROUTE_ECO ?= 1
 TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_route
 TOP_ROUTE_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_route
-TOP_ECO_SLEW_LIMIT_PS ?= 280
+TOP_ECO_SLEW_LIMIT_PS ?= 260
+TOP_ECO_CLOCK_SLEW_PS ?= 62
+TOP_ECO_SPLIT_SLEW_PS ?= 300
+TOP_ECO_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_R
+# Nets whose wires the sign-off's rule deck marked on the routed top: T32's net1414, in an M3
+# corner spacing with a clock net at (339.723, 7.386) um that the detailed router did not count
+TOP_ECO_FREE_NETS ?= net1414
 TOP_VT_BASE = $(if $(filter 1,$(TOP_ROUTE_ECO)),$(TOP_ROUTE_RESULTS),$(TOP_RESULTS))
 
 $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-  $(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl $(CDPD_ROOT)/flow/cdpd_top/rule_repair.tcl
+  $(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl $(CDPD_ROOT)/flow/cdpd_top/rule_repair.tcl \
+  $(CDPD_ROOT)/flow/cdpd_top/clock_leaves.tcl
 	$(TOP_ROUTE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_route ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_FREE_REACH_UM=1 \
-	  TOP_ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS)
+	  TOP_ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS) TOP_ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
+	  TOP_ECO_SPLIT_SLEW_PS=$(TOP_ECO_SPLIT_SLEW_PS) TOP_ECO_SPLIT_BUFFER=$(TOP_ECO_SPLIT_BUFFER) \
+	  ECO_FREE_NETS="$(TOP_ECO_FREE_NETS)"
 
 $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_1_fill.odb
 	cp $(TOP_ROUTE_RESULTS)/6_1_fill.sdc $(TOP_ROUTE_RESULTS)/6_final.sdc
