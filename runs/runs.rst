@@ -570,3 +570,23 @@ detailed router's count of violations.
      - 0 (46 minutes at 13 threads)
      - 91 pins over the slew limit at SS (4 at FF); port registers within 33.3 ps (SS) and 31.1 ps (FF) of the registers' mean; a slew repair on the routed top (``eco_route``) made it worse and is off; sign-off SIGNOFF FAIL, 23 pass: clock-pin slew at TT 62.8 ps and one M3 corner spacing (drc, routing) fail, setup -2.076 ps, slew and mutants open
      - ``top_channel_repeaters.rst``
+   * - T32 ECO
+     - top
+     - run of record: T32's routed database with the sizing ECO (``eco_route``: 178 drivers sized, four nets split, ten clock leaves cut, 885 cells changed or moved, 9,088 nets routed again, commit b09ca4e) and the threshold ECO; 13 threads for its detailed route
+     - routed -89.3 (an AXI output), after the threshold ECO -8.5 (one corner a session); sign-off -8.538
+     - after the threshold ECO -89.8; sign-off -89.8 (21 endpoints)
+     - -5.5 at FF after the ECO; sign-off -5.466 (13 endpoints)
+     - not run (incremental global route of the changed nets)
+     - 0 (55 minutes at 13 threads, from 36,748 after its first iteration)
+     - 3 pins over the slew limit at SS, 1 at TT; clock-pin slew at most 46.6 ps at TT; port registers within 30.2 ps of the mean; sign-off SIGNOFF OPEN, 26 pass: slack, electrical and mutants open, drc and routing pass
+     - ``top_routed_eco.rst``
+   * - T33
+     - top
+     - T32's placement with the tree step again, the leaf cut that commit b09ca4e holds as ``TOP_CLOCK_LEAF_MODE = box`` (run before the mode's switch was written, with the same cut); stopped after global routing, not routed in detail
+     - -15.5 on the first routes, -9.6 after round 1 (flow, two corners)
+     - -61.1 after round 1
+     - -45.8 and -18.4 on the routes; 4,611 hold buffers from the tree's repair
+     - 0 on both routes (961,814 um)
+     - not run
+     - 58 pins over the slew limit on the last global routes; port registers -26.1 to +30.5 ps of the mean at SS after the tree, their clock pins at most 43.7 ps of slew (T32: 79.5)
+     - ``top_routed_eco.rst``

@@ -7,7 +7,7 @@ hardened engine partitions (`cdpd_engine`), maps every rail through an arcsine s
 with a drive gain and bias trimmed from a monitor photodiode, and returns 12 pairs of 8-bit DAC
 codes per clock. The target is ASAP7 at 1.125 GHz. The top level is `cdpd_top`.
 
-![The routed top in its present outline, the six engines in one line over the south band, placement density (run T32)](runs/top_t32_route.png)
+![The routed top in its present outline, the six engines in one line over the south band, placement density (run T32 ECO)](runs/top_t32_eco_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst` and the chip-level notes are `doc/integration.rst`.
@@ -41,52 +41,54 @@ in 2 h 38 min to the same wire, timing and power; the rebuilt engine's complete 
 mutants 29 of 30 and port skew 43.1 ps of the 44.4 allowed. MBIST and scan shift pass on its
 netlist.
 
-The top's run of record is T32 (`runs/top_channel_repeaters.rst`), rebuilt from the
-floorplan on T31's synthesized netlist. T31, the previous run of record, was read by the
-sign-off for the first time in this work: setup and hold met at every mode and corner (one
-corner a session; the flow's own view with two corners loaded had read -31.4 ps), its DRC and
-LVS passed, but 431 pins broke the slew limit at SS and its port registers sat 89.9 ps from
-the mean clock arrival of all registers, against 44.4 ps. Both had one cause each. The
-AXI, monitor and scan ports stand on the north edge and their logic in the south band, and
-their 145 wires ran 246 um down the channels between the engines with no buffer between the
-two ends, because the channels had no rows (up to 1.03 ns of slew on M3). And the flow had
-aligned the port registers to the latest group of port registers, where the sign-off
-measures them from the mean of all the clock's registers.
+The top's run of record is T32 ECO (`runs/top_routed_eco.rst`): the routed T32
+(`runs/top_channel_repeaters.rst`, rebuilt from the floorplan on T31's synthesized netlist,
+with repeater rows in the channels and the port registers aligned to the registers' mean)
+with a sizing ECO on its routed database and the threshold ECO after it. T32's sign-off had
+failed on 91 pins over the slew limit at SS, mostly weak drivers (INVx1, SDFHx1, INVx2) on band
+nets that its second global route had lengthened, on the clock-pin slew at TT at two shaper
+input registers (62.8 ps against 60, a leaf that the port step had given 22 registers over 37 x
+33 um), and on one M3 corner spacing that the detailed router did not count. The ECO
+(`flow/cdpd_top/eco_route.tcl`, `make top-eco-vt`) sizes the drivers of the nets over 260 ps on
+the extracted wires within their family (178 drivers), splits four nets whose slew comes from
+the wire, cuts the ten clock leaves over 62 ps at SS on copies of their buffers, frees the
+marked net, legalizes and routes 9,088 nets again (0 violations in 55 minutes). Its first two
+tries stopped in detailed routing (DRT-1231 at a scan enable, then a second route in the same
+session that did not converge); the third ran the router's pin access alone first.
 
-T32 gives each channel two windows of 18 repeater rows, at a third and two thirds of the
-engines' height, with a BUFx4 repeater on every north port's wire in each window (290, all
-in the rows, `make top-floorplan-check`); the tree step now splits long leaves by copies of
-their buffer on the same net and aligns the port registers to the registers' mean, and the
-repair on the global routes holds the nets it repairs to 230 ps, for the extraction's higher
-capacitance. Its global routes have no overflow (963,082 um; setup -5.6 ps, hold -14.5 ps in
-the flow's view), its detailed route 0 violations in 46 minutes. Read one corner a session,
-the routed T32 has 91 pins over the slew limit at SS (T31: 431), its port registers within
-33.3 ps of the registers' mean at SS and 31.1 ps at FF, hold +0.1 ps at FF and setup -50.1 ps
-at SS on an AXI output; its threshold ECO (208 cells faster, 9 slower, no cell moved) leaves
-setup -2.1 ps on one endpoint and hold +0.6 ps. A slew repair on the routed database
-(`eco_route.tcl`) was tried and made the top worse (197 pins over, -109.8 ps), so it is off.
+T32 ECO's complete `signoff run --record` (twelve jobs, 38 minutes, commit b09ca4e with the
+pending list of the next commit) says **SIGNOFF OPEN** with 26 checks passed (T32: SIGNOFF
+FAIL, 23): the clocks (clock-pin slew at most 46.6 ps at TT, port registers within 30.2 ps of
+the mean), DRC and routing now pass, as do LVS, IR, gate-level simulation, the levels and the
+goals. Open under their rows in `signoff/pending`: slack (setup -8.538 ps at SS on the drop
+counter's registers, 21 endpoints; hold -5.466 ps at FF on 13 endpoints, the ECO's new routes
+having taken setup to -89.3 ps before the threshold ECO), electrical (3 pins over the slew
+limit at SS, up to 335.5 ps, on three wire-dominated nets of 90 to 112 um that the ECO's route
+lengthened) and mutants. The engine's sign-off is still that of its rebuild (SIGNOFF PASS),
+whose inputs have not changed.
 
-T32's complete `signoff run --record` (twelve jobs, started on commit 9c65c04 with the changes
-to `signoff/pending` and `flow/cdpd_top/top.mk` that the next commit holds) says **SIGNOFF
-FAIL** (23 checks pass): three fail outside the pending list, the clock-pin slew at TT (62.8 ps
-against 60 at 2 of 9,287 pins, shaper input registers), and DRC and routing on one M3 corner
-spacing that the detailed router did not count; slack (setup -2.076 ps at SS on one engine input, hold met), electrical (91 pins
-over the slew limit at SS, 5 at TT, 4 at FF) and mutants are open under their rows; the port
-registers' clock check, LVS, IR, gate-level simulation, the levels and the goals (die area
-within the outline goal) pass. The failures are now pending rows with their cause, so the next complete run can at best be OPEN. The
-engine's sign-off is still that of its rebuild (SIGNOFF PASS), whose inputs have not changed.
-What stays open is in `signoff/pending`: the top's slack, slew, clock-pin slew, one routing
-spacing (DRC and routing) and mutants, flat timing over both levels, and the half-load power ratio.
+The engine's timing views, which the top's flow and sign-off read, were found to put the
+engine's outputs 15 to 21 ps late at FF (one late arc, and the views' output load counted again
+with the top's) and to carry none of the engine's on-chip variation on its input constraints
+(`runs/engine_views.rst`). The top's boundary paths therefore read better at the top than
+they are. Read with corrected views and derates on the engines, T32's threshold ECO database
+reads setup -33.1 ps and hold -14.8 ps on 313 endpoints, all on engine boundary paths; that is
+the repair that the top's next run from the tree has to do, and neither the views nor the
+top's constraints were changed here. T33, the tree step again with the leaves cut in boxes
+after the port step, was taken to its global routes (port registers' clock-pin slew 43.7 ps at
+SS against T32's 79.5) and not routed in detail. What stays open is in `signoff/pending`: the
+top's slack, slew and mutants, flat timing over both levels, and the half-load power ratio.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (T32
-with E7 vt rebuilt for cell shares, flat utilization, four-state, flat timing and the lane's scan
-shift; E5 and T9 where a row
-still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32's flow is commit
-121b56c's (its threshold ECO ran on 9c65c04's files, unchanged for it), and its sign-off ran on
-9c65c04 as above. `.ci/run` passed on a clean clone of commit f0e52dd in 657 s (and of 9c65c04 in 1,202 s,
-beside the top's detailed route), with coverage in its function checks and the formal runs on
-the top's mutants; the commits after f0e52dd change only records and this text.
+ECO with E7 vt rebuilt for cell shares, four-state, flat timing, power, lane IR and the lane's
+scan shift, `runs/top_routed_eco.rst`; flat utilization on T32's floorplan; E5 and T9 where a
+row still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32 ECO's flow is
+commit b09ca4e's (T32's own stages ran on commit 121b56c's files, whose leaf cut b09ca4e keeps
+as `TOP_CLOCK_LEAF_MODE = x`, written again as a shared procedure and not rerun), and its
+sign-off ran on b09ca4e as above. `.ci/run` passed on a clean clone of commit b09ca4e in 730 s,
+with coverage in its function checks and the formal runs on the top's mutants; the commits
+after b09ca4e change only records, the pending list and this text.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -104,22 +106,22 @@ the top's mutants; the commits after f0e52dd change only records and this text.
 | Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures, unchanged) | E7 vt rebuilt by `make` on commit 7d9e372 (engine files of f289d26), complete run with `--record`, `runs/engine_eco_route.rst` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | setup +15.9 ps, hold +4.3 ps over every mode and corner (E7 route 3: setup -119.1 ps on 8 input paths) | E7 vt and E7 vt rebuilt, complete runs | met |
 | Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes (port skew 43.1 ps) | E7 vt rebuilt, complete run | met |
-| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off LVS passes; DRC (M3.S.6) and routing both find one M3 corner spacing, at (339.72, 7.39) um between a clock net and net1414 | T32, complete run | open |
-| Top sign-off | pass | complete run: SIGNOFF FAIL, 23 pass; clocks (clock-pin slew 62.8 ps at TT at 2 pins, against 60), drc and routing (one M3 corner spacing) fail, slack, electrical and mutants open (T9: SIGNOFF FAIL, 21 pass) | T32, complete run with `--record` on 9c65c04, `runs/top_channel_repeaters.rst` | open |
-| Top setup and hold | closed | setup -2.076 ps at SS on one engine input (1 of 20,607 endpoints), hold met at every mode and corner (T31 at sign-off: met) | T32, complete run | open |
-| Top port register clocks | within 44.4 ps of the registers' mean, every corner | pass at every corner in the sign-off (the flow's reading: within 33.3 ps at SS and 31.1 ps at FF); T31: 89.9 ps | T32, complete run | met |
-| Flat timing over both levels | closed, every mode and corner | with the boundary nets stitched: func setup -22.8 ps at SS (3 endpoints, engine 0's ingest), func hold -7.3 ps at FF (97 endpoints, the collector's registers on the engines' outputs); shift not read again (before the stitch: hold -18.2 ps at FF in both modes, shift setup met); the engine's timing views read its boundary paths 15 to 21 ps better than flat timing (see `signoff/pending`) | T32 with E7 vt rebuilt, `scripts/flat_timing.py` | open |
-| SLVT share of cells | <= 25% | 18.03% of the lane (engine 18.88%, top 11.80%) | `scripts/cell_shares.py` on E7 vt rebuilt's and T32's final netlists | met |
+| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing (0 opens, 0 violations, 0 shorts), LVS and DRC (258 rules) pass (T32: one M3 corner spacing) | T32 ECO, complete run | met |
+| Top sign-off | pass | complete run: SIGNOFF OPEN, 26 pass; slack, electrical and mutants open under their rows (T32: SIGNOFF FAIL, 23 pass; T9: 21) | T32 ECO, complete run with `--record` on b09ca4e, `runs/top_routed_eco.rst` | open |
+| Top setup and hold | closed | setup -8.538 ps at SS (21 of 20,607 endpoints, the drop counter), hold -5.466 ps at FF (13 of 20,619), +0.5 ps at TT (T32: setup -2.076 ps, hold met); the engine's views read the boundary paths better than they are (`runs/engine_views.rst`) | T32 ECO, complete run | open |
+| Top port register clocks | within 44.4 ps of the registers' mean, every corner | within 30.2 ps (SS), 27.1 ps (TT) and 25.5 ps (FF); clock-pin slew at most 46.6 ps at TT against 60 (T32: 62.8 ps at 2 pins); T31: 89.9 ps | T32 ECO, complete run | met |
+| Flat timing over both levels | closed, every mode and corner | boundary nets stitched: func setup -19.3 ps at SS (24 endpoints), hold -7.6 ps at FF in both modes (134 endpoints), shift setup and SS hold met (T32: -22.8 and -7.3 ps); the engine's views read its boundary paths 15 to 21 ps better than flat timing (see `signoff/pending`) | T32 ECO with E7 vt rebuilt, `scripts/flat_timing.py` | open |
+| SLVT share of cells | <= 25% | 18.03% of the lane (engine 18.88%, top 11.84%) | `scripts/cell_shares.py` on E7 vt rebuilt's and T32 ECO's final netlists | met |
 | Flops behind clock gates | >= 90% | 99.26% of the lane (90,979 of 91,655) | `scripts/cell_shares.py`, as above | met |
-| Idle / full-load standard-cell power | <= 15% | 2.59% (10.36 of 400.32 mW) | `scripts/power_ratios.py` on the engine's ECO netlist and T9's final netlist, TT | met |
-| Half / full-load standard-cell power | <= 58% | 67.70% (271.03 of 400.32 mW) | `scripts/power_ratios.py`, as above | open |
+| Idle / full-load standard-cell power | <= 15% | 3.18% (13.29 of 417.67 mW) | `scripts/power_ratios.py` on E7 vt rebuilt's and T32 ECO's final netlists with their SPEF, TT (T9: 2.59%) | met |
+| Half / full-load standard-cell power | <= 58% | 67.88% (283.51 of 417.67 mW); with six engines, four busy engines carry two thirds of the full traffic | `scripts/power_ratios.py`, as above (T9: 67.70%) | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 53.6% (T32's floorplan; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on T32 | met |
 | Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 | T32, complete run (goals pass) | met |
-| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 1.160% VDD and 1.433% VSS (engine 0.647% and 0.680%, top 0.513% and 0.753%, each at 1.25 x its sign-off power); E6's engine at full load 0.519% and 0.539% | E5, E6 and T9 sign-off, `scripts/lane_ir_drop.py` | met on the old outline |
+| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 0.792% VDD and 0.820% VSS (engine 0.450% and 0.428%, top 0.342% and 0.391%, each at 1.25 x its sign-off power); engine at full load 0.360% and 0.343%, top 0.274% and 0.313% | E7 vt rebuilt's and T32 ECO's sign-off runs, `scripts/lane_ir_drop.py` | met |
 | Scan shift through every chain | pass | lane: 14 chains, 91,639 flops, each matches its pattern after its length in cycles (2,178 s); engine: 2 chains of 6,864 flops | T32 with E7 vt rebuilt (lane), E7 vt rebuilt (engine), `scripts/scan_shift.py` | met |
-| MBIST in netlist simulation | pass | pass on the engine's netlist, and fails with a planted stuck cell | E7 vt rebuilt and E7 vt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
-| No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T32 with E7 vt rebuilt, `scripts/four_state_reset.py` | met |
+| MBIST in netlist simulation | pass | pass on the engine's netlist (392 cycles), and fails with a planted stuck cell in each of its three SRAMs | E7 vt rebuilt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
+| No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T32 ECO with E7 vt rebuilt, `scripts/four_state_reset.py` | met |
 
 ## RTL freeze
 
