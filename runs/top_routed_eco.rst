@@ -250,6 +250,8 @@ where the check reads parasitics, beside the sign-off run:
    * - ``scripts/lane_ir_drop.py``
      - PASS: 0.792% VDD and 0.820% VSS at 1.25 x full load (engine 0.450% and 0.428%, top
        0.342% and 0.391%)
+   * - ``scripts/scan_shift.py --level cdpd_top`` (the lane, 2,293 s)
+     - PASS: 14 chains, 91,639 flops, each matches its pattern after its length in cycles
    * - ``scripts/mbist_sim.py`` on E7 vt rebuilt
      - PASS in 392 cycles; with a planted stuck cell in each SRAM (coefficient stuck at 1,
        forward FFT stuck at 0, inverse FFT stuck at 1, address 42 bit 17) it fails as it

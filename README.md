@@ -86,9 +86,9 @@ scan shift, `runs/top_routed_eco.rst`; flat utilization on T32's floorplan; E5 a
 row still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32 ECO's flow is
 commit b09ca4e's (T32's own stages ran on commit 121b56c's files, whose leaf cut b09ca4e keeps
 as `TOP_CLOCK_LEAF_MODE = x`, written again as a shared procedure and not rerun), and its
-sign-off ran on b09ca4e as above. `.ci/run` passed on a clean clone of commit b09ca4e in 730 s,
+sign-off ran on b09ca4e as above. `.ci/run` passed on clean clones of commits b09ca4e (730 s) and caf5c2f (755 s),
 with coverage in its function checks and the formal runs on the top's mutants; the commits
-after b09ca4e change only records, the pending list and this text.
+after caf5c2f change only records and this text.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -119,7 +119,7 @@ after b09ca4e change only records, the pending list and this text.
 | Flat utilization at the start | 53% | 53.6% (T32's floorplan; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on T32 | met |
 | Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 | T32, complete run (goals pass) | met |
 | Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 0.792% VDD and 0.820% VSS (engine 0.450% and 0.428%, top 0.342% and 0.391%, each at 1.25 x its sign-off power); engine at full load 0.360% and 0.343%, top 0.274% and 0.313% | E7 vt rebuilt's and T32 ECO's sign-off runs, `scripts/lane_ir_drop.py` | met |
-| Scan shift through every chain | pass | lane: 14 chains, 91,639 flops, each matches its pattern after its length in cycles (2,178 s); engine: 2 chains of 6,864 flops | T32 with E7 vt rebuilt (lane), E7 vt rebuilt (engine), `scripts/scan_shift.py` | met |
+| Scan shift through every chain | pass | lane: 14 chains, 91,639 flops, each matches its pattern after its length in cycles (2,293 s); engine: 2 chains of 6,864 flops | T32 ECO with E7 vt rebuilt (lane), E7 vt rebuilt (engine), `scripts/scan_shift.py` | met |
 | MBIST in netlist simulation | pass | pass on the engine's netlist (392 cycles), and fails with a planted stuck cell in each of its three SRAMs | E7 vt rebuilt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T32 ECO with E7 vt rebuilt, `scripts/four_state_reset.py` | met |
 
