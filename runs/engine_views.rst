@@ -178,3 +178,29 @@ Every violator in the last row is on an engine boundary path: the engines' input
 the collector's ``held`` registers for hold. The last row is a bound on the safe side of flat
 timing's -22.8 and -7.3 ps. It is the repair that the top's next run from the tree has to do;
 neither the views nor the top's constraints were changed in this work.
+
+A probe from the tree with them
+===============================
+
+T34 probe: T32's placement taken from the tree step again (leaf cut ``box``), with the
+corrected fast and slow views and the derate and uncertainty lines above appended to the
+flow's SDC, both in a scratch folder and not in the repository (the typical view copied
+unchanged). T32's placement stage was not run again with the new views. The tree's repair
+added 5,456 hold buffers (T33, the same tree on the present views: 4,611). On the global
+routes, in the flow's reading with two corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - T33 (present views)
+     - T34 probe (corrected views, derates)
+   * - first global routes, setup / hold
+     - -15.5 / -45.8 ps
+     - -15.8 / -44.8 ps
+   * - after one round of repair and a whole new route
+     - -9.6 / -18.4 ps, 961,814 um, 58 slew pins
+     - -12.9 / -20.4 ps (the rail maps; AXI outputs for hold), 970,350 um, 60 slew pins
+
+Both have no overflow. The boundary derates cost the tree's repair some 850 hold buffers and
+left the global routes about where T33's are; the probe was not routed in detail.
