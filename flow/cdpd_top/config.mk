@@ -177,7 +177,7 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # hang on one leaf (T33: the port registers' clock pins at most 43.7 ps of slew at SS in the
 # flow's estimate, against 107.9 ps in its first start, whose second split cut along x alone and
 # kept the dummy loads).
-export TOP_CLOCK_LEAF_MODE ?= x
+export TOP_CLOCK_LEAF_MODE ?= box
 export TOP_CLOCK_LEAF_SLEW ?= 45
 export TOP_CLOCK_LEAF_SPAN ?= 40
 export TOP_CLOCK_LEAF_BUFFER ?= BUFx8_ASAP7_75t_SL

@@ -1,4 +1,5 @@
-# Top slew repair on the routed database, by sizing drivers and splitting clock leaves
+# Top slew and hold repair on the routed database, by sizing drivers, splitting clock leaves and
+# delaying hold paths
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -221,6 +222,76 @@ puts "ECO: [llength $split_nets] nets over $::env(TOP_ECO_SPLIT_SLEW_PS) ps afte
 # 62.8 ps of clock slew at TT at sign-off, where 60 is allowed.
 source $::env(CDPD_FLOW)/cdpd_top/clock_leaves.tcl
 port_clock_split_leaves "routed ECO" $::env(TOP_ECO_CLOCK_SLEW_PS) box 0
+
+# Delay the paths under TOP_ECO_HOLD_MARGIN_PS of hold, on the extracted wires
+# The routed top is read with both of the flow's corners; each endpoint under the margin whose
+# setup slack is at least TOP_ECO_HOLD_SETUP_GUARD_PS gets a TOP_ECO_HOLD_BUFFER ahead of its
+# pin, at the pin, in up to five rounds (a BUFx2 added about 7 ps at FF on T32). T32's
+# threshold ECO could not mend hold at FF after its sizing ECO's route (13 endpoints, -5.5 ps),
+# since a slower twin gains only a few ps; a buffer needs the route that this ECO makes anyway.
+# The sized and new cells' nets stand on placement estimates here, every other net on its
+# extracted wires.
+proc eco_pin_center { pin } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [get_ports -quiet [get_full_name $pin]]
+  if { $port != "" } {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set box [$bterm getBBox]
+  } else {
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    set box [$iterm getBBox]
+  }
+  list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+}
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS)
+set hold_guard $::env(TOP_ECO_HOLD_SETUP_GUARD_PS)
+set hold_added 0
+set hold_kept {}
+for { set round 1 } { $round <= 5 } { incr round } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_BASE_RESULTS)/6_final.spef
+  }
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint -slack_max $hold_margin] {
+    lappend ends [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+  }
+  if { [llength $ends] > $::env(TOP_ECO_HOLD_MAX) } {
+    utl::error FLW 989 "[llength $ends] endpoints under $hold_margin ps of hold, more than the ECO's $::env(TOP_ECO_HOLD_MAX)"
+  }
+  set inserted 0
+  foreach end $ends {
+    lassign $end name slack
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      set pin [get_ports $name]
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup == "" || $setup < $hold_guard } {
+      puts [format "ECO: hold at %s (%.1f ps) kept, setup slack %s ps" $name $slack $setup]
+      lappend hold_kept $name
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    lassign [eco_pin_center $pin] x y
+    if { [catch { insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -net $net -load_pins $pin \
+                    -location [list $x $y] -buffer_name eco_hold_${hold_added} -net_name eco_hold_net_${hold_added} } message] } {
+      utl::error FLW 988 "no hold buffer ahead of $name: $message"
+    }
+    puts [format "ECO: hold at %s (%.1f ps, setup %.1f ps), buffer eco_hold_%d" $name $slack $setup $hold_added]
+    incr hold_added
+    incr inserted
+  }
+  puts "ECO: hold round $round, [llength $ends] endpoints under $hold_margin ps, $inserted buffers"
+  if { $inserted == 0 } {
+    break
+  }
+}
+puts "ECO: $hold_added hold buffers, [llength [lsort -unique $hold_kept]] endpoints kept for their setup slack"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 # ECO_DRY = 1 stops here, for reading the changes in the log without routing them
 if { [env_var_equals ECO_DRY 1] } {
   puts "ECO: dry run, stopped before legalization"

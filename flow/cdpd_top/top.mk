@@ -79,11 +79,12 @@ TOP_VARIANT ?= eco_vt
 TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_vt
 TOP_VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_vt
 
-# Slew repair on the routed top, as the variant eco_route, ahead of the threshold ECO
+# Slew and hold repair on the routed top, as the variant eco_route, ahead of the threshold ECO
 # On the extracted wires of the routed top, the drivers of the nets over TOP_ECO_SLEW_LIMIT_PS
 # at SS are sized up within their family, the nets that sizing leaves over
 # TOP_ECO_SPLIT_SLEW_PS get a buffer for their far loads, and the clock leaves with more than
-# TOP_ECO_CLOCK_SLEW_PS at a clock pin at SS are split by copies of their buffer; the changed
+# TOP_ECO_CLOCK_SLEW_PS at a clock pin at SS are split by copies of their buffer, the hold
+# paths under TOP_ECO_HOLD_MARGIN_PS get a buffer ahead of their endpoint; the changed
 # cells are legalized and their nets, with those of their neighbours and the nets named in
 # TOP_ECO_FREE_NETS, routed again (eco_route.tcl). Its first form, the resizer's repair of
 # each net, buffered the long nets and made T32 worse (197 pins over the limit at SS against
@@ -95,11 +96,19 @@ TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_route
 TOP_ROUTE_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_route
 TOP_ECO_SLEW_LIMIT_PS ?= 260
 TOP_ECO_CLOCK_SLEW_PS ?= 62
-TOP_ECO_SPLIT_SLEW_PS ?= 300
+TOP_ECO_SPLIT_SLEW_PS ?= 260
 TOP_ECO_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_R
-# Nets whose wires the sign-off's rule deck marked on the routed top: T32's net1414, in an M3
-# corner spacing with a clock net at (339.723, 7.386) um that the detailed router did not count
-TOP_ECO_FREE_NETS ?= net1414
+# Hold paths under TOP_ECO_HOLD_MARGIN_PS in the flow's reading (both corners) get a buffer ahead
+# of their endpoint when their setup slack is at least TOP_ECO_HOLD_SETUP_GUARD_PS; more than
+# TOP_ECO_HOLD_MAX endpoints stop the stage, since that is a repair for the tree's stage.
+TOP_ECO_HOLD_MARGIN_PS ?= 8
+TOP_ECO_HOLD_SETUP_GUARD_PS ?= 40
+TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+TOP_ECO_HOLD_MAX ?= 1500
+# Nets whose wires the sign-off's rule deck marked on the routed top, to be routed again. T32's
+# net1414 (an M3 corner spacing with a clock net that the detailed router did not count) was
+# one; a new routed top starts with none.
+TOP_ECO_FREE_NETS ?=
 TOP_VT_BASE = $(if $(filter 1,$(TOP_ROUTE_ECO)),$(TOP_ROUTE_RESULTS),$(TOP_RESULTS))
 
 $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
@@ -109,6 +118,8 @@ $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 	  RUN_LOG_NAME_STEM=6_eco_route ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_FREE_REACH_UM=1 \
 	  TOP_ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS) TOP_ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
 	  TOP_ECO_SPLIT_SLEW_PS=$(TOP_ECO_SPLIT_SLEW_PS) TOP_ECO_SPLIT_BUFFER=$(TOP_ECO_SPLIT_BUFFER) \
+	  TOP_ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) TOP_ECO_HOLD_SETUP_GUARD_PS=$(TOP_ECO_HOLD_SETUP_GUARD_PS) \
+	  TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_HOLD_MAX=$(TOP_ECO_HOLD_MAX) \
 	  ECO_FREE_NETS="$(TOP_ECO_FREE_NETS)"
 
 $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_1_fill.odb

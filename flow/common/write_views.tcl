@@ -14,6 +14,9 @@ set stage [expr { [env_var_exists_and_non_empty VIEW_STAGE] ? $::env(VIEW_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+# No output load in the view: write_timing_model builds the SDC's set_load into every arc, and
+# the top adds its own load on the arc's load axis. It is set before the first timing update.
+set_load 0 [all_outputs]
 if { $stage == "6_final" } {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
