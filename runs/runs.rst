@@ -590,3 +590,23 @@ detailed router's count of violations.
      - not run
      - 58 pins over the slew limit on the last global routes; port registers -26.1 to +30.5 ps of the mean at SS after the tree, their clock pins at most 43.7 ps of slew (T32: 79.5)
      - ``top_routed_eco.rst``
+   * - T35
+     - top
+     - ``make`` from synthesis on commit 4f8460b: engine views without output load, the engines' derates and clock-pin uncertainty in the top's constraints, leaf cut in boxes; six threads, 13 for detailed routing
+     - -15.8 on the first routes, -9.8 after round 1 (flow, two corners); routed -63.0 at SS (one corner a session, ``func``)
+     - -96.8, -70.9; routed -268.9
+     - -44.8 and -18.3 on the routes; routed -11.3 at FF (3 endpoints), +0.3 at TT; 5,456 hold buffers from the tree's repair
+     - 0 on both routes (970,132 um)
+     - 0 (49 minutes at 13 threads)
+     - 140 pins over the slew limit at SS (4 at TT); clock-pin slew at most 41.8 ps at SS; not signed off
+     - ``top_t35.rst``
+   * - T35 ECO
+     - top
+     - T35's routed database with the routed ECO of commit 4f8460b's successor (199 drivers sized, 23 clock-leaf copies, 1,096 hold buffers, 51 setup-path nets repeated, 24,240 nets routed again); three attempts stopped in the new steps
+     - -49.7 in the flow's reading after the hold step, before the setup step's repeaters
+     - not read
+     - +8.0 in the flow's reading after the hold step
+     - the incremental global route of the changed nets finished with congestion (GRT-0115)
+     - 5,244 after 11 iterations and about two hours, still running when recorded
+     - not finished: no threshold ECO, hand-off or sign-off
+     - ``top_t35.rst``

@@ -1,5 +1,5 @@
-# Top slew and hold repair on the routed database, by sizing drivers, splitting clock leaves and
-# delaying hold paths
+# Top slew, setup and hold repair on the routed database, by sizing drivers, splitting clock
+# leaves, repeating the long wires of setup paths and delaying hold paths
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -170,7 +170,10 @@ proc eco_center { iterm } {
   set box [$iterm getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
-proc eco_split_net { net } {
+proc eco_split_net { net { buffer "" } } {
+  if { $buffer == "" } {
+    set buffer $::env(TOP_ECO_SPLIT_BUFFER)
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set name [$net getName]
@@ -203,10 +206,10 @@ proc eco_split_net { net } {
   set x [expr { ($dx + double($x) / [llength $far]) / 2.0 / $dbu }]
   set y [expr { ($dy + double($y) / [llength $far]) / 2.0 / $dbu }]
   set pins [lmap load $far { sta::find_pin [[[lindex $load 3] getInst] getName]/[[[lindex $load 3] getMTerm] getName] }]
-  insert_buffer -buffer_cell $::env(TOP_ECO_SPLIT_BUFFER) -load_pins $pins -location [list $x $y] \
+  insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
     -buffer_name eco_split -net_name eco_split_net
   puts [format "ECO: %s split, %d of %d loads to a %s at (%.1f, %.1f)" $name [llength $far] \
-    [llength $loads] $::env(TOP_ECO_SPLIT_BUFFER) $x $y]
+    [llength $loads] $buffer $x $y]
   return 1
 }
 if { $split_nets != {} } {
@@ -234,14 +237,8 @@ port_clock_split_leaves "routed ECO" $::env(TOP_ECO_CLOCK_SLEW_PS) box 0
 proc eco_pin_center { pin } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set port [get_ports -quiet [get_full_name $pin]]
-  if { $port != "" } {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set box [$bterm getBBox]
-  } else {
-    lassign [sta::sta_to_db_pin $pin] iterm bterm
-    set box [$iterm getBBox]
-  }
+  lassign [sta::sta_to_db_pin $pin] iterm bterm
+  set box [$iterm getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
 }
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS)
@@ -253,31 +250,44 @@ for { set round 1 } { $round <= 5 } { incr round } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_BASE_RESULTS)/6_final.spef
   }
-  set ends {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                 -unique_paths_to_endpoint -slack_max $hold_margin] {
-    lappend ends [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
-  }
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint -slack_max $hold_margin]
   if { [llength $ends] > $::env(TOP_ECO_HOLD_MAX) } {
     utl::error FLW 989 "[llength $ends] endpoints under $hold_margin ps of hold, more than the ECO's $::env(TOP_ECO_HOLD_MAX)"
   }
+  # Read every endpoint before the first buffer changes the netlist. A path end lives only
+  # until the timing is read again (a pin's slack read in the same loop stopped the ECO on a
+  # segmentation fault), so the ends are copied out first.
+  set items [lmap end $ends { list [$end pin] [sta::time_sta_ui [$end slack]] }]
+  set ends {}
+  set todo {}
+  foreach item $items {
+    lassign $item pin slack
+    lappend todo [list $pin [get_full_name $pin] $slack [get_property $pin slack_max]]
+  }
   set inserted 0
-  foreach end $ends {
-    lassign $end name slack
-    set pin [get_pins -quiet $name]
-    if { $pin == "" } {
-      set pin [get_ports $name]
-    }
-    set setup [get_property $pin slack_max]
+  foreach item $todo {
+    lassign $item pin name slack setup
     if { $setup == "" || $setup < $hold_guard } {
       puts [format "ECO: hold at %s (%.1f ps) kept, setup slack %s ps" $name $slack $setup]
       lappend hold_kept $name
       continue
     }
-    set net [get_nets -of_objects $pin]
-    lassign [eco_pin_center $pin] x y
-    if { [catch { insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -net $net -load_pins $pin \
-                    -location [list $x $y] -buffer_name eco_hold_${hold_added} -net_name eco_hold_net_${hold_added} } message] } {
+    set bterm [$block findBTerm $name]
+    if { $bterm != "NULL" } {
+      # An output port: a buffer on its driver's net, at the port
+      set driver [[$bterm getNet] getFirstOutput]
+      set net [get_nets -of_objects [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      set box [$bterm getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set args [list -net $net -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]]
+    } else {
+      lassign [eco_pin_center $pin] x y
+      set args [list -net [get_nets -of_objects $pin] -load_pins $pin -location [list $x $y]]
+    }
+    if { [catch { insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) {*}$args \
+                    -buffer_name eco_hold_${hold_added} -net_name eco_hold_net_${hold_added} } message] } {
       utl::error FLW 988 "no hold buffer ahead of $name: $message"
     }
     puts [format "ECO: hold at %s (%.1f ps, setup %.1f ps), buffer eco_hold_%d" $name $slack $setup $hold_added]
@@ -292,6 +302,50 @@ for { set round 1 } { $round <= 5 } { incr round } {
 puts "ECO: $hold_added hold buffers, [llength [lsort -unique $hold_kept]] endpoints kept for their setup slack"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Repeat the long wires of the setup paths under TOP_ECO_SETUP_MARGIN_PS, on the extracted wires
+# T35's routed top read setup -63.0 ps at SS on engine 5's inputs from the distributor, whose
+# 500 ps of data path are four BUFx16f repeaters with 160 to 214 ps of slew at their inputs, and
+# -49.7 ps on the monitor's clock-gate enable behind three BUFx4 channel repeaters (113 to 170
+# ps); on the global routes the same paths had read about -10 ps. Each net of such a path whose
+# slew at the path's load pin is over TOP_ECO_REPEAT_SLEW_PS gets a TOP_ECO_REPEAT_BUFFER
+# halfway to its far loads (eco_split_net), once. The buffers are inserted on placement
+# estimates (EST-0104), so their gain is read after the route. This step comes after the hold
+# step and no timing is read after it: with its splits of nets of several loads made first,
+# the hold step stopped on a segmentation fault (then traced to reading a pin's slack while
+# path ends were held).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_BASE_RESULTS)/6_final.spef
+}
+set repeat_nets [dict create]
+set setup_ends 0
+set path_pins {}
+foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+               -unique_paths_to_endpoint -slack_max $::env(TOP_ECO_SETUP_MARGIN_PS)] {
+  incr setup_ends
+  lappend path_pins {*}[[$end path] pins]
+}
+foreach pin $path_pins {
+  if { [sta::is_clock $pin] || [get_property $pin direction] != "input" } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { $slew == "" || $slew <= $::env(TOP_ECO_REPEAT_SLEW_PS) } {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set repeat_nets [get_full_name $net] [list [sta::sta_to_db_net $net] [get_full_name $pin] $slew]
+}
+puts "ECO: $setup_ends endpoints under $::env(TOP_ECO_SETUP_MARGIN_PS) ps of setup, [dict size $repeat_nets] of their nets over $::env(TOP_ECO_REPEAT_SLEW_PS) ps"
+if { [dict size $repeat_nets] > $::env(TOP_ECO_REPEAT_MAX) } {
+  utl::error FLW 987 "[dict size $repeat_nets] nets to repeat, more than the ECO's $::env(TOP_ECO_REPEAT_MAX)"
+}
+dict for { name entry } $repeat_nets {
+  lassign $entry net pin slew
+  puts [format "ECO: setup path net %s, %.1f ps at %s" $name $slew $pin]
+  eco_split_net $net $::env(TOP_ECO_REPEAT_BUFFER)
+}
+
 # ECO_DRY = 1 stops here, for reading the changes in the log without routing them
 if { [env_var_equals ECO_DRY 1] } {
   puts "ECO: dry run, stopped before legalization"

@@ -79,12 +79,13 @@ TOP_VARIANT ?= eco_vt
 TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_vt
 TOP_VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_vt
 
-# Slew and hold repair on the routed top, as the variant eco_route, ahead of the threshold ECO
+# Slew, setup and hold repair on the routed top, as the variant eco_route, ahead of the threshold ECO
 # On the extracted wires of the routed top, the drivers of the nets over TOP_ECO_SLEW_LIMIT_PS
 # at SS are sized up within their family, the nets that sizing leaves over
 # TOP_ECO_SPLIT_SLEW_PS get a buffer for their far loads, and the clock leaves with more than
-# TOP_ECO_CLOCK_SLEW_PS at a clock pin at SS are split by copies of their buffer, the hold
-# paths under TOP_ECO_HOLD_MARGIN_PS get a buffer ahead of their endpoint; the changed
+# TOP_ECO_CLOCK_SLEW_PS at a clock pin at SS are split by copies of their buffer, the long
+# wires of the setup paths get a repeater and the hold paths under TOP_ECO_HOLD_MARGIN_PS a
+# buffer ahead of their endpoint; the changed
 # cells are legalized and their nets, with those of their neighbours and the nets named in
 # TOP_ECO_FREE_NETS, routed again (eco_route.tcl). Its first form, the resizer's repair of
 # each net, buffered the long nets and made T32 worse (197 pins over the limit at SS against
@@ -101,6 +102,13 @@ TOP_ECO_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_R
 # Hold paths under TOP_ECO_HOLD_MARGIN_PS in the flow's reading (both corners) get a buffer ahead
 # of their endpoint when their setup slack is at least TOP_ECO_HOLD_SETUP_GUARD_PS; more than
 # TOP_ECO_HOLD_MAX endpoints stop the stage, since that is a repair for the tree's stage.
+# The nets of the setup paths under TOP_ECO_SETUP_MARGIN_PS whose slew at the path's load is over
+# TOP_ECO_REPEAT_SLEW_PS get a TOP_ECO_REPEAT_BUFFER halfway to their far loads; more than
+# TOP_ECO_REPEAT_MAX such nets stop the stage.
+TOP_ECO_SETUP_MARGIN_PS ?= 10
+TOP_ECO_REPEAT_SLEW_PS ?= 110
+TOP_ECO_REPEAT_BUFFER ?= BUFx12f_ASAP7_75t_SL
+TOP_ECO_REPEAT_MAX ?= 300
 TOP_ECO_HOLD_MARGIN_PS ?= 8
 TOP_ECO_HOLD_SETUP_GUARD_PS ?= 40
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
@@ -118,6 +126,8 @@ $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 	  RUN_LOG_NAME_STEM=6_eco_route ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_FREE_REACH_UM=1 \
 	  TOP_ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS) TOP_ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
 	  TOP_ECO_SPLIT_SLEW_PS=$(TOP_ECO_SPLIT_SLEW_PS) TOP_ECO_SPLIT_BUFFER=$(TOP_ECO_SPLIT_BUFFER) \
+	  TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) TOP_ECO_REPEAT_SLEW_PS=$(TOP_ECO_REPEAT_SLEW_PS) \
+	  TOP_ECO_REPEAT_BUFFER=$(TOP_ECO_REPEAT_BUFFER) TOP_ECO_REPEAT_MAX=$(TOP_ECO_REPEAT_MAX) \
 	  TOP_ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) TOP_ECO_HOLD_SETUP_GUARD_PS=$(TOP_ECO_HOLD_SETUP_GUARD_PS) \
 	  TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_HOLD_MAX=$(TOP_ECO_HOLD_MAX) \
 	  ECO_FREE_NETS="$(TOP_ECO_FREE_NETS)"

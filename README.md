@@ -70,14 +70,24 @@ whose inputs have not changed.
 The engine's timing views, which the top's flow and sign-off read, were found to put the
 engine's outputs 15 to 21 ps late at FF (one late arc, and the views' output load counted again
 with the top's) and to carry none of the engine's on-chip variation on its input constraints
-(`runs/engine_views.rst`). The top's boundary paths therefore read better at the top than
-they are. Read with corrected views and derates on the engines, T32's threshold ECO database
-reads setup -33.1 ps and hold -14.8 ps on 313 endpoints, all on engine boundary paths; that is
-the repair that the top's next run from the tree has to do, and neither the views nor the
-top's constraints were changed here. T33, the tree step again with the leaves cut in boxes
-after the port step, was taken to its global routes (port registers' clock-pin slew 43.7 ps at
-SS against T32's 79.5) and not routed in detail. What stays open is in `signoff/pending`: the
-top's slack, slew and mutants, flat timing over both levels, and the half-load power ratio.
+(`runs/engine_views.rst`). Since commit 4f8460b the views are written without an output load,
+and the top's `func` and `shift` constraints derate the engines' output arcs (0.90 early, 1.07
+late) and put 58 and 39 ps of uncertainty on their clock pins. T32 ECO's sign-off above ran
+on the earlier views and constraints (commit b09ca4e); read with the new ones, T32 ECO's
+database reads setup -33.1 ps and hold -14.8 ps on 313 engine boundary endpoints, so its
+figures stand for that commit only.
+
+T35 (`runs/top_t35.rst`) is the top rebuilt by `make` from synthesis on 4f8460b with these
+views and constraints and the leaf cut in boxes. Its global routes after repair read -9.8 ps
+setup and -18.3 ps hold with no overflow, and it routed with 0 violations in 49 minutes, but
+the routed database reads setup -63.0 ps at SS (engine 5's inputs behind four long-wire
+repeaters from the distributor, the monitor's clock-gate enable, one AXI output) and hold
+-11.3 ps at FF on 3 endpoints. Its routed ECO, now with a hold step (1,096 buffers) and a
+setup step (51 long nets of the failing paths repeated), changed 4,182 cells and 24,240 nets;
+the incremental global route left congestion, and its detailed route stood at 5,244
+violations after two hours when this was written, so T35 has no sign-off here. T32 ECO stays
+the run of record. What stays open is in `signoff/pending`: the top's slack, slew and mutants,
+flat timing over both levels, and the half-load power ratio.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (T32
@@ -86,9 +96,12 @@ scan shift, `runs/top_routed_eco.rst`; flat utilization on T32's floorplan; E5 a
 row still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32 ECO's flow is
 commit b09ca4e's (T32's own stages ran on commit 121b56c's files, whose leaf cut b09ca4e keeps
 as `TOP_CLOCK_LEAF_MODE = x`, written again as a shared procedure and not rerun), and its
-sign-off ran on b09ca4e as above. `.ci/run` passed on clean clones of commits b09ca4e (730 s) and caf5c2f (755 s),
-with coverage in its function checks and the formal runs on the top's mutants; the commits
-after caf5c2f change only records and this text.
+sign-off ran on b09ca4e as above. `.ci/run` passed on clean clones of commits b09ca4e (730 s), caf5c2f (755 s) and 4f8460b
+(1,614 s, at a lower priority beside T35's detailed route),
+with coverage in its function checks and the formal runs on the top's mutants. Commit
+4f8460b changed the views, the top's constraints and the routed ECO, so the table's top
+figures are of b09ca4e's constraints and are not those of the present tree; the commit after
+it changes the routed ECO's new steps and the records.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
