@@ -607,6 +607,6 @@ detailed router's count of violations.
      - not read
      - +8.0 in the flow's reading after the hold step
      - the incremental global route of the changed nets finished with congestion (GRT-0115)
-     - 5,244 after 11 iterations and about two hours, still running when recorded
+     - 3,762 after 12 iterations and about 2 h 35 min, from 75,273; stopped there
      - not finished: no threshold ECO, hand-off or sign-off
      - ``top_t35.rst``

@@ -86,11 +86,12 @@ Attempts:
 - 4: ran through both steps, pin access in one round, the incremental global route in 677 s,
   which finished with congestion (GRT-0115; its congestion report had not been written when
   this record was).
-  Its detailed route started from 75,273 violations and stood at 5,244 after 11 iterations and
-  about two hours (30,615, 26,681, 13,069, 11,188, 9,989, 9,052, 8,583, 7,713, 6,682, 5,244),
-  where T32 ECO's, with a third of the nets, had ended in 55 minutes. It was still running
-  when this record was written, so T35 ECO has no threshold ECO, no hand-off and no sign-off
-  here, and no figure of it stands in the README's table.
+  Its detailed route started from 75,273 violations and fell to 3,762 after 12 iterations in
+  about 2 h 35 min (30,615, 26,681, 13,069, 11,188, 9,989, 9,052, 8,583, 7,713, 6,682, 5,244,
+  3,762), where T32 ECO's, with a third of the nets, had ended in 55 minutes. It was stopped
+  there, since it could not end and be signed off within the session, so T35 ECO has no
+  threshold ECO, no hand-off and no sign-off, and no figure of it stands in the README's
+  table.
 
 What this shows
 ===============

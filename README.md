@@ -84,8 +84,8 @@ the routed database reads setup -63.0 ps at SS (engine 5's inputs behind four lo
 repeaters from the distributor, the monitor's clock-gate enable, one AXI output) and hold
 -11.3 ps at FF on 3 endpoints. Its routed ECO, now with a hold step (1,096 buffers) and a
 setup step (51 long nets of the failing paths repeated), changed 4,182 cells and 24,240 nets;
-the incremental global route left congestion, and its detailed route stood at 5,244
-violations after two hours when this was written, so T35 has no sign-off here. T32 ECO stays
+the incremental global route left congestion, and its detailed route was stopped at 3,762
+violations after 12 iterations (2 h 35 min), so T35 has no sign-off here. T32 ECO stays
 the run of record. What stays open is in `signoff/pending`: the top's slack, slew and mutants,
 flat timing over both levels, and the half-load power ratio.
 
