@@ -96,8 +96,8 @@ scan shift, `runs/top_routed_eco.rst`; flat utilization on T32's floorplan; E5 a
 row still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32 ECO's flow is
 commit b09ca4e's (T32's own stages ran on commit 121b56c's files, whose leaf cut b09ca4e keeps
 as `TOP_CLOCK_LEAF_MODE = x`, written again as a shared procedure and not rerun), and its
-sign-off ran on b09ca4e as above. `.ci/run` passed on clean clones of commits b09ca4e (730 s), caf5c2f (755 s) and 4f8460b
-(1,614 s, at a lower priority beside T35's detailed route),
+sign-off ran on b09ca4e as above. `.ci/run` passed on clean clones of commits b09ca4e (730 s), caf5c2f (755 s), 4f8460b
+(1,614 s, at a lower priority beside T35's detailed route) and abc21d0 (534 s),
 with coverage in its function checks and the formal runs on the top's mutants. Commit
 4f8460b changed the views, the top's constraints and the routed ECO, so the table's top
 figures are of b09ca4e's constraints and are not those of the present tree; the commit after
