@@ -357,7 +357,10 @@ proc top_release_bands { } {
   }
 }
 
-# Stand the north ports' buffers over their pins
+# Stand the north ports' buffers over their pins, as TOP_NORTH_PORT_BUFFER
+# Each drives (or is driven by) a channel wire of about 80 um to its first repeater; as
+# BUFx2 (TOP_PORT_BUFFER) the monitor's mon_valid left it with 119 ps of slew, and the port's
+# path to the monitor's clock gate read -49.7 ps of setup at SS on T35's routes.
 # The global router gives the top no track over an engine, so a buffer that the placer left
 # above an engine's middle took its wire to the band straight over the engine (T20: nine
 # nets with 424 overflowing cells each). Each buffer moves to its pin's x in the strip, and
@@ -372,9 +375,14 @@ proc top_place_north_buffers { } {
   lassign $strip x0 y0 x1 y1
   set y [expr { ($y0 + $y1) / 2 }]
   set count 0
+  set master [[ord::get_db] findMaster $::env(TOP_NORTH_PORT_BUFFER)]
+  if { $master == "NULL" } {
+    utl::error FLW 135 "no cell $::env(TOP_NORTH_PORT_BUFFER) for the north ports' buffers"
+  }
   foreach entry [top_north_port_iterms] {
     lassign $entry iterm x
     set inst [$iterm getInst]
+    $inst swapMaster $master
     $inst setLocation [expr { round($x * $dbu - [[$inst getMaster] getWidth] / 2.0) }] $y
     $inst setPlacementStatus PLACED
     incr count
@@ -411,7 +419,7 @@ proc top_buffer_channel_wires { } {
     }
     # An input's wire runs down to its load, an output's up to the port's buffer
     set heights [lsort -real [expr { $side == "Y" ? "-increasing" : "-decreasing" }] $heights]
-    # An output's foot buffer also drives the band's own loads of the port's signal
+    # An output's wire runs from its foot buffer up to the port's buffer
     if { $side == "A" } {
       set load [get_pins [$buffer getName]/A]
     } else {
@@ -493,10 +501,129 @@ proc top_buffer_channel_feet { } {
     # The buffer's other side: its output for an input port, its input for an output port
     set side [expr { [$iterm isInputSignal] ? "Y" : "A" }]
     set inner [get_nets -of_objects [get_pins [$buffer getName]/$side]]
-    set loads [get_pins -of_objects $inner -filter "direction == input"]
+    # An input's foot buffer drives the band's loads; an output's drives the port's buffer
+    # alone. Driving the band's loads of an output's signal too, it put T36's first placement
+    # at -210.9 ps: the register-file counter behind a monitor port read its own bits after a
+    # foot buffer 230 um away.
+    if { $side == "Y" } {
+      set loads [get_pins -of_objects $inner -filter "direction == input"]
+    } else {
+      set loads [get_pins [$buffer getName]/A]
+    }
     insert_buffer -buffer_cell $::env(TOP_CHANNEL_FOOT_BUFFER) -net $inner -load_pins $loads \
       -location [list $x $foot_y] -buffer_name channel_foot_$count -net_name channel_foot_net_$count
     incr count
   }
   utl::report "Bands: $count north port nets buffered at the foot of their channels"
+}
+
+# Pull the registers that drive engine pins to those pins, before the placement that counts
+# The distributor's per-engine registers (g_fanout) and its coefficient pairs' registers
+# (g_coef) drive engine pins alone, but global placement left them beside the logic that
+# loads them: on T35's global placement engine 5's control registers sat 380 to 404 um from
+# its pins, and 291 such registers were over 50 um away. Routed, bist_start read -63.0 ps of
+# setup at SS behind four BUFx16f repeaters with up to 214 ps of slew, and that wire stood in
+# a path that carries the engine's 58 ps of setup uncertainty and its derate. Each register
+# that drives engine input pins (directly, or through up to two cells of one input whose nets
+# carry at most TOP_PULL_FANOUT loads) and sits more than TOP_PULL_UM from them is stood, with
+# its chain, under the centroid of its pins, packed into the TOP_PULL_ROWS rows of the band
+# nearest the engines, and fixed there. Global placement then runs again around them, so that
+# the logic that loads them follows, and the long wire ends at the register's input, in a path
+# between the top's own registers. The registers are released for legalization afterwards.
+# Returns the moved cells.
+proc top_pull_engine_registers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { $::env(TOP_PULL_UM) * $dbu }]
+  set max_fanout $::env(TOP_PULL_FANOUT)
+  # Pins of each register, and the chain cells between
+  set pins_of [dict create]
+  set chain_of [dict create]
+  foreach engine [$block getInsts] {
+    if { ![[$engine getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$engine getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL"
+           || [llength [$net getITerms]] > $max_fanout } {
+        continue
+      }
+      set chain {}
+      set driver [$net getFirstOutput]
+      while { $driver != "NULL" } {
+        set inst [$driver getInst]
+        if { [[$inst getMaster] isSequential] || [llength $chain] == 2 } {
+          break
+        }
+        set inputs [lmap i [$inst getITerms] { expr { [$i isInputSignal] ? $i : [continue] } }]
+        if { [llength $inputs] != 1 || [[lindex $inputs 0] getNet] == "NULL"
+             || [llength [[[lindex $inputs 0] getNet] getITerms]] > $max_fanout } {
+          set driver NULL
+          break
+        }
+        lappend chain $inst
+        set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+      }
+      if { $driver == "NULL" || ![[[$driver getInst] getMaster] isSequential] } {
+        continue
+      }
+      set register [$driver getInst]
+      lassign [$iterm getAvgXY] found x y
+      dict lappend pins_of $register [list $x $y]
+      dict set chain_of $register [lsort -unique [concat [expr { [dict exists $chain_of $register] ? [dict get $chain_of $register] : {} }] $chain]]
+    }
+  }
+  # The far ones, by the x of their pins' centroid
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set halo [expr { round($::env(TOP_ROW_HALO_UM) * $dbu) }]
+  set core [$block getCoreArea]
+  set moves {}
+  dict for { register pins } $pins_of {
+    set xs [lmap p $pins { lindex $p 0 }]
+    set ys [lmap p $pins { lindex $p 1 }]
+    set cx [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+    set cy [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+    lassign [$register getLocation] rx ry
+    if { abs($rx - $cx) + abs($ry - $cy) > $limit } {
+      lappend moves [list $cx $cy $register]
+    }
+  }
+  # Pack them into the rows under the engines' south edge, nearest first, without overlap
+  set moved {}
+  set next_free [dict create]
+  foreach move [lsort -integer -index 0 $moves] {
+    lassign $move cx cy register
+    set cells [concat [list $register] [dict get $chain_of $register]]
+    set width 0
+    foreach cell $cells {
+      incr width [[$cell getMaster] getWidth]
+    }
+    # The row band under the engine's edge: the first row below the halo
+    set top [expr { [$core yMin] + (($cy - $halo - [$core yMin]) / $row_height) * $row_height - $row_height }]
+    set best ""
+    for { set k 0 } { $k < $::env(TOP_PULL_ROWS) } { incr k } {
+      set y [expr { $top - $k * $row_height }]
+      set free [expr { [dict exists $next_free $y] ? [dict get $next_free $y] : [$core xMin] }]
+      set x [expr { max($free, $cx - $width / 2) }]
+      set x [expr { [$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width }]
+      if { $best == "" || abs($x - $cx) < abs([lindex $best 0] - $cx) } {
+        set best [list $x $y]
+      }
+      if { $x <= $cx - $width / 2 + $site_width } {
+        break
+      }
+    }
+    lassign $best x y
+    foreach cell $cells {
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      lappend moved $cell
+      incr x [[$cell getMaster] getWidth]
+    }
+    dict set next_free $y $x
+  }
+  utl::report "Pull: [llength $moves] registers over $::env(TOP_PULL_UM) um from the engine pins that they drive stood under them, [llength $moved] cells in all"
+  return $moved
 }

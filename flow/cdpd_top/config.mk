@@ -104,15 +104,20 @@ export MACRO_ROWS_HALO_X = $(shell awk "BEGIN { print $(TOP_CHANNEL_UM) / 2 + 0.
 # rows left up to the core's edge hold the north ports' buffers: in T19 those ports drove
 # their 250 um channel wires into the band unbuffered, 708 pins over the slew limit.
 export TOP_NORTH_ROWS_HALO_UM ?= 0.54
-export TOP_CHANNEL_FOOT_BUFFER ?= BUFx4_ASAP7_75t_R
+# The north ports' buffers, their channel repeaters and foot buffers are BUFx6f: as BUFx4 (and
+# BUFx2 at the port) they took 90 to 100 ps a stage with 113 to 170 ps of slew at the next
+# input, and the monitor's mon_valid read -49.7 ps of setup at SS on T35's routes.
+export TOP_CHANNEL_FOOT_BUFFER ?= BUFx6f_ASAP7_75t_R
+export TOP_NORTH_PORT_BUFFER ?= BUFx6f_ASAP7_75t_R
 # Repeater rows in the channels, at a third and two thirds of the engines' height, for the north
 # ports' wires (bands.tcl): T31's unbuffered channel wires broke the slew limit at 431 pins,
 # up to 1.03 ns at sign-off. Each window takes one repeater for each of its channel's 48 wires
-# in 18 rows of about 42 sites, five repeaters a row.
-export TOP_CHANNEL_REPEATER_ROWS ?= 18
+# in 22 rows of about 42 sites, three BUFx6f (10 sites) a row between the rows' tap cells: 66
+# places for 48 repeaters (18 rows of five BUFx4 until T35).
+export TOP_CHANNEL_REPEATER_ROWS ?= 22
 export TOP_CHANNEL_REPEATER_AT ?= 0.33 0.67
 export TOP_CHANNEL_ROW_INSET_UM ?= 0.6
-export TOP_CHANNEL_REPEATER_BUFFER ?= BUFx4_ASAP7_75t_R
+export TOP_CHANNEL_REPEATER_BUFFER ?= BUFx6f_ASAP7_75t_R
 export TOP_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 
@@ -142,6 +147,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_start.tcl
+# Registers that drive engine pins and sit more than TOP_PULL_UM from them after global
+# placement are stood under those pins, packed into the TOP_PULL_ROWS rows nearest the engines,
+# and the placer runs again around them (bands.tcl; 0 turns it off, as until T35). Chains of
+# up to two one-input cells are followed back from the pins over nets of at most
+# TOP_PULL_FANOUT pins.
+export TOP_PULL_UM ?= 50
+export TOP_PULL_ROWS ?= 16
+export TOP_PULL_FANOUT ?= 8
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_global.tcl
 export SCAN_CHAIN_CLOCKS = core_clk core_clk
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L

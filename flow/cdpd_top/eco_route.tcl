@@ -294,7 +294,7 @@ for { set round 1 } { $round <= 5 } { incr round } {
     incr hold_added
     incr inserted
   }
-  puts "ECO: hold round $round, [llength $ends] endpoints under $hold_margin ps, $inserted buffers"
+  puts "ECO: hold round $round, [llength $items] endpoints under $hold_margin ps, $inserted buffers"
   if { $inserted == 0 } {
     break
   }

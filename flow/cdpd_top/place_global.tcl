@@ -1,7 +1,22 @@
-# Scan chains, channels and fences after global placement
+# Engine-pin registers, scan chains, channels and fences after global placement
+
+source $::env(CDPD_FLOW)/cdpd_top/bands.tcl
+
+# Registers that drive engine pins from afar stand under those pins, fixed, and the placer runs
+# again around them with the same settings, fences and lifted channels (bands.tcl); they are
+# released for legalization. The scan chains are stitched on the placement that results.
+if { $::env(TOP_PULL_UM) > 0 } {
+  set pulled [top_pull_engine_registers]
+  if { $pulled != {} } {
+    do_placement $::global_placement_args
+    foreach cell $pulled {
+      $cell setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+  }
+}
 
 source $::env(CDPD_FLOW)/common/scan_stitch.tcl
-source $::env(CDPD_FLOW)/cdpd_top/bands.tcl
 top_block_channels
 
 # Take the fences down before repair and legalization

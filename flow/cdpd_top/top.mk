@@ -102,6 +102,9 @@ TOP_ECO_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_R
 # Hold paths under TOP_ECO_HOLD_MARGIN_PS in the flow's reading (both corners) get a buffer ahead
 # of their endpoint when their setup slack is at least TOP_ECO_HOLD_SETUP_GUARD_PS; more than
 # TOP_ECO_HOLD_MAX endpoints stop the stage, since that is a repair for the tree's stage.
+# At 8 ps (T35 ECO) the step put 1,096 buffers on the routed top, where one corner at FF read
+# 3 endpoints under 0, and the ECO's 24,240 nets to route again did not finish detailed
+# routing in 2 h 35 min; the threshold ECO after it keeps 5 ps of hold margin of its own.
 # The nets of the setup paths under TOP_ECO_SETUP_MARGIN_PS whose slew at the path's load is over
 # TOP_ECO_REPEAT_SLEW_PS get a TOP_ECO_REPEAT_BUFFER halfway to their far loads; more than
 # TOP_ECO_REPEAT_MAX such nets stop the stage.
@@ -109,7 +112,7 @@ TOP_ECO_SETUP_MARGIN_PS ?= 10
 TOP_ECO_REPEAT_SLEW_PS ?= 110
 TOP_ECO_REPEAT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 TOP_ECO_REPEAT_MAX ?= 300
-TOP_ECO_HOLD_MARGIN_PS ?= 8
+TOP_ECO_HOLD_MARGIN_PS ?= 2
 TOP_ECO_HOLD_SETUP_GUARD_PS ?= 40
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_MAX ?= 1500
