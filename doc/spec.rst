@@ -832,8 +832,19 @@ global routes overflowed there. The engines' north edges carry no pins, so the r
 come within 0.54 um of them there, and the six rows above the engines hold a buffer
 for each north pin at the top of its channel wire. Without them the north inputs
 drove 250 um of channel wire into the band unbuffered, 708 pins over the slew limit
-on the first global routes of run T19. Channels between neighbouring engines carry no
-logic. Inside an engine the pins
+on the first global routes of run T19. Each channel wire has a BUFx6f at the port, two
+repeaters in rows cut into the channel at a third and two thirds of the engine's height,
+and a foot buffer in the band's top rows; an output's foot buffer drives the port's wire
+alone, and the band reads the signal before it. Channels between neighbouring engines
+carry no other logic.
+
+The registers that drive engine pins (the distributor's fan-out and coefficient-pair
+registers) are stood under those pins after the first global placement, fixed, and the
+placer runs again around them, so that a long wire to a far engine ends at such a
+register's input, in a path between the top's own registers, and not in a path into the
+engine, which carries the engine's setup uncertainty and derate (``flow/cdpd_top/bands.tcl``;
+on run T35 engine 5's control registers had sat 380 to 404 um from its pins). Inside an
+engine the pins
 sit on the south edge in the order of the band's buses, and the SRAMs stand in one
 row halfway up, where the data turns back south, with their pin edges facing the
 datapath.

@@ -224,7 +224,165 @@ puts "ECO: [llength $split_nets] nets over $::env(TOP_ECO_SPLIT_SLEW_PS) ps afte
 # T32's port step hung 22 port registers spread over 82 um on one leaf, and two of them read
 # 62.8 ps of clock slew at TT at sign-off, where 60 is allowed.
 source $::env(CDPD_FLOW)/cdpd_top/clock_leaves.tcl
-port_clock_split_leaves "routed ECO" $::env(TOP_ECO_CLOCK_SLEW_PS) box 0
+# TOP_ECO_CLOCK_SLEW_PS = 0 leaves the tree as routed.
+if { $::env(TOP_ECO_CLOCK_SLEW_PS) > 0 } {
+  port_clock_split_leaves "routed ECO" $::env(TOP_ECO_CLOCK_SLEW_PS) box 0
+}
+
+# Middle of a pin's shapes, in microns
+proc eco_pin_center { pin } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [sta::sta_to_db_pin $pin] iterm bterm
+  set box [$iterm getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+}
+
+# Read the routed top again: placement estimates for the nets that the steps made, the
+# extraction for every other net, in each of the flow's corners
+proc eco_read_wires { } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_BASE_RESULTS)/6_final.spef
+  }
+}
+
+# The endpoints under a slack, as {pin name slack}, copied out of their path ends
+# A path end lives only until the timing is read again (T35 ECO: two segmentation faults).
+proc eco_ends { delay margin } {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 \
+              -unique_paths_to_endpoint -slack_max $margin]
+  set items [lmap end $ends { list [$end pin] [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]] }]
+  return $items
+}
+
+# Delay the clocks of registers whose inputs miss setup while their outputs have slack
+# On T36's routed top the setup misses were the distributor's registers that placement stood
+# under engine 5's pins (park_q -91.3 ps at SS, beat_q[0] -66.8, bist_q -49.1): their inputs
+# come 400 um from the distributor's centre, while their outputs, a few microns from the engine,
+# had 207 to 397 ps of setup and their inputs 412 to 507 ps of hold. Each register whose data
+# input is under TOP_ECO_SETUP_MARGIN_PS of setup gets TOP_ECO_SKEW_BUFFER cells ahead of its
+# clock pin, one for each TOP_ECO_SKEW_STEP_PS that it misses the margin by (at most four a
+# round), as long as its outputs' setup slack and its input's hold slack both stay
+# TOP_ECO_SKEW_GUARD_PS over the delay that it gains; the rounds read the timing again, up to
+# TOP_ECO_SKEW_ROUNDS. The clock tree's other sinks are not touched.
+set skew_added 0
+set skew_registers [dict create]
+for { set round 1 } { $round <= $::env(TOP_ECO_SKEW_ROUNDS) } { incr round } {
+  eco_read_wires
+  set todo {}
+  foreach item [eco_ends max $::env(TOP_ECO_SETUP_MARGIN_PS)] {
+    lassign $item pin name slack
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] != "D" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set clock [sta::find_pin [$inst getName]/CLK]
+    if { $clock == "NULL" || $clock == "" } {
+      continue
+    }
+    set out_slack ""
+    foreach mterm {Q QN} {
+      set out [sta::find_pin [$inst getName]/$mterm]
+      if { $out != "NULL" && $out != "" } {
+        set value [get_property $out slack_max]
+        if { $value != "" && ($out_slack == "" || $value < $out_slack) } {
+          set out_slack $value
+        }
+      }
+    }
+    lappend todo [list $inst $clock $name $slack $out_slack [get_property $pin slack_min]]
+  }
+  set inserted 0
+  foreach item $todo {
+    lassign $item inst clock name slack out_slack hold
+    set need [expr { $::env(TOP_ECO_SETUP_MARGIN_PS) - $slack }]
+    set count [expr { min(4, int(ceil($need / double($::env(TOP_ECO_SKEW_STEP_PS))))) }]
+    set gain [expr { $count * $::env(TOP_ECO_SKEW_STEP_PS) }]
+    if { $out_slack == "" || $hold == "" || $out_slack - $gain < $::env(TOP_ECO_SKEW_GUARD_PS)
+         || $hold - $gain < $::env(TOP_ECO_SKEW_GUARD_PS) } {
+      puts [format "ECO: skew at %s (%.1f ps) not taken: output setup %s ps, input hold %s ps" $name $slack $out_slack $hold]
+      continue
+    }
+    lassign [eco_pin_center $clock] x y
+    for { set k 0 } { $k < $count } { incr k } {
+      if { [catch { insert_buffer -buffer_cell $::env(TOP_ECO_SKEW_BUFFER) -net [get_nets -of_objects $clock] \
+                      -load_pins $clock -location [list $x $y] -buffer_name eco_skew_${skew_added} \
+                      -net_name eco_skew_net_${skew_added} } message] } {
+        utl::error FLW 986 "no skew buffer ahead of [get_full_name $clock]: $message"
+      }
+      incr skew_added
+    }
+    dict incr skew_registers [$inst getName] $count
+    puts [format "ECO: skew at %s (%.1f ps, outputs %.1f ps, hold %.1f ps), %d buffers" $name $slack $out_slack $hold $count]
+    incr inserted
+  }
+  puts "ECO: skew round $round, [llength $todo] registers under $::env(TOP_ECO_SETUP_MARGIN_PS) ps, $inserted delayed"
+  if { $inserted == 0 } {
+    break
+  }
+}
+puts "ECO: $skew_added skew buffers on [dict size $skew_registers] registers' clocks"
+
+# Size up the cells of the setup paths still under the margin, on the extracted wires
+# Each cell that drives a net of such a path (registers included, the engines and clock cells
+# not) takes the size of its family with the best setup slack at its output, which counts the
+# load that the larger input puts on the cell ahead; the wires stay as they are. Up to
+# TOP_ECO_SIZE_ROUNDS rounds, each reading the paths again.
+set size_count 0
+for { set round 1 } { $round <= $::env(TOP_ECO_SIZE_ROUNDS) } { incr round } {
+  eco_read_wires
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+              -unique_paths_to_endpoint -slack_max $::env(TOP_ECO_SETUP_MARGIN_PS)]
+  set drivers [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if { [get_property $pin direction] == "output" && ![sta::is_clock $pin] } {
+        dict set drivers [get_full_name $pin] $pin
+      }
+    }
+  }
+  set ends {}
+  set sized_now 0
+  dict for { name pin } $drivers {
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set original [$inst getMaster]
+    set best $original
+    set best_slack [get_property $pin slack_max]
+    foreach master [eco_larger_masters $original] {
+      $inst swapMaster $master
+      set value [get_property $pin slack_max]
+      if { $value > $best_slack + 0.5 } {
+        set best $master
+        set best_slack $value
+      }
+    }
+    if { [$inst getMaster] != $best } {
+      $inst swapMaster $best
+    }
+    if { $best != $original } {
+      puts [format "ECO: setup size %s: %s to %s, %.1f ps at its output" [$inst getName] [$original getName] [$best getName] $best_slack]
+      incr sized_now
+    }
+  }
+  puts "ECO: size round $round, [dict size $drivers] drivers on the paths under $::env(TOP_ECO_SETUP_MARGIN_PS) ps, $sized_now sized"
+  incr size_count $sized_now
+  if { $sized_now == 0 } {
+    break
+  }
+}
+puts "ECO: $size_count cells sized on setup paths"
+eco_read_wires
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Delay the paths under TOP_ECO_HOLD_MARGIN_PS of hold, on the extracted wires
 # The routed top is read with both of the flow's corners; each endpoint under the margin whose
@@ -234,13 +392,6 @@ port_clock_split_leaves "routed ECO" $::env(TOP_ECO_CLOCK_SLEW_PS) box 0
 # since a slower twin gains only a few ps; a buffer needs the route that this ECO makes anyway.
 # The sized and new cells' nets stand on placement estimates here, every other net on its
 # extracted wires.
-proc eco_pin_center { pin } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [sta::sta_to_db_pin $pin] iterm bterm
-  set box [$iterm getBBox]
-  list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-}
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS)
 set hold_guard $::env(TOP_ECO_HOLD_SETUP_GUARD_PS)
 set hold_added 0

@@ -96,7 +96,11 @@ TOP_ROUTE_ECO ?= 1
 TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_route
 TOP_ROUTE_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_route
 TOP_ECO_SLEW_LIMIT_PS ?= 260
-TOP_ECO_CLOCK_SLEW_PS ?= 62
+# 0 leaves the routed tree alone. T36's routed top read at most 42.0 ps at a clock pin at SS and
+# 33.5 at TT (func, one corner a session); its leaf cut at 62 ps (18 copies of 6 leaves) took
+# the ECO's two-corner hold reading from -10.7 to -49.5 ps on 655 endpoints, the cut leaves'
+# old nets keeping their whole extracted wire while the new ones stood on estimates.
+TOP_ECO_CLOCK_SLEW_PS ?= 0
 TOP_ECO_SPLIT_SLEW_PS ?= 260
 TOP_ECO_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_R
 # Hold paths under TOP_ECO_HOLD_MARGIN_PS in the flow's reading (both corners) get a buffer ahead
@@ -113,6 +117,16 @@ TOP_ECO_REPEAT_SLEW_PS ?= 110
 TOP_ECO_REPEAT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 TOP_ECO_REPEAT_MAX ?= 300
 TOP_ECO_HOLD_MARGIN_PS ?= 2
+# Registers whose data input misses TOP_ECO_SETUP_MARGIN_PS of setup while their outputs have
+# slack get TOP_ECO_SKEW_BUFFER cells ahead of their clock pin, one for each TOP_ECO_SKEW_STEP_PS
+# missed, keeping TOP_ECO_SKEW_GUARD_PS of setup at their outputs and of hold at their input, in
+# up to TOP_ECO_SKEW_ROUNDS rounds; then the cells of the paths still under the margin are sized
+# up, in up to TOP_ECO_SIZE_ROUNDS rounds (eco_route.tcl).
+TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_R
+TOP_ECO_SKEW_STEP_PS ?= 25
+TOP_ECO_SKEW_GUARD_PS ?= 30
+TOP_ECO_SKEW_ROUNDS ?= 4
+TOP_ECO_SIZE_ROUNDS ?= 2
 TOP_ECO_HOLD_SETUP_GUARD_PS ?= 40
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_MAX ?= 1500
@@ -133,6 +147,9 @@ $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 	  TOP_ECO_REPEAT_BUFFER=$(TOP_ECO_REPEAT_BUFFER) TOP_ECO_REPEAT_MAX=$(TOP_ECO_REPEAT_MAX) \
 	  TOP_ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) TOP_ECO_HOLD_SETUP_GUARD_PS=$(TOP_ECO_HOLD_SETUP_GUARD_PS) \
 	  TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_HOLD_MAX=$(TOP_ECO_HOLD_MAX) \
+	  TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) TOP_ECO_SKEW_STEP_PS=$(TOP_ECO_SKEW_STEP_PS) \
+	  TOP_ECO_SKEW_GUARD_PS=$(TOP_ECO_SKEW_GUARD_PS) TOP_ECO_SKEW_ROUNDS=$(TOP_ECO_SKEW_ROUNDS) \
+	  TOP_ECO_SIZE_ROUNDS=$(TOP_ECO_SIZE_ROUNDS) \
 	  ECO_FREE_NETS="$(TOP_ECO_FREE_NETS)"
 
 $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_1_fill.odb
