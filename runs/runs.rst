@@ -610,3 +610,33 @@ detailed router's count of violations.
      - 3,762 after 12 iterations and about 2 h 35 min, from 75,273; stopped there
      - not finished: no threshold ECO, hand-off or sign-off
      - ``top_t35.rst``
+   * - T36a
+     - top
+     - first start of T36 on the working tree of commit f70fc46 without its foot-buffer change (engine-pin registers pulled, BUFx6f channels); stopped in its tree stage
+     - -210.9 after the placement repair (the drop counter behind its monitor port's foot buffer, 230 um away)
+     - -6,302.1 (placement)
+     - not read
+     - not run
+     - not run
+     - led to the output foot buffer driving the port's wire alone
+     - ``top_t36.rst``
+   * - T36
+     - top
+     - ``make`` from synthesis on commit f70fc46: 188 registers that drive engine pins stood under them and the placer run again, BUFx6f at the north ports and in the channels; six threads, 13 for detailed routing
+     - +0.1 placed; -13.3 after the tree; -7.0 on the first routes, -5.8 after round 1 (flow, two corners); routed -91.3 at SS (one corner a session, ``func``)
+     - -40.0 after round 1; routed -461.4
+     - -54.1 and -14.9 on the routes; routed -10.7 at FF, +4.0 at TT; 3,842 hold buffers from the tree's repair
+     - 0 on both routes (991,921 um)
+     - 0 (47 minutes at 13 threads)
+     - 143 pins over the slew limit at SS; clock-pin slew at most 42.0 ps at SS, 33.5 at TT; the misses moved to the inputs of the pulled registers (400 um from the distributor's centre)
+     - ``top_t36.rst``
+   * - T36 ECO
+     - top
+     - T36's routed database with the routed ECO of commit 59f2995 (172 drivers sized, 7 nets split, 24 skew buffers on 14 registers' clocks, 54 cells sized on setup paths, 30 hold buffers, no leaf cut); a first attempt with the leaf cut was stopped in its hold step
+     - +10.7 in the flow's reading before legalization
+     - not read
+     - +2.2 in the flow's reading before legalization
+     - the incremental global route of the changed nets finished with congestion (GRT-0115)
+     - 67,370 after its first iteration, then 31,979, 27,912, 15,798 and 13,481 (about 13 minutes an iteration at 13 threads); still running when this record was landed, and ended with the session
+     - not finished: no threshold ECO, hand-off or sign-off
+     - ``top_t36.rst``

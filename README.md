@@ -86,8 +86,27 @@ repeaters from the distributor, the monitor's clock-gate enable, one AXI output)
 setup step (51 long nets of the failing paths repeated), changed 4,182 cells and 24,240 nets;
 the incremental global route left congestion, and its detailed route was stopped at 3,762
 violations after 12 iterations (2 h 35 min), so T35 has no sign-off here. T32 ECO stays
-the run of record. What stays open is in `signoff/pending`: the top's slack, slew and mutants,
-flat timing over both levels, and the half-load power ratio.
+the run of record.
+
+T36 (`runs/top_t36.rst`, `make` from synthesis on commit f70fc46) stands the 188 registers
+that drive engine pins from afar (engine 5's control registers had sat 380 to 404 um from its
+pins) under those pins and runs the placer again around them, and drives the north ports'
+channel wires with BUFx6f. The tree stage read setup -13.3 ps (T35: -214.0 ps) with 3,842
+hold buffers (T35: 5,456), and the global routes after repair -5.8 / -14.9 ps with no
+overflow; it routed with 0 violations in 47 minutes. Routed, it reads setup -91.3 ps at SS (22
+endpoints): the long wire moved to those registers' inputs, 400 um from the distributor's
+centre, and lost at least 43 to 85 ps from the global routes to the routed wires, as on T32 and
+T35. Hold reads -10.7 ps at FF and +4.0 ps at TT, and 143 pins are over the slew limit at SS.
+Its routed ECO (commit 59f2995) adds a useful-skew step (BUFx2 ahead of the clock pins of the
+14 registers whose inputs miss setup while their outputs have hundreds of picoseconds) and a
+sizing step on the setup paths, and the flow's reading after its hold step was setup +10.7
+ps and hold +2.2 ps; but its 13,687 nets to route again left the incremental global route
+congested, and its detailed route (67,370 violations, then 31,979 to 13,481 over four more
+iterations) was still running when this commit landed and ended with the session. So T36 has
+no sign-off either, and T32 ECO stays the run of record.
+
+What stays open is in `signoff/pending`: the top's slack, slew and mutants, flat timing over
+both levels, and the half-load power ratio.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
 the table of runs gives; the project's scripts ran on the netlists that the table names (T32
