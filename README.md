@@ -116,11 +116,14 @@ row still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32 ECO'
 commit b09ca4e's (T32's own stages ran on commit 121b56c's files, whose leaf cut b09ca4e keeps
 as `TOP_CLOCK_LEAF_MODE = x`, written again as a shared procedure and not rerun), and its
 sign-off ran on b09ca4e as above. `.ci/run` passed on clean clones of commits b09ca4e (730 s), caf5c2f (755 s), 4f8460b
-(1,614 s, at a lower priority beside T35's detailed route) and abc21d0 (534 s),
+(1,614 s, at a lower priority beside T35's detailed route), abc21d0 (534 s) and 0e365a7
+(830 s, at a lower priority beside T36 ECO's detailed route),
 with coverage in its function checks and the formal runs on the top's mutants. Commit
 4f8460b changed the views, the top's constraints and the routed ECO, so the table's top
-figures are of b09ca4e's constraints and are not those of the present tree; the commit after
-it changes the routed ECO's new steps and the records.
+figures are of b09ca4e's constraints and are not those of the present tree. Commits f70fc46
+(the top's placement) and 59f2995 (the routed ECO's skew and sizing steps) changed the top's
+flow again; T36 ran on them, and no top figure in the table is of that flow. The last commit
+adds only this CI line and the mutants row's retry to 0e365a7.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
