@@ -134,18 +134,28 @@ module cdpd_axi_slave (
             s_axi_arready <= 1'b1;
           end
         end
+        // Take the transfer only with its VALIDs still high
+        // A master drops its VALIDs in its own reset, also under a READY already raised.
         ACCEPT_WRITE: begin
-          state         <= WAIT;
           s_axi_awready <= 1'b0;
           s_axi_wready  <= 1'b0;
-          access_req    <= 1'b1;
-          prefer_read   <= 1'b1;
+          if (write_waiting) begin
+            state       <= WAIT;
+            access_req  <= 1'b1;
+            prefer_read <= 1'b1;
+          end else begin
+            state       <= IDLE;
+          end
         end
         ACCEPT_READ: begin
-          state         <= WAIT;
           s_axi_arready <= 1'b0;
-          access_req    <= 1'b1;
-          prefer_read   <= 1'b0;
+          if (read_waiting) begin
+            state       <= WAIT;
+            access_req  <= 1'b1;
+            prefer_read <= 1'b0;
+          end else begin
+            state       <= IDLE;
+          end
         end
         WAIT: begin
           if (finish || interrupted) begin
@@ -180,7 +190,8 @@ module cdpd_axi_slave (
   // Hold the command for the core while the request is up
   cdpd_clock_gate u_command_gate (
     .clk       (clk),
-    .enable    (axi_phase && (state == ACCEPT_WRITE || state == ACCEPT_READ)),
+    .enable    (axi_phase && ((state == ACCEPT_WRITE && write_waiting) ||
+                              (state == ACCEPT_READ && read_waiting))),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
   );

@@ -39,6 +39,7 @@ module cdpd_drive_loop (
 
 
   logic               axi_rst_q;
+  logic               axi_rst_qq;
   logic               toggle_q;
   logic               toggle_seen;
   logic [11:0]        reading_q;
@@ -83,13 +84,16 @@ module cdpd_drive_loop (
   // Register the toggle and the reading together
   always_ff @(posedge clk) begin
     axi_rst_q   <= axi_rst;
+    axi_rst_qq  <= axi_rst_q;
     toggle_q    <= mon_toggle;
     toggle_seen <= toggle_q;
     reading_q   <= mon_data;
   end
 
-  // An AXI reset clears the toggle, which must not count as a reading
-  assign reading_event = (toggle_q ^ toggle_seen) && !axi_rst_q;
+  // Mask the toggle that an AXI reset clears
+  // The toggle clears at the reset's last AXI edge and reaches toggle_q ^ toggle_seen two core
+  // cycles later, when axi_rst_q has already fallen after a reset one AXI cycle long.
+  assign reading_event = (toggle_q ^ toggle_seen) && !(axi_rst_q || axi_rst_qq);
 
   cdpd_clock_gate u_reading_gate (
     .clk       (clk),

@@ -140,8 +140,9 @@ module cdpd_top #(
   // copy for all six engines ran the length of the band and was the worst setup path after
   // the tree in run T14b.
   cdpd_reset_sync #(
-    .EXTRA_STAGES (2),
-    .COPIES       (3 + N)
+    .EXTRA_STAGES  (2),
+    .COPIES        (3 + N),
+    .TWO_CYCLE_MIN (1)
   ) u_core_reset (
     .clk     (clk),
     .rst_n        (rst_n),

@@ -451,17 +451,19 @@ module cdpd_tb;
 
   // AXI reset windows, in AXI edges. E0 is the first AXI edge after axi_aresetn
   // falls, at axi_reset_fall + 1, and R0 the first after it rises. Every READY is
-  // low after edges E2 to R2, and the slave is in reset after edges E3 to R2.
+  // low after edges E2 to R2, and the slave is in reset after edges E3 to R2. In a
+  // reset that is low at one or two AXI edges, R0 comes before E2, and the slave
+  // still works as usual at E0 and E1.
   function automatic bit axi_ready_low();
     if (axi_reset_active)
       return axi_cycle >= axi_reset_fall + 3;
-    return axi_released && axi_cycle <= axi_reset_rise + 3;
+    return axi_released && axi_cycle >= axi_reset_fall + 3 && axi_cycle <= axi_reset_rise + 3;
   endfunction
 
   function automatic bit axi_in_reset();
     if (axi_reset_active)
       return axi_cycle >= axi_reset_fall + 4;
-    return axi_released && axi_cycle <= axi_reset_rise + 3;
+    return axi_released && axi_cycle >= axi_reset_fall + 4 && axi_cycle <= axi_reset_rise + 3;
   endfunction
 
   // The first transfer after an AXI reset is taken at R4
@@ -1286,6 +1288,116 @@ module cdpd_tb;
     core_reset_rise_now();
   endtask
 
+  // Start a replay of the stream from its first line, every engine enabled
+  task automatic start_replay();
+    write_reg(REG_SWAP_INDEX, 32'h0);
+    write_reg(REG_ENGINE_ENABLE, {24'h0, all_engines()});
+    expect_from_start();
+    out_mode = OUT_CHECK;
+    burst_check = 1'b1;
+    stream_stop = 1'b0;
+  endtask
+
+  // Replay the short segment, each time cut by a core reset that a single core
+  // edge K0 samples low, as rst_n low for two core cycles can be. K0 lies 8 to 17
+  // edges ahead of one output beat of a clean replay, so that beats of blocks
+  // committed long before the reset are due 10 to 14 edges after it.
+  task automatic single_edge_core_resets();
+    int unsigned start;
+    int unsigned due[$];
+    int target;
+    bit [14:10] offsets_due;
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    // Time the beats of a clean replay from its first line
+    core_reset_pulse(12);
+    wait_cycles(8);
+    start_replay();
+    start = cycle;
+    drive_stream(0, stream_q.size());
+    finish_expect("replay before the single-edge resets");
+    foreach (beat_cycle_q[k])
+      due.push_back(beat_cycle_q[k] - start);
+    target = param("burst_reset_beat");
+    offsets_due = '0;
+    core_reset_pulse(12);
+    wait_cycles(8);
+
+    for (int lead = 8; lead < 18; lead++) begin
+      int unsigned reset_edge;
+      string due_text;
+      start_replay();
+      start = cycle;
+      reset_edge = start + due[target] - lead;
+      fork
+        drive_stream(0, stream_q.size());
+        begin
+          while (cycle + 1 < reset_edge)
+            core_point();
+          core_reset_fall_now();
+          stream_stop = 1'b1;
+          core_point();
+          core_reset_rise_now();
+          fork
+            begin
+              // Check the quiet lane from K0 + 7 on, then until the next replay
+              while (cycle < reset_edge + 7)
+                core_point();
+              out_mode = OUT_QUIET;
+              for (int k = 7; k < 40; k++) begin
+                if (k > 7)
+                  core_point();
+                if (dac_valid !== 1'b0 || dac_code !== IDLE_CODE)
+                  fail($sformatf("core reset sampled low at edge %0d alone: dac_valid %b and dac_code %h after edge K0 + %0d, expected the idle code with dac_valid low", reset_edge, dac_valid, dac_code, k));
+              end
+            end
+            begin
+              // Read in the first AXI cycle after the reset. The slave takes it either
+              // before it sees the reset request, and then answers SLVERR, or after
+              // the core has left reset.
+              if (axi_aclk)
+                axi_point();
+              axi_read(REG_ENGINE_PARKED, data, resp, 1'b1);
+              if (resp !== SLVERR && (resp !== OKAY || data !== {24'h0, all_engines()}))
+                fail($sformatf("ENGINE_PARKED in the first cycle after a core reset sampled at one edge: %b, 0x%08h", resp, data));
+            end
+          join
+        end
+      join
+
+      // Check that the replay kept the clean timing up to the reset
+      for (int k = 0; k < expect_index; k++) begin
+        if (beat_cycle_q[k] - start != due[k])
+          fail($sformatf("beat %0d came %0d edges after the first line, %0d in the clean replay", k, beat_cycle_q[k] - start, due[k]));
+      end
+      due_text = "";
+      foreach (due[k]) begin
+        int offset;
+        offset = int'(start + due[k]) - int'(reset_edge);
+        if (offset >= 10 && offset <= 14) begin
+          offsets_due[offset] = 1'b1;
+          due_text = {due_text, $sformatf(" %0d at K0 + %0d", k, offset)};
+        end
+      end
+      $display("%s: core reset sampled low at edge K0 = %0d alone, %0d edges ahead of beat %0d, %0d beats before it; beats due%s", run_name, reset_edge, lead, target, expect_index, due_text);
+
+      // Blocks in flight are lost, so every engine parks
+      read_check(REG_ENGINE_ENABLE, 32'h0);
+      read_check(REG_ENGINE_PARKED, {24'h0, all_engines()});
+    end
+    if (offsets_due != '1)
+      fail($sformatf("the single-edge resets left no beat due at some of K0 + 10 to K0 + 14 (seen %b)", offsets_due));
+    else
+      $display("%s: beats were due at K0 + 10 to K0 + 14 of the single-edge resets", run_name);
+
+    // Replay once more in full after the last of them
+    start_replay();
+    drive_stream(0, stream_q.size());
+    finish_expect("replay after the single-edge resets");
+    check_no_drops();
+  endtask
+
   task automatic run_core_reset();
     logic [1:0] resp;
     logic [1:0] first_resp;
@@ -1463,6 +1575,7 @@ module cdpd_tb;
     else
       $display("%s: resets cut output bursts after their first, second and third beats", run_name);
     check_no_drops();
+    single_edge_core_resets();
   endtask
 
   // Drop or raise the AXI reset at an AXI point, the master giving up its access
@@ -1529,6 +1642,166 @@ module cdpd_tb;
       fail($sformatf("%s after the AXI reset taken at R%0d, expected at R%0d", what, int'(taken) - int'(axi_reset_rise) - 1, AXI_FIRST_TRANSFER - 1));
   endfunction
 
+  function automatic string edge_name(string base, int offset);
+    if (offset == 0)
+      return base;
+    return $sformatf("%s %s %0d", base, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // A master in its own AXI reset drops its VALIDs under a READY that the slave
+  // raised at AXI edge V, and leaves a harmful payload on the pins: a write of 0
+  // to ENGINE_ENABLE, or a read of the write-only BIST_START. The slave's E0 lies
+  // phase AXI edges after V, and axi_aresetn is low at E0 and E1.
+  task automatic valids_dropped_in_reset(bit read, int phase);
+    int unsigned ready_edge;
+    int unsigned first;
+    logic [31:0] arcsine_new;
+    logic [31:0] enable;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit raised;
+    string what;
+    what = read ? "read" : "write";
+    arcsine_new = {8'h0, arcsine_q[3][23:16] ^ 8'h11, 6'h0, arcsine_q[3][9:0] ^ 10'h011};
+    axi_point();
+    ready_edge = axi_cycle + 3;
+    first = ready_edge + phase;
+    raised = 1'b0;
+    forever begin
+      // Check the outputs of the last AXI edge
+      if (axi_cycle == ready_edge)
+        raised = read ? s_axi_arready === 1'b1 : {s_axi_awready, s_axi_wready} === 2'b11;
+      if (axi_cycle > ready_edge && {s_axi_bvalid, s_axi_rvalid} !== 2'b00)
+        fail($sformatf("%s dropped under READY with E0 at %s: bvalid %b rvalid %b after %s with no transfer taken", what, edge_name("V", phase), s_axi_bvalid, s_axi_rvalid, edge_name("V", axi_cycle - ready_edge)));
+
+      // Drive the inputs of the next AXI edge
+      if (axi_cycle + 1 == first)
+        axi_reset_fall_now();
+      if (axi_cycle + 1 == first + 2)
+        axi_reset_rise_now();
+      if (axi_cycle + 1 == ready_edge) begin
+        if (read) begin
+          s_axi_araddr <= REG_MON_LAST;
+          s_axi_arvalid <= 1'b1;
+        end
+        else begin
+          s_axi_awaddr <= REG_ARCSINE_I + 12'h00C;
+          s_axi_wdata <= arcsine_new;
+          s_axi_wstrb <= 4'hF;
+          s_axi_awvalid <= 1'b1;
+          s_axi_wvalid <= 1'b1;
+        end
+      end
+      if (axi_cycle + 1 == ready_edge + 1) begin
+        s_axi_arvalid <= 1'b0;
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        s_axi_araddr <= REG_BIST_START;
+        s_axi_awaddr <= REG_ENGINE_ENABLE;
+        s_axi_wdata <= 32'h0;
+        s_axi_wstrb <= 4'hF;
+      end
+      if (axi_cycle + 1 == first + 3)
+        break;
+      axi_point();
+    end
+    if (!raised)
+      fail($sformatf("%s dropped under READY with E0 at %s: no READY rose at V", what, edge_name("V", phase)));
+
+    // Access in the first cycle after R0, then the settings
+    axi_read(REG_ENGINE_ENABLE, enable, resp, 1'b1);
+    check_first_transfer("read raised after R0", ar_accept_cycle);
+    if (resp !== OKAY || enable !== {24'h0, all_engines()}) begin
+      fail($sformatf("%s dropped under READY with E0 at %s: ENGINE_ENABLE reads %b, 0x%08h after the reset", what, edge_name("V", phase), resp, enable));
+      write_reg(REG_ENGINE_ENABLE, {24'h0, all_engines()});
+    end
+    if (!read) begin
+      read_reg(REG_ARCSINE_I + 12'h00C, data);
+      if (data !== (arcsine_q[3] & 32'h00FF_03FF)) begin
+        fail($sformatf("write dropped under READY with E0 at %s: ARCSINE_I[3] reads 0x%08h, expected 0x%08h", edge_name("V", phase), data, arcsine_q[3] & 32'h00FF_03FF));
+        write_reg(REG_ARCSINE_I + 12'h00C, arcsine_q[3]);
+      end
+    end
+    $display("%s: %s dropped under READY with E0 at %s, then ENGINE_ENABLE 0x%02h (stream line %0d)", run_name, what, edge_name("V", phase), enable[7:0], stream_pos);
+  endtask
+
+  // Drive every cycle's share of the rated load from the stream's data until stream_stop
+  task automatic drive_rated();
+    for (int i = 0; !stream_stop; i++) begin
+      core_point();
+      shaper_valid <= (i % 8 < engines);
+      shaper_data <= stream_q[i % stream_q.size()][239:0];
+    end
+    core_point();
+    shaper_valid <= 1'b0;
+    shaper_data <= '0;
+  endtask
+
+  // Take one monitor reading of 1000 with the loop running, then check the trims
+  task automatic loop_reading(int gain, int bias);
+    send_reading(12'd1000);
+    axi_point();
+    mon_data <= 12'd497;
+    wait_cycles(16);
+    read_check(REG_GAIN_TRIM, gain);
+    read_check(REG_BIAS_TRIM, 32'(bias));
+    read_check(REG_MON_LAST, 32'd1000);
+  endtask
+
+  // Check that the trims hold across an AXI reset of low_edges AXI edges, with
+  // the slave's reading toggle at 1 and another value on mon_data
+  task automatic loop_hold_across_axi_reset(int low_edges, int gain, int bias);
+    logic [31:0] data;
+    logic [1:0] resp;
+    int errors_before;
+    errors_before = errors;
+    axi_point();
+    axi_reset_fall_now();
+    repeat (low_edges) axi_point();
+    axi_reset_rise_now();
+    axi_point();
+    axi_read(REG_GAIN_TRIM, data, resp, 1'b1);
+    check_first_transfer("read raised after R0", ar_accept_cycle);
+    if (resp !== OKAY || data !== 32'(gain))
+      fail($sformatf("GAIN_TRIM after an AXI reset sampled low at %0d AXI edges: %b, %0d, expected %0d", low_edges, resp, data, gain));
+    read_reg(REG_BIAS_TRIM, data);
+    if (data !== 32'(bias))
+      fail($sformatf("BIAS_TRIM after an AXI reset sampled low at %0d AXI edges: %0d, expected %0d", low_edges, data, bias));
+    read_check(REG_MON_LAST, 32'd1000);
+    if (errors == errors_before)
+      $display("%s: trims held at gain %0d bias %0d across an AXI reset sampled low at %0d AXI edges", run_name, gain, bias, low_edges);
+  endtask
+
+  // Run the loop at the rated load with one reading since the last AXI reset, so
+  // that the slave's reading toggle is 1, then reset the slave. The vectors hold
+  // only the default trims, so the output is not compared here.
+  task automatic loop_across_axi_resets();
+    out_mode = OUT_OFF;
+    write_reg(REG_LOOP_TARGET, 32'h0200_0800);
+    write_reg(REG_LOOP_CONTROL, 32'h0008_0880);
+    write_reg(REG_GAIN_TRIM, 32'd256);
+    write_reg(REG_BIAS_TRIM, 32'd0);
+    write_reg(REG_ENGINE_ENABLE, {24'h0, all_engines()});
+    stream_stop = 1'b0;
+    fork
+      drive_rated();
+      begin
+        wait (dac_valid === 1'b1);
+        wait_cycles(32);
+
+        // The first reading loads the mean, so gain_acc gains 512 and bias_acc 1048
+        loop_reading(258, 4);
+
+        // An asynchronous pin low at two AXI edges can be sampled low at the second
+        // alone, so the pin is driven low at one AXI edge
+        loop_hold_across_axi_reset(1, 258, 4);
+        loop_reading(260, 8);
+        loop_hold_across_axi_reset(2, 260, 8);
+        stream_stop = 1'b1;
+      end
+    join
+  endtask
+
   task automatic run_axi_reset();
     logic [1:0] resp;
     logic [31:0] data;
@@ -1587,6 +1860,16 @@ module cdpd_tb;
           fail($sformatf("write in the first cycle after the AXI reset answered %b", resp));
         read_check(REG_LOOP_TARGET, 32'h0777_0333);
         read_check(REG_MON_LAST, {20'h0, reading});
+
+        // VALIDs dropped in the master's reset under a READY, with the slave's E0
+        // from one AXI edge before the READY to two after it
+        errors_before = errors;
+        for (int phase = -1; phase <= 2; phase++) begin
+          valids_dropped_in_reset(1'b0, phase);
+          valids_dropped_in_reset(1'b1, phase);
+        end
+        if (errors == errors_before)
+          $display("%s: no transfer taken from VALIDs dropped under READY at four phases of the AXI reset", run_name);
       end
     join
     read_check(REG_ENGINE_ENABLE, {24'h0, all_engines()});
@@ -1627,6 +1910,7 @@ module cdpd_tb;
     finish_expect("axi_reset");
     read_check(REG_DROP_COUNT, param("drop_count"));
     read_check(REG_STATUS, 32'h0, 32'h1);
+    loop_across_axi_resets();
   endtask
 
   task automatic run_bist();
