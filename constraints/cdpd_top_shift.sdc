@@ -23,10 +23,10 @@ set_timing_derate -late -net_delay 1.05
 # FF and up to 30 ps at SS, nearly constant over the pins (the engine-views record under runs/).
 # The output arcs get the derates, and the checks at the engines' clock pins a fixed margin
 # instead of a derate, since a late check derate would scale the engine's negative setup
-# constraints the wrong way.
+# constraints the wrong way. One SDC serves both corners, so each derate is the larger need.
 set engines [get_cells -filter "ref_name == cdpd_engine" *]
 set_timing_derate -early -cell_delay 0.90 $engines
-set_timing_derate -late -cell_delay 1.07 $engines
+set_timing_derate -late -cell_delay 1.092 $engines
 set_timing_derate -early -cell_check 1.0 $engines
 set_timing_derate -late -cell_check 1.0 $engines
 # A pin's uncertainty replaces the clock's there, so each value is the clock's (27, 8) plus 31 ps.
