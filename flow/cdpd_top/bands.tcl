@@ -530,6 +530,10 @@ proc top_buffer_channel_feet { } {
 # nearest the engines, and fixed there. Global placement then runs again around them, so that
 # the logic that loads them follows, and the long wire ends at the register's input, in a path
 # between the top's own registers. The registers are released for legalization afterwards.
+# Stood under the pins (T36), engine 5's control registers read -91.3 ps at SS at their inputs,
+# routed, behind the reset tree and 400 um of repeaters from the distributor, where on T35 their
+# outputs had read -63.0 ps over the same distance. So each register stands TOP_PULL_FRACTION of
+# the way from its pins back to where global placement put it, and the wire is split across it.
 # Returns the moved cells.
 proc top_pull_engine_registers { } {
   set block [ord::get_db_block]
@@ -587,7 +591,7 @@ proc top_pull_engine_registers { } {
     set cy [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
     lassign [$register getLocation] rx ry
     if { abs($rx - $cx) + abs($ry - $cy) > $limit } {
-      lappend moves [list $cx $cy $register]
+      lappend moves [list [expr { round($cx + $::env(TOP_PULL_FRACTION) * ($rx - $cx)) }] $cy $register]
     }
   }
   # Pack them into the rows under the engines' south edge, nearest first, without overlap
@@ -624,6 +628,6 @@ proc top_pull_engine_registers { } {
     }
     dict set next_free $y $x
   }
-  utl::report "Pull: [llength $moves] registers over $::env(TOP_PULL_UM) um from the engine pins that they drive stood under them, [llength $moved] cells in all"
+  utl::report "Pull: [llength $moves] registers over $::env(TOP_PULL_UM) um from the engine pins that they drive moved $::env(TOP_PULL_FRACTION) of the way back from them, [llength $moved] cells in all"
   return $moved
 }

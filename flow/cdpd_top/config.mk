@@ -153,6 +153,8 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_start.tcl
 # up to two one-input cells are followed back from the pins over nets of at most
 # TOP_PULL_FANOUT pins.
 export TOP_PULL_UM ?= 50
+# The pulled registers stand this fraction of the way from their pins back to their first place.
+export TOP_PULL_FRACTION ?= 0.5
 export TOP_PULL_ROWS ?= 16
 export TOP_PULL_FANOUT ?= 8
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_global.tcl

@@ -30,11 +30,84 @@ proc eco_report { title } {
 eco_report "routed top as read"
 
 # Record each cell's master and place
-# The cells are not locked for legalization: with every other cell locked, the legalizer
-# placed none of 470 new and resized cells on T31's routed top (DPL-0036).
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The cells within reach_um of any of the seed cells, found by bins of 10 um
+proc eco_near { seeds reach_um } {
+  set block [ord::get_db_block]
+  set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+  set bin [expr { 10 * [$block getDbUnitsPerMicron] }]
+  set areas [dict create]
+  foreach inst $seeds {
+    set box [$inst getBBox]
+    set area [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+    lassign $area x0 y0 x1 y1
+    for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+      for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+        dict lappend areas $bx,$by $area
+      }
+    }
+  }
+  set near [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key [expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]
+    if { ![dict exists $areas $key] } {
+      continue
+    }
+    foreach area [dict get $areas $key] {
+      lassign $area x0 y0 x1 y1
+      if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+        dict set near [$inst getName] $inst
+        break
+      }
+    }
+  }
+  return $near
+}
+
+# Legalize with only the new and resized cells and their neighbours free to move
+# With every other cell locked, the legalizer placed none of 470 new and resized cells on T31's
+# routed top (DPL-0036); with none locked, T36's ECO moved 1,877 cells for its 287, and their
+# nets left the incremental global route congested. So the cells within reach of a new or
+# resized cell stay free, and the reach widens over TOP_ECO_LEGAL_REACH_UM until the legalizer
+# places them all; a last try locks nothing.
+proc eco_legalize { before } {
+  set block [ord::get_db_block]
+  set seeds {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+      lappend seeds $inst
+    }
+  }
+  foreach reach_um [concat $::env(TOP_ECO_LEGAL_REACH_UM) none] {
+    set locked {}
+    if { $reach_um != "none" } {
+      set near [eco_near $seeds $reach_um]
+      foreach inst [$block getInsts] {
+        if { [$inst getPlacementStatus] == "PLACED" && ![[$inst getMaster] isBlock]
+             && ![dict exists $near [$inst getName]] } {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+    }
+    set failed [catch { detailed_placement } message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if { !$failed } {
+      puts "ECO: legalized with [llength $locked] cells locked, reach $reach_um um around [llength $seeds] new and resized cells"
+      return
+    }
+    puts "ECO: legalization with reach $reach_um um failed: $message"
+  }
+  utl::error FLW 984 "the ECO's cells could not be legalized"
 }
 
 # Larger cells of a cell's family, at its threshold voltage, smallest first
@@ -292,7 +365,16 @@ for { set round 1 } { $round <= $::env(TOP_ECO_SKEW_ROUNDS) } { incr round } {
         }
       }
     }
-    lappend todo [list $inst $clock $name $slack $out_slack [get_property $pin slack_min]]
+    # Hold at the scan input too, which the later clock delays as much as the data input
+    set hold [get_property $pin slack_min]
+    set scan_in [sta::find_pin [$inst getName]/SI]
+    if { $scan_in != "NULL" && $scan_in != "" } {
+      set value [get_property $scan_in slack_min]
+      if { $value != "" && ($hold == "" || $value < $hold) } {
+        set hold $value
+      }
+    }
+    lappend todo [list $inst $clock $name $slack $out_slack $hold]
   }
   set inserted 0
   foreach item $todo {
@@ -302,7 +384,7 @@ for { set round 1 } { $round <= $::env(TOP_ECO_SKEW_ROUNDS) } { incr round } {
     set gain [expr { $count * $::env(TOP_ECO_SKEW_STEP_PS) }]
     if { $out_slack == "" || $hold == "" || $out_slack - $gain < $::env(TOP_ECO_SKEW_GUARD_PS)
          || $hold - $gain < $::env(TOP_ECO_SKEW_GUARD_PS) } {
-      puts [format "ECO: skew at %s (%.1f ps) not taken: output setup %s ps, input hold %s ps" $name $slack $out_slack $hold]
+      puts [format "ECO: skew at %s (%.1f ps) not taken: output setup %s ps, input and scan input hold %s ps" $name $slack $out_slack $hold]
       continue
     }
     lassign [eco_pin_center $clock] x y
@@ -504,7 +586,7 @@ if { [env_var_equals ECO_DRY 1] } {
 }
 
 # Legalize
-log_cmd detailed_placement
+eco_legalize $before
 
 # Find the pins without access before routing
 # T32's sizing ECO stopped ten minutes into detailed routing on DRT-1231 at a scan enable among
@@ -538,7 +620,7 @@ for { set round 1 } { 1 } { incr round } {
     puts "ECO: no access to $pin_name, [$inst getName] padded by a site"
     dpl::set_padding_inst $inst 1 1
   }
-  log_cmd detailed_placement
+  eco_legalize $before
 }
 
 # Find the new, resized and moved cells
@@ -556,38 +638,12 @@ puts "ECO: [llength $changed] cells added, resized or moved"
 # Cells are found by bins of 10 um around the changed ones. Without this, the router found no
 # access to a scan enable beside a moved cell (T32's first ECO, DRT-1231 after ten minutes).
 set changed_nets {}
-set reach [expr { round($::env(ECO_FREE_REACH_UM) * [$block getDbUnitsPerMicron]) }]
-set bin [expr { 10 * [$block getDbUnitsPerMicron] }]
-set areas [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set area [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
-    [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
-  lassign $area x0 y0 x1 y1
-  for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
-    for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
-      dict lappend areas $bx,$by $area
+dict for { name inst } [eco_near $changed $::env(ECO_FREE_REACH_UM)] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      dict set changed_nets [$net getName] $net
     }
-  }
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set key [expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]
-  if { ![dict exists $areas $key] } {
-    continue
-  }
-  foreach area [dict get $areas $key] {
-    lassign $area x0 y0 x1 y1
-    if { [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1 } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-    break
   }
 }
 foreach inst $changed {

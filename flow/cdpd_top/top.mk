@@ -123,6 +123,9 @@ TOP_ECO_HOLD_MARGIN_PS ?= 2
 # up to TOP_ECO_SKEW_ROUNDS rounds; then the cells of the paths still under the margin are sized
 # up, in up to TOP_ECO_SIZE_ROUNDS rounds (eco_route.tcl).
 TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_R
+# Legalization leaves free the cells within each reach (um) of a new or resized cell, tried in
+# turn, and locks the rest (eco_route.tcl).
+TOP_ECO_LEGAL_REACH_UM ?= 3 8 20
 TOP_ECO_SKEW_STEP_PS ?= 25
 TOP_ECO_SKEW_GUARD_PS ?= 30
 TOP_ECO_SKEW_ROUNDS ?= 4
@@ -149,7 +152,7 @@ $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 	  TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_HOLD_MAX=$(TOP_ECO_HOLD_MAX) \
 	  TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) TOP_ECO_SKEW_STEP_PS=$(TOP_ECO_SKEW_STEP_PS) \
 	  TOP_ECO_SKEW_GUARD_PS=$(TOP_ECO_SKEW_GUARD_PS) TOP_ECO_SKEW_ROUNDS=$(TOP_ECO_SKEW_ROUNDS) \
-	  TOP_ECO_SIZE_ROUNDS=$(TOP_ECO_SIZE_ROUNDS) \
+	  TOP_ECO_SIZE_ROUNDS=$(TOP_ECO_SIZE_ROUNDS) TOP_ECO_LEGAL_REACH_UM="$(TOP_ECO_LEGAL_REACH_UM)" \
 	  ECO_FREE_NETS="$(TOP_ECO_FREE_NETS)"
 
 $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_1_fill.odb
