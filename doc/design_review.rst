@@ -12,7 +12,8 @@ are the findings of a third review, on the floorplan of one line of engines and
 the AXI slave on the core clock. Row 31 is a later finding from the global routes
 of that floorplan. Rows 32 and 33 are the findings of a fourth review, on the
 coefficient write's copies for each engine pair, ``axi_phase`` beside ``clk`` and
-the rows above the engines. The
+the rows above the engines. Rows 34 to 37 are faults found after the RTL freeze,
+in the shortest resets, the AXI slave and the top's constraints. The
 specification carries every fix. A cover marked planned has not been run yet.
 The model tests named here pass.
 
@@ -246,7 +247,7 @@ The bench runs (``test=...``) are bit-exact against the reference model.
        edge only, and the AXI slave, which samples the request at AXI edges,
        can miss it; an access in flight then completes with OKAY after the reset.
      - medium
-     - ``request_held`` in ``cdpd_reset_sync`` stays high for at least four core
+     - ``request_held`` in ``cdpd_reset_sync`` stays high for at least five core
        cycles, the slave takes it as the core's reset request, and the register
        file performs no request that was up during the reset.
      - ``tb/units/axi_tb.sv``, shortest core reset at both phases (runs ``axi``
@@ -337,3 +338,47 @@ The bench runs (``test=...``) are bit-exact against the reference model.
        reset. The interface states that such a write can be lost.
      - Planned: the bench's ``core_reset`` run with the reset request one and two
        cycles after a coefficient write is taken.
+   * - 34
+     - A core reset that a single core edge K0 samples low lasts one core cycle,
+       and each engine enters it one cycle after the top, because it registers
+       its ``rst_n`` pin. The collector clears its group at K0 + 4, takes the
+       engine's ``out_valid`` again at K0 + 5, and one beat of a lost block
+       leaves on ``dac_code`` at K0 + 13. Every top register that samples an
+       engine output sees a cycle of the engine's state from before the reset.
+     - high
+     - The core reset's last stage and its copies stay asserted for at least two
+       core cycles, so the top and the engines share a cycle of reset in both
+       directions.
+     - The bench's ``core_reset`` run: ten resets sampled at one edge, with
+       beats due at K0 + 10 to K0 + 14, the idle code from K0 + 7, and every
+       engine parked after each.
+   * - 35
+     - An AXI reset sampled low at a single AXI edge clears the monitor toggle
+       at that edge. The cleared toggle reaches the drive loop two core cycles
+       later, after the mask (the AXI reset one core cycle late) has fallen, so
+       the loop integrates whatever ``mon_data`` carried at the reset. With trims
+       of 258 and 4, BIAS_TRIM became 10.
+     - medium
+     - The drive loop masks a reading event for a second core cycle after the
+       AXI reset.
+     - The bench's ``axi_reset`` run: the trims and MON_LAST hold across AXI
+       resets sampled low at one and at two AXI edges.
+   * - 36
+     - A master in its own reset drops AWVALID and WVALID under a READY that
+       rose at E0. The slave's accept states took the transfer at the next AXI
+       edge without looking at the VALIDs, and the register file performed the
+       payload (ENGINE_ENABLE written 0, and the lane stopped). A read was taken
+       the same way.
+     - high
+     - The accept states take a transfer only with its VALIDs high, and otherwise
+       drop READY and return to idle.
+     - The bench's ``axi_reset`` run: a write and a read whose VALIDs drop under
+       READY, at four phases of the AXI reset, change no register or table and
+       get no response.
+   * - 37
+     - The top's ``func`` and ``shift`` constraints derated the engines' output
+       arcs late by 1.07 at both corners, where the engine's timing views need at
+       least 1.092 at FF and 1.068 at SS.
+     - medium
+     - A late derate of 1.092 at both corners, since one SDC serves both.
+     - The top's sign-off slack on run T37.

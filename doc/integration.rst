@@ -105,10 +105,11 @@ you shift, as the shift checks below do.
 The flow replaces every flop by its scan twin before the floorplan is sized, and
 stitches the chains after global placement. The scan flops of each level are cut
 into chains of equal length, ordered by clock-gate branch and then by place, and
-each chain starts and ends at a port buffer. Only the top's nine reset synchronizer
-flops are left off the chains. The engines' chains are not joined to
-the top's. Each of them has its own pair of scan ports on the block, wired to its
-engine, so the block has 2 + 2 x ``NUM_ENGINES`` chains, 14 with six engines.
+each chain starts and ends at a port buffer. Only the 17 flops of the top's two
+reset synchronizers, 14 in the core reset's and 3 in the AXI reset's, are left off
+the chains. The engines' chains are not joined to the top's. Each of them has its
+own pair of scan ports on the block, wired to its engine, so the block has
+2 + 2 x ``NUM_ENGINES`` chains, 14 with six engines.
 
 .. list-table::
    :header-rows: 1

@@ -197,7 +197,7 @@ ARPROT, because the slave would not read them.
 The reset column gives the value of an output while its own reset is applied,
 which is ``rst_n`` for ``dac_valid`` and ``dac_code`` and ``axi_aresetn`` for the
 ``s_axi_*`` outputs. A core reset alone also holds the three READY outputs low
-(see "Requests that meet"). The scan chains are stitched after synthesis, so in
+(see "Core reset"). The scan chains are stitched after synthesis, so in
 the RTL every ``scan_out`` bit is tied to 0.
 
 Sample stream
@@ -427,7 +427,7 @@ ascending bit order, and from west to east they are ``blk_load``, ``blk_first``,
    * - ``rst_n``
      - in
      - 1
-     - synchronized core reset, active low
+     - synchronized core reset, active low, at least two cycles long
    * - ``blk_data``
      - in
      - 240
@@ -530,11 +530,15 @@ order or together. The slave waits until both ``s_axi_awvalid`` and
 together.
 
 A READY rises at an AXI edge at which the slave is idle and sees the VALID high,
-and it falls at the next AXI edge, which takes the transfer. The response is on
-the B or R channel three AXI cycles after the transfer. The next READY rises no
-earlier than one AXI cycle after the response has been taken and six AXI cycles
-after the transfer, so accesses follow each other at most once every seven AXI
-cycles.
+and it falls at the next AXI edge. That edge takes the transfer if the VALIDs are
+still high (``s_axi_awvalid`` and ``s_axi_wvalid`` for a write, ``s_axi_arvalid``
+for a read). Otherwise, as when the master drops its VALIDs in its own reset, the
+slave takes nothing and is idle again. The response is on the B or R channel three
+AXI cycles after the transfer. The next READY rises no earlier than one AXI cycle
+after the response has been taken and six AXI cycles after the transfer, so
+accesses follow each other at most once every seven AXI cycles. A core reset
+during the access can bring the response forward to two AXI cycles and the next
+READY to four AXI cycles after the transfer (see "Core reset").
 
 A write takes effect only if all four strobes are set. Any other strobe pattern
 leaves every register and table as it was and gets SLVERR.
@@ -557,20 +561,72 @@ close to an edge. ``axi_aresetn`` must be low at two AXI edges at least.
    * - E0, E1
      - works as usual, and can raise a READY at E1
    * - E2
-     - takes a transfer whose READY rose at E1, raises no READY, and withdraws its request to the register file
+     - takes a transfer whose READY rose at E1 if its VALIDs are still high, raises no READY, and withdraws its request to the register file
    * - E3 to R2
      - in reset: every READY, ``s_axi_bvalid`` and ``s_axi_rvalid`` low, ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` 0
    * - R3
-     - out of reset, raises READY for a VALID that is high at this edge, unless the core logic holds it off (see "Requests that meet")
+     - out of reset, raises READY for a VALID that is high at this edge, unless the core logic holds it off (see "Core reset") or the slave still sees an earlier access's answer (see below)
    * - R4
-     - earliest edge at which the first transfer after the reset is taken
+     - earliest edge at which the first transfer after the reset is taken, or R5 in the case below
 
 Every READY is therefore low in the cycles from E2 to R3, and the slave takes no
 address or write data at E3 to R3. A response that is on the B or R channel after
 E2 is withdrawn at E3, and an access that is not answered by E2 gets no response.
 A master that raises VALID in the first cycle after R0 has its first transfer
-taken at R4, four AXI cycles after R0. A monitor reading sampled at E2 to R2 does
-not reach the core, and one sampled at E1 or before, or at R3 or after, does.
+taken at R4, four AXI cycles after R0. When ``axi_aresetn`` is sampled low at one
+AXI edge only (R0 is the AXI edge after E0) and an access was taken at the AXI
+edge before E0, at E0 or at E1, the slave still sees that access's answer at R2.
+The first READY then rises at R4, and the first transfer is taken at R5. A monitor
+reading sampled at E2 to R2 does not reach the core, and one sampled at E1 or
+before, or at R3 or after, does.
+
+Core reset
+----------
+
+A core reset is counted in core edges from K, the first core edge that samples
+``rst_n`` low (design specification, section "Resets"). The slave raises no READY
+from K + 2 on until the first READY after the reset. That can rise at the fifth
+AXI edge after K (K + 9 or K + 10) when ``rst_n`` is sampled low at one or two
+core edges, and at the second AXI edge after K + m + 4 when it is sampled low at
+m edges in a row, m of three or more. A READY that rose before K + 2 takes its
+transfer as usual.
+
+An access whose transfer is taken at AXI edge A ends as below. The response and
+its effect are the same for a core reset of any length. The next READY is given
+for ``rst_n`` sampled low at one or two core edges, with the response taken at
+once and the next VALID waiting. It is the later of the first READY above and one
+AXI cycle after the response has been taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 36 24
+
+   * - K
+     - Response
+     - Effect of the access
+     - Next READY
+   * - A - 3 or A - 2
+     - SLVERR at A + 4
+     - none
+     - A + 8
+   * - A - 1 or A
+     - SLVERR at A + 6
+     - none
+     - A + 10
+   * - A + 1
+     - the core's, at A + 6
+     - performed, but a coefficient write is lost
+     - A + 10
+   * - A + 2 to A + 10
+     - the core's, at A + 6
+     - performed
+     - fifth AXI edge after K, A + 12 to A + 20
+
+With K at A + 1 the register file answers the access at A + 3, before the core
+logic enters reset at A + 4, so the slave returns the core's response. A
+coefficient write then reaches the engines' coefficient ports at A + 5, the edge
+at which they are reset, and is lost although it was answered with OKAY. The
+coefficient tables are reloaded after every core reset in any case.
 
 Register map
 ------------
@@ -702,13 +758,13 @@ get SLVERR and have no effect.
      -
      - [7:4]
      - 4
-     - bias_shift
+     - bias_shift. With 15 the bias is limited to -256 to 255.
    * -
      -
      -
      - [11:8]
      - 4
-     - gain_shift
+     - gain_shift. With 14 and 15 the gain is capped at 511 and 255.
    * -
      -
      -
@@ -804,7 +860,7 @@ named below tell you which block an action took effect at.
    * - Case
      - Outcome
    * - A read and a write both waiting
-     - They alternate, one access at a time. The first access after an AXI reset, if both are waiting, is the write.
+     - The slave takes the kind that it did not take last, one access at a time, and the write first after an AXI reset. A write counts as waiting once ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and a read once ``s_axi_arvalid`` is high.
    * - A coefficient write while a swap is pending, or before the last block that uses the old table has read it (``STATUS[2]`` is 1)
      - SLVERR, and no table changes. Poll ``STATUS[2]`` until it is 0, then write.
    * - A coefficient write while an engine runs BIST
@@ -829,16 +885,18 @@ named below tell you which block an action took effect at.
      - A block that no engine can take is dropped at its first beat, or cancelled at its beat 5. ``STATUS[0]`` is set and ``DROP_COUNT`` rises by one. The output lacks that block's four beats, and later blocks are not affected.
    * - A write of 1 to ``STATUS[0]`` in the cycle in which a block is dropped
      - The bit stays set.
-   * - A trim write and a monitor reading that the loop uses in the same cycle
-     - The order is free. Freeze the loop (``LOOP_CONTROL[0]``) before you write a trim that must hold exactly.
+   * - A trim write and a monitor reading that the loop uses
+     - A trim write taken at AXI edge A loads the trim and its accumulator at core edge A + 4. A reading taken at AXI edge M is integrated at M + 7 and changes the trims at M + 8 (design specification, section "AXI slave and core"). A write taken at M + 2 or before is therefore integrated by the reading, and one taken at M + 4 or after replaces the reading's result. Freeze the loop (``LOOP_CONTROL[0]``) before you write a trim that must hold exactly.
+   * - A write of ``LOOP_CONTROL`` or ``LOOP_TARGET`` while a reading is in the loop
+     - A write taken at AXI edge A changes the register at core edge A + 4. A reading taken at AXI edge M reads the freeze bit and mon_delay in the cycle that ends at M + 2, the targets in the one that ends at M + 7 and the shifts in the one that ends at M + 8. A write taken at M - 4 or before therefore applies to every step of the reading, one taken at M - 2 to M + 2 to the targets and shifts only, and one taken at M + 4 or after to none. A reading that has passed the freeze bit is integrated even if the loop is frozen meanwhile.
    * - A core reset with an access in flight
-     - The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the core's reset request until one AXI cycle after the core logic has left reset, also for the shortest core reset, in which a single core edge samples ``rst_n`` low. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0) and is not performed, neither before the reset nor after it. A response already on the B or R channel stays as it was. Repeat a coefficient or arcsine write that was answered with SLVERR. A coefficient write whose transfer is taken at the AXI edge just before the first core edge that samples ``rst_n`` low is answered with OKAY but is lost, because the engines' coefficient ports enter reset before it reaches them. The coefficient tables are reloaded after every core reset in any case.
+     - The outcome is given edge by edge in "Core reset", also for the shortest core reset, in which a single core edge samples ``rst_n`` low. An accepted access that the core answered before it entered reset gets the core's response. Any other accepted access is answered with SLVERR (read data 0) and is not performed, neither before the reset nor after it. A response already on the B or R channel stays as it was. Repeat a coefficient or arcsine write that was answered with SLVERR, and reload the coefficient tables after every core reset, because one coefficient write answered with OKAY can be lost.
    * - An access in the first cycle after a core reset
-     - It waits with its READY low until the slave accepts it as above, and then completes normally.
+     - It waits with its READY low until the first READY that "Core reset" gives, and then completes normally.
    * - An AXI reset with an access in flight
      - The access gets no response, since the slave resets ``s_axi_bvalid`` and ``s_axi_rvalid``. A write may or may not have been performed in the core. No READY is high while the slave is in reset (see "AXI reset"). The sample stream and every setting carry on.
    * - An access in the first cycle after an AXI reset
-     - It waits with its READY low until R3, is taken at R4, and then completes normally.
+     - It waits with its READY low until R3, is taken at R4 (R5 in the case given under "AXI reset"), and then completes normally.
    * - A monitor reading during a reset
      - A reading sampled at AXI edges E2 to R2 of an AXI reset never reaches the core. A reading during a core reset is lost, and ``MON_LAST`` reads 0 after it.
    * - A core reset while BIST runs

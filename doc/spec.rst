@@ -90,11 +90,12 @@ so the distributor decides in two steps:
    engine qualifies if its enable bit is set and it is not running BIST, it is not
    loading a block, its ``blk_ready`` is high, and by the distributor's own count
    it holds fewer than two banks. A bank counts as held from the deal until 40
-   cycles after that block's beat 5. Among the engines that qualify, the one whose
-   last commit lies furthest in the past is taken (an engine that has never
-   committed counts as the oldest). A tie goes to the lowest index after the
-   engine dealt last, counted cyclically. If no engine qualifies, the block is
-   dropped.
+   cycles after that block's beat 5. A cancelled or aborted block's bank counts as
+   free at once. Among the engines that qualify, the one whose last commit lies
+   furthest in the past is taken (an engine that has never committed counts as the
+   oldest). A tie goes to the lowest index after the engine dealt last, counted
+   cyclically (after a core reset, from engine 0). If no engine qualifies, the
+   block is dropped.
 2. At the block's beat 5, if fewer than 32 cycles have passed since that engine's
    previous commit, the distributor sends ``blk_abort`` instead of beat 5 and the
    block is cancelled. Otherwise beat 5 commits the block.
@@ -187,7 +188,9 @@ Firmware can freeze the loop and write both trims directly.
 Each of the 12 rail pairs holds its own registered copy of the gain and the bias
 term, so that the loop's registers drive 12 local copies beside the pairs rather
 than 24 rail maps along the band. A new trim therefore reaches the rail maps two
-cycles after the loop's register changes. A pair's copy loads in the cycle after the
+cycles after the loop's register changes. The rail map applies the gain one stage
+before the bias, so the beat that is between those two stages when the copies change
+takes the new bias with the old gain. A pair's copy loads in the cycle after the
 loop's own copy may have changed, from a flag that the loop registers with its trim
 enable and that each pair registers again, and throughout a core reset.
 
@@ -295,7 +298,12 @@ Drive loop
    the last ``dac_valid`` beat (gap, saturating at 1023). The lane is active while
    gap < 64, and run counts consecutive active cycles (saturating at 1023, zero
    when not active). A reading is used only if the loop is not frozen and
-   run >= mon_delay. For every reading used::
+   run >= mon_delay. Counted in core edges, with ``dac_valid`` at the port first high
+   after a pause of 64 cycles or more in the cycle that ends at edge F + 1, a
+   reading taken at AXI edge M (see "AXI slave and core") meets this test if
+   M >= F + mon_delay and the lane has stayed active. With ``dac_valid`` last high
+   in the cycle that ends at edge L + 1, a reading taken at M >= L + 65 fails it
+   unless mon_delay is 0. For every reading used::
 
       mean      = r << 4                           (first reading used, see below)
       mean     += ((r << 4) - mean) >>> 4          (later readings, 16 bits unsigned, 4 fraction bits)
@@ -312,8 +320,13 @@ Drive loop
    at mid-scale readings. A trim write does not reload the mean.
 
    A write of a trim loads it and sets its accumulator to the value shifted left by
-   its shift. A core reset freezes the loop and sets gain 256, bias 0, gain_acc
-   256 << gain_shift, bias_acc 0 and mean 0, and the next reading used loads the
+   its shift, saturated to 24 bits. Because the accumulators are 24 bits wide,
+   gain_shift 14 and 15 cap the gain at 511 and 255, so unity gain cannot be
+   reached with 15, and bias_shift 15 limits the bias to -256 to 255. A trim
+   written beyond its cap reads back as written until the next reading used
+   (a gain of 1023 written with gain_shift 14 then becomes 511). A core reset
+   freezes the loop and sets gain 256, bias 0, gain_acc 256 << gain_shift,
+   bias_acc 0, mean 0, gap 1023 and run 0, and the next reading used loads the
    mean.
 
    Note that a write of a new shift does not rescale either accumulator. After
@@ -550,7 +563,7 @@ once and the slave misses no answer.
        which gives one event for each inversion
    * - ``request_held`` of the core reset
      - reset synchronizer to slave
-     - level of at least four core cycles (see "Resets")
+     - level of at least five core cycles (see "Resets")
      - the slave gives up an access only after it has seen the request at two AXI
        edges in a row
 
@@ -571,7 +584,8 @@ transfer is taken and the request rises. A + 2, A + 4 and so on are AXI edges.
      - the register file registers the answer and any write pulse, and
        ``access_done`` rises, at a core-only edge
    * - A + 4
-     - the slave samples ``access_done``
+     - the slave samples ``access_done``, and a write of a loop setting or a trim
+       has changed its register
    * - A + 6
      - the response is on the B or R channel, and ``access_req`` drops
    * - A + 8
@@ -584,8 +598,10 @@ transfer is taken and the request rises. A + 2, A + 4 and so on are AXI edges.
 Back-to-back accesses therefore follow each other every seven AXI cycles when the
 master takes each response at once. A reading taken at AXI edge M inverts
 ``mon_toggle`` at M, the drive loop registers the toggle and the reading at
-M + 1, and it takes the reading in the cycle after that. Readings come at most
-once an AXI cycle, which is the rate that the loop's pipeline is built for.
+M + 1, and it takes the reading in the cycle after that. If the reading is used,
+the loop integrates it at core edge M + 7 and derives the new trims at M + 8.
+Readings come at most once an AXI cycle, which is the rate that the loop's
+pipeline is built for.
 
 The AXI unit testbench (``tb/units/axi_tb.sv``) checks this at both phases of
 ``axi_phase`` against the core's own cycle, as the runs ``axi`` and ``axi_late`` of
@@ -604,16 +620,30 @@ chain loads at every core edge and has four stages. Its second stage is the core
 reset request, one AXI cycle before the core logic enters reset, and the register
 file starts no access while it is high.
 
-``rst_n`` low for two core cycles can be sampled low at a single core edge, and
-then every stage is high for one core cycle only, which can fall between two AXI
-edges. The AXI slave therefore takes the request held from the second stage until
-one core cycle after the last (``request_held``). That is at least four core
+The core logic takes its reset from nine copies of the fourth stage (see the table
+below). Each copy takes the third stage, as the fourth stage does, but holds it
+asserted for a second cycle when the third stage was asserted for one cycle only,
+so all nine assert and release in the same cycle. Counted from the first core edge
+K that samples ``rst_n`` low, the request is asserted at K + 1 and the copies at
+K + 3, so the core logic is first reset at K + 4. The copies stay asserted for as
+many cycles as ``rst_n`` was sampled low, and for two cycles at least, so the core
+reset lasts at least two core cycles. ``rst_n`` low for two core cycles can be
+sampled low at a single core edge. Every stage is then asserted for one cycle
+only, but the copies stay asserted for two and release at K + 5, as after a reset
+that two edges sample low.
+
+A request of one cycle can fall between two AXI edges. The AXI slave therefore
+takes the request held from the second stage until one core cycle after the core
+reset's last cycle (``request_held``). It is asserted at K + 1 and released at
+K + 6 when one or two edges sample ``rst_n`` low. That is at least five core
 cycles, so the slave sees it at two AXI edges in a row whatever the phase. From
-then on the slave raises no READY until one AXI cycle after the held request has
-dropped. It answers with SLVERR an access that it had taken and that the core did
-not answer before its reset, once it has seen the request at two AXI edges in a
-row. The register file takes no request that was up during a core reset until the
-slave has dropped it, so such an access is never performed after the reset.
+then on the slave raises no READY until the second AXI edge after the held request
+has dropped, which is the fifth AXI edge after K when one or two edges sample
+``rst_n`` low. It answers with SLVERR an access that it had taken and that the
+core did not answer before its reset, once it has seen the request at two AXI
+edges in a row. The register file takes no request that was up during a core reset
+until the slave has dropped it, so such an access is never performed after the
+reset.
 
 The AXI reset's chain loads at the AXI clock's edges and has three
 stages. The slave reads the second of them as its own reset request, one AXI
@@ -626,10 +656,15 @@ The core clock must run and ``axi_phase`` must toggle while a reset is applied.
 at least two AXI cycles. Datapath registers have no reset, and control registers
 have a synchronous reset.
 
-The core reset's last stage has nine copies, each taking the third stage as its
-input, so all of them assert and release in the same cycle: three for the top's
-own logic and one for each engine's ``rst_n`` pin. In the line of engines every
-load sits in the south band, and each copy is placed among its own loads.
+Of the nine copies, three reset the top's own logic and one drives each engine's
+``rst_n`` pin. In the line of engines every load sits in the south band, and each
+copy is placed among its own loads. Each engine registers its pin, so the engine's
+logic enters and leaves reset one core edge after the top's logic. Because the
+core reset lasts at least two cycles, the two are in reset together at one edge at
+least, and neither side samples the other's state from before the reset when it
+leaves reset. The engine's control port registers are cleared from the pin itself,
+at the same edges as the top's logic, so that they take a beat or a coefficient
+write that the top sends in its first cycle after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -653,10 +688,11 @@ load sits in the south band, and each copy is placed among its own loads.
      - south band, under engine e
      - the ``rst_n`` pin of engine e
 
-The AXI slave takes ``request_held`` from the chain within the south band. A single copy for all six ``rst_n`` pins ran from x
-of about 42 um to 510 um and was the worst setup path after the tree's repair in
-run T14b (-35.7 ps on placement parasitics), hence a copy for each engine. Every
-copy is timed as a single-cycle path like any other.
+The AXI slave takes ``request_held`` from the chain within the south band. A
+single copy for all six ``rst_n`` pins ran from x of about 42 um to 510 um and was
+the worst setup path after the tree's repair in run T14b (-35.7 ps on placement
+parasitics), hence a copy for each engine. Every copy is timed as a single-cycle
+path like any other.
 
 A core reset alone does the following:
 
@@ -664,8 +700,11 @@ A core reset alone does the following:
   defaults.
   The enable mask is 0, table 0 is active, no swap is pending and the loop is
   frozen with gain 256 and bias 0. Blocks in flight are lost.
-* ``dac_valid`` is low with the idle code on ``dac_code``, and input beats are
-  ignored until the reset ends. The first valid beat after it is c = 0 of block 0.
+* ``dac_valid`` is low with the idle code on ``dac_code`` from the eighth core
+  edge of the reset (K + 7) on, and input beats are ignored until the reset ends.
+  This holds also when a single core edge samples ``rst_n`` low, so no beat of a
+  block in flight comes out after that edge. The first valid beat after the reset
+  is c = 0 of block 0.
 * The coefficient SRAMs and the arcsine tables keep their contents. The enable
   mask is 0, so no engine runs until firmware has reloaded the coefficient table,
   swapped, and enabled the engines again.
@@ -673,12 +712,18 @@ A core reset alone does the following:
   completes with SLVERR, and without performing it, an access that it had
   accepted and that the core did not answer before the reset.
 
-An AXI reset alone resets the slave and the monitor input register. The access in
-flight gets no response, no transfer is accepted while the slave is in reset, and
-no monitor reading is passed to the core. The sample stream and every setting
-carry on. The first transfer after the reset is taken four AXI cycles after the
-first AXI edge that samples ``axi_aresetn`` high. The exact outcome at the AXI
-port, edge by edge, is given in the interface specification.
+An AXI reset alone resets the slave. It clears the monitor toggle and loads the
+monitor data register from the pins at every AXI edge of the reset, and the drive
+loop never counts the cleared toggle as a reading, also when a single AXI edge
+samples ``axi_aresetn`` low. The access in flight gets no response, no transfer is
+accepted while the slave is in reset, and no monitor reading is passed to the
+core. The sample stream and every setting carry on. The first transfer after the
+reset is taken four AXI cycles after the first AXI edge that samples
+``axi_aresetn`` high. It is taken five AXI cycles after it when a single AXI edge
+samples the pin low and an access was taken at that edge, at the AXI edge before
+it or at the one after it, because the register file then still holds that
+access's answer. The exact outcome at the AXI port, edge by edge, is given in the
+interface specification.
 
 Clock gating
 ------------
@@ -979,9 +1024,9 @@ in the top, and compares every output beat with the model. It has these runs:
    * - ``test=overrun``
      - more input than the enabled engines can take, the carried rate, overrun bit and drop counter
    * - ``test=core_reset``
-     - a core reset alone in mid-traffic, with an access pending across it and one in the first cycle after it
+     - a core reset alone in mid-traffic, with an access pending across it and one in the first cycle after it, and resets that a single core edge samples low
    * - ``test=axi_reset``
-     - an AXI reset alone in mid-traffic, with an access in flight and one in the first cycle after it
+     - an AXI reset alone in mid-traffic, with an access in flight and one in the first cycle after it, a write and a read whose VALIDs drop under READY in the master's own reset, and the drive loop's trims across resets that one and two AXI edges sample low
    * - ``test=bist``
      - BIST on a parked engine while the others stream, refused requests
    * - ``test=loop``

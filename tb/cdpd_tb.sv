@@ -470,8 +470,9 @@ module cdpd_tb;
   localparam int AXI_FIRST_TRANSFER = 5;
 
   // The core logic is in reset from the fifth core cycle after rst_n falls to
-  // the fourth after it rises (four synchronizer stages); cycle is the later
-  // core cycle of the AXI cycle being sampled
+  // at least the fourth after it rises (four synchronizer stages, and one cycle
+  // more after a single edge samples rst_n low); cycle is the later core cycle of
+  // the AXI cycle being sampled
   function automatic bit core_quiet();
     if (core_reset_active)
       return cycle >= core_reset_fall + 6;

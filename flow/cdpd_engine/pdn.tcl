@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top reaches the engine only through these M6 pins. Most of the engine's own drop is in
 # the M1 and M2 rails between M5 straps, so the M5 straps stand 2.7 um (ten rows) apart. An
 # early analysis of the placed engine at 0.3 input activity read 0.25% of drop that way,
-# against 0.5% with the straps 5.4 um apart, and the engine's share is 0.5%.
+# against 0.5% with the straps 5.4 um apart, and the engine's share is 0.7%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
