@@ -640,3 +640,23 @@ detailed router's count of violations.
      - 67,370 after its first iteration, then 31,979, 27,912, 15,798 and 13,481 (about 13 minutes an iteration at 13 threads); still running when this record was landed, and ended with the session
      - not finished: no threshold ECO, hand-off or sign-off
      - ``top_t36.rst``
+   * - T37
+     - top
+     - ``make`` from synthesis on the RTL of commit b655caf, the constraints of 05fb367 (engine output derate 1.092) and the flow of f958267: 199 engine-pin registers moved halfway back from their pins; stages through routing on the views of E7's variant ``eco``; six threads, 13 for detailed routing
+     - +0.6 placed; -36.7 after the tree; -30.8 on the first routes, -9.9 after round 1; routed -33.4 (flow, two corners, E7 vt's views)
+     - -68.9 after round 1
+     - -51.0 and -9.6 on the routes; routed -12.4 (flow); 6,071 hold buffers from the tree's repair
+     - 0 on both routes (974,613 um)
+     - 0 (1 h 24 min at 13 threads)
+     - routed misses no longer on the long wires to engine 5
+     - ``top_t37.rst``
+   * - T37 vt
+     - top
+     - T37's routed database with the threshold ECO alone (``TOP_ROUTE_ECO = 0``): 222 cells faster, 20 slower
+     - +10.7 (flow, two corners)
+     - not read
+     - -2.8 (flow; 8 endpoints within the 5 ps margin)
+     - as T37
+     - as T37
+     - complete sign-off started at the session's end; no outcome in this record
+     - ``top_t37.rst``

@@ -18,6 +18,24 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
 67d44d9, with the changes listed under "RTL freeze" below.
 
+This session's state (commit of this README; figures from runs T37 and E7 vt rebuilt). The
+RTL carries three repairs of commit b655caf (a core reset sampled low at a single edge now
+lasts two cycles, an AXI reset one AXI cycle long no longer passes a stale monitor reading,
+and a transfer is taken only with its VALIDs high), each with a bench check that fails on the
+previous RTL, and the top's constraints derate the engines' output arcs late by 1.092 at both
+corners (commit 05fb367). The bench passes 12 of 12 runs and `make units-top` passes on the
+repaired RTL, and `.ci/run` passed on a clean clone of commit fde24c7 (1,565 s, beside the
+top's detailed route). The engine was rebuilt on this machine by `make engine-handoff` (2 h 57
+min) and its complete `signoff run --record` on fde24c7 says **SIGNOFF PASS** again (27
+passed, setup +15.9 ps, hold +4.3 ps). The top was rebuilt from synthesis on the repaired RTL
+as T37 (`runs/top_t37.rst`): the registers that drive engine pins now stand halfway between
+their pins and their first place, and the routed top reads setup -33.4 ps and hold -12.4 ps
+in the flow (T36: -91.3 ps), +10.7 ps and -2.8 ps after the threshold ECO. Its stages through
+routing ran on views of the engine's earlier threshold ECO, since E7 vt's were not yet
+written; the ECO and sign-off read E7 vt's. T37's complete sign-off was started at the end of
+the session and its outcome is not in this commit, so the top's figures below are still those
+of T32 ECO on commit b09ca4e, and the top stays open.
+
 Both levels have a new outline. The engines stand in one line on a south band that holds
 all of the top, each engine 85.0 x 242.5 um at 62% of its own core. The top's die is 532.2 x
 293.5 um (156,191 um2, within the specification's outline goal of 156,400 um2, aspect 1.81),
@@ -212,6 +230,14 @@ on the previous RTL. Commit ff276f4 clocks the shaper input registers freely ins
 twelve gates enabled from `shaper_valid`, because those gates sat on the input ports' paths
 70 to 101 ps ahead of the port registers' mean arrival after T29's tree
 (`runs/top_port_clock.rst`); function and latency are unchanged.
+Commit b655caf repairs three faults found after the freeze (`doc/design_review.rst`, rows 34
+to 36), each with a bench check that fails on the previous RTL: the core reset's last stage
+and its copies are held for at least two core cycles, because with `rst_n` sampled low at a
+single edge the engines, which register their reset, entered it a cycle after the top and one
+beat of a lost block left at K0 + 13; the drive loop masks a reading event for a second core
+cycle after an AXI reset, because a reset one AXI cycle long let the cleared monitor toggle
+count as a reading; and the AXI slave takes a transfer only with its VALIDs high, because a
+master that dropped them in its own reset under a raised READY had its payload performed.
 The areas below are
 standard cells, with the SRAMs given apart; the engine's figures are one engine.
 
