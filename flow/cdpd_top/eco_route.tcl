@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 sta::set_gated_clk_checks_enabled 1
 source $::env(CDPD_FLOW)/cdpd_top/rule_repair.tcl
+source $::env(CDPD_FLOW)/cdpd_top/eco_common.tcl
 
 proc eco_report { title } {
   sta::redirect_string_begin
@@ -142,18 +143,6 @@ proc eco_larger_masters { master } {
     }
   }
   return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
-}
-
-# The worst slew on a net's pins, in ps at the slow corner
-proc eco_net_slew { net } {
-  set worst 0
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set slew [get_property $pin slew_max]
-    if { $slew != "" && $slew > $worst } {
-      set worst $slew
-    }
-  }
-  return $worst
 }
 
 # Size a net's driver up until its pins are within LIMIT ps, on the extracted wires

@@ -2,7 +2,10 @@
 
 # Every change swaps a cell for its twin at another threshold voltage, with the same pins and
 # outline, so the routed wires stay as they are. A repair that adds cells reroutes the whole
-# top from global routing (eco.tcl), about two hours a round.
+# top from global routing (eco.tcl), about two hours a round. In turn: the drivers of the nets
+# over the slew limit get faster twins, then the cells of the setup paths within a margin, then
+# the cells of the hold paths within a margin get slower ones, and last the endpoints still
+# under zero hold are tried cell by cell.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -21,6 +24,8 @@ log_cmd read_sdc $::env(CDPD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 sta::set_gated_clk_checks_enabled 1
+source $::env(CDPD_FLOW)/cdpd_top/rule_repair.tcl
+source $::env(CDPD_FLOW)/cdpd_top/eco_common.tcl
 
 # Record every cell's place and outline, and every net's pins and wire
 proc layout_record { } {
@@ -95,10 +100,55 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 eco_report "routed top as read"
 
+# Drivers of the nets over the slew or capacitance limit get faster twins, in rounds
+# A faster twin drives the same wire harder, so the slew at the net's far pins falls. A driver
+# is kept when the hold slack at its output is under the floor. Nets that a port or an engine
+# drives are left. Returns the swapped drivers.
+proc eco_slew_rounds { floor } {
+  set swapped_all [dict create]
+  for { set round 1 } { $round <= 3 } { incr round } {
+    sta::find_timing -full_update
+    set nets [top_rule_nets]
+    set swapped 0
+    set guarded 0
+    set left 0
+    foreach net $nets {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if { [llength $driver] != 1 || [sta::is_clock $driver] } {
+        incr left
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if { $inst == "NULL" || [[$inst getMaster] isBlock] } {
+        incr left
+        continue
+      }
+      set slack [get_property $driver slack_min]
+      if { $slack != "INF" && $slack < $floor } {
+        incr guarded
+        continue
+      }
+      if { [swap_threshold $inst faster] } {
+        incr swapped
+        dict set swapped_all [get_full_name $cell] 1
+      }
+    }
+    puts "ECO: slew round $round, [llength $nets] nets over the limit, $swapped drivers faster,\
+      $guarded kept for hold, $left driven by a port, an engine or the tree"
+    if { $swapped == 0 } {
+      break
+    }
+  }
+  return $swapped_all
+}
+
 # Swap the cells of the paths within a margin of failing, in rounds
 # Setup paths get faster cells and hold paths slower ones. A cell is kept when the other
-# check's slack at its output is under the floor.
-proc eco_swap_rounds { check margin floor registers } {
+# check's slack at its output is under the floor. The cells in keep stay as they are, and a
+# hold path's cell whose output net reads over ECO_HOLD_SLEW_CEILING ps at SS stays too, since
+# a slower twin drives its wire more slowly.
+proc eco_swap_rounds { check margin floor registers keep } {
   set rounds [expr { $check == "setup" ? 4 : 6 }]
   set delay [expr { $check == "setup" ? "max" : "min" }]
   set other [expr { $check == "setup" ? "slack_min" : "slack_max" }]
@@ -109,8 +159,14 @@ proc eco_swap_rounds { check margin floor registers } {
     set swapped 0
     set guarded 0
     dict for { pin_name inst } [path_cell_outputs $ends $registers] {
-      set slack [get_property [sta::find_pin $pin_name] $other]
-      if { $slack != "INF" && $slack < $floor } {
+      set pin [sta::find_pin $pin_name]
+      set slack [get_property $pin $other]
+      if { [dict exists $keep [get_full_name $inst]] || ($slack != "INF" && $slack < $floor) } {
+        incr guarded
+        continue
+      }
+      if { $check == "hold"
+           && [eco_net_slew [get_nets -of_objects $pin]] > $::env(ECO_HOLD_SLEW_CEILING) } {
         incr guarded
         continue
       }
@@ -124,13 +180,108 @@ proc eco_swap_rounds { check margin floor registers } {
   }
 }
 
+# Speed up the drivers of the nets over the slew limit, keeping ECO_HOLD_GUARD ps over the
+# hold margin
+set slew_drivers [eco_slew_rounds [expr { $hold_margin + $::env(ECO_HOLD_GUARD) }]]
+eco_report "after [dict size $slew_drivers] drivers of nets over the slew limit were swapped"
+
 # Speed up the setup paths, keeping ECO_HOLD_GUARD ps over the hold margin
-eco_swap_rounds setup $setup_margin [expr { $hold_margin + $::env(ECO_HOLD_GUARD) }] $registers
+eco_swap_rounds setup $setup_margin [expr { $hold_margin + $::env(ECO_HOLD_GUARD) }] $registers {}
 eco_report "after the setup swaps"
 
 # Slow down the hold paths, keeping ECO_SETUP_GUARD ps over the setup margin
-eco_swap_rounds hold $hold_margin [expr { $setup_margin + $::env(ECO_SETUP_GUARD) }] $registers
+eco_swap_rounds hold $hold_margin [expr { $setup_margin + $::env(ECO_SETUP_GUARD) }] $registers \
+  $slew_drivers
 eco_report "after the hold swaps"
+
+# Try the cells of the paths still under zero hold one at a time
+# The guard of the rounds above judges a cell by its slack before the swap. Here each swap is
+# timed: a cell of the path, the nearest to the endpoint first, goes to its slower twin, and
+# then the endpoint's register to either twin; a swap stands when the endpoint's hold slack
+# rises, the setup slack at the cell's pins stays at ECO_TRIAL_SETUP_FLOOR ps or more and, for
+# the register, the hold slack at its output stays at zero or more (or no worse, where it was
+# under zero). At most ECO_HOLD_TRIALS swaps are timed.
+proc eco_pin_slack { inst_name property } {
+  set worst INF
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst_name]] {
+    if { [sta::is_clock $pin] } {
+      continue
+    }
+    set slack [get_property $pin $property]
+    if { $slack != "INF" && $slack != "" && ($worst == "INF" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_hold_trials { registers keep } {
+  set floor $::env(ECO_TRIAL_SETUP_FLOOR)
+  set tries 0
+  set stood 0
+  sta::find_timing -full_update
+  set ends [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0]
+  puts "ECO: [llength $ends] endpoints under zero hold"
+  # Path ends do not outlive a timing update, so their pins and cells are taken by name first
+  set trials {}
+  foreach end $ends {
+    set end_pin [$end pin]
+    set candidates {}
+    foreach inst [lreverse [dict values [path_cell_outputs [list $end] $registers]]] {
+      lappend candidates [list [get_full_name $inst] {slower}]
+    }
+    if { [$end_pin instance] != [sta::top_instance] } {
+      lappend candidates [list [get_full_name [$end_pin instance]] {slower faster}]
+    }
+    lappend trials [list [get_full_name $end_pin] $candidates]
+  }
+  foreach trial $trials {
+    lassign $trial end_name candidates
+    set end_pin [sta::find_pin $end_name]
+    if { $end_pin == "NULL" } {
+      continue
+    }
+    set hold [get_property $end_pin slack_min]
+    foreach candidate $candidates {
+      lassign $candidate name directions
+      if { [dict exists $keep $name] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set master [$inst getMaster]
+      set is_register [dict exists $registers $name]
+      foreach direction $directions {
+        if { $hold >= 0 || $tries >= $::env(ECO_HOLD_TRIALS) } {
+          break
+        }
+        set out_hold_before [expr { $is_register ? [eco_pin_slack $name slack_min] : "INF" }]
+        if { ![swap_threshold $inst $direction] } {
+          continue
+        }
+        incr tries
+        sta::find_timing -full_update
+        set new_hold [get_property $end_pin slack_min]
+        set setup [eco_pin_slack $name slack_max]
+        set out_hold [expr { $is_register ? [eco_pin_slack $name slack_min] : "INF" }]
+        set stands [expr { $new_hold > $hold && ($setup == "INF" || $setup >= $floor)
+                           && ($out_hold == "INF" || $out_hold >= min(0, $out_hold_before)) }]
+        puts [format "ECO: hold try at %s, %s to %s: hold %.1f to %.1f ps, setup %s, %s" \
+          $end_name $name [[$inst getMaster] getName] $hold $new_hold $setup \
+          [expr { $stands ? "stands" : "undone" }]]
+        if { $stands } {
+          set hold $new_hold
+          set master [$inst getMaster]
+          incr stood
+        } else {
+          $inst swapMaster $master
+        }
+      }
+    }
+  }
+  puts "ECO: $tries hold tries, $stood stand"
+}
+eco_hold_trials $registers $slew_drivers
+eco_report "after the hold tries"
 report_check_types -max_slew -max_capacitance -violators -format end
 
 # Stop if any cell moved or any net lost its wire or changed its pins

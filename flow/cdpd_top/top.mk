@@ -137,11 +137,20 @@ TOP_ECO_HOLD_MAX ?= 1500
 # net1414 (an M3 corner spacing with a clock net that the detailed router did not count) was
 # one; a new routed top starts with none.
 TOP_ECO_FREE_NETS ?=
+# The threshold ECO's slew step swaps the drivers of the nets over the cells' own limit (320 ps
+# at SS) to faster twins; its hold rounds leave a cell whose output net reads over
+# TOP_VT_HOLD_SLEW_CEILING_PS (about four fifths of that limit), since a slower twin drives its
+# wire more slowly and the rounds do not time the net again after a swap. Its last
+# step times up to TOP_VT_HOLD_TRIALS swaps on the endpoints still under zero hold, each kept
+# with TOP_VT_TRIAL_SETUP_FLOOR_PS of setup at the cell (eco_vt.tcl).
+TOP_VT_HOLD_SLEW_CEILING_PS ?= 250
+TOP_VT_TRIAL_SETUP_FLOOR_PS ?= 5
+TOP_VT_HOLD_TRIALS ?= 16
 TOP_VT_BASE = $(if $(filter 1,$(TOP_ROUTE_ECO)),$(TOP_ROUTE_RESULTS),$(TOP_RESULTS))
 
 $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
   $(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl $(CDPD_ROOT)/flow/cdpd_top/rule_repair.tcl \
-  $(CDPD_ROOT)/flow/cdpd_top/clock_leaves.tcl
+  $(CDPD_ROOT)/flow/cdpd_top/clock_leaves.tcl $(CDPD_ROOT)/flow/cdpd_top/eco_common.tcl
 	$(TOP_ROUTE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_route ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_FREE_REACH_UM=1 \
 	  TOP_ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS) TOP_ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
@@ -159,10 +168,12 @@ $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_1_fill.odb
 	cp $(TOP_ROUTE_RESULTS)/6_1_fill.sdc $(TOP_ROUTE_RESULTS)/6_final.sdc
 	$(TOP_ROUTE_FLOW) do-6_report do-gds
 
-$(TOP_VT_RESULTS)/6_1_fill.odb: $(TOP_VT_BASE)/6_final.gds $(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl
+$(TOP_VT_RESULTS)/6_1_fill.odb: $(TOP_VT_BASE)/6_final.gds $(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl \
+  $(CDPD_ROOT)/flow/cdpd_top/eco_common.tcl $(CDPD_ROOT)/flow/cdpd_top/rule_repair.tcl
 	$(TOP_VT_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
 	  ECO_BASE_RESULTS=$(TOP_VT_BASE) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_GUARD=10 \
-	  ECO_SETUP_GUARD=20
+	  ECO_SETUP_GUARD=20 ECO_HOLD_SLEW_CEILING=$(TOP_VT_HOLD_SLEW_CEILING_PS) \
+	  ECO_TRIAL_SETUP_FLOOR=$(TOP_VT_TRIAL_SETUP_FLOOR_PS) ECO_HOLD_TRIALS=$(TOP_VT_HOLD_TRIALS)
 
 $(TOP_VT_RESULTS)/6_final.gds: $(TOP_VT_RESULTS)/6_1_fill.odb
 	cp $(TOP_VT_RESULTS)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_final.sdc
