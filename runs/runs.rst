@@ -660,3 +660,13 @@ detailed router's count of violations.
      - as T37
      - complete sign-off started at the session's end; no outcome in this record
      - ``top_t37.rst``
+   * - T37 again
+     - top
+     - built again as T37 was (stages through routing on the views of E7's variant ``eco``, the same thread counts) after the build folder was lost with the machine; stopped in its detailed route with its session
+     - -30.8 on the first routes, as T37; -8.6 after round 1 (T37: -9.9)
+     - -110.7 after round 1 (T37: -68.9)
+     - -51.0 on the first routes, as T37; -9.4 after round 1 (T37: -9.6); 6,071 hold buffers from the tree, as T37
+     - 0 on both routes (979,567 um; T37: 974,613 um)
+     - not finished
+     - placement and tree as T37's (199 registers pulled, 398 cells); from the repair round on the global routes, not as T37's (cause not traced)
+     - README, Status

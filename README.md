@@ -18,23 +18,43 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
 67d44d9, with the changes listed under "RTL freeze" below.
 
-This session's state (commit of this README; figures from runs T37 and E7 vt rebuilt). The
-RTL carries three repairs of commit b655caf (a core reset sampled low at a single edge now
-lasts two cycles, an AXI reset one AXI cycle long no longer passes a stale monitor reading,
-and a transfer is taken only with its VALIDs high), each with a bench check that fails on the
-previous RTL, and the top's constraints derate the engines' output arcs late by 1.092 at both
-corners (commit 05fb367). The bench passes 12 of 12 runs and `make units-top` passes on the
-repaired RTL, and `.ci/run` passed on a clean clone of commit fde24c7 (1,565 s, beside the
-top's detailed route). The engine was rebuilt on this machine by `make engine-handoff` (2 h 57
-min) and its complete `signoff run --record` on fde24c7 says **SIGNOFF PASS** again (27
-passed, setup +15.9 ps, hold +4.3 ps). The top was rebuilt from synthesis on the repaired RTL
-as T37 (`runs/top_t37.rst`): the registers that drive engine pins now stand halfway between
-their pins and their first place, and the routed top reads setup -33.4 ps and hold -12.4 ps
-in the flow (T36: -91.3 ps), +10.7 ps and -2.8 ps after the threshold ECO. Its stages through
-routing ran on views of the engine's earlier threshold ECO, since E7 vt's were not yet
-written; the ECO and sign-off read E7 vt's. T37's complete sign-off was started at the end of
-the session and its outcome is not in this commit, so the top's figures below are still those
-of T32 ECO on commit b09ca4e, and the top stays open.
+State at this commit (figures of this paragraph from the runs it names). The build machine was
+replaced and its build folder lost, so both levels were built again from the committed files.
+`make engine-handoff` (eight threads) reached E7's routed database in 3 h 37 min (before: 2 h
+38 min and 2 h 57 min): its detailed route took 2 h 47 min, where the last rebuild's took 1 h
+04 min and E7's first build's 2 h 58 min on a shared machine, to the same 402,126 um of wire
+with 0 violations (a CI run shared the machine for 25 minutes of it). Its routed ECO was still
+routing when this commit landed. The top was started as T37 was, its stages through routing on
+views of the engine's variant `eco`: it pulled the same 199 registers (398 cells), put in the
+same 6,071 hold buffers at the tree and read the same -30.8 / -51.0 ps on its first global
+routes as T37; after the repair round and the new global route it read -8.6 / -9.4 ps on
+979,567 um of wire, where T37 read -9.9 / -9.6 ps on 974,613 um, so from that round on the flow
+did not repeat T37 (cause not traced). It had started its detailed route but not reached its
+end, so no sign-off of the repaired RTL's top stands, and the top's figures in the table below
+are still T32 ECO's. The threshold ECO (`flow/cdpd_top/eco_vt.tcl`, commit a620634) now swaps
+the drivers of the nets over the slew limit to faster twins first and ends with timed swaps on
+the endpoints still under zero hold, for T37 vt's 83 pins over the slew limit at SS and its one
+hold miss (-2.834 ps at FF, read in the reports of a sign-off run stopped before its record);
+it was tried on the platform's small example design only, not yet on the top. `.ci/run` passed
+on a clean clone of commit a620634 (1,500 s).
+
+The state at commit 5a73f95 (figures from runs T37 and E7 vt rebuilt). The RTL carries three
+repairs of commit b655caf (a core reset sampled low at a single edge now lasts two cycles, an
+AXI reset one AXI cycle long no longer passes a stale monitor reading, and a transfer is taken
+only with its VALIDs high), each with a bench check that fails on the previous RTL, and the
+top's constraints derate the engines' output arcs late by 1.092 at both corners (commit
+05fb367). The bench passes 12 of 12 runs and `make units-top` passes on the repaired RTL, and
+`.ci/run` passed on a clean clone of commit fde24c7 (1,565 s, beside the top's detailed route).
+The engine was rebuilt on this machine by `make engine-handoff` (2 h 57 min) and its complete
+`signoff run --record` on fde24c7 says **SIGNOFF PASS** again (27 passed, setup +15.9 ps, hold
++4.3 ps). The top was rebuilt from synthesis on the repaired RTL as T37 (`runs/top_t37.rst`):
+the registers that drive engine pins now stand halfway between their pins and their first
+place, and the routed top reads setup -33.4 ps and hold -12.4 ps in the flow (T36: -91.3 ps),
++10.7 ps and -2.8 ps after the threshold ECO. Its stages through routing ran on views of the
+engine's earlier threshold ECO, since E7 vt's were not yet written; the ECO and sign-off read
+E7 vt's. T37's complete sign-off was started at the end of that session and was stopped with it
+before its record, so the top's figures below are still those of T32 ECO on commit b09ca4e, and
+the top stays open.
 
 Both levels have a new outline. The engines stand in one line on a south band that holds
 all of the top, each engine 85.0 x 242.5 um at 62% of its own core. The top's die is 532.2 x
@@ -297,5 +317,6 @@ with `-k` to see every failure. `make handoff` builds the hand-off views (GDS, L
 for each corner, netlist, SPEF and SDC) under `build/handoff/`. `make top-eco` is the
 experiment of `runs/top_eco.rst`: repair on the routed top and a new route, as the flow's
 variant `eco`; it was judged at global routing only, and the hand-off does not read it.
-`make -f flow/cdpd_top/top.mk top-eco-vt TOP_ROUTE_ECO=1` puts the slew repair on the routed top
-(variant `eco_route`) ahead of the threshold ECO; it made T32 worse and is off by default.
+`make top-eco-vt` puts the routed ECO (variant `eco_route`: sizing, splits, repeaters, hold
+buffers, a new detailed route of the changed nets) ahead of the threshold ECO, as on T32 ECO;
+`TOP_ROUTE_ECO=0` gives the threshold ECO the routed top itself, as on T37 vt.
