@@ -273,7 +273,9 @@ proc eco_hold_trials { registers keep } {
           set master [$inst getMaster]
           incr stood
         } else {
+          # Time the undone swap in full, so that the next try starts from true slacks
           $inst swapMaster $master
+          sta::find_timing -full_update
         }
       }
     }
