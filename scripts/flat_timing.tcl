@@ -211,7 +211,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Read the parasitics again, since the SDC's loads came after the first reading
-flat_parasitics $engines
+# The top's SDC sets a global 'engines' of its own (cell objects), so the names saved above serve.
+flat_parasitics $::flat_engines
 
 # List the clocks and the port reference registers
 foreach clock [all_clocks] {
