@@ -662,11 +662,21 @@ detailed router's count of violations.
      - ``top_t37.rst``
    * - T37 again
      - top
-     - built again as T37 was (stages through routing on the views of E7's variant ``eco``, the same thread counts) after the build folder was lost with the machine; stopped in its detailed route with its session
-     - -30.8 on the first routes, as T37; -8.6 after round 1 (T37: -9.9)
-     - -110.7 after round 1 (T37: -68.9)
-     - -51.0 on the first routes, as T37; -9.4 after round 1 (T37: -9.6); 6,071 hold buffers from the tree, as T37
+     - built again as T37 was (stages through routing on the views of E7's variant ``eco``, the same thread counts) after the build folder was lost with the machine
+     - -30.8 on the first routes, as T37; -8.6 after round 1 (T37: -9.9); routed -8.1 (flow, two corners, views of E7's ``eco``), -8.0 on E7 vt's views
+     - -110.7 after round 1 (T37: -68.9); routed -51.1
+     - -51.0 on the first routes, as T37; -9.4 after round 1 (T37: -9.6); routed -2.9 on E7 vt's views; 6,071 hold buffers from the tree, as T37
      - 0 on both routes (979,567 um; T37: 974,613 um)
-     - not finished
+     - 0 (2 h 18 min at 13 threads, 12 passes, 851,791 um)
      - placement and tree as T37's (199 registers pulled, 398 cells); from the repair round on the global routes, not as T37's (cause not traced)
-     - README, Status
+     - ``top_t37.rst``
+   * - T37 again vt
+     - top
+     - T37 again's routed database with the threshold ECO of commit 99ac16a alone (``TOP_ROUTE_ECO = 0``), on E7 vt's views: 22 drivers of nets over the slew limit faster, 186 cells faster on setup paths, 26 slower on hold paths, 2 timed hold tries stood
+     - +5.964 (sign-off); +6.0 in the flow
+     - 0.0 in the flow
+     - +0.839 (sign-off); 0.0 in the flow
+     - as T37 again
+     - as T37 again
+     - complete sign-off on 99ac16a: SIGNOFF FAIL, 26 pass; slack fails only on its stale pending row (met), electrical and mutants open
+     - ``top_t37.rst``

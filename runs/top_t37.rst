@@ -80,3 +80,105 @@ Not run
 
 T37's routed database before its threshold ECO, placement density
 (``scripts/layout_picture.tcl``).
+
+T37 again: the top built a second time, with the threshold ECO of commit 99ac16a
+=================================================================================
+
+The build folder did not survive a change of machine, so both levels were built again from
+the committed files. The engine came back as E7 vt with the same wire: the flow's detailed
+route 402,126 um with 0 violations, and its routed ECO (``eco_route``) 404,514 um with 0
+violations after passes of 4,639, 828, 93, 8 and 0 violations. On this machine the routed
+ECO's detailed route took 2 h 31 min (the last rebuild: 44 min), part of it held back while
+the top's detailed route needed the memory (each took 21 to 30 GB of the machine's 47).
+
+The top's stages through routing ran as T37's did, on views written from E7's variant
+``eco`` (``ENGINE_VIEWS`` set), six threads and 13 for detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T37 again
+     - T37
+   * - Placement and tree
+     - 199 registers pulled (398 cells), 6,071 hold buffers
+     - the same
+   * - First global routes
+     - setup -30.8 ps, hold -51.0 ps
+     - the same
+   * - After one round of repair and a whole new route
+     - setup -8.6 ps (TNS -110.7 ps), hold -9.4 ps, no overflow, 979,567 um
+     - setup -9.9 ps (TNS -68.9 ps), hold -9.6 ps, no overflow, 974,613 um
+   * - Detailed route
+     - 0 violations after 12 passes (42,119, 12,989, 11,047, 1,201, 238, 113, 50, 29, 29,
+       1, 1, 0), 2 h 18 min, 851,791 um; the first hour beside the engine's routed ECO
+     - 0 violations, 1 h 24 min, about 35 passes
+   * - Routed, as a trial of the threshold ECO read it (views of E7's ``eco``, two
+       corners)
+     - setup -8.1 ps (TNS -51.1 ps), hold -3.6 ps
+     - setup -33.4 ps, hold -12.4 ps on E7 vt's views
+
+From the repair round on the global routes the flow did not repeat T37 (cause not traced);
+the routed top reads 25 ps better in setup than T37's did, though on the views of E7's
+``eco`` rather than E7 vt's.
+
+The threshold ECO was first tried on this routed top with the same views (variant
+``eco_vt_try``, not kept): 22 drivers of nets over the slew limit went to faster twins (34
+nets over the limit, 15 left, 9 of them driven by a port, an engine or the tree), 186 cells
+went faster in three setup rounds and 27 slower in two hold rounds, and its timed hold tries
+swapped the two distributor input registers still under zero (``in_data[230]`` and
+``in_data[225]``, -1.0 and -0.0 ps) to their RVT twins, both of which stood; the flow's
+reading after it was setup +6.0 ps and hold 0.0 ps, with 42 pins still over the slew limit
+(up to 370.4 ps, the AXI slave's and the register file's clock-gate enables among them).
+
+T37 again vt: the threshold ECO and the sign-off
+================================================
+
+The threshold ECO then ran as the variant ``eco_vt`` on E7 vt's views (``make -f
+flow/cdpd_top/top.mk .../eco_vt/6_final.gds TOP_ROUTE_ECO=0``, commit 99ac16a), with the same
+steps and counts as its trial: the routed top read setup -8.0 ps (TNS -51.1 ps) and hold
+-2.9 ps; 22 drivers faster on the slew step, 186 cells faster in three setup rounds (to +6.0
+ps), 26 slower in two hold rounds (to -1.0 ps), and the two timed tries on the distributor's
+``in_data[230]`` and ``in_data[225]`` stood (to 0.0 ps in the flow's two-corner reading).
+
+The complete ``signoff run --record`` (14 jobs, commit 99ac16a with its pending list, beside
+the project's own checks) said **SIGNOFF FAIL**: 26 checks passed, slack failed, electrical and mutants open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reading
+   * - slack
+     - setup +5.964 ps, hold +0.839 ps over every mode and corner; the only failing
+       item is the pending row for slack, which the check asks to remove now that nothing
+       fails under it (removed in the commit that records this run; a ``signoff run --only slack,electrical``
+       without the row passed slack, 30 of 30)
+   * - electrical
+     - 34 pins over the 320 ps slew limit at SS (worst ``_71364_/A2`` and ``_70138_/A2``,
+       369.5 ps), 9 at TT and 16 at FF (worst the AXI slave's command-gate clock gate's SE,
+       355.0 ps at TT and 370.4 ps at FF), in both modes; open under its pending row
+   * - mutants
+     - 24 of 30, 17 of 20 in control, the same survivors; the check's analysis of survivors
+       again reported 'the design is too large'; open under its pending row
+   * - routing, LVS, DRC
+     - pass: 0 opens of 67,308 nets, 0 violations, 0 shorts, 851,792 um; LVS traced to the
+       cells' pins; DRC 258 rules on 324 of 1,620 windows, 0 violations
+   * - the rest
+     - pass, among them clocks (port registers within 33.2 ps of the mean at SS, clock-pin
+       slew 37.0 ps at TT), IR, gate-level simulation, levels and goals; 333.92 mW
+       (T32 ECO: 333.58 mW)
+
+Own checks on the final netlists of T37 again vt and E7 vt: flat timing passes in all four
+sessions (func setup +6.0 ps at SS, hold +0.7 ps at FF; shift setup +578.6 ps, hold +0.7 ps),
+after a mend of ``scripts/flat_timing.py`` (commit 0daddf7), whose first run failed in every
+session on a variable that the top's constraints set; four-state passes (1,974 cycles, 0
+errors); the lane's scan shift passes through 14 chains of 91,640 flops; cell shares pass
+(SLVT 18.01% of the lane, 99.26% of flops behind a gate); power: idle / full 3.27%, half /
+full 67.93% (open, as before).
+
+.. image:: top_t37_again_route.png
+   :alt: T37 again's routed database before its threshold ECO, placement density (scripts/layout_picture.tcl)
+
+T37 again's routed database before its threshold ECO, placement density
+(``scripts/layout_picture.tcl``).

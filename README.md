@@ -7,7 +7,7 @@ hardened engine partitions (`cdpd_engine`), maps every rail through an arcsine s
 with a drive gain and bias trimmed from a monitor photodiode, and returns 12 pairs of 8-bit DAC
 codes per clock. The target is ASAP7 at 1.125 GHz. The top level is `cdpd_top`.
 
-![The routed top in its present outline, the six engines in one line over the south band, placement density (run T32 ECO)](runs/top_t32_eco_route.png)
+![The routed top in its present outline, the six engines in one line over the south band, placement density (run T37 again, before its threshold ECO)](runs/top_t37_again_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst` and the chip-level notes are `doc/integration.rst`.
@@ -18,25 +18,26 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is frozen at commit
 67d44d9, with the changes listed under "RTL freeze" below.
 
-State at this commit (figures of this paragraph from the runs it names). The build machine was
-replaced and its build folder lost, so both levels were built again from the committed files.
-`make engine-handoff` (eight threads) reached E7's routed database in 3 h 37 min (before: 2 h
-38 min and 2 h 57 min): its detailed route took 2 h 47 min, where the last rebuild's took 1 h
-04 min and E7's first build's 2 h 58 min on a shared machine, to the same 402,126 um of wire
-with 0 violations (a CI run shared the machine for 25 minutes of it). Its routed ECO was still
-routing when this commit landed. The top was started as T37 was, its stages through routing on
-views of the engine's variant `eco`: it pulled the same 199 registers (398 cells), put in the
-same 6,071 hold buffers at the tree and read the same -30.8 / -51.0 ps on its first global
-routes as T37; after the repair round and the new global route it read -8.6 / -9.4 ps on
-979,567 um of wire, where T37 read -9.9 / -9.6 ps on 974,613 um, so from that round on the flow
-did not repeat T37 (cause not traced). It had started its detailed route but not reached its
-end, so no sign-off of the repaired RTL's top stands, and the top's figures in the table below
-are still T32 ECO's. The threshold ECO (`flow/cdpd_top/eco_vt.tcl`, commit a620634) now swaps
-the drivers of the nets over the slew limit to faster twins first and ends with timed swaps on
-the endpoints still under zero hold, for T37 vt's 83 pins over the slew limit at SS and its one
-hold miss (-2.834 ps at FF, read in the reports of a sign-off run stopped before its record);
-it was tried on the platform's small example design only, not yet on the top. `.ci/run` passed
-on a clean clone of commit a620634 (1,500 s).
+State at this commit (figures from runs T37 again, T37 again vt and E7 vt, this session). The
+build folder was lost with a change of machine, and both levels were built again from the
+committed files. `make engine-handoff` (eight threads) came back to E7 vt with the same
+404,514 um of wire, and its complete `signoff run --record` on commit 99ac16a says **SIGNOFF
+PASS** again (27 passed, setup +15.9 ps, hold +4.3 ps, 51.561 mW, mutants 28 of 30). The top
+was built as T37 was (`runs/top_t37.rst`, section "T37 again"): the same placement, tree and
+first global routes, then from the repair round on a different route (cause not traced),
+routed with 0 violations on 851,791 um. With the threshold ECO of commit 99ac16a
+(`make -f flow/cdpd_top/top.mk .../eco_vt/6_final.gds TOP_ROUTE_ECO=0`: 22 drivers of nets over
+the slew limit faster, 186 cells faster on setup paths, 26 slower on hold paths, two timed hold
+tries that stood) and E7 vt's views, the top's complete `signoff run --record` (14 jobs,
+commit 99ac16a with its pending list) says **SIGNOFF FAIL**: 26 checks passed, slack failed, electrical and mutants open. The one
+failing item is the pending row for slack: setup (+5.964 ps) and hold (+0.839 ps) are met in
+every mode and corner, and the sign-off asks for the row's removal, which this commit makes
+(a `signoff run --only slack,electrical` without the row: slack 30 of 30 passed). With it removed, the
+top's open items are electrical (34 pins over the 320 ps slew limit at SS, 9 at TT and 16 at
+FF, up to 370.4 ps) and mutants (24 of 30, as before). Flat timing over both levels now
+passes (func setup +6.0 ps at SS and hold +0.7 ps at FF, shift met;
+`scripts/flat_timing.py`, mended in commit 0daddf7: the top's constraints set a global of the
+same name as its list of engines). The top's table rows below are of this run.
 
 The state at commit 5a73f95 (figures from runs T37 and E7 vt rebuilt). The RTL carries three
 repairs of commit b655caf (a core reset sampled low at a single edge now lasts two cycles, an
@@ -79,7 +80,8 @@ in 2 h 38 min to the same wire, timing and power; the rebuilt engine's complete 
 mutants 29 of 30 and port skew 43.1 ps of the 44.4 allowed. MBIST and scan shift pass on its
 netlist.
 
-The top's run of record is T32 ECO (`runs/top_routed_eco.rst`): the routed T32
+The top's run of record is now T37 again vt (above); before it, it was T32 ECO
+(`runs/top_routed_eco.rst`): the routed T32
 (`runs/top_channel_repeaters.rst`, rebuilt from the floorplan on T31's synthesized netlist,
 with repeater rows in the channels and the port registers aligned to the registers' mean)
 with a sizing ECO on its routed database and the threshold ECO after it. T32's sign-off had
@@ -123,7 +125,7 @@ repeaters from the distributor, the monitor's clock-gate enable, one AXI output)
 -11.3 ps at FF on 3 endpoints. Its routed ECO, now with a hold step (1,096 buffers) and a
 setup step (51 long nets of the failing paths repeated), changed 4,182 cells and 24,240 nets;
 the incremental global route left congestion, and its detailed route was stopped at 3,762
-violations after 12 iterations (2 h 35 min), so T35 has no sign-off here. T32 ECO stays
+violations after 12 iterations (2 h 35 min), so T35 has no sign-off here. T32 ECO stayed
 the run of record.
 
 T36 (`runs/top_t36.rst`, `make` from synthesis on commit f70fc46) stands the 188 registers
@@ -141,13 +143,15 @@ sizing step on the setup paths, and the flow's reading after its hold step was s
 ps and hold +2.2 ps; but its 13,687 nets to route again left the incremental global route
 congested, and its detailed route (67,370 violations, then 31,979 to 13,481 over four more
 iterations) was still running when this commit landed and ended with the session. So T36 has
-no sign-off either, and T32 ECO stays the run of record.
+no sign-off either, and T32 ECO stayed the run of record.
 
-What stays open is in `signoff/pending`: the top's slack, slew and mutants, flat timing over
-both levels, and the half-load power ratio.
+What stays open is in `signoff/pending`: the top's slew and mutants, and the half-load power
+ratio.
 
 Figures come from the runs that the Run column names (`runs/runs.rst`), on the commits that
-the table of runs gives; the project's scripts ran on the netlists that the table names (T32
+the table of runs gives; the top's rows that name T37 again vt are of commit 99ac16a's flow,
+constraints and views, and its own checks ran on its final netlists with E7 vt's (flat timing
+with 0daddf7's script); rows that still name T32 ECO are of the runs below; the project's scripts ran on the netlists that the table names (T32
 ECO with E7 vt rebuilt for cell shares, four-state, flat timing, power, lane IR and the lane's
 scan shift, `runs/top_routed_eco.rst`; flat utilization on T32's floorplan; E5 and T9 where a
 row still says so; the engine's scan shift and MBIST on E7 vt rebuilt). T32 ECO's flow is
@@ -169,32 +173,32 @@ adds only this CI line and the mutants row's retry to 0e365a7.
 | Lane throughput | >= 9 samples/clock, >= 1.5 an engine | 9.0 with 6 engines | `test=workload` | met |
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
 | Coverage, lines and branches | >= 90% each | top 99.83% and 99.81%, engine 100% and 100% | `signoff run --only coverage`, CI on d65e69a | met |
-| Mutants caught, engine | 26 of 30, 14 of 20 in control | 29 of 30 (E7 vt's first run: 28 of 30) | E7 vt rebuilt, complete run | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20; four of the six survivors proven to change no port (`formal/run_proofs.py`), two (14 and 23) differ only from power-on states that the check's all-ones start never has, so no test can catch them there | `signoff run --only mutants`, top, CI on bf4fecd | open |
+| Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30 (E7 vt's earlier runs: 28 and 29 of 30) | E7 vt, complete run on 99ac16a | met |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 (the same survivors in the complete run of T37 again vt on 99ac16a); four of the six survivors proven to change no port (`formal/run_proofs.py`), two (14 and 23) differ only from power-on states that the check's all-ones start never has, so no test can catch them there | `signoff run --only mutants`, top, CI on bf4fecd | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies; 51,685 with the AXI slave on the core clock) | T1, T2, T15 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
 | Placed top setup WNS at SS | >= -44 ps | -8.8 ps (T7), -2.0 ps (T8), on the routed engine's views | T7, T8, `runs/top_placement.rst` | met |
 | Engine routing | no violation | 0 routing and 0 antenna violations (E5 and E6) | E6 | met |
-| Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures, unchanged) | E7 vt rebuilt by `make` on commit 7d9e372 (engine files of f289d26), complete run with `--record`, `runs/engine_eco_route.rst` | met |
+| Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures, unchanged) | E7 vt built again by `make`, complete run with `--record` on commit 99ac16a (before: 7d9e372), `runs/engine_eco_route.rst` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | setup +15.9 ps, hold +4.3 ps over every mode and corner (E7 route 3: setup -119.1 ps on 8 input paths) | E7 vt and E7 vt rebuilt, complete runs | met |
 | Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes (port skew 43.1 ps) | E7 vt rebuilt, complete run | met |
-| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing (0 opens, 0 violations, 0 shorts), LVS and DRC (258 rules) pass (T32: one M3 corner spacing) | T32 ECO, complete run | met |
-| Top sign-off | pass | complete run: SIGNOFF OPEN, 26 pass; slack, electrical and mutants open under their rows (T32: SIGNOFF FAIL, 23 pass; T9: 21) | T32 ECO, complete run with `--record` on b09ca4e, `runs/top_routed_eco.rst` | open |
-| Top setup and hold | closed | setup -8.538 ps at SS (21 of 20,607 endpoints, the drop counter), hold -5.466 ps at FF (13 of 20,619), +0.5 ps at TT (T32: setup -2.076 ps, hold met); the engine's views read the boundary paths better than they are (`runs/engine_views.rst`) | T32 ECO, complete run | open |
-| Top port register clocks | within 44.4 ps of the registers' mean, every corner | within 30.2 ps (SS), 27.1 ps (TT) and 25.5 ps (FF); clock-pin slew at most 46.6 ps at TT against 60 (T32: 62.8 ps at 2 pins); T31: 89.9 ps | T32 ECO, complete run | met |
-| Flat timing over both levels | closed, every mode and corner | boundary nets stitched: func setup -19.3 ps at SS (24 endpoints), hold -7.6 ps at FF in both modes (134 endpoints), shift setup and SS hold met (T32: -22.8 and -7.3 ps); the engine's views read its boundary paths 15 to 21 ps better than flat timing (see `signoff/pending`) | T32 ECO with E7 vt rebuilt, `scripts/flat_timing.py` | open |
-| SLVT share of cells | <= 25% | 18.03% of the lane (engine 18.88%, top 11.84%) | `scripts/cell_shares.py` on E7 vt rebuilt's and T32 ECO's final netlists | met |
-| Flops behind clock gates | >= 90% | 99.26% of the lane (90,979 of 91,655) | `scripts/cell_shares.py`, as above | met |
-| Idle / full-load standard-cell power | <= 15% | 3.18% (13.29 of 417.67 mW) | `scripts/power_ratios.py` on E7 vt rebuilt's and T32 ECO's final netlists with their SPEF, TT (T9: 2.59%) | met |
-| Half / full-load standard-cell power | <= 58% | 67.88% (283.51 of 417.67 mW); with six engines, four busy engines carry two thirds of the full traffic | `scripts/power_ratios.py`, as above (T9: 67.70%) | open |
+| Top routing, LVS and DRC | no violation | detailed router 0 violations; sign-off routing (0 opens of 67,308 nets, 0 violations, 0 shorts, 851,792 um), LVS and DRC (258 rules, 324 of 1,620 windows) pass | T37 again vt, complete run on 99ac16a | met |
+| Top sign-off | pass | complete run: SIGNOFF FAIL, 26 pass; slack fails only on its stale pending row (met; row removed since), electrical and mutants open under their rows (T32 ECO: SIGNOFF OPEN, 26 pass) | T37 again vt, complete run with `--record` on 99ac16a, `runs/top_t37.rst` | open |
+| Top setup and hold | closed | setup +5.964 ps, hold +0.839 ps over every mode and corner, 41,712 endpoints (T32 ECO: -8.538 and -5.466 ps) | T37 again vt, complete run on 99ac16a | met |
+| Top port register clocks | within 44.4 ps of the registers' mean, every corner | within 33.2 ps (SS), 29.3 ps (TT) and 27.9 ps (FF); clock-pin slew at most 37.0 ps at TT against 60 | T37 again vt, complete run | met |
+| Flat timing over both levels | closed, every mode and corner | boundary nets stitched: func setup +6.0 ps at SS, hold +0.7 ps at FF; shift setup +578.6 ps, hold +0.7 ps at FF (T32 ECO: func setup -19.3 ps, hold -7.6 ps) | T37 again vt with E7 vt, `scripts/flat_timing.py` | met |
+| SLVT share of cells | <= 25% | 18.01% of the lane (engine 18.88%, top 11.74%) | `scripts/cell_shares.py` on E7 vt's and T37 again vt's final netlists | met |
+| Flops behind clock gates | >= 90% | 99.26% of the lane (90,979 of 91,657) | `scripts/cell_shares.py`, as above | met |
+| Idle / full-load standard-cell power | <= 15% | 3.27% (13.66 of 418.04 mW) | `scripts/power_ratios.py` on E7 vt's and T37 again vt's final netlists with their SPEF, TT (T32 ECO: 3.18%) | met |
+| Half / full-load standard-cell power | <= 58% | 67.93% (283.98 of 418.04 mW); with six engines, four busy engines carry two thirds of the full traffic | `scripts/power_ratios.py`, as above (T32 ECO: 67.88%) | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 53.6% (T32's floorplan; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on T32 | met |
 | Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 | T32, complete run (goals pass) | met |
-| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 0.792% VDD and 0.820% VSS (engine 0.450% and 0.428%, top 0.342% and 0.391%, each at 1.25 x its sign-off power); engine at full load 0.360% and 0.343%, top 0.274% and 0.313% | E7 vt rebuilt's and T32 ECO's sign-off runs, `scripts/lane_ir_drop.py` | met |
-| Scan shift through every chain | pass | lane: 14 chains, 91,639 flops, each matches its pattern after its length in cycles (2,293 s); engine: 2 chains of 6,864 flops | T32 ECO with E7 vt rebuilt (lane), E7 vt rebuilt (engine), `scripts/scan_shift.py` | met |
+| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 0.782% VDD and 0.820% VSS (engine 0.450% and 0.428%, top 0.332% and 0.391%, each at 1.25 x its sign-off power); engine at full load 0.360% and 0.343%, top 0.266% and 0.313% | E7 vt's and T37 again vt's sign-off runs, `scripts/lane_ir_drop.py` | met |
+| Scan shift through every chain | pass | lane: 14 chains, 91,640 flops, each matches its pattern after its length in cycles (2,693 s); engine: 2 chains of 6,864 flops | T37 again vt with E7 vt (lane), E7 vt rebuilt (engine), `scripts/scan_shift.py` | met |
 | MBIST in netlist simulation | pass | pass on the engine's netlist (392 cycles), and fails with a planted stuck cell in each of its three SRAMs | E7 vt rebuilt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
-| No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T32 ECO with E7 vt rebuilt, `scripts/four_state_reset.py` | met |
+| No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T37 again vt with E7 vt, `scripts/four_state_reset.py` | met |
 
 ## RTL freeze
 
