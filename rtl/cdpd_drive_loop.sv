@@ -190,7 +190,9 @@ module cdpd_drive_loop (
   end
 
   // Clear the flag while frozen, so that the first reading after an unfreeze loads the mean again
-  assign mean_valid_change = (step[2] && !mean_valid) || (freeze && mean_valid);
+  // A reading in step 1 passed the freeze bit before the freeze, so the flag stays set until it
+  // has taken its mean step, which then updates the mean.
+  assign mean_valid_change = (step[2] && !mean_valid) || (freeze && mean_valid && !step[1]);
 
   cdpd_clock_gate u_mean_valid_gate (
     .clk       (clk),

@@ -1986,6 +1986,96 @@ module cdpd_tb;
     bias = int'(signed'(data[9:0]));
   endtask
 
+  task automatic check_trims(string what, int want_gain, int want_bias);
+    int gain;
+    int bias;
+    read_trims(gain, bias);
+    if (gain != want_gain || bias != want_bias)
+      fail($sformatf("%s: gain %0d bias %0d, expected gain %0d bias %0d", what, gain, bias, want_gain, want_bias));
+  endtask
+
+  // Unfreeze the loop from the default trims, then load and move the mean
+  task automatic late_freeze_start();
+    write_reg(REG_LOOP_CONTROL, param("late_freeze_control") | 32'h1);
+    write_reg(REG_LOOP_TARGET, (param("late_freeze_ac_target") << 16) | param("late_freeze_mean_target"));
+    write_reg(REG_GAIN_TRIM, 32'd256);
+    write_reg(REG_BIAS_TRIM, 32'd0);
+    write_reg(REG_LOOP_CONTROL, param("late_freeze_control"));
+    for (int i = 0; i < 2; i++) begin
+      send_reading(12'(param($sformatf("late_freeze_reading_%0d", i))));
+      wait_cycles(32);
+      check_trims($sformatf("reading %0d after an unfreeze", i + 1), param($sformatf("late_freeze_gain_%0d", i)),
+                  param($sformatf("late_freeze_bias_%0d", i)));
+    end
+  endtask
+
+  // Take a freeze write at AXI edge A and a reading at the AXI edge that comes
+  // distance AXI cycles later, so M = A + 2 * distance in core edges
+  task automatic freeze_before_reading(int distance, logic [11:0] value);
+    logic [1:0] resp;
+    bit answered;
+    int unsigned reading_cycle;
+    axi_point();
+    fork
+      axi_aw(REG_LOOP_CONTROL);
+      axi_w(param("late_freeze_control") | 32'h1, 4'hF);
+    join
+    repeat (distance - 1) axi_point();
+    mon_valid <= 1'b1;
+    mon_data <= value;
+    axi_point();
+    mon_valid <= 1'b0;
+    reading_cycle = axi_cycle;
+    axi_b(resp, answered);
+    if (!answered || resp !== OKAY)
+      fail($sformatf("freeze write before a reading: response %b", resp));
+    if (w_accept_cycle != aw_accept_cycle || reading_cycle != aw_accept_cycle + distance)
+      fail($sformatf("freeze write taken at AXI edges %0d and %0d, reading at %0d, expected the reading %0d AXI edges after the write",
+                     aw_accept_cycle, w_accept_cycle, reading_cycle, distance));
+  endtask
+
+  // Check a freeze that meets a reading, with the mean settled and the lane idle
+  task automatic late_freeze();
+    int errors_before;
+    int reading;
+    errors_before = errors;
+    reading = param("late_freeze_reading_2");
+
+    // A reading that has read the freeze bit is integrated against the settled mean.
+    // The write taken at M - 2 reaches the freeze bit at M + 2, after the reading has read it.
+    late_freeze_start();
+    freeze_before_reading(1, 12'(reading));
+    wait_cycles(32);
+    check_trims($sformatf("reading of %0d one AXI cycle after a freeze write", reading), param("late_freeze_gain_2"),
+                param("late_freeze_bias_2"));
+    read_check(REG_MON_LAST, reading);
+    if (errors == errors_before)
+      $display("%s: freeze taken one AXI cycle before a reading of %0d, reading integrated to gain %0d bias %0d", run_name,
+               reading, param("late_freeze_gain_2"), param("late_freeze_bias_2"));
+
+    // First reading after the unfreeze loads the mean
+    errors_before = errors;
+    write_reg(REG_LOOP_CONTROL, param("late_freeze_control"));
+    send_reading(12'(param("late_freeze_reading_3")));
+    wait_cycles(32);
+    check_trims("first reading after the unfreeze", param("late_freeze_gain_3"), param("late_freeze_bias_3"));
+    if (errors == errors_before)
+      $display("%s: first reading after the unfreeze loaded the mean, gain %0d bias %0d", run_name, param("late_freeze_gain_3"),
+               param("late_freeze_bias_3"));
+
+    // Freeze two AXI cycles ahead stops the reading
+    errors_before = errors;
+    late_freeze_start();
+    freeze_before_reading(2, 12'(reading));
+    wait_cycles(32);
+    check_trims($sformatf("reading of %0d two AXI cycles after a freeze write", reading), param("late_freeze_gain_1"),
+                param("late_freeze_bias_1"));
+    read_check(REG_MON_LAST, reading);
+    if (errors == errors_before)
+      $display("%s: freeze taken two AXI cycles before a reading, trims held at gain %0d bias %0d", run_name,
+               param("late_freeze_gain_1"), param("late_freeze_bias_1"));
+  endtask
+
   task automatic run_loop();
     int gain;
     int bias;
@@ -2088,6 +2178,7 @@ module cdpd_tb;
       read_check(REG_BIAS_TRIM, param($sformatf("clamp_bias_%0d", i)) & 32'h3FF);
     end
     $display("%s: trims held at both limits", run_name);
+    late_freeze();
   endtask
 
   // Issue writes and reads together; they must alternate, the write first

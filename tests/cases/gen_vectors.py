@@ -54,6 +54,12 @@ CLAMP_MEAN_TARGET = 1000
 CLAMP_AC_TARGET = 100
 CLAMP_READINGS = (200, 4000)
 
+# Loop settings and readings of a freeze that meets a reading, with mon_delay 0 since the lane is idle
+LATE_FREEZE_CONTROL = (4 << 8) | (4 << 4)
+LATE_FREEZE_MEAN_TARGET = 2048
+LATE_FREEZE_AC_TARGET = 512
+LATE_FREEZE_READINGS = (2204, 3776, 199, 3000)
+
 # Engines of the last segment of the gaps run
 TAIL_MASK = 0x3C
 
@@ -759,6 +765,7 @@ def run_loop(rec, tabs):
     for key, value in (("clamp_gain", CLAMP_GAIN), ("clamp_bias", CLAMP_BIAS),
                        ("clamp_mean_target", CLAMP_MEAN_TARGET), ("clamp_ac_target", CLAMP_AC_TARGET)):
         rec.param(key, value)
+    late_freeze(rec)
     rec.param("frozen_gain", FROZEN_GAIN)
     rec.param("frozen_bias", FROZEN_BIAS)
     rec.param("skip_from", checked_1)
@@ -771,6 +778,68 @@ def run_loop(rec, tabs):
         low, high = trim_bounds(start, end, key)
         rec.param(f"{key}_min", low)
         rec.param(f"{key}_max", high)
+
+
+def late_freeze_start(rec):
+    """Unfreeze the loop from the default trims and take the two readings that load and move the mean"""
+    rec.write(LOOP_CONTROL, LATE_FREEZE_CONTROL | 1)
+    rec.write(LOOP_TARGET, (LATE_FREEZE_AC_TARGET << 16) | LATE_FREEZE_MEAN_TARGET)
+    rec.write(GAIN_TRIM, 256)
+    rec.write(BIAS_TRIM, 0)
+    rec.write(LOOP_CONTROL, LATE_FREEZE_CONTROL)
+    moves = []
+    for reading in LATE_FREEZE_READINGS[:2]:
+        rec.lane.monitor(reading)
+        rec.gap(32)
+        moves.append(trims(rec))
+    return moves
+
+
+def late_freeze(rec):
+    rec.param("late_freeze_control", LATE_FREEZE_CONTROL)
+    rec.param("late_freeze_mean_target", LATE_FREEZE_MEAN_TARGET)
+    rec.param("late_freeze_ac_target", LATE_FREEZE_AC_TARGET)
+    for number, reading in enumerate(LATE_FREEZE_READINGS):
+        rec.param(f"late_freeze_reading_{number}", reading)
+
+    # Trims after the readings that load and move the mean
+    moves = late_freeze_start(rec)
+    for number, (gain, bias) in enumerate(moves):
+        rec.param(f"late_freeze_gain_{number}", gain)
+        rec.param(f"late_freeze_bias_{number}", bias)
+    settled = rec.lane.loop_state()
+
+    # The bench takes the freeze write one AXI cycle before the third reading. The reading
+    # has then read the freeze bit and is integrated as usual, so the model takes it first.
+    reading = LATE_FREEZE_READINGS[2]
+    rec.lane.monitor(reading)
+    rec.write(LOOP_CONTROL, LATE_FREEZE_CONTROL | 1)
+    rec.gap(32)
+    gain, bias = trims(rec)
+    zero_ac_gain = (settled["gain_acc"] + LATE_FREEZE_AC_TARGET) >> ((LATE_FREEZE_CONTROL >> 8) & 0xF)
+    if rec.lane.loop_state()["mean"] == reading << 4 or gain == zero_ac_gain:
+        raise GenError("loop: the reading before the freeze does not tell an updated mean from a loaded one")
+    rec.param("late_freeze_gain_2", gain)
+    rec.param("late_freeze_bias_2", bias)
+
+    # The first reading after the unfreeze loads the mean again
+    rec.write(LOOP_CONTROL, LATE_FREEZE_CONTROL)
+    rec.lane.monitor(LATE_FREEZE_READINGS[3])
+    rec.gap(32)
+    if rec.lane.loop_state()["mean"] != LATE_FREEZE_READINGS[3] << 4:
+        raise GenError("loop: the first reading after the unfreeze did not load the mean")
+    gain, bias = trims(rec)
+    rec.param("late_freeze_gain_3", gain)
+    rec.param("late_freeze_bias_3", bias)
+
+    # A freeze taken two AXI cycles before the third reading stops it, and the trims hold
+    if late_freeze_start(rec) != moves:
+        raise GenError("loop: the readings after the unfreeze do not repeat")
+    rec.write(LOOP_CONTROL, LATE_FREEZE_CONTROL | 1)
+    rec.lane.monitor(reading)
+    rec.gap(32)
+    if trims(rec) != moves[1]:
+        raise GenError("loop: a reading after the freeze moved the trims")
 
 
 def run_registers(rec, tabs):
