@@ -192,6 +192,11 @@ proc eco_size_driver { net limit } {
 file mkdir $::env(REPORTS_DIR)
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
+
+# Apply the RTL patches that the routed top does not yet carry
+foreach patch $::env(TOP_ECO_PATCHES) {
+  source $patch
+}
 set_max_transition $::env(TOP_ECO_SLEW_LIMIT_PS) [current_design]
 set sized [dict create]
 for { set round 1 } { $round <= 4 } { incr round } {
@@ -458,7 +463,7 @@ report_worst_slack -min -digits 1
 # Delay the paths under TOP_ECO_HOLD_MARGIN_PS of hold, on the extracted wires
 # The routed top is read with both of the flow's corners; each endpoint under the margin whose
 # setup slack is at least TOP_ECO_HOLD_SETUP_GUARD_PS gets a TOP_ECO_HOLD_BUFFER ahead of its
-# pin, at the pin, in up to five rounds (a BUFx2 added about 7 ps at FF on T32). T32's
+# pin, at the pin, in up to TOP_ECO_HOLD_ROUNDS rounds (a BUFx2 added about 7 ps at FF on T32). T32's
 # threshold ECO could not mend hold at FF after its sizing ECO's route (13 endpoints, -5.5 ps),
 # since a slower twin gains only a few ps; a buffer needs the route that this ECO makes anyway.
 # The sized and new cells' nets stand on placement estimates here, every other net on its
@@ -467,7 +472,7 @@ set hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS)
 set hold_guard $::env(TOP_ECO_HOLD_SETUP_GUARD_PS)
 set hold_added 0
 set hold_kept {}
-for { set round 1 } { $round <= 5 } { incr round } {
+for { set round 1 } { $round <= $::env(TOP_ECO_HOLD_ROUNDS) } { incr round } {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_BASE_RESULTS)/6_final.spef
@@ -535,41 +540,46 @@ report_worst_slack -min -digits 1
 # step and no timing is read after it: with its splits of nets of several loads made first,
 # the hold step stopped on a segmentation fault (then traced to reading a pin's slack while
 # path ends were held).
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_BASE_RESULTS)/6_final.spef
-}
+# TOP_ECO_REPEAT_MAX = 0 leaves the setup paths' wires as they are.
 set repeat_nets [dict create]
-set setup_ends 0
-set path_pins {}
-foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-               -unique_paths_to_endpoint -slack_max $::env(TOP_ECO_SETUP_MARGIN_PS)] {
-  incr setup_ends
-  lappend path_pins {*}[[$end path] pins]
-}
-foreach pin $path_pins {
-  if { [sta::is_clock $pin] || [get_property $pin direction] != "input" } {
-    continue
+if { $::env(TOP_ECO_REPEAT_MAX) > 0 } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_BASE_RESULTS)/6_final.spef
   }
-  set slew [get_property $pin slew_max]
-  if { $slew == "" || $slew <= $::env(TOP_ECO_REPEAT_SLEW_PS) } {
-    continue
+  set setup_ends 0
+  set path_pins {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint -slack_max $::env(TOP_ECO_SETUP_MARGIN_PS)] {
+    incr setup_ends
+    lappend path_pins {*}[[$end path] pins]
   }
-  set net [get_nets -of_objects $pin]
-  dict set repeat_nets [get_full_name $net] [list [sta::sta_to_db_net $net] [get_full_name $pin] $slew]
-}
-puts "ECO: $setup_ends endpoints under $::env(TOP_ECO_SETUP_MARGIN_PS) ps of setup, [dict size $repeat_nets] of their nets over $::env(TOP_ECO_REPEAT_SLEW_PS) ps"
-if { [dict size $repeat_nets] > $::env(TOP_ECO_REPEAT_MAX) } {
-  utl::error FLW 987 "[dict size $repeat_nets] nets to repeat, more than the ECO's $::env(TOP_ECO_REPEAT_MAX)"
-}
-dict for { name entry } $repeat_nets {
-  lassign $entry net pin slew
-  puts [format "ECO: setup path net %s, %.1f ps at %s" $name $slew $pin]
-  eco_split_net $net $::env(TOP_ECO_REPEAT_BUFFER)
+  foreach pin $path_pins {
+    if { [sta::is_clock $pin] || [get_property $pin direction] != "input" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew == "" || $slew <= $::env(TOP_ECO_REPEAT_SLEW_PS) } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set repeat_nets [get_full_name $net] [list [sta::sta_to_db_net $net] [get_full_name $pin] $slew]
+  }
+  puts "ECO: $setup_ends endpoints under $::env(TOP_ECO_SETUP_MARGIN_PS) ps of setup, [dict size $repeat_nets] of their nets over $::env(TOP_ECO_REPEAT_SLEW_PS) ps"
+  if { [dict size $repeat_nets] > $::env(TOP_ECO_REPEAT_MAX) } {
+    utl::error FLW 987 "[dict size $repeat_nets] nets to repeat, more than the ECO's $::env(TOP_ECO_REPEAT_MAX)"
+  }
+  dict for { name entry } $repeat_nets {
+    lassign $entry net pin slew
+    puts [format "ECO: setup path net %s, %.1f ps at %s" $name $slew $pin]
+    eco_split_net $net $::env(TOP_ECO_REPEAT_BUFFER)
+  }
 }
 
 # ECO_DRY = 1 stops here, for reading the changes in the log without routing them
+# A dry run writes its unrouted database, so that the patched netlist can be read
 if { [env_var_equals ECO_DRY 1] } {
+  log_cmd write_db $::env(RESULTS_DIR)/6_eco_dry.odb
   puts "ECO: dry run, stopped before legalization"
   exit
 }

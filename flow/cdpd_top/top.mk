@@ -95,7 +95,12 @@ TOP_VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_vt
 TOP_ROUTE_ECO ?= 1
 TOP_ROUTE_RESULTS = $(TOP_WORK)/results/asap7/cdpd_top/eco_route
 TOP_ROUTE_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_route
-TOP_ECO_SLEW_LIMIT_PS ?= 260
+# T37 again's first routed ECO sized at 260 ps (170 drivers), freed the cells within 3 um of each
+# change and the nets within 1 um of it, and moved 1,497 cells and 10,448 nets; its incremental
+# global route ended congested and the detailed route read 64,370 violations after its first
+# pass, so it was stopped. At 300 ps about 70 drivers are sized, and only the changed cells
+# and those that touch them move and route again.
+TOP_ECO_SLEW_LIMIT_PS ?= 300
 # 0 leaves the routed tree alone. T36's routed top read at most 42.0 ps at a clock pin at SS and
 # 33.5 at TT (func, one corner a session); its leaf cut at 62 ps (18 copies of 6 leaves) took
 # the ECO's two-corner hold reading from -10.7 to -49.5 ps on 655 endpoints, the cut leaves'
@@ -115,7 +120,7 @@ TOP_ECO_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_R
 TOP_ECO_SETUP_MARGIN_PS ?= 10
 TOP_ECO_REPEAT_SLEW_PS ?= 110
 TOP_ECO_REPEAT_BUFFER ?= BUFx12f_ASAP7_75t_SL
-TOP_ECO_REPEAT_MAX ?= 300
+TOP_ECO_REPEAT_MAX ?= 0
 TOP_ECO_HOLD_MARGIN_PS ?= 2
 # Registers whose data input misses TOP_ECO_SETUP_MARGIN_PS of setup while their outputs have
 # slack get TOP_ECO_SKEW_BUFFER cells ahead of their clock pin, one for each TOP_ECO_SKEW_STEP_PS
@@ -124,12 +129,18 @@ TOP_ECO_HOLD_MARGIN_PS ?= 2
 # up, in up to TOP_ECO_SIZE_ROUNDS rounds (eco_route.tcl).
 TOP_ECO_SKEW_BUFFER ?= BUFx2_ASAP7_75t_R
 # Legalization leaves free the cells within each reach (um) of a new or resized cell, tried in
-# turn, and locks the rest (eco_route.tcl).
-TOP_ECO_LEGAL_REACH_UM ?= 3 8 20
+# turn, and locks the rest (eco_route.tcl); the nets of the cells within TOP_ECO_FREE_REACH_UM
+# of a changed cell are routed again with its own. A reach of 0 takes the cells that touch it.
+TOP_ECO_LEGAL_REACH_UM ?= 0 3 8 20
+TOP_ECO_FREE_REACH_UM ?= 0
 TOP_ECO_SKEW_STEP_PS ?= 25
 TOP_ECO_SKEW_GUARD_PS ?= 30
-TOP_ECO_SKEW_ROUNDS ?= 4
-TOP_ECO_SIZE_ROUNDS ?= 2
+# T37 again's threshold ECO met setup and hold on its own (+6.0 and 0.0 ps in the flow's reading),
+# so the skew, size, hold and repeat steps are off (0 rounds, no repeaters), and the routed ECO
+# sizes for slew and applies the patches alone. T35 and T36 used 4, 2, 5 and 300.
+TOP_ECO_SKEW_ROUNDS ?= 0
+TOP_ECO_SIZE_ROUNDS ?= 0
+TOP_ECO_HOLD_ROUNDS ?= 0
 TOP_ECO_HOLD_SETUP_GUARD_PS ?= 40
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_HOLD_MAX ?= 1500
@@ -137,6 +148,10 @@ TOP_ECO_HOLD_MAX ?= 1500
 # net1414 (an M3 corner spacing with a clock net that the detailed router did not count) was
 # one; a new routed top starts with none.
 TOP_ECO_FREE_NETS ?=
+# RTL repairs made on the routed top, as scripts on its database (eco_route.tcl sources each).
+# mean_valid_patch.tcl keeps the drive loop's mean-valid flag while a reading that passed the
+# freeze bit is in step 1; the routed base was synthesized before that repair.
+TOP_ECO_PATCHES ?= $(CDPD_ROOT)/flow/cdpd_top/mean_valid_patch.tcl
 # The threshold ECO's slew step swaps the drivers of the nets over the cells' own limit (320 ps
 # at SS) to faster twins; its hold rounds leave a cell whose output net reads over
 # TOP_VT_HOLD_SLEW_CEILING_PS (about four fifths of that limit), since a slower twin drives its
@@ -150,19 +165,19 @@ TOP_VT_BASE = $(if $(filter 1,$(TOP_ROUTE_ECO)),$(TOP_ROUTE_RESULTS),$(TOP_RESUL
 
 $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
   $(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl $(CDPD_ROOT)/flow/cdpd_top/rule_repair.tcl \
-  $(CDPD_ROOT)/flow/cdpd_top/clock_leaves.tcl $(CDPD_ROOT)/flow/cdpd_top/eco_common.tcl
+  $(CDPD_ROOT)/flow/cdpd_top/clock_leaves.tcl $(CDPD_ROOT)/flow/cdpd_top/eco_common.tcl $(TOP_ECO_PATCHES)
 	$(TOP_ROUTE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_route ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_FREE_REACH_UM=1 \
+	  RUN_LOG_NAME_STEM=6_eco_route ECO_BASE_RESULTS=$(TOP_RESULTS) ECO_FREE_REACH_UM=$(TOP_ECO_FREE_REACH_UM) \
 	  TOP_ECO_SLEW_LIMIT_PS=$(TOP_ECO_SLEW_LIMIT_PS) TOP_ECO_CLOCK_SLEW_PS=$(TOP_ECO_CLOCK_SLEW_PS) \
 	  TOP_ECO_SPLIT_SLEW_PS=$(TOP_ECO_SPLIT_SLEW_PS) TOP_ECO_SPLIT_BUFFER=$(TOP_ECO_SPLIT_BUFFER) \
 	  TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) TOP_ECO_REPEAT_SLEW_PS=$(TOP_ECO_REPEAT_SLEW_PS) \
 	  TOP_ECO_REPEAT_BUFFER=$(TOP_ECO_REPEAT_BUFFER) TOP_ECO_REPEAT_MAX=$(TOP_ECO_REPEAT_MAX) \
-	  TOP_ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) TOP_ECO_HOLD_SETUP_GUARD_PS=$(TOP_ECO_HOLD_SETUP_GUARD_PS) \
+	  TOP_ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) TOP_ECO_HOLD_ROUNDS=$(TOP_ECO_HOLD_ROUNDS) TOP_ECO_HOLD_SETUP_GUARD_PS=$(TOP_ECO_HOLD_SETUP_GUARD_PS) \
 	  TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_HOLD_MAX=$(TOP_ECO_HOLD_MAX) \
 	  TOP_ECO_SKEW_BUFFER=$(TOP_ECO_SKEW_BUFFER) TOP_ECO_SKEW_STEP_PS=$(TOP_ECO_SKEW_STEP_PS) \
 	  TOP_ECO_SKEW_GUARD_PS=$(TOP_ECO_SKEW_GUARD_PS) TOP_ECO_SKEW_ROUNDS=$(TOP_ECO_SKEW_ROUNDS) \
 	  TOP_ECO_SIZE_ROUNDS=$(TOP_ECO_SIZE_ROUNDS) TOP_ECO_LEGAL_REACH_UM="$(TOP_ECO_LEGAL_REACH_UM)" \
-	  ECO_FREE_NETS="$(TOP_ECO_FREE_NETS)"
+	  ECO_FREE_NETS="$(TOP_ECO_FREE_NETS)" TOP_ECO_PATCHES="$(TOP_ECO_PATCHES)"
 
 $(TOP_ROUTE_RESULTS)/6_final.gds: $(TOP_ROUTE_RESULTS)/6_1_fill.odb
 	cp $(TOP_ROUTE_RESULTS)/6_1_fill.sdc $(TOP_ROUTE_RESULTS)/6_final.sdc
