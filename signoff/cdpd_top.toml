@@ -55,3 +55,7 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, as the interface give
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "the registers are 32-bit words and the interface ignores address bits [1:0]"
+
+[[fault]]
+patch = "tests/faults/mean_valid_freeze.patch"
+fails = "bench:run/test=loop"
