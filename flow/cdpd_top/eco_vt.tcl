@@ -194,13 +194,15 @@ eco_swap_rounds hold $hold_margin [expr { $setup_margin + $::env(ECO_SETUP_GUARD
   $slew_drivers
 eco_report "after the hold swaps"
 
-# Try the cells of the paths still under zero hold one at a time
+# Try the cells of the paths still under ECO_TRIAL_HOLD ps of hold one at a time
 # The guard of the rounds above judges a cell by its slack before the swap. Here each swap is
 # timed: a cell of the path, the nearest to the endpoint first, goes to its slower twin, and
 # then the endpoint's register to either twin; a swap stands when the endpoint's hold slack
 # rises, the setup slack at the cell's pins stays at ECO_TRIAL_SETUP_FLOOR ps or more and, for
 # the register, the hold slack at its output stays at zero or more (or no worse, where it was
-# under zero). At most ECO_HOLD_TRIALS swaps are timed.
+# under zero). At most ECO_HOLD_TRIALS swaps are timed. The flow reads both corners at once, and
+# T37 ECO's sign-off, one corner a session, read a shaper input register 0.5 ps under zero
+# hold at FF where this step had left it just over zero, so the trials aim above zero.
 proc eco_pin_slack { inst_name property } {
   set worst INF
   foreach pin [get_pins -quiet -of_objects [get_cells $inst_name]] {
@@ -220,8 +222,9 @@ proc eco_hold_trials { registers keep } {
   set tries 0
   set stood 0
   sta::find_timing -full_update
-  set ends [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0]
-  puts "ECO: [llength $ends] endpoints under zero hold"
+  set target $::env(ECO_TRIAL_HOLD)
+  set ends [find_timing_paths -path_delay min -group_path_count 50 -slack_max $target]
+  puts "ECO: [llength $ends] endpoints under $target ps of hold"
   # Path ends do not outlive a timing update, so their pins and cells are taken by name first
   set trials {}
   foreach end $ends {
@@ -251,7 +254,7 @@ proc eco_hold_trials { registers keep } {
       set master [$inst getMaster]
       set is_register [dict exists $registers $name]
       foreach direction $directions {
-        if { $hold >= 0 || $tries >= $::env(ECO_HOLD_TRIALS) } {
+        if { $hold >= $target || $tries >= $::env(ECO_HOLD_TRIALS) } {
           break
         }
         set out_hold_before [expr { $is_register ? [eco_pin_slack $name slack_min] : "INF" }]

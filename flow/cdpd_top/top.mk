@@ -156,11 +156,14 @@ TOP_ECO_PATCHES ?= $(CDPD_ROOT)/flow/cdpd_top/mean_valid_patch.tcl
 # at SS) to faster twins; its hold rounds leave a cell whose output net reads over
 # TOP_VT_HOLD_SLEW_CEILING_PS (about four fifths of that limit), since a slower twin drives its
 # wire more slowly and the rounds do not time the net again after a swap. Its last
-# step times up to TOP_VT_HOLD_TRIALS swaps on the endpoints still under zero hold, each kept
-# with TOP_VT_TRIAL_SETUP_FLOOR_PS of setup at the cell (eco_vt.tcl).
+# step times up to TOP_VT_HOLD_TRIALS swaps on the endpoints still under TOP_VT_TRIAL_HOLD_PS of
+# hold, each kept with TOP_VT_TRIAL_SETUP_FLOOR_PS of setup at the cell (eco_vt.tcl). T37 ECO's
+# first sign-off read in_data[236] at -0.5 ps of hold at FF, where the flow's two-corner reading
+# after trials aimed at zero had every endpoint over it.
 TOP_VT_HOLD_SLEW_CEILING_PS ?= 250
 TOP_VT_TRIAL_SETUP_FLOOR_PS ?= 5
 TOP_VT_HOLD_TRIALS ?= 16
+TOP_VT_TRIAL_HOLD_PS ?= 2
 TOP_VT_BASE = $(if $(filter 1,$(TOP_ROUTE_ECO)),$(TOP_ROUTE_RESULTS),$(TOP_RESULTS))
 
 $(TOP_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
@@ -188,7 +191,8 @@ $(TOP_VT_RESULTS)/6_1_fill.odb: $(TOP_VT_BASE)/6_final.gds $(CDPD_ROOT)/flow/cdp
 	$(TOP_VT_FLOW) run RUN_SCRIPT=$(CDPD_ROOT)/flow/cdpd_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt \
 	  ECO_BASE_RESULTS=$(TOP_VT_BASE) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_GUARD=10 \
 	  ECO_SETUP_GUARD=20 ECO_HOLD_SLEW_CEILING=$(TOP_VT_HOLD_SLEW_CEILING_PS) \
-	  ECO_TRIAL_SETUP_FLOOR=$(TOP_VT_TRIAL_SETUP_FLOOR_PS) ECO_HOLD_TRIALS=$(TOP_VT_HOLD_TRIALS)
+	  ECO_TRIAL_SETUP_FLOOR=$(TOP_VT_TRIAL_SETUP_FLOOR_PS) ECO_HOLD_TRIALS=$(TOP_VT_HOLD_TRIALS) \
+	  ECO_TRIAL_HOLD=$(TOP_VT_TRIAL_HOLD_PS)
 
 $(TOP_VT_RESULTS)/6_final.gds: $(TOP_VT_RESULTS)/6_1_fill.odb
 	cp $(TOP_VT_RESULTS)/6_1_fill.sdc $(TOP_VT_RESULTS)/6_final.sdc
