@@ -680,3 +680,23 @@ detailed router's count of violations.
      - as T37 again
      - complete sign-off on 99ac16a: SIGNOFF FAIL, 26 pass; slack fails only on its stale pending row (met), electrical and mutants open
      - ``top_t37.rst``
+   * - T37 ECO try
+     - top
+     - T37 again's routed database with the routed ECO at a sizing limit of 260 ps, legalization reaches of 3, 8 and 20 um and the nets within 1 um of a change freed: the mean-valid patch, 170 drivers sized, 11 nets split, 1,497 cells moved, 10,448 nets to route again
+     - not read
+     - not read
+     - not read
+     - incremental route congested (GRT-0115)
+     - 64,370 after the first pass, 55,648 at 30% of the second; stopped
+     - abandoned for the smaller change of T37 ECO
+     - ``top_t37_eco.rst``
+   * - T37 ECO
+     - top
+     - T37 again's routed database with the routed ECO of commit c423262 (the mean-valid patch, 54 drivers sized at 300 ps, 11 nets split, 122 cells added, resized or moved, 962 nets routed again) and the threshold ECO of commit 9ae186e (188 cells faster, 11 slower, 4 timed register swaps), on E7 vt's views
+     - +7.9 (sign-off); -24.3 routed, +7.9 after the threshold ECO (flow, two corners)
+     - -39.1 routed, 0.0 after the threshold ECO (flow)
+     - +0.2 (sign-off); -1.4 routed, +0.9 after the threshold ECO (flow)
+     - no congestion reported on the incremental route
+     - 0 (1 h 45 min at 13 threads, 15 passes, 849,056 um)
+     - complete sign-off on 9ae186e stopped by the out-of-memory killer after 22 checks passed (slack and electrical among them), mutants open; no verdict
+     - ``top_t37_eco.rst``
