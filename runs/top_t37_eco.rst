@@ -126,7 +126,12 @@ and wrote neither ``report.json`` nor a record. The checks that had reported:
        coverage, parasitics, corners, gatesim, constrained, clocks, exceptions, power, sdc, ir
      - pass
    * - routing, rtl, drc, lvs, levels, goals, faults, record
-     - not reported before the stop
+     - not reported before the stop. A later ``--only routing,rtl,lvs,faults,levels,goals`` on
+       the same tree: routing pass (0 opens of 67,320 nets, 0 violations, 0 shorts, 849,057
+       um), rtl pass (9,299 registers and 234 outputs proved equal to the RTL), LVS pass,
+       faults pass; levels fail (the engine's report predates ``rtl/cdpd_drive_loop.sv``,
+       which the engine's sign-off reads with the rest of the RTL); goals could not judge
+       without the bench's figures; DRC and record not run
 
 Own checks on the final netlists of T37 ECO and E7 vt, run beside the sign-off: flat timing
 passes in all four sessions (func setup +7.9 ps at SS, hold +1.2 ps at FF; shift setup +592.0
@@ -134,8 +139,9 @@ ps, hold +1.2 ps); four-state passes (1,974 cycles, 100 output beats, 103 AXI re
 errors); the lane's scan shift passes through 14 chains of 91,640 flops (2,324 s); cell
 shares pass (SLVT 18.00% of the lane, engine 18.88%, top 11.73%; 99.26% of flops behind a
 gate); power: idle / full 3.27%, half / full 67.93% (418.02, 283.96 and 13.65 mW), open as
-before. The lane's IR figure (``scripts/lane_ir_drop.py``) needs the top's ``report.json``,
-which the stopped run did not write, so it was not run on T37 ECO.
+before. The lane's IR figure (``scripts/lane_ir_drop.py``) read the report of a later ``--only
+power,ir`` run on the same tree: 0.781% VDD and 0.820% VSS at 1.25 x full load (top 333.90 mW),
+PASS.
 
 .. image:: top_t37_eco_route.png
    :alt: T37 ECO's final database, placement density (scripts/layout_picture.tcl)

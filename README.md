@@ -21,7 +21,9 @@ mean-valid repair (commit 3925fda).
 
 The engine is signed off. Its run of record is E7 vt (`runs/engine_eco_route.rst`), and its
 complete `signoff run --record` on commit 99ac16a says **SIGNOFF PASS** (27 checks passed,
-setup +15.9 ps, hold +4.3 ps, 51.561 mW, mutants 28 of 30). No engine file has changed since.
+setup +15.9 ps, hold +4.3 ps, 51.561 mW, mutants 28 of 30). No engine file has changed since,
+but that run read the drive loop's RTL before commit 3925fda, so it has to run again before
+the top's levels check can pass.
 
 The top's run of record is T37 ECO (`runs/top_t37_eco.rst`): T37 again's routed database with
 the routed ECO of commit c423262 and the threshold ECO after it, built by
@@ -39,13 +41,19 @@ checks ran beside it, so it gave no verdict and wrote no record. By then 22 chec
 among them slack (setup +7.9 ps at SS, hold +0.2 ps at FF, over every mode and corner),
 electrical (no pin over the 320 ps slew limit: worst 309.2 ps at SS, 300.6 ps at TT and 313.9
 ps at FF), equiv, gatesim, bench, clocks, power and IR, and mutants was open under its row (24
-of 30, the same six survivors). Routing, rtl, LVS, faults, levels and goals have not reported
-on T37 ECO. DRC, which took 74 minutes on T37 again vt, did not
+of 30, the same six survivors). A later `signoff run --only routing,rtl,lvs,faults,levels,goals`
+on the same tree passed routing (0 opens of 67,320 nets, 0 violations, 0 shorts, 849,057 um),
+rtl (every register and output proved equal to the repaired RTL), LVS and faults (the planted
+mean-valid fault fails the bench's loop run). Its levels check failed: the engine's sign-off
+report says PASS but predates `rtl/cdpd_drive_loop.sv`, since the engine's sign-off reads the
+whole RTL of `design.json`, so the engine's record must be renewed although no engine file
+changed. Its goals check had no bench figures to judge in a run of those checks alone. DRC, which took 74 minutes on T37 again vt, did not
 fit the session and has not run on T37 ECO; the detailed router reported 0 violations.
 
 Open items stand in `signoff/pending`: the top's mutants (its `tool:` part tried again in
-this run, with the same answer) and the half-load power ratio. A complete sign-off of T37 ECO
-with its record, DRC included, is still to be run.
+this run, with the same answer) and the half-load power ratio. The engine's complete sign-off
+on the present RTL and a complete sign-off of T37 ECO with its record, DRC included, are still
+to be run.
 
 The engines stand in one line on a south band that holds all of the top, each engine 85.0 x
 242.5 um at 62% of its own core. The top's die is 532.2 x 293.5 um (156,191 um2, within the
@@ -78,7 +86,7 @@ commits change records, the pending list and documents.
 | Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures, unchanged) | E7 vt built again by `make`, complete run with `--record` on commit 99ac16a (before: 7d9e372), `runs/engine_eco_route.rst` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | setup +15.9 ps, hold +4.3 ps over every mode and corner (E7 route 3: setup -119.1 ps on 8 input paths) | E7 vt and E7 vt rebuilt, complete runs | met |
 | Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes (port skew 43.1 ps) | E7 vt rebuilt, complete run | met |
-| Top routing, LVS and DRC | no violation | detailed router 0 violations (962 nets routed again, 849,056 um); sign-off routing and LVS not reported on T37 ECO (T37 again vt: 0 opens, 0 violations, 0 shorts; LVS traced to the cells' pins); DRC not run on T37 ECO (T37 again vt: 258 rules on 324 of 1,620 windows, 0 violations) | T37 ECO | open |
+| Top routing, LVS and DRC | no violation | detailed router 0 violations (962 nets routed again); sign-off routing (0 opens of 67,320 nets, 0 violations, 0 shorts, 849,057 um) and LVS (traced to the cells' pins) pass; DRC not run on T37 ECO (T37 again vt: 258 rules on 324 of 1,620 windows, 0 violations) | T37 ECO, `--only` run on 9ae186e | open |
 | Top sign-off | pass | complete run stopped by the out-of-memory killer after 22 checks passed and mutants was reported open; no verdict and no record; DRC not run | T37 ECO, complete run with `--record` on 9ae186e, `runs/top_t37_eco.rst` | open |
 | Top setup and hold | closed | setup +7.9 ps (SS), hold +0.2 ps (FF) over every mode and corner (T37 again vt: +5.964 and +0.839 ps) | T37 ECO, complete run on 9ae186e (slack 30 of 30) | met |
 | Top slew and capacitance | 320 ps and Liberty, every corner | no pin over: worst slew 309.2 ps at SS, 300.6 ps at TT and 313.9 ps at FF in both modes (T37 again vt: 34, 9 and 16 pins over, up to 370.4 ps) | T37 ECO, complete run on 9ae186e (electrical 13 of 13) | met |
@@ -91,7 +99,7 @@ commits change records, the pending list and documents.
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 53.6% (T32's floorplan; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on T32 | met |
 | Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 | T32, complete run (goals pass) | met |
-| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 0.782% VDD and 0.820% VSS (engine 0.450% and 0.428%, top 0.332% and 0.391%, each at 1.25 x its sign-off power); engine at full load 0.360% and 0.343%, top 0.266% and 0.313% | E7 vt's and T37 again vt's sign-off runs, `scripts/lane_ir_drop.py` (not run on T37 ECO, whose stopped run wrote no report; its IR check passed) | met |
+| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 0.781% VDD and 0.820% VSS (engine 0.450% and 0.428%, top 0.330% and 0.391%, each at 1.25 x its sign-off power); engine at full load 0.360% and 0.343%, top 0.264% and 0.313% | E7 vt's sign-off run and T37 ECO's `--only power,ir` run on 9ae186e, `scripts/lane_ir_drop.py` | met |
 | Scan shift through every chain | pass | lane: 14 chains, 91,640 flops, each matches its pattern after its length in cycles (2,324 s); engine: 2 chains of 6,864 flops | T37 ECO with E7 vt (lane), E7 vt rebuilt (engine), `scripts/scan_shift.py` | met |
 | MBIST in netlist simulation | pass | pass on the engine's netlist (392 cycles), and fails with a planted stuck cell in each of its three SRAMs | E7 vt rebuilt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T37 ECO with E7 vt, `scripts/four_state_reset.py` | met |
