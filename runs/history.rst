@@ -6,6 +6,45 @@ The README's status gives the present state. These paragraphs are the states tha
 before, each as it stood at the commit named in its heading, and they are kept for the
 figures that later records compare with.
 
+The top's T37 ECO before its complete sign-off, commit 1f05108
+--------------------------------------------------------------
+
+The engine is signed off. Its run of record is E7 vt (``runs/engine_eco_route.rst``), and its
+complete ``signoff run --record`` on commit 99ac16a says **SIGNOFF PASS** (27 checks passed,
+setup +15.9 ps, hold +4.3 ps, 51.561 mW, mutants 28 of 30). No engine file has changed since,
+but that run read the drive loop's RTL before commit 3925fda, so it has to run again before
+the top's levels check can pass.
+
+The top's run of record is T37 ECO (``runs/top_t37_eco.rst``): T37 again's routed database with
+the routed ECO of commit c423262 and the threshold ECO after it, built by
+``make -f flow/cdpd_top/top.mk .../eco_vt/6_final.gds`` with E7 vt's views. The routed ECO makes
+the mean-valid repair on the database (``flow/cdpd_top/mean_valid_patch.tcl``, one OA31 ahead of
+the flag's clock gate, since the routed top was synthesized before the repair), sizes 54
+drivers of nets over 300 ps at SS, splits 11 nets whose slew comes from the wire and routes 962
+nets again (0 violations after 15 passes, 1 h 45 min, 849,056 um). It reads setup -24.3 ps
+and hold -1.4 ps in the flow, and no net over the slew limit. The threshold ECO of commit
+9ae186e then swaps 188 cells to faster twins on setup paths and 11 to slower ones on hold paths,
+and times four register swaps on the shaper input registers (flow: setup +7.9 ps, hold +0.9 ps).
+Its complete ``signoff run --record`` (14 jobs, commit 9ae186e with the pending list of the next
+commit) was stopped by the kernel's out-of-memory killer 22 minutes in, while the project's own
+checks ran beside it, so it gave no verdict and wrote no record. By then 22 checks had passed,
+among them slack (setup +7.9 ps at SS, hold +0.2 ps at FF, over every mode and corner),
+electrical (no pin over the 320 ps slew limit: worst 309.2 ps at SS, 300.6 ps at TT and 313.9
+ps at FF), equiv, gatesim, bench, clocks, power and IR, and mutants was open under its row (24
+of 30, the same six survivors). A later ``signoff run --only routing,rtl,lvs,faults,levels,goals``
+on the same tree passed routing (0 opens of 67,320 nets, 0 violations, 0 shorts, 849,057 um),
+rtl (every register and output proved equal to the repaired RTL), LVS and faults (the planted
+mean-valid fault fails the bench's loop run). Its levels check failed: the engine's sign-off
+report says PASS but predates ``rtl/cdpd_drive_loop.sv``, since the engine's sign-off reads the
+whole RTL of ``design.json``, so the engine's record must be renewed although no engine file
+changed. Its goals check had no bench figures to judge in a run of those checks alone. DRC, which took 74 minutes on T37 again vt, did not
+fit the session and has not run on T37 ECO; the detailed router reported 0 violations.
+
+Open items stand in ``signoff/pending``: the top's mutants (its ``tool:`` part tried again in
+this run, with the same answer) and the half-load power ratio. The engine's complete sign-off
+on the present RTL and a complete sign-off of T37 ECO with its record, DRC included, are still
+to be run.
+
 The top's T37 again vt, commit 40bdbc4
 --------------------------------------
 

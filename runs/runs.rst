@@ -538,7 +538,7 @@ detailed router's count of violations.
      - +4.3 at sign-off
      - none
      - 0 (detailed route 1 h 04 min; routed ECO 4,106 after pass 0, 0 after pass 5); sign-off drc, lvs and routing pass
-     - 404,514.8 um of wire, 51.561 mW, as the first build; SIGNOFF PASS
+     - 404,514.8 um of wire, 51.561 mW, as the first build; SIGNOFF PASS (again on 99ac16a, and on 1f05108 after the drive loop's repair, 27 passed, the same figures)
      - ``engine_eco_route.rst``
    * - T31
      - top
@@ -698,5 +698,5 @@ detailed router's count of violations.
      - +0.2 (sign-off); -1.4 routed, +0.9 after the threshold ECO (flow)
      - no congestion reported on the incremental route
      - 0 (1 h 45 min at 13 threads, 15 passes, 849,056 um)
-     - complete sign-off on 9ae186e stopped by the out-of-memory killer after 22 checks passed (slack and electrical among them), mutants open; no verdict
+     - complete sign-off on 1f05108, alone on the machine: SIGNOFF OPEN, 29 passed, mutants open under its pending row; sign-off DRC 0 violations on 324 of 1,620 windows (the first complete run, on 9ae186e, was stopped by the out-of-memory killer)
      - ``top_t37_eco.rst``

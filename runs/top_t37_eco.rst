@@ -100,11 +100,23 @@ The threshold ECO
 Sign-off
 ========
 
-The complete ``signoff run --record`` (14 jobs, commit 9ae186e with the pending list of the
-commit that records this run) ran beside the project's flat timing, scan shift and power
-scripts, and the kernel's out-of-memory killer stopped its main process 22 minutes in (one
-Python process at 11.4 GB, with about 47 GB on the machine). It therefore gave no verdict
-and wrote neither ``report.json`` nor a record. The checks that had reported:
+The first complete ``signoff run --record`` (14 jobs, commit 9ae186e) ran beside the
+project's flat timing, scan shift and power scripts, and the kernel's out-of-memory killer
+stopped it 22 minutes in, with no verdict and no record; 22 checks had passed by then, slack
+and electrical among them. A later ``--only routing,rtl,lvs,faults,levels,goals`` run on that
+tree passed routing, rtl, LVS and faults, and failed levels, since the engine's report then
+predated ``rtl/cdpd_drive_loop.sv``, which the engine's sign-off reads with the rest of the RTL.
+
+The engine's complete ``signoff run --record`` was then run again on commit 1f05108 (E7 vt,
+no engine file changed): SIGNOFF PASS, 27 checks passed, setup +15.9 ps, hold +4.3 ps,
+51.561 mW, the same figures as its run on 99ac16a, in 23 minutes at 14 jobs. The top's
+complete ``signoff run --record`` followed on the same commit, alone on the machine (14 jobs,
+1 h 13 min):
+
+.. code-block:: text
+
+   SIGNOFF OPEN cdpd_top (not signed off): 29 passed; open: mutants; not applicable: frozen,
+   antenna, rebuilt, record
 
 .. list-table::
    :header-rows: 1
@@ -112,36 +124,57 @@ and wrote neither ``report.json`` nor a record. The checks that had reported:
    * - Check
      - Reading
    * - slack
-     - pass, 30 of 30: setup +7.9 ps at SS (func), hold +0.2 ps at FF (both modes), from
-       ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``
+     - pass, 30 of 30: setup +7.881 ps at SS (func, ``u_distributor.drop_events[0]`` to
+       ``u_regs.drop_count[2]``), hold +0.224 ps at FF, over every mode and corner
    * - electrical
-     - pass, 13 of 13 (its pending row removed): no pin over 320 ps, worst 309.2 ps at SS
-       (``_79063_/A2``), 300.6 ps at TT and 313.9 ps at FF (``u_distributor.in_data[214]``'s
-       scan enable), in both modes (a separate ``--only electrical`` run on the first threshold
-       ECO read the same)
+     - pass, 13 of 13: no pin over 320 ps; worst 309.2 ps at SS (``_79063_/A2``), 300.6 ps at
+       TT and 313.9 ps at FF (the scan enable of ``u_distributor.in_data[214]``), in both
+       modes; capacitance at most 12.62 fF of 23.04
+   * - clocks
+     - pass, 10 of 10: port register skew 35.7 ps at SS, 29.2 ps at TT, 27.8 ps at FF (at
+       most 44.4 ps in func); clock-pin slew at most 35.3 ps at TT
+   * - routing
+     - pass: 0 opens of 67,320 signal nets, 0 violations, 0 shorts, 849,057 um, 923,755 vias
+   * - drc
+     - pass: the GDS holds every wire, via, pin and cell of the database; the deck ran 258
+       rules on 324 of the die's 1,620 windows with 0 violations (434,962 markers in 17
+       rules that stock blocks break too, which the check does not judge), 3,642 s
+   * - lvs
+     - pass, 7 of 7 (the GDS's metal and vias traced to the cells' pins; the engines traced to
+       their pins and not inside)
+   * - rtl, equiv, gatesim, bench, faults
+     - pass (rtl: every register and output proved equal to the repaired RTL with scan_en = 0;
+       faults: the planted mean-valid fault fails the bench's loop run)
+   * - levels, goals
+     - pass, with the engine's report of the run above
+   * - power, ir
+     - pass: 333.904 mW at TT on the workload run (100% of 222,257 pins annotated); static
+       drop 0.264% VDD and 0.313% VSS at that power (at most 1.7% each)
    * - mutants
-     - open under its row: 24 of 30, 17 of 20 in control, the same six survivors; the check
-       again did not try them for differences that no output uses ('the design is too large')
-   * - lock, size, placement, design, structure, grid, crossings, equiv, bench, macros,
-       coverage, parasitics, corners, gatesim, constrained, clocks, exceptions, power, sdc, ir
+     - open under its pending row: 24 of 30, 17 of 20 in control, the same six survivors;
+       the check again did not try them for differences that no output uses ('the design is
+       too large')
+   * - lock, size, placement, design, structure, crossings, grid, macros, coverage,
+       parasitics, corners, constrained, exceptions, sdc
      - pass
-   * - routing, rtl, drc, lvs, levels, goals, faults, record
-     - not reported before the stop. A later ``--only routing,rtl,lvs,faults,levels,goals`` on
-       the same tree: routing pass (0 opens of 67,320 nets, 0 violations, 0 shorts, 849,057
-       um), rtl pass (9,299 registers and 234 outputs proved equal to the RTL), LVS pass,
-       faults pass; levels fail (the engine's report predates ``rtl/cdpd_drive_loop.sv``,
-       which the engine's sign-off reads with the rest of the RTL); goals could not judge
-       without the bench's figures; DRC and record not run
 
-Own checks on the final netlists of T37 ECO and E7 vt, run beside the sign-off: flat timing
-passes in all four sessions (func setup +7.9 ps at SS, hold +1.2 ps at FF; shift setup +592.0
-ps, hold +1.2 ps); four-state passes (1,974 cycles, 100 output beats, 103 AXI responses, 0
-errors); the lane's scan shift passes through 14 chains of 91,640 flops (2,324 s); cell
-shares pass (SLVT 18.00% of the lane, engine 18.88%, top 11.73%; 99.26% of flops behind a
-gate); power: idle / full 3.27%, half / full 67.93% (418.02, 283.96 and 13.65 mW), open as
-before. The lane's IR figure (``scripts/lane_ir_drop.py``) read the report of a later ``--only
-power,ir`` run on the same tree: 0.781% VDD and 0.820% VSS at 1.25 x full load (top 333.90 mW),
+The record changed these figures in ``runs/signoff.csv`` (against T37 again vt's): setup
+slack 5.964 to 7.881 ps, hold slack 0.839 to 0.224 ps, power 333.922 to 333.904 mW, cell
+area 9,670.99 to 9,674.22 um2, wire length 851,792 to 849,057 um, and synthesized cells
+53,154 to 53,688 (the synthesized netlist was written again from the repaired RTL; the
+difference of 534 cells was not traced).
+
+The lane's IR figure (``scripts/lane_ir_drop.py``) on the two complete runs' reports: 0.781%
+VDD and 0.820% VSS at 1.25 x full load (engine 0.450% and 0.428%, top 0.330% and 0.391%),
 PASS.
+
+Own checks on the final netlists of T37 ECO and E7 vt, run on commit 9ae186e's tree (the same
+netlists): flat timing passes in all four sessions (func setup +7.9 ps at SS, hold +1.2 ps at
+FF; shift setup +592.0 ps, hold +1.2 ps); four-state passes (1,974 cycles, 100 output beats,
+103 AXI responses, 0 errors); the lane's scan shift passes through 14 chains of 91,640 flops
+(2,324 s); cell shares pass (SLVT 18.00% of the lane, engine 18.88%, top 11.73%; 99.26% of
+flops behind a gate); power: idle / full 3.27%, half / full 67.93% (418.02, 283.96 and 13.65
+mW), open as before.
 
 .. image:: top_t37_eco_route.png
    :alt: T37 ECO's final database, placement density (scripts/layout_picture.tcl)

@@ -20,40 +20,27 @@ at full size with `NUM_ENGINES` = 6, set from the first synthesis. The RTL is fr
 mean-valid repair (commit 3925fda).
 
 The engine is signed off. Its run of record is E7 vt (`runs/engine_eco_route.rst`), and its
-complete `signoff run --record` on commit 99ac16a says **SIGNOFF PASS** (27 checks passed,
-setup +15.9 ps, hold +4.3 ps, 51.561 mW, mutants 28 of 30). No engine file has changed since,
-but that run read the drive loop's RTL before commit 3925fda, so it has to run again before
-the top's levels check can pass.
+complete `signoff run --record` on commit 1f05108 says **SIGNOFF PASS** (27 checks passed,
+setup +15.9 ps, hold +4.3 ps, 51.561 mW, mutants 28 of 30), with the figures of its earlier
+runs on 7d9e372 and 99ac16a.
 
 The top's run of record is T37 ECO (`runs/top_t37_eco.rst`): T37 again's routed database with
-the routed ECO of commit c423262 and the threshold ECO after it, built by
+the routed ECO of commit c423262 and the threshold ECO of commit 9ae186e, built by
 `make -f flow/cdpd_top/top.mk .../eco_vt/6_final.gds` with E7 vt's views. The routed ECO makes
-the mean-valid repair on the database (`flow/cdpd_top/mean_valid_patch.tcl`, one OA31 ahead of
-the flag's clock gate, since the routed top was synthesized before the repair), sizes 54
-drivers of nets over 300 ps at SS, splits 11 nets whose slew comes from the wire and routes 962
-nets again (0 violations after 15 passes, 1 h 45 min, 849,056 um). It reads setup -24.3 ps
-and hold -1.4 ps in the flow, and no net over the slew limit. The threshold ECO of commit
-9ae186e then swaps 188 cells to faster twins on setup paths and 11 to slower ones on hold paths,
-and times four register swaps on the shaper input registers (flow: setup +7.9 ps, hold +0.9 ps).
-Its complete `signoff run --record` (14 jobs, commit 9ae186e with the pending list of the next
-commit) was stopped by the kernel's out-of-memory killer 22 minutes in, while the project's own
-checks ran beside it, so it gave no verdict and wrote no record. By then 22 checks had passed,
-among them slack (setup +7.9 ps at SS, hold +0.2 ps at FF, over every mode and corner),
-electrical (no pin over the 320 ps slew limit: worst 309.2 ps at SS, 300.6 ps at TT and 313.9
-ps at FF), equiv, gatesim, bench, clocks, power and IR, and mutants was open under its row (24
-of 30, the same six survivors). A later `signoff run --only routing,rtl,lvs,faults,levels,goals`
-on the same tree passed routing (0 opens of 67,320 nets, 0 violations, 0 shorts, 849,057 um),
-rtl (every register and output proved equal to the repaired RTL), LVS and faults (the planted
-mean-valid fault fails the bench's loop run). Its levels check failed: the engine's sign-off
-report says PASS but predates `rtl/cdpd_drive_loop.sv`, since the engine's sign-off reads the
-whole RTL of `design.json`, so the engine's record must be renewed although no engine file
-changed. Its goals check had no bench figures to judge in a run of those checks alone. DRC, which took 74 minutes on T37 again vt, did not
-fit the session and has not run on T37 ECO; the detailed router reported 0 violations.
+the drive loop's mean-valid repair on the database (`flow/cdpd_top/mean_valid_patch.tcl`, one
+OA31 ahead of the flag's clock gate, since the routed top was synthesized before the repair),
+sizes 54 drivers of nets over 300 ps at SS, splits 11 nets whose slew comes from the wire and
+routes 962 nets again (0 violations). The threshold ECO then swaps 188 cells to faster twins
+on setup paths and 11 to slower ones on hold paths, and times four register swaps on the
+shaper input registers. Its complete `signoff run --record` on commit 1f05108, alone on the
+machine (14 jobs, 1 h 13 min), says **SIGNOFF OPEN**: 29 checks passed, among them slack
+(setup +7.881 ps at SS, hold +0.224 ps at FF), electrical (no pin over the 320 ps slew limit:
+worst 309.2 ps at SS, 300.6 ps at TT, 313.9 ps at FF), routing, DRC, LVS, rtl, faults, levels
+and goals; mutants is open under its pending row (24 of 30, the same six survivors).
 
-Open items stand in `signoff/pending`: the top's mutants (its `tool:` part tried again in
-this run, with the same answer) and the half-load power ratio. The engine's complete sign-off
-on the present RTL and a complete sign-off of T37 ECO with its record, DRC included, are still
-to be run.
+Open items stand in `signoff/pending`: the top's mutants (its `tool:` part tried again in the
+run above, with the same answer, 'the design is too large') and the half-load power ratio,
+which is the project's own check.
 
 The engines stand in one line on a south band that holds all of the top, each engine 85.0 x
 242.5 um at 62% of its own core. The top's die is 532.2 x 293.5 um (156,191 um2, within the
@@ -62,12 +49,12 @@ floorplan, `scripts/flat_utilization.py`). The AXI slave runs on the core clock 
 in the cycles that the input `axi_phase` marks, so one clock tree serves every register of the
 top (`doc/design_review.rst`, rows 21 to 33).
 
-Figures come from the runs that the Run column names (`runs/runs.rst`). The top's rows that
-name T37 ECO are of its sign-off runs on commit 9ae186e (above) and of the project's scripts
-on its final netlist and E7 vt's; the engine's rows are of E7 vt's complete run on
-99ac16a; rows that name an earlier run are of that run (`runs/history.rst` gives the states
-that this section gave before). `.ci/run` passed on clean clones of commits c423262 (1,793 s,
-at a lower priority beside the routed ECO's detailed route) and 9ae186e (1,228 s); the later
+Figures come from the runs that the Run column names (`runs/runs.rst`). The rows that name
+T37 ECO's or E7 vt's complete runs are of the two complete sign-off runs on commit 1f05108
+(above); the rows of the project's scripts on T37 ECO's and E7 vt's final netlists are of runs
+on commit 9ae186e's tree, whose netlists commit 1f05108 keeps; rows that name an earlier run
+are of that run (`runs/history.rst` gives the states that this section gave before).
+`.ci/run` passed on clean clones of commits c423262 (1,793 s) and 9ae186e (1,228 s); the later
 commits change records, the pending list and documents.
 
 | Target | Limit | Measured | Run | State |
@@ -77,20 +64,20 @@ commits change records, the pending list and documents.
 | Latency, first sample of a block to its first code | <= 240 cycles | 201 cycles | `test=workload` | met |
 | Coverage, lines and branches | >= 90% each | top 99.83% and 99.81%, engine 100% and 100% | `signoff run --only coverage`, CI on d65e69a | met |
 | Mutants caught, engine | 26 of 30, 14 of 20 in control | 28 of 30 (E7 vt's earlier runs: 28 and 29 of 30) | E7 vt, complete run on 99ac16a | met |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 (the same survivors in T37 ECO's run on 9ae186e); four of the six survivors proven to change no port (`formal/run_proofs.py`), two (14 and 23) differ only from power-on states that the check's all-ones start never has, so no test can catch them there | T37 ECO, complete run on 9ae186e (stopped before its end, mutants reported) | open |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 (the same survivors in T37 ECO's runs on 9ae186e and 1f05108); four of the six survivors proven to change no port (`formal/run_proofs.py`), two (14 and 23) differ only from power-on states that the check's all-ones start never has, so no test can catch them there | T37 ECO, complete run on 1f05108 | open |
 | Engine cells, first synthesis (buffers and ties aside) | <= 87,000 | 71,682 | E1, `runs/engine_first_pass.rst` | met |
 | Top cells, first synthesis (buffers and ties aside) | <= 57,000 | 45,706 (51,715 with buffers after the trim copies; 51,685 with the AXI slave on the core clock) | T1, T2, T15 | met |
 | Placed engine setup WNS at SS, ideal clocks | >= -44 ps | -23.2 ps | E4, E5 | met |
 | Placed top setup WNS at SS | >= -44 ps | -8.8 ps (T7), -2.0 ps (T8), on the routed engine's views | T7, T8, `runs/top_placement.rst` | met |
 | Engine routing | no violation | 0 routing and 0 antenna violations (E5 and E6) | E6 | met |
-| Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures, unchanged) | E7 vt built again by `make`, complete run with `--record` on commit 99ac16a (before: 7d9e372), `runs/engine_eco_route.rst` | met |
+| Engine sign-off | pass | SIGNOFF PASS: 27 checks pass, 7 with nothing to judge (record wrote its figures, unchanged) | E7 vt built again by `make`, complete run with `--record` on commit 1f05108 (before: 7d9e372, 99ac16a), `runs/engine_eco_route.rst` | met |
 | Engine setup and hold at SS with OCV, hold at FF | closed | setup +15.9 ps, hold +4.3 ps over every mode and corner (E7 route 3: setup -119.1 ps on 8 input paths) | E7 vt and E7 vt rebuilt, complete runs | met |
 | Engine slew, port skew | Liberty and 44.4 ps | every electrical and clocks item passes (port skew 43.1 ps) | E7 vt rebuilt, complete run | met |
-| Top routing, LVS and DRC | no violation | detailed router 0 violations (962 nets routed again); sign-off routing (0 opens of 67,320 nets, 0 violations, 0 shorts, 849,057 um) and LVS (traced to the cells' pins) pass; DRC not run on T37 ECO (T37 again vt: 258 rules on 324 of 1,620 windows, 0 violations) | T37 ECO, `--only` run on 9ae186e | open |
-| Top sign-off | pass | complete run stopped by the out-of-memory killer after 22 checks passed and mutants was reported open; no verdict and no record; DRC not run | T37 ECO, complete run with `--record` on 9ae186e, `runs/top_t37_eco.rst` | open |
-| Top setup and hold | closed | setup +7.9 ps (SS), hold +0.2 ps (FF) over every mode and corner (T37 again vt: +5.964 and +0.839 ps) | T37 ECO, complete run on 9ae186e (slack 30 of 30) | met |
-| Top slew and capacitance | 320 ps and Liberty, every corner | no pin over: worst slew 309.2 ps at SS, 300.6 ps at TT and 313.9 ps at FF in both modes (T37 again vt: 34, 9 and 16 pins over, up to 370.4 ps) | T37 ECO, complete run on 9ae186e (electrical 13 of 13) | met |
-| Top port register clocks | within 44.4 ps of the registers' mean, every corner | clocks passed 10 of 10 (its figures stood in the report that the stopped run did not write; T37 again vt: within 33.2 ps at SS, clock-pin slew at most 37.0 ps at TT) | T37 ECO, complete run on 9ae186e | met |
+| Top routing, LVS and DRC | no violation | detailed router 0 violations (962 nets routed again); sign-off routing (0 opens of 67,320 nets, 0 violations, 0 shorts, 849,057 um), LVS (traced to the cells' pins) and DRC (258 rules on 324 of the die's 1,620 windows, 0 violations) pass | T37 ECO, complete run on 1f05108 | met |
+| Top sign-off | pass | SIGNOFF OPEN: 29 checks pass, mutants open (above) | T37 ECO, complete run with `--record` on 1f05108, `runs/top_t37_eco.rst` | open |
+| Top setup and hold | closed | setup +7.881 ps (SS), hold +0.224 ps (FF) over every mode and corner (T37 again vt: +5.964 and +0.839 ps) | T37 ECO, complete run on 1f05108 (slack 30 of 30) | met |
+| Top slew and capacitance | 320 ps and Liberty, every corner | no pin over: worst slew 309.2 ps at SS, 300.6 ps at TT and 313.9 ps at FF in both modes (T37 again vt: 34, 9 and 16 pins over, up to 370.4 ps) | T37 ECO, complete run on 1f05108 (electrical 13 of 13) | met |
+| Top port register clocks | within 44.4 ps of the registers' mean, every corner | clocks passed 10 of 10: within 35.7 ps at SS, 29.2 ps at TT, 27.8 ps at FF; clock-pin slew at most 35.3 ps at TT | T37 ECO, complete run on 1f05108 | met |
 | Flat timing over both levels | closed, every mode and corner | boundary nets stitched: func setup +7.9 ps at SS, hold +1.2 ps at FF; shift setup +592.0 ps, hold +1.2 ps at FF | T37 ECO with E7 vt, `scripts/flat_timing.py` | met |
 | SLVT share of cells | <= 25% | 18.00% of the lane (engine 18.88%, top 11.73%) | `scripts/cell_shares.py` on E7 vt's and T37 ECO's final netlists | met |
 | Flops behind clock gates | >= 90% | 99.26% of the lane (90,979 of 91,657) | `scripts/cell_shares.py`, as above | met |
@@ -98,8 +85,8 @@ commits change records, the pending list and documents.
 | Half / full-load standard-cell power | <= 58% | 67.93% (283.96 of 418.02 mW); with six engines, four busy engines carry two thirds of the full traffic | `scripts/power_ratios.py`, as above | open |
 | SRAMs enabled while idle | none | none of 18 | `scripts/power_ratios.py`, as above | met |
 | Flat utilization at the start | 53% | 53.6% (T32's floorplan; T8's old outline: 42.1%) | `scripts/flat_utilization.py` and the floorplan check on T32 | met |
-| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 | T32, complete run (goals pass) | met |
-| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 0.781% VDD and 0.820% VSS (engine 0.450% and 0.428%, top 0.330% and 0.391%, each at 1.25 x its sign-off power); engine at full load 0.360% and 0.343%, top 0.264% and 0.313% | E7 vt's sign-off run and T37 ECO's `--only power,ir` run on 9ae186e, `scripts/lane_ir_drop.py` | met |
+| Outline, die area | <= 156,400 um2 | 156,191 um2, 532.2 x 293.5 um, aspect 1.81 | T37 ECO, complete run on 1f05108 (goals pass) | met |
+| Static IR drop at 1.25 x full load | <= 3% a rail (engine share 0.7%, top 1.7% at full load) | lane 0.781% VDD and 0.820% VSS (engine 0.450% and 0.428%, top 0.330% and 0.391%, each at 1.25 x its sign-off power); engine at full load 0.360% and 0.343%, top 0.264% and 0.313% | E7 vt's and T37 ECO's complete runs on 1f05108, `scripts/lane_ir_drop.py` | met |
 | Scan shift through every chain | pass | lane: 14 chains, 91,640 flops, each matches its pattern after its length in cycles (2,324 s); engine: 2 chains of 6,864 flops | T37 ECO with E7 vt (lane), E7 vt rebuilt (engine), `scripts/scan_shift.py` | met |
 | MBIST in netlist simulation | pass | pass on the engine's netlist (392 cycles), and fails with a planted stuck cell in each of its three SRAMs | E7 vt rebuilt (and E5, E6, E7 with their ECOs, E7 route 3), `scripts/mbist_sim.py` | met |
 | No control output unknown after reset (four-state) | pass | pass on the final netlists of both levels (1,974 cycles, 100 output beats, 103 AXI responses, 0 errors) | T37 ECO with E7 vt, `scripts/four_state_reset.py` | met |
