@@ -162,7 +162,9 @@ The record changed these figures in ``runs/signoff.csv`` (against T37 again vt's
 slack 5.964 to 7.881 ps, hold slack 0.839 to 0.224 ps, power 333.922 to 333.904 mW, cell
 area 9,670.99 to 9,674.22 um2, wire length 851,792 to 849,057 um, and synthesized cells
 53,154 to 53,688 (the synthesized netlist was written again from the repaired RTL; the
-difference of 534 cells was not traced).
+534 cells are spread over 103 cell types, for instance XNOR2x2 4,406 to 4,314 and OR2x2 681
+to 769, which points to the logic mapper's choices over the whole top rather than to the
+repair's few gates; not traced further).
 
 The lane's IR figure (``scripts/lane_ir_drop.py``) on the two complete runs' reports: 0.781%
 VDD and 0.820% VSS at 1.25 x full load (engine 0.450% and 0.428%, top 0.330% and 0.391%),
