@@ -54,8 +54,9 @@ T37 ECO's or E7 vt's complete runs are of the two complete sign-off runs on comm
 (above); the rows of the project's scripts on T37 ECO's and E7 vt's final netlists are of runs
 on commit 9ae186e's tree, whose netlists commit 1f05108 keeps; rows that name an earlier run
 are of that run (`runs/history.rst` gives the states that this section gave before).
-`.ci/run` passed on clean clones of commits c423262 (1,793 s) and 9ae186e (1,228 s); the later
-commits change records, the pending list and documents.
+`.ci/run` passed on clean clones of commits c423262 (1,793 s), 9ae186e (1,228 s) and fbc8495
+(1,090 s); the commits between them and after them change records, the pending list and
+documents.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
